@@ -1,0 +1,249 @@
+buxton_iqe plan
+===============
+
+buxton_iqe is the IOMMU invalidation-queue engine of the server processor, one
+per root-complex cluster. It reads 256-bit descriptors from a ring in memory,
+carries out the invalidations they ask for, tracks device-TLB invalidations until
+their ATS completions return, owns the context and PASID caches that the
+translation slices read, and writes page requests and fault records into their
+own rings. The block is closed flat on ASAP7 at 1.1 GHz at the slow corner
+(SS, 0.63 V, 100 C) with the end-of-life grade applied. What is seen at the
+ports and in the registers is specified in the interface specification; this
+page covers the structure, the clocking, the sizes and the floorplan.
+
+Units and data flow
+-------------------
+
+======================= =====================================================
+unit                    job
+======================= =====================================================
+``iqe_fetch``           descriptor reads, prefetch buffer and flop queue
+``iqe_decode``          one descriptor a cycle, errors, queue control
+``iqe_ctx_cache``       context cache, lookups, fills and walks
+``iqe_pasid_cache``     PASID cache, lookups, fills and walks
+``iqe_lookup_port``     west-edge lookup port shared by both caches
+``iqe_iotlb_inv``       broadcast to the eight IOTLB slices, ack counts
+``iqe_scoreboard``      device-TLB entries, ITags, completion match, timeouts
+``iqe_ats_issue``       per-port issue queues, payload macros, ATS requests
+``iqe_wait``            four wait slots, in-order retirement
+``iqe_prq``             page request intake, ring writes, page group responses
+``iqe_fault``           fault intake from the slices, ring writes
+``iqe_event``           three event sources
+``iqe_axi_wr``          write arbiter and AXI4 write channels
+``iqe_regs``            AXI4-Lite slave and register file on clk_lite
+``iqe_reset_ctl``       engine reset, AXI drain, quarantine, timeout tick
+``iqe_clk_div``         clk_lite divider (wrapper)
+``iqe_reset_sync``      reset synchronizers (wrapper)
+``iqe_clock_gate``      clock gates (wrapper)
+``iqe_sram_*``          the 22 SRAM macros (wrappers)
+======================= =====================================================
+
+A descriptor travels from the AXI4 read channel into the flop queue or the
+prefetch macro, then to decode, which hands it to one of five targets: a cache
+walk, the IOTLB broadcast, the scoreboard's allocation pipeline (device-TLB
+invalidations and waits, in order), or the page group response path. The signals
+between units are listed in the unit boundaries page.
+
+Decode rate
+~~~~~~~~~~~
+
+The prefetch macro has one port. Beats that arrive while the macro is empty go
+straight into a four-entry flop queue ahead of decode. The macro holds the rest,
+and a read that refills the flop queue wins over a write, so ``m_axi_rready``
+falls for that cycle. Decode therefore takes one descriptor a cycle whenever
+descriptors are buffered or arrive one beat a cycle. Four bursts of 16 beats
+fill the 64-entry macro exactly, so reads are issued only for space that is
+free, and a memory latency of up to 48 cycles is hidden at full rate. The goal
+is at most 1.05 cycles per descriptor over a run that does not stall.
+
+Device-TLB scoreboard
+~~~~~~~~~~~~~~~~~~~~~
+
+Entry ``i`` uses ITag ``i mod 32``, so a bit of a completion's ITag vector maps
+to fixed entries and the match needs no decode. Each entry keeps its state
+(free, pending or reserved), root port, device ID and a coarse age in flops. The
+invalidation body (address, size, PASID) is kept in the two 256x64 payload
+macros at the entry's index, written at allocation and read when the request is
+sent and when a timeout is reported.
+
+Allocation takes two cycles. Stage one compares the device ID against every
+entry and ORs the ITags it holds into a 32-bit vector. Stage two takes the
+lowest free entry whose ITag is not in that vector. Back-to-back allocations to
+one device see each other through a bypass. A device can hold at most 32
+invalidations, so the 128 entries serve four or more devices at full rate. With
+a random device mix, a free entry can carry an ITag that the next device already
+holds, and the rate falls a few percent below the ideal. With 16 devices in
+turn, as in the sustained workload, this does not happen.
+
+The four completions are registered at the east edge, with one copy of the
+registers for each group of 32 entries to divide the fanout. In the next cycle
+every entry selects its own root port's completion, compares the completer ID,
+tests its ITag bit and clears. This one-cycle match is the tightest path of the
+block (about 300 ps of logic before derating against 882 ps).
+
+The sustained rate is the number of entries over the round trip. At 128
+entries and a 2,048-cycle answer from the root port, one invalidation can be
+sent every 16 cycles. The engine adds at most 32 cycles of its own (issue
+queue, payload read, output register, completion input register, match), so the
+goal is 128 entries over 2,080 cycles, 16.25 cycles an invalidation.
+
+Waits
+~~~~~
+
+A wait passes through the allocation pipeline in order behind the invalidations
+decoded before it, so each older device-TLB invalidation already holds an entry
+when the wait takes a slot. The slot then loads a pending vector from the
+entries that are pending (not reserved), the per-slice counts of
+unacknowledged IOTLB invalidations, and each cache's issued sequence number. Bit
+``i`` of a pending vector clears on entry ``i``'s completion and is never set by
+a reallocation, so a wait never waits on younger work. A slot counts down its
+copy of each slice's count on that slice's acknowledgments, which come in
+order. Slots retire in order.
+
+Caches
+~~~~~~
+
+Each cache has 256 sets of four ways, one tag macro and one data macro a way.
+The valid bit sits in the tag word, so a global invalidation writes every set
+once (256 cycles), and a selective one reads and writes each set (at most 512).
+A lookup answers on the fourth edge after acceptance, against a limit of five:
+
+===== ==================================================================
+edge  what happens
+===== ==================================================================
+1     the accepted request, registered at the west edge, reads the macros
+2     tag and data are captured in registers beside the macros
+3     tags are compared and the way is selected
+4     the west-edge response registers are loaded
+===== ==================================================================
+
+Only the selected data, the hit and the epoch of each cache run west to the
+port, about 140 nets a cache.
+
+Clocks, resets and modes
+------------------------
+
+=========== ========== ============================================================
+clock       period     source
+=========== ========== ============================================================
+clk         0.909 ns   ``clk`` port
+clk_lite    1.818 ns   divide-by-2 register at the root of the core tree, declared
+                       on the buffer after the register
+scan shift  10 ns      ``clk`` in shift mode; ``test_mode`` selects clk for the
+                       register domain
+=========== ========== ============================================================
+
+Paths between clk and clk_lite are timed as synchronous paths. A register-domain
+strobe lasts one clk_lite cycle, which is two core cycles, so the core domain
+takes it only in the cycle that ends on a clk_lite rising edge (``lite_take``)
+and takes it once. ``lite_phase`` shows the same phase at the north edge.
+
+Each reset input passes through a synchronizer of two flops with asynchronous
+assertion, followed by two ordinary flops on the domain's clock. Only the
+output of the ordinary flops drives synchronous resets, clock-gate enables and
+the start of the AXI drain, so no register sees the asynchronous edge.
+``test_mode`` bypasses the synchronizers. Every other register has a synchronous
+reset, so every register can be a scan flop. Clock gates are enabled while their
+domain is in reset, so gated registers see the reset.
+
+A joint reset holds the divider for its first 8 core cycles and then lets it
+run, so the register domain is clocked and reset during the rest of the joint
+reset. A reset of one domain alone never stops the other domain's clock.
+
+The AXI4 master's channel logic is reset only by a joint reset. On a core reset
+it finishes every started handshake and sinks the R beats and B responses still
+owed before the engine leaves reset. The scoreboard and IOTLB counts then stay
+in quarantine for two timeout periods, which covers a completion that left the
+device just before the reset and is as late as a completion may be without a
+reset.
+
+The cache epochs are reset only by a joint reset. Every core reset is followed
+by a walk of both caches that advances their epochs, so a fill that a slice
+fetched before the reset is dropped.
+
+Modes are ``func`` and ``shift``. In shift mode ``test_mode`` and ``scan_en``
+are high, every clock gate's test enable is high, and the 16 chains shift at
+100 MHz. Chains do not mix clock domains and never end on a synchronizer's
+first stage.
+
+End-of-life grade
+~~~~~~~~~~~~~~~~~
+
+The grade is one Tcl file sourced by every mode's constraints. It sets late
+1.113 on cells (the 6% grade times the 5% on-chip variation), late 1.05 on nets
+and early 0.95 on cells and nets at every corner. The macros have only a typical
+view, so they get early 0.90 and late 1.166 (1.10 times 1.06). At the fast
+corner, clock-path cells get early 0.9215 (0.95 times 0.97). It also sets a
+maximum transition of 80 ps on data nets and 50 ps on clock nets. The clock
+layer rule (clock nets above the leaf buffers on M6 and M7) is applied in the
+clock-tree and routing stages. Uncertainty is 27 ps for setup and 8 ps for hold
+in both modes.
+
+Period budget
+~~~~~~~~~~~~~
+
+Of the 909 ps period, 27 ps go to uncertainty. A flop's clock-to-output and
+setup take about 80 ps at the slow corner, which leaves about 800 ps, or 720 ps
+of logic before the 1.113 derate. An ASAP7 gate takes 20 to
+35 ps at this corner, so a stage holds 20 to 30 gate levels. A macro read
+(218 ps typical, 254 ps derated) is captured in a register next to the macro.
+
+Memories
+--------
+
+======================== ================== ===== ============ ==============
+role                     macro              count size (um)    power (mW)
+======================== ================== ===== ============ ==============
+context cache data       fakeram_256x128    4     16.72 x 84.0 4.0 each
+context cache tag        fakeram7_256x34    4     8.93 x 42.0  2.5 each
+PASID cache data         fakeram_256x128    4     16.72 x 84.0 4.0 each
+PASID cache tag          fakeram_256x64     4     16.72 x 42.0 2.5 each
+scoreboard payload       fakeram_256x64     2     16.72 x 42.0 2.5 each
+fault records            fakeram7_128x64    2     16.72 x 21.6 2.5 each
+page requests            fakeram7_64x256    1     33.25 x 46.8 2.5
+descriptor prefetch      fakeram7_64x256    1     33.25 x 46.8 2.5
+======================== ================== ===== ============ ==============
+
+The 22 macros cover 20,784 um2 and draw 67 mW. Their timing is one typical view
+(218 ps clock to output, 50 ps setup and hold), so every figure that rests on
+them is an estimate. The kit's behavioural models OR a write into the old word;
+the design relies on a write replacing the word, as a real memory does, and the
+project's own models do that.
+
+Size
+----
+
+The scoreboard and the wait slots grow with ``SB_ENTRIES``, at about 180 cells
+an entry. The first synthesis sets ``SB_ENTRIES`` within 48 to 160 so that the
+count comes nearest 80,000 cells, and the count by unit is recorded in the runs.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long edges north and south, at 62% starting
+utilization (synthesized cell area plus macro area over the core area).
+
+* Cache block, from x = 30 um to about 200 um. The eight data macros stand in a
+  row along the south edge and the eight tag macros in a row along the north
+  edge, each cache's four ways in two facing pairs (one macro mirrored) that
+  share a pin channel. The band between the rows holds the capture registers,
+  tag compare, way select and walk control of each cache, so the macros' read
+  data never crosses a macro row.
+* West strip, x from 0 to 30 um: lookup and IOTLB port registers and the fault
+  intake.
+* East region, from about 200 um to the east edge: the scoreboard against the
+  east edge where completions enter, the two payload macros behind it, the page
+  request, prefetch and fault macros along the north edge under the AXI4 pins,
+  and fetch, decode, wait, events, the AXI write arbiter and the register file
+  between them. Macros stay at least 20 um from the east edge, which carries
+  about 1,200 pins.
+
+Pins sit on M4 and M6 on the east and west edges and on M5 and M7 on the north
+and south edges. The clock, resets and test ports enter on the south edge east
+of the data row. A third of the M7 tracks is reserved in uniform stripes over
+the whole block for the top level's mesh, as routing obstructions that also
+appear in the LEF. M8 and M9 carry the power grid, with M1 and M2 rails and
+straps over each macro. The core clock runs on an M6 spine in the band between
+the macro rows and on M7 branches to the leaf buffers, with the divider at the
+spine's root. The targets are 60 ps of skew and insertion delays of 380 ps on
+clk and 450 ps on clk_lite.
