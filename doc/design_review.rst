@@ -1,0 +1,98 @@
+buxton_iqe design review
+========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each fault below was shown with a failing case and the plan was
+changed. The last column names the bench run (``+test=NAME``), model or layout
+run that shows the fix. Cases D1 to D6 came from a second reading of the plan
+after the first fixes.
+
+======= =========================================== ======== ============================================ ==========================================
+case    failing case                                severity fix                                          shown by
+======= =========================================== ======== ============================================ ==========================================
+R1      A wait takes entries 0 and 1. Each          serious  Each wait slot keeps its own pending vector.  pipeline model; bench runs ``workload``
+        completes and is reused by newer work at             A bit clears on that entry's completion and   (waits inside the sustained stream) and
+        once, so a wait that checks "snapshot and            is never set again by a reallocation.         ``random``
+        still valid" waits on newer work forever.
+R2      A device holds all 32 ITags, so the next    serious  Waits pass through the allocation pipeline    pipeline model; bench run ``overflow``
+        invalidation for it waits in allocation.             in order and take a slot as they leave it.    (33 invalidations to one device and a
+        A fenced wait behind it takes its snapshot                                                         wait)
+        without it and retires before it is sent.
+R3      The single-port prefetch macro needs a      serious  A four-entry flop queue ahead of decode       bench figure ``decode_cycles_per_desc``
+        write and a read per descriptor, so decode           takes beats straight from the read channel    (``workload``), goal 1.05
+        runs at one descriptor in two cycles.                while the macro is empty; refill reads win.
+R4      Lookups every cycle keep a walk from        serious  The port's ready falls and the epoch          message model; bench run ``directed``
+        starting, and a fill accepted as a walk is           advances in the cycle after a walk is         (back-to-back lookups and a fill racing a
+        requested writes after the walk cleared              requested. The walk starts once accepted      walk)
+        the set.                                             lookups and fills are done.
+R5      A core reset mid-burst drops ARVALID        serious  The AXI4 channel logic is reset only by a     bench run ``core_reset`` (reset during
+        without a handshake, and R beats of old              joint reset. It finishes started handshakes   read bursts and during a write)
+        bursts are taken as data of new ones.                and sinks R and B before the engine leaves
+                                                             reset.
+R6      A tail written during a core reset is       serious  A write to a register that the core reset     bench runs ``core_reset`` and
+        answered OKAY and then cleared, so                   clears answers SLVERR with no effect until    ``lite_reset`` (accesses during and in the
+        software polls forever.                              the register domain sees the release.         first cycle after each reset)
+R7      A completion from before a core reset or a  serious  A timed-out entry stays reserved with its     message model; bench runs ``timeout`` and
+        timeout clears a new invalidation that took          ITag. After a core reset the scoreboard and   ``late_completion``
+        the same entry and ITag, and a late IOTLB            IOTLB counts are in quarantine, and an ack
+        ack underflows a cleared count.                      at a zero count is dropped.
+R8      A timeout clears the entry, the wait's      serious  A timeout aborts the waits that hold the      message model; bench run ``timeout``
+        vector empties, and the wait reports                 entry and every wait behind them, with no
+        success for an invalidation that never               status write, and stops decode.
+        completed.
+R9      The cache macros do not fit the west third, serious  Data macros along the south edge, tag macros  placement and global-route run with the
+        and way select in the west strip puts about          along the north edge, compare and select in   congestion map
+        1,680 nets across the macro rows.                    the band between them.
+R10     The grade sets no net derate, and the       serious  Late 1.05 on nets; early 0.90 and late 1.166  sign-off ``sdc`` check in both modes
+        typical-only macros get 0.95 early.                  on the macros.
+R11     The engine's own latency puts the           minor    The goal is 16.25 cycles (2,048 plus 32       bench figure ``devtlb_cycles_per_inv``
+        device-TLB rate just over 16 cycles.                 cycles of latency, over 128 entries).
+R12     At 160 entries the estimate is still        minor    The first synthesis decides; a shortfall      first synthesis cell count (runs)
+        under 80,000 cells.                                  corrects the planned size.
+R13     One sequence number for both caches lets a  minor    Each cache has its own sequence number in     bench run ``directed`` (overlapping walks
+        wait pass a long PASID walk once a short             every wait slot.                              of both caches and a wait)
+        context walk is done.
+R14     lite_phase is cleared by a core reset, and  minor    lite_phase comes from the divider's state;    bench reset runs; four-state reset check
+        gated registers miss their reset.                    clock gates are enabled during reset.
+D1      A wait decoded after a timeout loads the    serious  At a timeout, decode stops, fetched           message model; bench run ``timeout``
+        timed-out entry, which is still reserved.            descriptors and waits in the pipeline are
+        Its release either leaves the wait hung or           discarded, and IQ_HEAD points at the oldest
+        reports success for an invalidation that             lost wait. Reserved entries never join a
+        never completed.                                     pending vector, and their release completes
+                                                             no wait.
+D2      The core reset restarts the cache epoch, so serious  Epochs are reset only by a joint reset. The   message model; bench run ``core_reset``
+        a fill held by a slice across the reset              walk after every core reset advances them.    (a fill held across the reset is dropped)
+        presents the current epoch and lands in the
+        clean cache.
+D3      The quarantine lasts one timeout period,    serious  Quarantine lasts two timeout periods from     message model; bench run
+        but a completion may arrive up to two                the engine's reset release, at the timeout    ``late_completion``
+        periods after its request, and clears a new          value set before the reset.
+        invalidation with the same ITag.
+D4      The asynchronously asserted reset reaches   serious  Two ordinary flops follow each reset          sign-off ``crossings`` check; wrapper unit
+        synchronous resets and clock-gate enables,           synchronizer, and only their output drives    test
+        so part of a request's registers clear on            resets, gate enables and the AXI drain.
+        one edge and the AXI master sends a
+        corrupted write.
+D5      A timed-out entry is released while its     serious  Unsent requests are discarded at the timeout. message model; bench run ``timeout``
+        number waits in a stalled port's issue               An entry is released only once its number     (timeout behind a stalled port)
+        queue, so the port later sends another               has left the issue queue, and the second
+        invalidation's payload, or the old                   period starts when a request already on the
+        completion clears the reused entry.                  port is accepted.
+D6      A joint reset stops clk_lite, so the        serious  The divider is held only for the first 8      bench run ``joint_reset`` (a write
+        AXI4-Lite slave keeps its ready outputs              cycles of a joint reset, which must last at   presented during the reset is not taken)
+        high, and a write presented during the               least 32 cycles.
+        reset is taken as accepted and lost.
+======= =========================================== ======== ============================================ ==========================================
+
+Checked and found sound: the macro count (22) and area (20,784 um2), the outline
+arithmetic, four bursts of 16 beats filling the 64-entry prefetch macro, a
+completion and an allocation of one entry in the same cycle, the fence check
+seeing a cleared entry on the next cycle, the lookup answering on edge 4 against
+a limit of 5, one write ID ordering a record before its tail and event, stalls
+at 32 ITags, a full scoreboard and four busy wait slots without deadlock, the
+pin counts per edge, and the one-cycle completion match at about 300 ps against
+882 ps.
+
+Not checked by the review: static IR drop, clock insertion and skew under the
+50 ps clock slew limit, hold buffering between clk and clk_lite, and the paths
+between clk and clk_lite. These are left to the layout runs.
