@@ -43,30 +43,33 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 comma := ,
 
 # Layout
-# Each stage script reads STAGE_IN (the netlist or the last stage's DEF) and writes
-# $(STAGE_OUT)/$(TOP).def, with settings from flow/settings.tcl.
-LAYOUT_STAGES := floorplan place cts route final
-floorplan_IN := $(SYNTH_NETLIST)
-place_IN := $(BUILD)/floorplan/$(TOP).def
-cts_IN := $(BUILD)/place/$(TOP).def
-route_IN := $(BUILD)/cts/$(TOP).def
-final_IN := $(BUILD)/route/$(TOP).def
+# Each step runs flow/NAME.tcl, which reads the last step's database from $(PD) (the first reads
+# the netlist) and writes N_NAME.odb there. A stage target stands for its last step.
+PD := $(BUILD)/pd
+LAYOUT_STEPS := 1_floorplan 2_macros 3_pins 4_place 5_cts 6_route 7_final
+LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) PD_DIR=$(PD)
 
-define layout_stage
-$(1): $(BUILD)/$(1)/$(TOP).def
+floorplan: $(PD)/3_pins.odb
+place: $(PD)/4_place.odb
+cts: $(PD)/5_cts.odb
+route: $(PD)/6_route.odb
+final: $(PD)/7_final.odb
 
-$(BUILD)/$(1)/inputs.sha: $$($(1)_IN) FORCE
-	@$$(STAMP) $$@ --text "$$(call LAYOUT_RUN,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)" \
-	  $$($(1)_IN) flow/$(1).tcl flow/settings.tcl $$(SDC)
+define layout_step
+$(PD)/$(1).inputs.sha: $(2) FORCE
+	@$$(STAMP) $$@ --text "$$(call LAYOUT_RUN,flow/$(3).tcl,$(PD)/$(1).log)" \
+	  $(2) flow/$(3).tcl flow/settings.tcl $$(SDC)
 
-$(BUILD)/$(1)/$(TOP).def: $(BUILD)/$(1)/inputs.sha
-	@mkdir -p $(BUILD)/$(1)
-	STAGE_IN=$$($(1)_IN) STAGE_OUT=$(BUILD)/$(1) \
-	  $$(call LAYOUT_RUN,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null
+$(PD)/$(1).odb: $(PD)/$(1).inputs.sha
+	@mkdir -p $(PD)
+	$$(LAYOUT_ENV) $$(call LAYOUT_RUN,flow/$(3).tcl,$(PD)/$(1).log) > /dev/null
 endef
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+layout_previous := $(SYNTH_NETLIST)
+$(foreach step,$(LAYOUT_STEPS),\
+  $(eval $(call layout_step,$(step),$(layout_previous),$(word 2,$(subst _, ,$(step)))))\
+  $(eval layout_previous := $(PD)/$(step).odb))
 
-handoff: $(BUILD)/final/$(TOP).def
+handoff: $(PD)/7_final.odb
 	$(MAKE) -f flow/handoff.mk TOP=$(TOP) BUILD=$(BUILD)
 
 # Simulation
@@ -119,6 +122,6 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/model $(addprefix $(BUILD)/,$(LAYOUT_STAGES))
+	rm -rf $(BUILD)/synth $(BUILD)/bench $(BUILD)/model $(PD)
 
 FORCE:

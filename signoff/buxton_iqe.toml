@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/buxton_iqe.v"
-def = "build/final/buxton_iqe.def"
-gds = "build/final/buxton_iqe.gds"
+def = "build/pd/7_final.def"
+gds = "build/pd/7_final.gds"
 
 # modes
 [[mode]]
