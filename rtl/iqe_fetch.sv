@@ -275,7 +275,8 @@ module iqe_fetch (
 
   // Macro port
   // A refill read wins. A beat waits while the last macro read is in flight, so that it lands
-  // behind that read's word, and goes to the macro only when the queue is full.
+  // behind that read's word, and goes to the macro only when the queue is full. The queue is
+  // never full while a read is in flight, since a read is issued only into free space.
   assign macro_read = (macro_count != 7'd0)
                    && (({1'b0, queue_count} + {3'd0, read_inflight}) < 4'd4)
                    && !fetch_flush;
@@ -287,7 +288,7 @@ module iqe_fetch (
   assign macro_write = source_valid
                     && !macro_read
                     && (macro_count != 7'd64)
-                    && ((macro_count != 7'd0) || (!read_inflight && (queue_count == 3'd4)))
+                    && ((macro_count != 7'd0) || (queue_count == 3'd4))
                     && !fetch_flush;
   assign write_taken = direct_write || macro_write;
 

@@ -327,6 +327,7 @@ module front_tb;
   // Each ready is 1, 0 or random with ready_percent; a fenced wait retires fence_delay cycles
   // after it is taken.
   int ready_percent;
+  bit alloc_blocked;
   int fence_delay;
   int fence_countdown;
   int dispatch_count;
@@ -341,7 +342,7 @@ module front_tb;
     ctx_inv_ready <= pick_ready();
     pasid_inv_ready <= pick_ready();
     iotlb_req_ready <= pick_ready();
-    alloc_ready <= pick_ready();
+    alloc_ready <= pick_ready() && !alloc_blocked;
     prs_req_ready <= pick_ready();
     fence_retired <= 1'b0;
     if (fence_countdown > 0) begin
@@ -665,6 +666,7 @@ module front_tb;
     rvalid_percent = 100;
     arready_percent = 100;
     ready_percent = 100;
+    alloc_blocked = 1'b0;
     fence_delay = 40;
     fence_countdown = 0;
     for (int index = 0; index < 32768; index++) begin
@@ -703,6 +705,21 @@ module front_tb;
     cycles_per_desc = real'(last_dispatch_cycle - first_dispatch_cycle) / real'(dispatch_count - 1);
     $display("streaming decode: %0.4f cycles per descriptor over %0d descriptors", cycles_per_desc, dispatch_count);
     check("streaming decode rate at most 1.05 cycles per descriptor", cycles_per_desc <= 1.05);
+
+    // Short bursts: the tail moves one descriptor at a time, so only the burst limit holds
+    // the reads in flight to four
+    dispatch_count = 0;
+    max_bursts_in_flight = 0;
+    read_latency = 80;
+    expect_range(count + 1000, 60);
+    for (int added = 1; added <= 60; added++) begin
+      cfg_iq_tail <= 15'(count + 1000 + added);
+      step(3);
+    end
+    wait_drained(5000);
+    check("single-descriptor bursts dispatched in order", (expected.size() == 0) && (dispatch_count == 60));
+    check("no more than four single-beat bursts in flight", max_bursts_in_flight == 4);
+    read_latency = 30;
 
     // Random back-pressure on every side, fences, ring wrap at 64 descriptors
     configure(52'h00000_12345, 4'd6);
@@ -870,13 +887,67 @@ module front_tb;
     check("timeout: head at the aborted wait", st_iq_head == 15'd41);
     check("timeout: IQ_ERR cause 5", st_iq_err == {3'd5, 1'b0, 15'd41});
     check("timeout: TO_INFO and TO_ADDR", (st_to_info == {5'd17, 2'd2, 16'h1234}) && (st_to_addr == 52'hABCDE_12345678));
+    // A second timeout moves the head but keeps the first IQ_ERR and TO_INFO
+    sb_timeout <= 1'b1;
+    sb_timeout_devid <= 16'h5555;
+    sb_timeout_itag <= 5'd3;
+    sb_abort_head_valid <= 1'b1;
+    sb_abort_head <= 15'd7;
+    step(1);
+    sb_timeout <= 1'b0;
+    sb_abort_head_valid <= 1'b0;
+    step(5);
+    check("second timeout: head moves to the older wait", (st_iq_head == 15'd7) && (st_status == 3'b010));
+    check("second timeout: first IQ_ERR and TO_INFO kept",
+          (st_iq_err == {3'd5, 1'b0, 15'd41}) && (st_to_info == {5'd17, 2'd2, 16'h1234}));
+
     dispatch_count = 0;
     expected.delete();
     ignore_dispatch = 1'b0;
-    expect_range(41, 59);
+    expect_range(7, 93);
     clear_status(3'b010);
     wait_drained(5000);
     check("restart from the aborted wait after clearing ITE", (expected.size() == 0) && (st_iq_head == 15'd100));
+
+
+    // A timeout drops a fenced wait still held for the scoreboard, clears the fence hold and
+    // moves the head to that wait
+    configure(52'h00000_78000, 4'd8);
+    full_reset();
+    for (int index = 0; index < 40; index++)
+      ring[index] = random_good_descriptor(1'b0);
+    for (int index = 0; index < 10; index++) begin
+      ring[index][3:0] = 4'h1;
+      ring[index][5:4] = 2'd2;
+    end
+    ring[10] = '0;
+    ring[10][3:0] = 4'h5;
+    ring[10][6] = 1'b1;
+    alloc_blocked = 1'b1;
+    expect_range(0, 11);
+    cfg_iq_tail <= 15'd40;
+    cfg_iq_en <= 1'b1;
+    step(200);
+    check("fenced wait held for the scoreboard", alloc_valid && alloc_wait && (alloc_index == 15'd10) && (dispatch_count == 10));
+    expected.delete();
+    sb_timeout <= 1'b1;
+    step(1);
+    sb_timeout <= 1'b0;
+    step(3);
+    alloc_blocked = 1'b0;
+    step(50);
+    check("held wait dropped at the timeout", (dispatch_count == 10) && (mismatches == 0));
+    check("head at the dropped wait", (st_iq_head == 15'd10) && (st_iq_err == {3'd5, 1'b0, 15'd10}));
+    expect_range(10, 30);
+    clear_status(3'b010);
+    wait_drained(5000);
+    check("restart runs the wait again and passes its fence", (expected.size() == 0) && (st_iq_head == 15'd40));
+
+    // Disabling the queue reports it stopped once the fetched descriptors are used up
+    check("running queue not reported stopped", !st_iq_stopped);
+    cfg_iq_en <= 1'b0;
+    step(10);
+    check("disabled and drained queue reported stopped", st_iq_stopped && (st_status == 3'd0));
 
     // Engine reset in mid-burst: the channel finishes, sinks owed beats, then reports idle
     configure(52'h00000_80000, 4'd10);
