@@ -1,0 +1,2062 @@
+#!/usr/bin/env python3
+"""Transaction-level reference model of buxton_iqe, and the generator of the bench's cases."""
+
+import argparse
+import os
+import random
+import sys
+
+MASK256 = (1 << 256) - 1
+
+# Registers
+ID = 0x000
+CAP = 0x004
+CTRL = 0x008
+STATUS = 0x00C
+IQ_BASE_LO = 0x010
+IQ_BASE_HI = 0x014
+IQ_SIZE = 0x018
+IQ_HEAD = 0x01C
+IQ_TAIL = 0x020
+IQ_ERR = 0x024
+ATS_TIMEOUT = 0x028
+RP_BUS = (0x030, 0x034, 0x038, 0x03C)
+PRQ_BASE_LO = 0x040
+PRQ_BASE_HI = 0x044
+PRQ_SIZE = 0x048
+PRQ_HEAD = 0x04C
+PRQ_TAIL = 0x050
+FLT_BASE_LO = 0x060
+FLT_BASE_HI = 0x064
+FLT_SIZE = 0x068
+FLT_HEAD = 0x06C
+FLT_TAIL = 0x070
+TO_INFO = 0x074
+TO_ADDR_LO = 0x078
+TO_ADDR_HI = 0x07C
+EV_GROUP = (0x080, 0x090, 0x0A0)
+UNMATCHED = 0x0C0
+DROPPED = 0x0C4
+
+ID_VALUE = 0x49514501
+CAP_FIXED = (4 << 8) | (4 << 12) | (8 << 16)
+UNUSED_OFFSETS = (0x02C, 0x054, 0x058, 0x05C, 0x0B0, 0x0BC, 0x0C8, 0x100, 0x7FC, 0xFFC)
+
+# Writable bits of the configuration registers, which a core reset keeps
+CONFIG_MASKS = {
+    IQ_BASE_LO: 0xFFFFF000, IQ_BASE_HI: 0xFFFFFFFF, IQ_SIZE: 0xF, ATS_TIMEOUT: 0x7F,
+    RP_BUS[0]: 0x8000FFFF, RP_BUS[1]: 0x8000FFFF, RP_BUS[2]: 0x8000FFFF, RP_BUS[3]: 0x8000FFFF,
+    PRQ_BASE_LO: 0xFFFFF000, PRQ_BASE_HI: 0xFFFFFFFF, PRQ_SIZE: 0xF,
+    FLT_BASE_LO: 0xFFFFF000, FLT_BASE_HI: 0xFFFFFFFF, FLT_SIZE: 0xF,
+}
+for _group in EV_GROUP:
+    CONFIG_MASKS[_group + 0x0] = 0xFFFFFFFF
+    CONFIG_MASKS[_group + 0x4] = 0xFFFFFFFF
+    CONFIG_MASKS[_group + 0x8] = 0xFFFFFFFF
+
+# STATUS bits
+IQE, ITE, IFE, PRO, FLTO, WRE = 1, 2, 4, 8, 16, 32
+ERROR_BITS = IQE | ITE | IFE
+IQ_STOPPED = 1 << 8
+
+# Causes in IQ_ERR
+CAUSE_UNKNOWN, CAUSE_MALFORMED, CAUSE_NO_PORT, CAUSE_FETCH, CAUSE_TIMEOUT = 1, 2, 3, 4, 5
+
+# Event sources
+EV_FAULT, EV_PRQ, EV_COMPLETION = 0, 1, 2
+
+# Bench commands; tb/buxton_iqe_tb.sv decodes the same numbers
+OP = dict(
+    END=0x00, WAIT=0x01, QUIET=0x02, COUNT=0x03, MARK=0x04, CFG=0x05, HEADER=0x06,
+    RW=0x10, RR=0x11, RPOLL=0x12, RW_ASYNC=0x13, LITE_SYNC=0x14, PROBE_WRITE=0x15,
+    MEMW=0x20, AXI_CFG=0x22, AXI_ERR=0x23,
+    EXP_ATS=0x30, EXP_IOTLB=0x31, EXP_PRS=0x32, EXP_STATUS=0x33, EXP_PRQREC=0x34,
+    EXP_FLTREC=0x35, RING_CFG=0x36, EV_CFG=0x37, EV_COUNT=0x38, EV_ZERO=0x39,
+    EXP_EXCLUDE=0x3A,
+    CPL=0x40, CPL_SEQS=0x41, RP_CFG=0x42, RP_SILENT=0x43, PRQ=0x44, PRS_CFG=0x45, FLT=0x46,
+    SLICE_CFG=0x47, CPL_DUP=0x48, CPL_SAVE=0x49, CPL_SAVED=0x4A,
+    LK=0x50,
+    RESET=0x60, RESET_ASSERT=0x61, RESET_RELEASE=0x62,
+    MEASURE=0x70,
+)
+FORMAT_VERSION = 4
+
+# COUNT counters
+CNT_ATS, CNT_IOTLB, CNT_STATUS, CNT_PRQREC, CNT_FLTREC, CNT_EVENT, CNT_PRS, CNT_ACK = range(8)
+COUNT_SNAP = 1
+
+# CFG keys
+CFG_ATS_TIMEOUT, CFG_WATCHDOG = 1, 2
+
+# AXI_CFG keys
+AXI_READ_LATENCY, AXI_ARREADY, AXI_RVALID, AXI_AWREADY, AXI_WREADY, AXI_B_LATENCY, AXI_BVALID = range(7)
+
+# RP_CFG keys
+RP_ATS_READY, RP_AUTO, RP_DELAY, RP_COALESCE = range(4)
+
+# SLICE_CFG keys
+SL_READY, SL_ACK_DELAY, SL_FLT_GAP = range(3)
+
+# MEASURE kinds
+MEAS_DEVTLB, MEAS_DECODE, MEAS_LOOKUP = range(3)
+
+# Expectation flags
+XF_MAY_DROP = 1 << 0
+XF_FENCE = 1 << 1
+XF_GHOST = 1 << 2
+XF_EVENT = 1 << 3
+XF_LK_IDLE = 1 << 4
+
+RESET_CORE, RESET_LITE, RESET_JOINT = 1, 2, 3
+SLVERR = 2
+ANY_RESPONSE = 3
+ALL = 0xFF
+
+
+def field(value, low, width):
+    return (value & ((1 << width) - 1)) << low
+
+
+def bits(value, low, width):
+    return (value >> low) & ((1 << width) - 1)
+
+
+# Descriptors
+
+USED_FIELDS = {
+    0x1: [(0, 6), (16, 32)],
+    0x2: [(0, 6), (16, 16), (64, 7), (76, 52)],
+    0x3: [(0, 4), (16, 16), (64, 1), (76, 52)],
+    0x5: [(0, 7), (32, 32), (66, 62)],
+    0x6: [(0, 6), (16, 36), (64, 7), (76, 52)],
+    0x7: [(0, 6), (16, 36)],
+    0x8: [(0, 5), (16, 36), (64, 1), (76, 52)],
+    0x9: [(0, 4), (16, 37), (60, 13)],
+}
+
+
+def reserved_mask(kind):
+    used = 0
+    for low, width in USED_FIELDS.get(kind, [(0, 4)]):
+        used |= field(-1, low, width)
+    return MASK256 & ~used
+
+
+def desc_cc(gran, did, sid=0):
+    return 0x1 | field(gran, 4, 2) | field(did, 16, 16) | field(sid, 32, 16)
+
+
+def desc_iotlb(gran, did, am=0, ih=0, addr=0):
+    return (0x2 | field(gran, 4, 2) | field(did, 16, 16) | field(am, 64, 6) | field(ih, 70, 1)
+            | field(addr, 76, 52))
+
+
+def desc_devtlb(devid, addr, size=0):
+    return 0x3 | field(devid, 16, 16) | field(size, 64, 1) | field(addr, 76, 52)
+
+
+def desc_wait(data, addr, status_write=1, event=0, fence=0):
+    return (0x5 | field(event, 4, 1) | field(status_write, 5, 1) | field(fence, 6, 1)
+            | field(data, 32, 32) | field(addr >> 2, 66, 62))
+
+
+def desc_piotlb(gran, did, pasid, am=0, ih=0, addr=0):
+    return (0x6 | field(gran, 4, 2) | field(did, 16, 16) | field(pasid, 32, 20) | field(am, 64, 6)
+            | field(ih, 70, 1) | field(addr, 76, 52))
+
+
+def desc_pc(gran, did, pasid=0):
+    return 0x7 | field(gran, 4, 2) | field(did, 16, 16) | field(pasid, 32, 20)
+
+
+def desc_pdevtlb(devid, pasid, addr, size=0, global_bit=0):
+    return (0x8 | field(global_bit, 4, 1) | field(devid, 16, 16) | field(pasid, 32, 20)
+            | field(size, 64, 1) | field(addr, 76, 52))
+
+
+def desc_pgr(devid, group, code=0, pasid=0, pasid_present=0):
+    return (0x9 | field(devid, 16, 16) | field(pasid, 32, 20) | field(pasid_present, 52, 1)
+            | field(code, 60, 4) | field(group, 64, 9))
+
+
+class Script:
+    """Command stream of one bench run, one 512-bit word a line."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.words = []
+
+    def cmd(self, op, unit=0, flags=0, a=0, b=0, c=0, d=0, data=0, note=None):
+        word = ((OP[op] & 0xFF) | field(unit, 8, 8) | field(flags, 16, 16) | field(a, 32, 32)
+                | field(b, 64, 64) | field(c, 128, 64) | field(d, 192, 64) | field(data, 256, 256))
+        self.words.append((word, note))
+
+    def text(self):
+        lines = ['// Generated by model/iqe_ref.py for the run +test=%s (seed %d). Do not edit;'
+                 % (self.name, self.seed),
+                 '// run "python3 model/iqe_ref.py --out tests/cases" to regenerate.']
+        for word, note in self.words:
+            if note:
+                lines.append('// ' + note)
+            lines.append('%0128x' % word)
+        return '\n'.join(lines) + '\n'
+
+
+class Request:
+    """A device-TLB invalidation from its allocation to its completion."""
+
+    def __init__(self, seq, port, devid, itag, entry, auto, silent):
+        self.seq = seq
+        self.port = port
+        self.devid = devid
+        self.itag = itag
+        self.entry = entry
+        self.auto = auto
+        self.silent = silent
+        self.state = 'pending'
+        self.addr = 0
+
+
+class Wait:
+    def __init__(self, index, desc, deps, devtlb_before, iotlb_before):
+        self.index = index
+        self.event = bits(desc, 4, 1)
+        self.status_write = bits(desc, 5, 1)
+        self.fence = bits(desc, 6, 1)
+        self.data = bits(desc, 32, 32)
+        self.addr = bits(desc, 66, 62) << 2
+        self.deps = set(deps)
+        self.devtlb_before = devtlb_before
+        self.iotlb_before = iotlb_before
+        self.lk_idle = False
+
+
+class Event:
+    """One event source: one message in flight, later raises held as pending."""
+
+    def __init__(self):
+        self.mask = 1
+        self.pending = 0
+        self.in_flight = 0
+        self.messages = 0
+
+    def raise_event(self):
+        if self.in_flight or self.mask:
+            self.pending = 1
+        else:
+            self.in_flight = 1
+            self.messages += 1
+
+    def complete(self):
+        self.in_flight = 0
+        self.retry()
+
+    def retry(self):
+        if self.pending and not self.in_flight and not self.mask:
+            self.pending = 0
+            self.in_flight = 1
+            self.messages += 1
+
+    def ctrl(self):
+        return self.mask | (self.pending << 1) | (self.in_flight << 2)
+
+
+class Cache:
+    """A cache at transaction level. Each key is present, absent, or maybe present."""
+
+    def __init__(self, pasid_cache):
+        self.pasid_cache = pasid_cache
+        self.present = {}
+        self.maybe = {}
+        self.unknown = {}
+        self.walks = []
+        self.epoch = 0
+        self.epoch_low = 0
+
+    def set_of(self, key):
+        sid, pasid = key
+        if self.pasid_cache:
+            return (pasid ^ sid) & 0xFF
+        return sid & 0xFF
+
+    def expect(self, key):
+        """Hit mode (0 miss, 1 hit, 2 either, 3 unchecked) and the data of a hit."""
+        if key in self.unknown:
+            return 3, 0
+        if key in self.present:
+            did, data = self.present[key]
+            if any(match(key, did) for _, match in self.walks):
+                return 2, data
+            return 1, data
+        if key in self.maybe:
+            return 2, self.maybe[key][1]
+        return 0, 0
+
+    def occupants(self, key):
+        target = self.set_of(key)
+        keys = set(self.present) | set(self.maybe) | set(self.unknown)
+        return [k for k in keys if k != key and self.set_of(k) == target]
+
+    def fill(self, key, did, data, epoch):
+        settled = not self.walks
+        if settled and epoch != self.epoch:
+            return
+        if not settled and not (self.epoch_low <= epoch <= self.epoch):
+            return
+        certain = settled
+        if key in self.present or key in self.maybe or key in self.unknown:
+            if certain and key in self.present:
+                self.present[key] = (did, data)
+                return
+            if not certain:
+                dids = set(self.unknown.get(key, set())) | {did}
+                for table in (self.present, self.maybe):
+                    if key in table:
+                        dids.add(table.pop(key)[0])
+                self.unknown[key] = dids
+                return
+        if len(self.occupants(key)) >= 4:
+            for other in self.occupants(key):
+                if other in self.present:
+                    self.maybe[other] = self.present.pop(other)
+        self.maybe.pop(key, None)
+        self.unknown.pop(key, None)
+        if certain:
+            self.present[key] = (did, data)
+        else:
+            self.maybe[key] = (did, data)
+
+    def invalidate(self, match, serial):
+        self.epoch += 1
+        self.walks.append((serial, match))
+
+    def settle(self, mark):
+        """Every walk decoded before the descriptor numbered mark has finished."""
+        remaining = []
+        for serial, match in self.walks:
+            if serial >= mark:
+                remaining.append((serial, match))
+                continue
+            for key in list(self.present):
+                if match(key, self.present[key][0]):
+                    del self.present[key]
+            for key in list(self.maybe):
+                if match(key, self.maybe[key][0]):
+                    del self.maybe[key]
+            for key in list(self.unknown):
+                if all(match(key, did) for did in self.unknown[key]):
+                    del self.unknown[key]
+        self.walks = remaining
+        self.epoch_low = self.epoch - len(remaining)
+
+    def clear(self):
+        self.present = {}
+        self.maybe = {}
+        self.unknown = {}
+        self.walks = []
+
+
+class Model:
+    """The engine as software and the devices see it, between the bench's barriers.
+
+    Every method that changes what the engine will do runs the model first and
+    emits the expectations it produces, then emits the stimulus, so that the
+    bench holds each expectation before the outcome can appear.
+    """
+
+    def __init__(self, script, rng):
+        self.s = script
+        self.rng = rng
+        self.junk = True
+        self.sb_entries = 128
+        self.seq = 0
+        self.iotlb_seq = 0
+        self.requests = {}
+        self.memory = {}
+        self.fetch_errors = set()
+        self.may_drop = False
+        self.serial = 0
+        self.status_mark = 0
+        self.ghost_next = 0
+        self.next_wait_lk_idle = False
+        self.status_slot = 0
+        self.confirmed_head = 0
+        self.power_on()
+
+    # Resets
+
+    def power_on(self):
+        self.config = {reg: 0 for reg in CONFIG_MASKS}
+        self.config[ATS_TIMEOUT] = 16
+        self.caches = [Cache(False), Cache(True)]
+        self.port_auto = [True] * 4
+        self.silent = set()
+        self.core_clear()
+
+    def core_clear(self):
+        self.ctrl = 0
+        self.status = 0
+        self.head = 0
+        self.tail = 0
+        self.iq_err = 0
+        self.to_info = 0
+        self.to_addr = 0
+        self.to_info_mask = 0xFFFFFFFF
+        self.stopped = False
+        self.confirmed_head = 0
+        self.prq_head = 0
+        self.prq_tail = 0
+        self.flt_head = 0
+        self.flt_tail = 0
+        self.unmatched = 0
+        self.dropped_prq = 0
+        self.dropped_flt = 0
+        self.events = [Event(), Event(), Event()]
+        self.entries = [None] * self.sb_entries
+        self.waits = []
+        self.fence_wait = None
+        self.fence_deps = None
+        self.exact = True
+        for request in self.requests.values():
+            if request.state in ('pending', 'reserved'):
+                request.state = 'stale'
+
+    def core_reset(self, hold=120, probes=None):
+        """A core reset alone. probes() emits accesses made while the reset is held."""
+        s = self.s
+        s.cmd('RESET_ASSERT', unit=RESET_CORE, note='core reset')
+        s.cmd('WAIT', a=hold // 2)
+        if probes:
+            probes()
+        s.cmd('WAIT', a=hold // 2)
+        quarantine = 2 * (self.timeout_units() + 1) * 4096
+        s.cmd('RESET_RELEASE', unit=RESET_CORE, b=quarantine)
+        self.core_clear()
+        for cache in self.caches:
+            cache.clear()
+            cache.epoch = (cache.epoch + 1) & 0xFF
+            cache.epoch_low = cache.epoch
+        return quarantine
+
+    def lite_clear(self):
+        """The register domain's reset returns every register to its reset value."""
+        self.config = {reg: 0 for reg in CONFIG_MASKS}
+        self.config[ATS_TIMEOUT] = 16
+        self.ctrl = 0
+        self.status = 0
+        self.tail = 0
+        self.iq_err = 0
+        self.to_info = 0
+        self.to_addr = 0
+        self.stopped = False
+        self.prq_head = 0
+        self.prq_tail = 0
+        self.flt_head = 0
+        self.flt_tail = 0
+        self.unmatched = 0
+        self.dropped_prq = 0
+        self.dropped_flt = 0
+        self.events = [Event(), Event(), Event()]
+
+    # Register access
+
+    def write(self, reg, value, resp=0, strobe=0xF, note=None):
+        self.s.cmd('RW', unit=strobe, flags=resp, a=reg, b=value & 0xFFFFFFFF, note=note)
+
+    def read(self, reg, expected, mask=0xFFFFFFFF, note=None):
+        self.s.cmd('RR', a=reg, b=mask, c=expected & mask, note=note)
+
+    def config_write(self, reg, value):
+        self.config[reg] = value & CONFIG_MASKS[reg]
+        self.write(reg, value)
+        if reg == ATS_TIMEOUT:
+            self.s.cmd('CFG', unit=CFG_ATS_TIMEOUT, a=self.timeout_units())
+
+    def timeout_units(self):
+        return max(1, self.config[ATS_TIMEOUT] & 0x7F)
+
+    def ring_log2(self, reg):
+        return max(4, self.config[reg] & 0xF)
+
+    def base(self, low_reg):
+        return (self.config[low_reg + 4] << 32) | self.config[low_reg]
+
+    def ev_addr(self, source):
+        return self.base(EV_GROUP[source]) & ~3
+
+    def ev_data(self, source):
+        return self.config[EV_GROUP[source] + 8]
+
+    def register_value(self, reg):
+        if reg == IQ_SIZE:
+            return max(4, self.config[reg] & 0xF)
+        if reg == ATS_TIMEOUT:
+            return self.timeout_units()
+        if reg in CONFIG_MASKS:
+            return self.config[reg]
+        table = {
+            ID: ID_VALUE, CAP: CAP_FIXED, CTRL: self.ctrl,
+            STATUS: self.status | (IQ_STOPPED if self.stopped else 0),
+            IQ_HEAD: self.head, IQ_TAIL: self.tail, IQ_ERR: self.iq_err,
+            PRQ_HEAD: self.prq_head, PRQ_TAIL: self.prq_tail,
+            FLT_HEAD: self.flt_head, FLT_TAIL: self.flt_tail, TO_INFO: self.to_info,
+            TO_ADDR_LO: (self.to_addr << 12) & 0xFFFFFFFF, TO_ADDR_HI: (self.to_addr >> 20) & 0xFFFFFFFF,
+            UNMATCHED: min(self.unmatched, 0xFFFF),
+            DROPPED: min(self.dropped_prq, 0xFFFF) | (min(self.dropped_flt, 0xFFFF) << 16),
+        }
+        for source, group in enumerate(EV_GROUP):
+            table[group + 0xC] = self.events[source].ctrl()
+        return table.get(reg, 0)
+
+    def check(self, reg, mask=0xFFFFFFFF, note=None):
+        if reg == CAP:
+            mask &= 0xFFFFFF00
+        if reg == IQ_ERR and (self.iq_err >> 16) == CAUSE_TIMEOUT:
+            # The interface does not say which index a timeout records
+            mask &= 0xFFFF0000
+        if reg == TO_INFO:
+            mask &= self.to_info_mask
+        if reg == STATUS and not (self.ctrl & 1):
+            # Whether a disabled queue counts as stopped is not specified
+            mask &= ~IQ_STOPPED
+        if reg in (PRQ_SIZE, FLT_SIZE) and (self.config[reg] & 0xF) < 4:
+            # Only IQ_SIZE is specified to read small values as 4
+            mask &= 0xFFFFFFF0
+        self.read(reg, self.register_value(reg), mask, note)
+
+    def check_core(self, skip=()):
+        for reg in (CTRL, STATUS, IQ_HEAD, IQ_TAIL, IQ_ERR, PRQ_HEAD, PRQ_TAIL, FLT_HEAD, FLT_TAIL,
+                    TO_INFO, TO_ADDR_LO, TO_ADDR_HI, UNMATCHED, DROPPED):
+            if reg not in skip:
+                self.check(reg)
+        self.check_events()
+
+    def check_events(self):
+        for source, group in enumerate(EV_GROUP):
+            self.check(group + 0xC)
+            self.s.cmd('EV_COUNT', unit=source, a=self.events[source].messages)
+
+    def check_config(self):
+        for reg in sorted(CONFIG_MASKS):
+            if reg in (EV_GROUP[0], EV_GROUP[1], EV_GROUP[2]):
+                self.check(reg, mask=0xFFFFFFFC)
+            else:
+                self.check(reg)
+
+    # Setup
+
+    def setup(self, iq_log2=8, prq_log2=6, flt_log2=6, timeout=16, enable=True):
+        s = self.s
+        s.cmd('MARK', a=0x5E7, note='setup')
+        self.config_write(IQ_BASE_LO, 0x0010_0000)
+        self.config_write(IQ_BASE_HI, 0x1)
+        self.config_write(IQ_SIZE, iq_log2)
+        self.config_write(ATS_TIMEOUT, timeout)
+        for port in range(4):
+            first = 0x10 + port * 0x20
+            self.config_write(RP_BUS[port], (1 << 31) | ((first + 0xF) << 8) | first)
+        self.config_write(PRQ_BASE_LO, 0x0040_0000)
+        self.config_write(PRQ_BASE_HI, 0x2)
+        self.config_write(PRQ_SIZE, prq_log2)
+        self.config_write(FLT_BASE_LO, 0x0080_0000)
+        self.config_write(FLT_BASE_HI, 0x3)
+        self.config_write(FLT_SIZE, flt_log2)
+        for source, group in enumerate(EV_GROUP):
+            self.config_write(group + 0x0, 0x0C00_0000 + source * 0x40)
+            self.config_write(group + 0x4, 0x5)
+            self.config_write(group + 0x8, 0xE000_0000 | (source << 8) | self.rng.getrandbits(8))
+            s.cmd('EV_CFG', unit=source, b=self.ev_addr(source), c=self.ev_data(source))
+        self.ring_cfg()
+        if enable:
+            for source in range(3):
+                self.ev_ctrl(source, mask=0)
+            self.set_ctrl(7)
+
+    def ring_cfg(self):
+        self.s.cmd('RING_CFG', unit=0, a=self.ring_log2(PRQ_SIZE), b=self.base(PRQ_BASE_LO), c=self.prq_tail)
+        self.s.cmd('RING_CFG', unit=1, a=self.ring_log2(FLT_SIZE), b=self.base(FLT_BASE_LO), c=self.flt_tail)
+        self.s.cmd('RING_CFG', unit=2, a=self.ring_log2(IQ_SIZE), b=self.base(IQ_BASE_LO), c=self.head)
+
+    def port_of(self, devid):
+        bus = devid >> 8
+        for port in range(4):
+            value = self.config[RP_BUS[port]]
+            if value >> 31 and (value & 0xFF) <= bus <= ((value >> 8) & 0xFF):
+                return port
+        return None
+
+    @staticmethod
+    def device(port, number):
+        """Device number (0 to 127) on a port of the standard bus ranges."""
+        return ((0x10 + port * 0x20 + (number // 8)) << 8) | (((number % 8) << 3) | 1)
+
+    def set_root_port(self, port, key, value):
+        if key == RP_AUTO:
+            ports = range(4) if port == ALL else [port]
+            for p in ports:
+                self.port_auto[p] = bool(value)
+        self.s.cmd('RP_CFG', unit=port, a=key, b=value)
+
+    def set_silent(self, devid, silent=True):
+        if silent:
+            self.silent.add(devid)
+        else:
+            self.silent.discard(devid)
+        self.s.cmd('RP_SILENT', a=devid, b=1 if silent else 0)
+
+    def ev_ctrl(self, source, mask=None, complete=False):
+        event = self.events[source]
+        value = event.mask if mask is None else mask
+        if complete:
+            value |= 1 << 31
+        event.mask = value & 1
+        if complete:
+            event.complete()
+        else:
+            event.retry()
+        self.write(EV_GROUP[source] + 0xC, value)
+
+    def set_ctrl(self, value):
+        self.ctrl = value & 7
+        self.run(lambda: self.write(CTRL, value))
+
+    # The decode loop
+
+    def ring_size(self):
+        return 1 << self.ring_log2(IQ_SIZE)
+
+    def submit(self, descs, junk=None, note=None):
+        """Write descriptors at the tail, run the model, then move the tail."""
+        junk = self.junk if junk is None else junk
+        if (self.tail - self.confirmed_head) % self.ring_size() + len(descs) > self.ring_size() - 2:
+            self.quiet(note='room in the ring')
+        assert len(descs) < self.ring_size() - 2
+        for desc in descs:
+            if junk:
+                desc |= self.rng.getrandbits(256) & reserved_mask(desc & 0xF)
+            self.store(self.tail, desc)
+            self.tail = (self.tail + 1) % self.ring_size()
+        self.run(lambda: self.write(IQ_TAIL, self.tail, note=note))
+
+    def store(self, index, desc):
+        self.memory[index] = desc
+        self.s.cmd('MEMW', b=self.base(IQ_BASE_LO) + 32 * index, data=desc)
+
+    def run(self, stimulus):
+        self.decode()
+        stimulus()
+
+    def decode(self):
+        while True:
+            self.retire_waits()
+            start = (self.head, self.serial)
+            while (self.ctrl & 1) and not self.stopped and self.head != self.tail and self.fence_wait is None:
+                if self.head in self.fetch_errors:
+                    self.error(IFE, CAUSE_FETCH)
+                    break
+                if not self.decode_one(self.memory.get(self.head, 0)):
+                    break
+                self.serial += 1
+                self.head = (self.head + 1) % self.ring_size()
+            self.retire_waits()
+            if (self.head, self.serial) == start:
+                break
+
+    def error(self, bit, cause):
+        if not (self.status & ERROR_BITS):
+            self.iq_err = self.head | (cause << 16)
+        newly = not (self.status & bit)
+        self.status |= bit
+        self.stopped = True
+        if newly:
+            self.events[EV_FAULT].raise_event()
+
+    def fence_fields(self):
+        flags = XF_MAY_DROP if self.may_drop else 0
+        if self.fence_deps is None:
+            return flags, 0
+        return flags | XF_FENCE, self.fence_deps[0] | (self.fence_deps[1] << 24)
+
+    def decode_one(self, desc):
+        kind = desc & 0xF
+        gran = bits(desc, 4, 2)
+        flags, deps = self.fence_fields()
+        if kind in (0x1, 0x7):
+            if gran == 0:
+                self.error(IQE, CAUSE_MALFORMED)
+                return False
+            did = bits(desc, 16, 16)
+            if kind == 0x1:
+                sid = bits(desc, 32, 16)
+                matches = {1: lambda key, d: True, 2: lambda key, d: d == did,
+                           3: lambda key, d: d == did and key[0] == sid}
+                self.caches[0].invalidate(matches[gran], self.serial)
+            else:
+                pasid = bits(desc, 32, 20)
+                matches = {1: lambda key, d: True, 2: lambda key, d: d == did,
+                           3: lambda key, d: d == did and key[1] == pasid}
+                self.caches[1].invalidate(matches[gran], self.serial)
+            return True
+        if kind in (0x2, 0x6):
+            am = bits(desc, 64, 6)
+            if (kind == 0x2 and gran == 0) or (kind == 0x6 and gran in (0, 2)) or (gran == 3 and am > 52):
+                self.error(IQE, CAUSE_MALFORMED)
+                return False
+            did, ih, addr = bits(desc, 16, 16), bits(desc, 70, 1), bits(desc, 76, 52)
+            pasid_en = 1 if kind == 0x6 else 0
+            pasid = bits(desc, 32, 20) if pasid_en else 0
+            if gran != 3:
+                am, addr = 0, 0
+            checks = (0 if (gran == 1 and not pasid_en) else 1) | (pasid_en << 1) | ((1 if gran == 3 else 0) << 2)
+            a = gran | (pasid_en << 2) | (ih << 3) | (am << 8) | (did << 16)
+            self.s.cmd('EXP_IOTLB', unit=checks, flags=flags, a=a, b=addr, c=pasid | (self.head << 32), d=deps)
+            self.iotlb_seq += 1
+            return True
+        if kind in (0x3, 0x8):
+            devid = bits(desc, 16, 16)
+            port = self.port_of(devid)
+            if port is None:
+                self.error(IQE, CAUSE_NO_PORT)
+                return False
+            return self.allocate(desc, kind, port, devid, flags, deps)
+        if kind == 0x5:
+            if len(self.waits) >= 4:
+                return False
+            deps_now = [r.seq for r in self.requests.values() if r.state == 'pending']
+            wait = Wait(self.head, desc, deps_now, self.seq, self.iotlb_seq)
+            wait.may_drop = self.may_drop
+            wait.serial = self.serial
+            wait.lk_idle = self.next_wait_lk_idle
+            self.next_wait_lk_idle = False
+            self.waits.append(wait)
+            if wait.fence:
+                self.fence_wait = wait
+            self.retire_waits()
+            if self.fence_wait is not None:
+                self.serial += 1
+                self.head = (self.head + 1) % self.ring_size()
+                return False
+            return True
+        if kind == 0x9:
+            devid = bits(desc, 16, 16)
+            port = self.port_of(devid)
+            if port is None:
+                self.error(IQE, CAUSE_NO_PORT)
+                return False
+            pasid, pasid_en = bits(desc, 32, 20), bits(desc, 52, 1)
+            code, group = bits(desc, 60, 4), bits(desc, 64, 9)
+            self.s.cmd('EXP_PRS', unit=port, flags=flags, a=devid | (code << 16) | (pasid_en << 20),
+                       b=pasid if pasid_en else 0, c=group | ((1 if pasid_en else 0) << 16), d=deps)
+            return True
+        self.error(IQE, CAUSE_UNKNOWN)
+        return False
+
+    def allocate(self, desc, kind, port, devid, flags, deps):
+        """Entry and ITag by the allocation rule while the model knows every entry, else left open.
+
+        While every entry in use is known and fewer than 48 are in use, the
+        outcome does not depend on SB_ENTRIES, so the ITag is exact.
+        """
+        auto = self.port_auto[port] and devid not in self.silent
+        live = [r for r in self.requests.values() if r.state in ('pending', 'reserved')]
+        entry = None
+        if self.exact and all(r.entry is not None for r in live):
+            held = {r.itag for r in live if r.devid == devid}
+            if len(held) >= 32:
+                return False
+            for index in range(self.sb_entries):
+                if self.entries[index] is None and (index % 32) not in held:
+                    entry = index
+                    break
+            if sum(1 for e in self.entries if e is not None) >= 47:
+                entry = None
+        if entry is None:
+            self.exact = False
+        itag = None if entry is None else entry % 32
+        request = Request(self.seq, port, devid, itag, entry, auto, devid in self.silent)
+        request.addr = bits(desc, 76, 52)
+        self.requests[self.seq] = request
+        self.seq += 1
+        if auto:
+            request.state = 'done'
+            request.entry = None
+            self.exact = False
+        elif entry is not None:
+            self.entries[entry] = request
+        exact = itag is not None
+        size = bits(desc, 64, 1)
+        pasid_en = 1 if kind == 0x8 else 0
+        pasid = bits(desc, 32, 20) if pasid_en else 0
+        global_bit = bits(desc, 4, 1) if pasid_en else 0
+        a = (devid | ((itag or 0) << 16) | ((0 if exact else 1) << 21) | (size << 22) | (pasid_en << 23)
+             | (global_bit << 24) | ((1 if request.silent else 0) << 25))
+        if self.ghost_next:
+            self.ghost_next -= 1
+            flags |= XF_GHOST
+        self.s.cmd('EXP_ATS', unit=port, flags=flags, a=a, b=request.addr,
+                   c=pasid | (self.head << 32), d=deps)
+        return True
+
+    def retire_waits(self):
+        while self.waits:
+            wait = self.waits[0]
+            if any(self.requests[seq].state == 'pending' for seq in wait.deps):
+                break
+            self.waits.pop(0)
+            if wait.status_write:
+                if not wait.may_drop:
+                    self.status_mark = max(self.status_mark, wait.serial)
+                flags = (XF_FENCE if wait.fence else 0) | (XF_EVENT if wait.event else 0)
+                flags |= (XF_LK_IDLE if wait.lk_idle else 0) | (XF_MAY_DROP if wait.may_drop else 0)
+                self.s.cmd('EXP_STATUS', flags=flags, b=wait.addr, c=wait.data,
+                           d=wait.devtlb_before | (wait.iotlb_before << 24))
+            if wait.event:
+                self.events[EV_COMPLETION].raise_event()
+            if wait is self.fence_wait:
+                self.fence_wait = None
+                self.fence_deps = (wait.devtlb_before, wait.iotlb_before)
+
+    # Completions
+
+    def complete(self, seqs, separate=False, note=None):
+        """The root port answers the given requests of one device, in one completion."""
+        for seq in seqs:
+            request = self.requests[seq]
+            if request.state in ('pending', 'reserved'):
+                if request.entry is not None and self.entries[request.entry] is request:
+                    self.entries[request.entry] = None
+                request.state = 'done'
+            elif request.state == 'done':
+                self.unmatched += 1
+        data = 0
+        for i, seq in enumerate(seqs):
+            data |= field(seq, 32 * i, 32)
+        self.run(lambda: self.s.cmd('CPL_SEQS', flags=1 if separate else 0, a=len(seqs), data=data, note=note))
+
+    def duplicate(self, seq, note=None):
+        """A second copy of the completion that answered seq, which clears nothing."""
+        self.unmatched += 1
+        self.s.cmd('CPL_DUP', a=seq, note=note)
+
+    def raw_completion(self, port, cid, itags, note=None):
+        """A made-up completion; the model works out which entries it clears."""
+        cleared = False
+        for index, request in enumerate(self.entries):
+            if (request is not None and request.port == port and request.devid == cid
+                    and (itags >> (index % 32)) & 1):
+                self.entries[index] = None
+                request.state = 'done'
+                cleared = True
+        if not cleared:
+            self.unmatched += 1
+        self.run(lambda: self.s.cmd('CPL', unit=port, a=cid, b=itags, note=note))
+
+    def timeout(self, seqs):
+        """The bench has seen ITE and waited long enough for every listed entry to time out."""
+        first = True
+        aborted_index = None
+        for seq in seqs:
+            request = self.requests[seq]
+            request.state = 'reserved'
+            if first and not (self.status & ERROR_BITS):
+                self.iq_err = CAUSE_TIMEOUT << 16
+                self.to_info = request.devid | (request.port << 16) | ((request.itag or 0) << 18)
+                self.to_info_mask = 0xFFFFFFFF if request.itag is not None else 0xFF83FFFF
+                self.to_addr = request.addr
+            if not (self.status & ITE):
+                self.events[EV_FAULT].raise_event()
+            self.status |= ITE
+            self.stopped = True
+            first = False
+            for position, wait in enumerate(self.waits):
+                if seq in wait.deps:
+                    if aborted_index is None:
+                        aborted_index = wait.index
+                    del self.waits[position:]
+                    break
+            self.s.cmd('EXP_EXCLUDE', a=seq)
+        if aborted_index is not None:
+            self.head = aborted_index
+        if self.fence_wait is not None and self.fence_wait not in self.waits:
+            self.fence_wait = None
+        self.confirmed_head = self.head
+        self.s.cmd('RING_CFG', unit=2, a=self.ring_log2(IQ_SIZE), b=self.base(IQ_BASE_LO), c=self.head)
+
+    def release(self, seq):
+        """A reserved entry has passed its second period."""
+        request = self.requests[seq]
+        if request.state == 'reserved':
+            request.state = 'released'
+            if request.entry is not None and self.entries[request.entry] is request:
+                self.entries[request.entry] = None
+
+    # Register writes that affect decode
+
+    def clear_status(self, bits_to_clear, note=None):
+        self.status &= ~bits_to_clear
+        if self.stopped and not (self.status & ERROR_BITS):
+            self.stopped = False
+        self.run(lambda: self.write(STATUS, bits_to_clear, note=note))
+
+    def write_head(self, value):
+        if not (self.ctrl & 1) or self.stopped:
+            self.head = value & 0x7FFF
+        self.write(IQ_HEAD, value)
+
+    def write_prq_head(self, value):
+        self.prq_head = value
+        self.write(PRQ_HEAD, value)
+
+    def write_flt_head(self, value):
+        self.flt_head = value
+        self.write(FLT_HEAD, value)
+
+    # Page requests and faults
+
+    def page_request(self, port, devid, addr, group, last=0, pasid=0, pasid_en=0, read=1, write=0,
+                     execute=0, priv=0, note=None):
+        record = (devid | field(pasid, 16, 20) | field(pasid_en, 36, 1) | field(read, 37, 1)
+                  | field(write, 38, 1) | field(execute, 39, 1) | field(priv, 40, 1) | field(last, 41, 1)
+                  | field(group, 42, 9) | field(port, 52, 2) | field(addr, 76, 52))
+        size = 1 << self.ring_log2(PRQ_SIZE)
+        enabled = (self.ctrl >> 1) & 1
+        if enabled and (self.prq_tail + 1) % size != self.prq_head:
+            self.s.cmd('EXP_PRQREC', unit=port, flags=XF_MAY_DROP if self.may_drop else 0, data=record)
+            self.prq_tail = (self.prq_tail + 1) % size
+            self.events[EV_PRQ].raise_event()
+        else:
+            self.dropped_prq += 1
+            if enabled:
+                self.status |= PRO
+            if last:
+                self.s.cmd('EXP_PRS', unit=port, a=devid | (pasid_en << 20) | (1 << 21),
+                           b=pasid if pasid_en else 0, c=group | (pasid_en << 16))
+        a = devid | (pasid_en << 16) | (read << 17) | (write << 18) | (execute << 19) | (priv << 20) | (last << 21)
+        self.s.cmd('PRQ', unit=port, a=a, b=addr, c=pasid, d=group, note=note)
+
+    def fault(self, slice_index, sid, addr, reason, pasid=0, pasid_en=0, write=0, execute=0, priv=0,
+              note=None):
+        record = (sid | field(pasid, 16, 20) | field(pasid_en, 36, 1) | field(write, 37, 1)
+                  | field(execute, 38, 1) | field(priv, 39, 1) | field(reason, 40, 8)
+                  | field(slice_index, 48, 3) | field(addr, 64, 52))
+        size = 1 << self.ring_log2(FLT_SIZE)
+        enabled = (self.ctrl >> 2) & 1
+        if enabled and (self.flt_tail + 1) % size != self.flt_head:
+            self.s.cmd('EXP_FLTREC', unit=slice_index, flags=XF_MAY_DROP if self.may_drop else 0, data=record)
+            self.flt_tail = (self.flt_tail + 1) % size
+            self.events[EV_FAULT].raise_event()
+        else:
+            self.dropped_flt += 1
+            if enabled:
+                self.status |= FLTO
+        a = sid | (pasid_en << 16) | (write << 17) | (execute << 18) | (priv << 19) | (reason << 24)
+        self.s.cmd('FLT', unit=slice_index, a=a, b=addr, c=pasid, note=note)
+
+    # Lookups and fills
+
+    def lookup(self, which, sid, pasid=0, ident=0, learn=False, expect=None, note=None):
+        cache = self.caches[which]
+        key = (sid, pasid if which else 0)
+        hit, data = cache.expect(key)
+        if expect is not None:
+            assert hit == expect, 'scenario expected hit mode %d, model has %d for %r' % (expect, hit, key)
+        c = hit | (cache.epoch_low << 8) | (cache.epoch << 16)
+        self.s.cmd('LK', unit=which << 1, flags=1 if learn else 0, a=sid | (ident << 16),
+                   b=pasid if which else 0, c=c, data=data, note=note)
+        return hit
+
+    def fill(self, which, sid, did, data, pasid=0, ident=0, epoch=None, note=None):
+        cache = self.caches[which]
+        key = (sid, pasid if which else 0)
+        epoch = cache.epoch if epoch is None else epoch & 0xFF
+        cache.fill(key, did, data, epoch)
+        self.s.cmd('LK', unit=(which << 1) | 1, a=sid | (ident << 16),
+                   b=(pasid if which else 0) | (did << 32), c=epoch, data=data, note=note)
+
+    # Barriers
+
+    def quiet(self, timeout=400000, note=None):
+        """Barrier: every expectation met and the ports idle. Walks behind a written status are done."""
+        self.s.cmd('QUIET', a=timeout, note=note)
+        self.confirmed_head = self.head
+        self.s.cmd('RING_CFG', unit=2, a=self.ring_log2(IQ_SIZE), b=self.base(IQ_BASE_LO), c=self.head)
+        live = [r for r in self.requests.values() if r.state in ('pending', 'reserved')]
+        self.exact = all(r.entry is not None for r in live)
+        for cache in self.caches:
+            cache.settle(self.status_mark)
+
+    def sync(self, lk_idle=False, note='sync'):
+        """A status-writing wait behind everything so far, then a barrier."""
+        self.next_wait_lk_idle = lk_idle
+        self.submit([desc_wait(self.rng.getrandbits(32), self.status_address())], note=note)
+        self.quiet()
+
+    def status_address(self):
+        self.status_slot += 1
+        return 0x4_0000_0000 + 0x40 * (self.status_slot % 4096)
+
+    def counter_snapshot(self):
+        self.s.cmd('COUNT', flags=COUNT_SNAP)
+
+    def wait_count(self, counter, delta, timeout=100000, note=None):
+        self.s.cmd('COUNT', unit=counter, a=delta, b=timeout, note=note)
+
+
+# Scenarios
+
+def start(name, seed):
+    script = Script(name, seed)
+    script.cmd('HEADER', a=FORMAT_VERSION, b=seed)
+    model = Model(script, random.Random('%s/%d' % (name, seed)))
+    model.check(ID)
+    model.check(CAP)
+    return script, model
+
+
+def finish(model):
+    model.quiet()
+    model.check_core()
+    model.s.cmd('END')
+    return model.s
+
+
+def reset_values(model, note='register reset values'):
+    model.s.cmd('MARK', a=0x4E5, note=note)
+    model.check(ID)
+    model.check(CAP)
+    model.check_config()
+    model.read(PRQ_SIZE, 0, mask=0xFFFFFFF0)
+    model.read(FLT_SIZE, 0, mask=0xFFFFFFF0)
+    model.check_core()
+    for offset in UNUSED_OFFSETS:
+        model.read(offset, 0)
+
+
+def register_access(model):
+    """Read-back of every configuration register, reserved bits, strobes and RO registers."""
+    s, rng = model.s, model.rng
+    s.cmd('MARK', a=0x4E6, note='register access')
+    for reg in sorted(CONFIG_MASKS):
+        value = rng.getrandbits(32)
+        model.config_write(reg, value)
+        model.check(reg, mask=0xFFFFFFFC if reg in EV_GROUP else 0xFFFFFFFF)
+    model.config_write(IQ_SIZE, 2)
+    model.check(IQ_SIZE)
+    model.config_write(ATS_TIMEOUT, 0)
+    model.check(ATS_TIMEOUT)
+    model.write(IQ_BASE_LO, 0xABCDE000, strobe=0x7)
+    model.write(IQ_BASE_LO, 0x12345000, strobe=0x0)
+    model.check(IQ_BASE_LO)
+    for reg in (ID, CAP, IQ_ERR, PRQ_TAIL, FLT_TAIL, TO_INFO, TO_ADDR_LO, TO_ADDR_HI, UNMATCHED, DROPPED):
+        model.write(reg, 0xFFFFFFFF)
+        model.check(reg)
+    for offset in UNUSED_OFFSETS:
+        model.write(offset, 0xFFFFFFFF)
+        model.read(offset, 0)
+    model.write(STATUS, 0x3F)
+    model.check(STATUS)
+    for group in EV_GROUP:
+        model.write(group + 0xC, 0x80000000)
+        model.write(group + 0xC, 0x0)
+        model.read(group + 0xC, 0)
+        model.write(group + 0xC, 0x7FFFFFFF)
+        model.read(group + 0xC, 1)
+    model.write(IQ_HEAD, 0x12)
+    model.head = 0x12
+    model.check(IQ_HEAD)
+    model.write(IQ_TAIL, 0x8012)
+    model.tail = 0x12
+    model.check(IQ_TAIL)
+    model.write(PRQ_HEAD, 0x7)
+    model.prq_head = 7
+    model.check(PRQ_HEAD)
+    model.write(FLT_HEAD, 0x9)
+    model.flt_head = 9
+    model.check(FLT_HEAD)
+    model.write(IQ_HEAD, 0)
+    model.head = 0
+    model.write(IQ_TAIL, 0)
+    model.tail = 0
+    model.write(PRQ_HEAD, 0)
+    model.prq_head = 0
+    model.write(FLT_HEAD, 0)
+    model.flt_head = 0
+    model.check_core()
+
+
+def all_kinds(model, devices):
+    """One of every descriptor kind and granularity, with outcomes checked one by one."""
+    rng = model.rng
+    d0, d1, d2, d3 = devices
+    model.set_root_port(ALL, RP_AUTO, 1)
+    model.submit([desc_cc(1, 0x11), desc_cc(2, 0x22), desc_cc(3, 0x33, 0x1234)], note='context cache')
+    model.submit([desc_pc(1, 0x11), desc_pc(2, 0x22), desc_pc(3, 0x33, 0xABCDE)], note='PASID cache')
+    model.submit([desc_iotlb(1, 0x101), desc_iotlb(2, 0x102, am=5, addr=0x123),
+                  desc_iotlb(3, 0x103, am=0, ih=1, addr=0xFFFFFFFFFFFFF),
+                  desc_iotlb(3, 0x104, am=9, ih=0, addr=0x12345678),
+                  desc_iotlb(3, 0x105, am=52, ih=1, addr=0x0)], note='IOTLB')
+    model.submit([desc_piotlb(1, 0x201, 0xFFFFF, am=3, addr=0x55), desc_piotlb(3, 0x202, 0x12345, am=12, ih=1,
+                                                                            addr=0xABCDEF012)],
+                 note='PASID-IOTLB')
+    model.submit([desc_devtlb(d0, 0xA000, 0), desc_devtlb(d1, 0xFFFFFFFFFFFFF, 1),
+                  desc_pdevtlb(d2, 0x54321, 0x777, 1, 0), desc_pdevtlb(d3, 0x1, 0x888, 0, 1)],
+                 note='device-TLB')
+    model.submit([desc_pgr(d0, 0x1FF, 0xF, 0x12345, 1), desc_pgr(d1, 0x0, 0x1, 0x54321, 0),
+                  desc_pgr(d2, 0x155, 0x0, 0, 0), desc_pgr(d3, 0xAA, 0x5, 0xFFFFF, 1)],
+                 note='page group responses')
+    address = 0x4_1000_0000
+    model.submit([desc_wait(0x11111111, address + 0x0, 1, 0, 0),
+                  desc_wait(0x22222222, address + 0x4, 1, 1, 0),
+                  desc_wait(0x33333333, address + 0x8, 1, 0, 1),
+                  desc_wait(0x44444444, address + 0xC, 1, 1, 1),
+                  desc_wait(0, 0, 0, 1, 0),
+                  desc_wait(0, 0, 0, 0, 1),
+                  desc_wait(0, 0, 0, 0, 0),
+                  desc_iotlb(1, 0)], note='waits')
+    model.quiet()
+    model.ev_ctrl(EV_COMPLETION, complete=True)
+    model.quiet()
+    model.check_core()
+
+
+def manual_itags(model, devices):
+    """Manual completions with exact ITags: back-to-back allocations, coalesced answers, port match."""
+    s = model.s
+    d0, d1, d4 = devices[0], devices[1], model.device(0, 9)
+    model.set_root_port(ALL, RP_AUTO, 0)
+    s.cmd('MARK', a=0x17A6, note='manual ITags')
+    first = model.seq
+    model.submit([desc_devtlb(d0, 0x100 + i) for i in range(6)] + [desc_devtlb(d1, 0x200 + i) for i in range(3)]
+                 + [desc_devtlb(d0, 0x300)], note='ten invalidations to two devices on two ports')
+    model.submit([desc_wait(0xCAFE0001, model.status_address(), 1, 0, 1)], note='fenced wait')
+    model.submit([desc_iotlb(2, 0x55), desc_devtlb(d4, 0x400)], note='behind the fence')
+    model.quiet()
+    model.complete([first + 1, first + 2, first + 3], note='one completion for three ITags')
+    model.raw_completion(1, d0, 0x1, note='completer ID of port 0 on port 1: unmatched')
+    model.raw_completion(0, d0 ^ 0x8, 0x1, note='unknown completer: unmatched')
+    model.complete([first + 0])
+    model.complete([first + 0], note='second copy: unmatched')
+    model.complete([first + 6, first + 7, first + 8])
+    model.quiet()
+    model.submit([desc_devtlb(d0, 0x500), desc_devtlb(d0, 0x501)], note='reuse of freed ITags')
+    model.quiet()
+    model.complete([first + 4, first + 5, first + 9])
+    model.complete([first + 11, first + 12])
+    model.quiet()
+    model.check_core()
+    pending = [r.seq for r in model.requests.values() if r.state == 'pending']
+    for seq in pending:
+        model.complete([seq])
+    model.set_root_port(ALL, RP_AUTO, 1)
+    model.quiet()
+
+
+def caches_directed(model):
+    """Fills, lookups, epochs, walks, eviction, a fill racing a walk and back-to-back lookups."""
+    s, rng = model.s, model.rng
+    s.cmd('MARK', a=0xCAC, note='caches')
+    model.lookup(0, 0x0102, ident=1, learn=True, expect=0, note='first lookup learns the epoch')
+    model.lookup(1, 0x0102, pasid=0x33, ident=2, learn=True, expect=0)
+    data = {}
+    for i in range(4):
+        sid = (0x10 + i) << 8 | 0x42
+        data[sid] = rng.getrandbits(128)
+        model.fill(0, sid, did=0x100 + (i % 2), data=data[sid], ident=i)
+    for sid in data:
+        model.lookup(0, sid, ident=5, expect=1)
+    model.lookup(0, 0x5042, ident=6, expect=0, note='fifth key of the set misses')
+    model.fill(0, 0x2043, did=0x100, data=rng.getrandbits(128))
+    for sid in list(data)[:2]:
+        data[sid] = rng.getrandbits(128)
+        model.fill(0, sid, did=0x100 + (list(data).index(sid) % 2), data=data[sid], note='refill of a held key')
+        model.lookup(0, sid, expect=1)
+    model.fill(0, 0x6042, did=0x100, data=rng.getrandbits(128), note='fifth key evicts one way')
+    model.lookup(0, 0x6042, expect=1)
+    for sid in data:
+        model.lookup(0, sid)
+    for i in range(6):
+        pasid = rng.getrandbits(20)
+        model.fill(1, 0x0300 + i, did=0x300 + (i % 3), data=rng.getrandbits(128), pasid=pasid)
+        model.lookup(1, 0x0300 + i, pasid=pasid, expect=1)
+        data[(0x300 + i, pasid)] = pasid
+    model.lookup(0, 0x1142, ident=3)
+    stale = model.caches[0].epoch
+    model.submit([desc_cc(2, 0x101)], note='domain walk of the context cache')
+    for i in range(8):
+        model.lookup(0, (0x10 + (i % 4)) << 8 | 0x42, ident=i, note='lookups while the walk is requested' if i == 0 else None)
+    model.sync()
+    for sid in data:
+        if isinstance(sid, int):
+            model.lookup(0, sid)
+    model.fill(0, 0x1142, did=0x101, data=rng.getrandbits(128), epoch=stale, note='fill with the old epoch is dropped')
+    model.lookup(0, 0x1142, expect=0)
+    model.fill(0, 0x7777, did=0x5, data=rng.getrandbits(128))
+    model.fill(0, 0x7778, did=0x6, data=rng.getrandbits(128))
+    model.submit([desc_cc(1, 0)], note='global walk with a fill racing it')
+    model.fill(0, 0x7779, did=0x5, data=rng.getrandbits(128), epoch=model.caches[0].epoch - 1)
+    model.lookup(0, 0x7777)
+    model.sync()
+    model.lookup(0, 0x7777, expect=0)
+    model.lookup(0, 0x7779, expect=0)
+    model.fill(0, 0x7777, did=0x5, data=rng.getrandbits(128))
+    model.fill(0, 0x7778, did=0x6, data=rng.getrandbits(128))
+    model.submit([desc_cc(3, 0x6, 0x7778)], note='device walk')
+    model.sync()
+    model.lookup(0, 0x7777, expect=1)
+    model.lookup(0, 0x7778, expect=0)
+    pasids = [rng.getrandbits(20) for _ in range(3)]
+    for i, pasid in enumerate(pasids):
+        model.fill(1, 0x0900 + i, did=0x700, data=rng.getrandbits(128), pasid=pasid)
+    model.fill(1, 0x0A00, did=0x701, data=rng.getrandbits(128), pasid=pasids[0])
+    model.submit([desc_pc(3, 0x700, pasids[0])], note='PASID-selective walk')
+    model.sync()
+    model.lookup(1, 0x0900, pasid=pasids[0], expect=0)
+    model.lookup(1, 0x0901, pasid=pasids[1], expect=1)
+    model.lookup(1, 0x0A00, pasid=pasids[0], expect=1)
+    model.submit([desc_pc(2, 0x700)], note='domain walk of the PASID cache')
+    model.sync()
+    model.lookup(1, 0x0901, pasid=pasids[1], expect=0)
+    model.lookup(1, 0x0A00, pasid=pasids[0], expect=1)
+    model.fill(0, 0x7777, did=0x5, data=rng.getrandbits(128))
+    model.submit([desc_pc(1, 0), desc_cc(3, 0x5, 0x7777)], note='overlapping walks of both caches, then a wait')
+    model.sync(lk_idle=True)
+    model.lookup(0, 0x7777, expect=0)
+    model.lookup(1, 0x0A00, pasid=pasids[0], expect=0)
+    for i in range(16):
+        model.lookup(i % 2, rng.getrandbits(16), pasid=rng.getrandbits(20), ident=i, expect=0)
+
+
+def records_directed(model):
+    """Page requests and faults with their ring writes, tails and events."""
+    s = model.s
+    s.cmd('MARK', a=0x9E0, note='page requests and faults')
+    for i in range(6):
+        port = i % 4
+        model.page_request(port, model.device(port, 3), addr=0x1000 + i, group=0x100 + i, last=i % 2,
+                           pasid=0x1111 * i, pasid_en=i % 2, read=1, write=(i >> 1) & 1, execute=(i >> 2) & 1,
+                           priv=i % 3 == 0)
+    for i in range(6):
+        model.fault(i % 8, 0x1000 + i * 0x101, addr=0xF000 + i, reason=0x40 + i, pasid=0x2222 * i,
+                    pasid_en=i % 2, write=i % 2, execute=(i >> 1) & 1, priv=(i >> 2) & 1)
+    model.quiet()
+    model.check_core()
+    model.ev_ctrl(EV_PRQ, complete=True)
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.quiet()
+    model.check_core()
+    model.write_prq_head(model.prq_tail)
+    model.write_flt_head(model.flt_tail)
+    model.ev_ctrl(EV_PRQ, mask=1)
+    for i in range(3):
+        model.page_request(1, model.device(1, 5), addr=0x2000 + i, group=7, last=int(i == 2))
+    model.quiet()
+    model.check_core()
+    model.ev_ctrl(EV_PRQ, complete=True)
+    model.check_core()
+    model.ev_ctrl(EV_PRQ, mask=0)
+    model.quiet()
+    model.check_core()
+    model.ev_ctrl(EV_PRQ, complete=True)
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.quiet()
+
+
+def directed(seed):
+    s, model = start('directed', seed)
+    reset_values(model)
+    register_access(model)
+    model.setup()
+    devices = [model.device(p, 2) for p in range(4)]
+    all_kinds(model, devices)
+    manual_itags(model, devices)
+    caches_directed(model)
+    records_directed(model)
+    model.sync()
+    return finish(model)
+
+
+def random_traffic(seed):
+    s, model = start('random', seed)
+    rng = model.rng
+    model.setup(iq_log2=rng.choice([6, 7, 8, 9]), prq_log2=9, flt_log2=9)
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=40)
+    s.cmd('AXI_CFG', a=AXI_ARREADY, b=rng.randint(80, 256))
+    s.cmd('AXI_CFG', a=AXI_RVALID, b=rng.randint(120, 256))
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=rng.randint(80, 256))
+    s.cmd('AXI_CFG', a=AXI_WREADY, b=rng.randint(80, 256))
+    s.cmd('AXI_CFG', a=AXI_B_LATENCY, b=1, c=30)
+    model.set_root_port(ALL, RP_AUTO, 1)
+    model.set_root_port(ALL, RP_DELAY, (rng.randint(40, 400) << 16) | 8)
+    model.set_root_port(ALL, RP_COALESCE, 128)
+    for port in range(4):
+        model.set_root_port(port, RP_ATS_READY, rng.randint(64, 256))
+        s.cmd('PRS_CFG', unit=port, a=rng.randint(64, 256))
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=rng.randint(100, 256))
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(rng.randint(10, 60) << 16) | 1)
+    devices = [model.device(p, n) for p in range(4) for n in (1, 2, 9)]
+    model.lookup(0, 0x0001, learn=True)
+    model.lookup(1, 0x0001, pasid=1, learn=True)
+    stable = {}
+    for key_index in range(12):
+        which = key_index % 2
+        sid = rng.getrandbits(16)
+        pasid = rng.getrandbits(20) if which else 0
+        did = 0x8000 | key_index
+        value = rng.getrandbits(128)
+        model.fill(which, sid, did, value, pasid=pasid)
+        stable[(which, sid, pasid)] = did
+    for batch in range(9):
+        descs = []
+        for _ in range(rng.randint(20, 50)):
+            kind = rng.choices(['cc', 'pc', 'iotlb', 'piotlb', 'devtlb', 'pdevtlb', 'wait', 'pgr'],
+                               [2, 2, 5, 3, 10, 4, 3, 2])[0]
+            if kind == 'cc':
+                gran = rng.choice([1, 2, 3]) if rng.random() < 0.2 else rng.choice([2, 3])
+                descs.append(desc_cc(gran, rng.getrandbits(12), rng.getrandbits(16)))
+            elif kind == 'pc':
+                gran = rng.choice([1, 2, 3]) if rng.random() < 0.2 else rng.choice([2, 3])
+                descs.append(desc_pc(gran, rng.getrandbits(12), rng.getrandbits(20)))
+            elif kind == 'iotlb':
+                descs.append(desc_iotlb(rng.choice([1, 2, 3]), rng.getrandbits(16), rng.randint(0, 52),
+                                        rng.getrandbits(1), rng.getrandbits(52)))
+            elif kind == 'piotlb':
+                descs.append(desc_piotlb(rng.choice([1, 3]), rng.getrandbits(16), rng.getrandbits(20),
+                                         rng.randint(0, 52), rng.getrandbits(1), rng.getrandbits(52)))
+            elif kind == 'devtlb':
+                descs.append(desc_devtlb(rng.choice(devices), rng.getrandbits(52), rng.getrandbits(1)))
+            elif kind == 'pdevtlb':
+                descs.append(desc_pdevtlb(rng.choice(devices), rng.getrandbits(20), rng.getrandbits(52),
+                                          rng.getrandbits(1), rng.getrandbits(1)))
+            elif kind == 'wait':
+                descs.append(desc_wait(rng.getrandbits(32), model.status_address(), rng.random() < 0.8,
+                                       rng.random() < 0.3, rng.random() < 0.3))
+            else:
+                descs.append(desc_pgr(rng.choice(devices), rng.getrandbits(9), rng.getrandbits(4),
+                                      rng.getrandbits(20), rng.getrandbits(1)))
+        model.submit(descs, note='batch %d' % batch)
+        for _ in range(rng.randint(0, 10)):
+            op = rng.random()
+            if op < 0.3:
+                port = rng.randrange(4)
+                model.page_request(port, rng.choice(devices[port * 3:port * 3 + 3]), rng.getrandbits(52),
+                                   rng.getrandbits(9), last=rng.getrandbits(1), pasid=rng.getrandbits(20),
+                                   pasid_en=rng.getrandbits(1), read=rng.getrandbits(1), write=rng.getrandbits(1),
+                                   execute=rng.getrandbits(1), priv=rng.getrandbits(1))
+            elif op < 0.55:
+                model.fault(rng.randrange(8), rng.getrandbits(16), rng.getrandbits(52), rng.getrandbits(8),
+                            pasid=rng.getrandbits(20), pasid_en=rng.getrandbits(1), write=rng.getrandbits(1),
+                            execute=rng.getrandbits(1), priv=rng.getrandbits(1))
+            elif op < 0.8:
+                which, sid, pasid = rng.choice(list(stable))
+                model.lookup(which, sid, pasid=pasid, ident=rng.getrandbits(4))
+            elif op < 0.9:
+                port = rng.randrange(4)
+                model.raw_completion(port, model.device(port, 100 + rng.randrange(20)), rng.getrandbits(32) | 1,
+                                     note='completion from a device with no invalidation')
+            else:
+                model.ev_ctrl(rng.randrange(3), complete=True)
+        s.cmd('WAIT', a=rng.randint(0, 400))
+        if rng.random() < 0.5:
+            model.sync()
+            for key in list(stable)[:4]:
+                which, sid, pasid = key
+                model.lookup(which, sid, pasid=pasid)
+            model.check_core()
+            for source in range(3):
+                model.ev_ctrl(source, complete=True)
+            model.write_prq_head(model.prq_tail)
+            model.write_flt_head(model.flt_tail)
+    model.sync()
+    return finish(model)
+
+
+def traffic_for_reset(model, devices, count=40):
+    """Long-lived work in every unit, so that a reset lands in the middle of it."""
+    s, rng = model.s, model.rng
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=30, c=80)
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=24)
+    s.cmd('AXI_CFG', a=AXI_B_LATENCY, b=10, c=60)
+    model.set_root_port(ALL, RP_AUTO, 1)
+    model.set_root_port(ALL, RP_DELAY, (3000 << 16) | 300)
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(1500 << 16) | 100)
+    descs = []
+    for i in range(count):
+        choice = i % 5
+        if choice == 0:
+            descs.append(desc_iotlb(3, rng.getrandbits(16), 0, 0, rng.getrandbits(52)))
+        elif choice in (1, 2):
+            descs.append(desc_devtlb(rng.choice(devices), rng.getrandbits(52)))
+        elif choice == 3:
+            descs.append(desc_wait(rng.getrandbits(32), model.status_address(), 1, 1, 0))
+        else:
+            descs.append(desc_pgr(rng.choice(devices), rng.getrandbits(9)))
+    model.may_drop = True
+    model.submit(descs, note='traffic in flight at the reset')
+    for i in range(12):
+        model.page_request(i % 4, devices[i % len(devices)], rng.getrandbits(52), i, last=i % 3 == 0)
+        model.fault(i % 8, rng.getrandbits(16), rng.getrandbits(52), i)
+    model.may_drop = False
+
+
+def core_reset_probes(model):
+    """Accesses while the core domain is in reset: core registers refuse writes and read as reset."""
+    s = model.s
+    model.write(EV_GROUP[2] + 0x8, 0x5A5A0001, note='a configuration register is written normally')
+    model.config[EV_GROUP[2] + 0x8] = 0x5A5A0001
+    model.read(EV_GROUP[2] + 0x8, 0x5A5A0001)
+    model.write(IQ_TAIL, 0x33, resp=SLVERR, note='a core register answers SLVERR')
+    model.write(CTRL, 0x7, resp=SLVERR)
+    model.write(EV_GROUP[0] + 0xC, 0x0, resp=SLVERR)
+    model.read(IQ_TAIL, 0)
+    model.read(CTRL, 0)
+    model.read(STATUS, 0)
+    model.read(EV_GROUP[0] + 0xC, 1)
+    model.read(UNMATCHED, 0)
+    model.read(DROPPED, 0)
+    s.cmd('EV_CFG', unit=2, b=model.ev_addr(2), c=model.ev_data(2))
+
+
+def core_reset(seed):
+    s, model = start('core_reset', seed)
+    rng = model.rng
+    model.setup(timeout=1)
+    devices = [model.device(p, n) for p in range(4) for n in (1, 2)]
+    model.lookup(0, 0x0A0B, learn=True, expect=0)
+    model.lookup(1, 0x0A0B, pasid=5, learn=True, expect=0)
+    model.fill(0, 0x0C0D, 0x44, rng.getrandbits(128))
+    held_epoch = model.caches[0].epoch
+    traffic_for_reset(model, devices)
+    for i in range(6):
+        model.fill(1, 0x0100 + i, 0x45, rng.getrandbits(128), pasid=i)
+        model.lookup(1, 0x0100 + i, pasid=i)
+    s.cmd('WAIT', a=250)
+    quarantine = model.core_reset(hold=160, probes=lambda: core_reset_probes(model))
+    s.cmd('PROBE_WRITE', a=IQ_TAIL, b=0x10, note='first write after the release')
+    s.cmd('WAIT', a=200)
+    s.cmd('EV_ZERO')
+    model.write(IQ_TAIL, 0)
+    model.tail = 0
+    model.ring_cfg()
+    model.check_core()
+    model.fill(0, 0x0C0D, 0x44, rng.getrandbits(128), epoch=held_epoch, note='fill held across the reset')
+    model.lookup(0, 0x0C0D, expect=0)
+    model.lookup(0, 0x0A0B, expect=0)
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=20)
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=200)
+    model.set_root_port(ALL, RP_DELAY, (200 << 16) | 20)
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(40 << 16) | 1)
+    for source in range(3):
+        model.ev_ctrl(source, mask=0)
+    model.set_ctrl(7)
+    model.counter_snapshot()
+    model.submit([desc_devtlb(devices[0], 0x1), desc_iotlb(1, 0), desc_wait(0x600D, model.status_address())],
+                 note='work held by the quarantine')
+    model.wait_count(CNT_ATS, 1, timeout=quarantine + 3000, note='first ATS request after the quarantine')
+    model.quiet()
+    for i in range(4):
+        model.page_request(i, devices[2 * i], 0x77 + i, i, last=1)
+        model.fault(i, 0x99, 0x55, i)
+    model.sync()
+    model.check_core()
+    s.cmd('MARK', a=0xC2, note='second core reset during a burst of fetches')
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=60, c=90)
+    model.may_drop = True
+    model.submit([desc_iotlb(3, i, 0, 0, i) for i in range(100)])
+    model.may_drop = False
+    s.cmd('WAIT', a=40)
+    model.core_reset(hold=100)
+    s.cmd('WAIT', a=200)
+    s.cmd('EV_ZERO')
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=10)
+    model.ring_cfg()
+    model.check_core()
+    model.submit([desc_iotlb(3, 0x777, 1, 0, 0x1000 + i) for i in range(10)] + [desc_wait(0xD0, model.status_address())],
+                 note='the ring is rewritten; stale beats must not be decoded')
+    model.set_ctrl(7)
+    model.sync()
+    return finish(model)
+
+
+def lite_reset(seed):
+    s, model = start('lite_reset', seed)
+    rng = model.rng
+    model.setup()
+    devices = [model.device(p, n) for p in range(4) for n in (1, 2)]
+    model.lookup(0, 0x0A0B, learn=True, expect=0)
+    model.lookup(1, 0x0A0B, pasid=5, learn=True, expect=0)
+    model.set_root_port(ALL, RP_AUTO, 1)
+    model.set_root_port(ALL, RP_DELAY, (1500 << 16) | 800)
+    batch = []
+    for i in range(24):
+        batch.append(desc_devtlb(devices[i % 8], rng.getrandbits(52)))
+        if i % 6 == 5:
+            batch.append(desc_wait(rng.getrandbits(32), model.status_address(), 1, 0, 0))
+    model.counter_snapshot()
+    for i in range(8):
+        model.page_request(i % 4, devices[i], 0x100 + i, i)
+    model.submit(batch, note='decoded work that must complete across the reset')
+    model.wait_count(CNT_ATS, 24)
+    model.wait_count(CNT_PRQREC, 8)
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=40, c=80)
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=40)
+    model.may_drop = True
+    model.submit([desc_iotlb(3, i, 0, 0, i) for i in range(120)], note='fetches in flight at the reset')
+    model.may_drop = False
+    s.cmd('WAIT', a=60)
+    s.cmd('RESET_ASSERT', unit=RESET_LITE, note='register-domain reset')
+    s.cmd('WAIT', a=12)
+    s.cmd('RW_ASYNC', a=EV_GROUP[1] + 0x8, b=0x13572468, note='write presented during the reset')
+    s.cmd('WAIT', a=40)
+    s.cmd('RESET_RELEASE', unit=RESET_LITE)
+    s.cmd('LITE_SYNC')
+    s.cmd('EV_ZERO')
+    model.lite_clear()
+    model.config[EV_GROUP[1] + 0x8] = 0x13572468
+    model.check(EV_GROUP[1] + 0x8)
+    for reg in sorted(CONFIG_MASKS):
+        if reg != EV_GROUP[1] + 0x8:
+            model.check(reg)
+    model.check_core(skip=(IQ_HEAD,))
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=256)
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=10)
+    for i in range(3):
+        model.page_request(i, devices[2 * i], 0x200 + i, 0x20 + i, last=1, note='dropped while PRQ_EN is 0')
+    model.quiet()
+    model.check_core(skip=(IQ_HEAD,))
+    model.setup(enable=False)
+    model.write_head(0)
+    model.tail = 0
+    model.write(IQ_TAIL, 0)
+    for source in range(3):
+        model.ev_ctrl(source, mask=0)
+    model.set_ctrl(7)
+    model.ring_cfg()
+    model.submit([desc_devtlb(devices[1], 0x42), desc_iotlb(2, 0x9), desc_pgr(devices[3], 0x17)], note='after the reset')
+    for i in range(4):
+        model.page_request(i, devices[2 * i], 0x300 + i, 0x30 + i)
+        model.fault(i + 4, 0x4444, 0x300 + i, 0x12)
+    model.sync()
+    return finish(model)
+
+
+def joint_reset(seed):
+    s, model = start('joint_reset', seed)
+    rng = model.rng
+    model.setup()
+    devices = [model.device(p, n) for p in range(4) for n in (1, 2)]
+    model.lookup(0, 0x0A0B, learn=True, expect=0)
+    model.lookup(1, 0x0A0B, pasid=5, learn=True, expect=0)
+    model.fill(0, 0x0C0D, 0x44, rng.getrandbits(128))
+    traffic_for_reset(model, devices)
+    s.cmd('WAIT', a=300)
+    s.cmd('RESET_ASSERT', unit=RESET_JOINT, note='joint reset')
+    s.cmd('WAIT', a=4)
+    s.cmd('RW_ASYNC', a=EV_GROUP[0] + 0x8, b=0x2468ACE0, note='write presented during the reset')
+    s.cmd('WAIT', a=60)
+    s.cmd('RESET_RELEASE', unit=RESET_JOINT)
+    s.cmd('LITE_SYNC')
+    model.power_on()
+    model.config[EV_GROUP[0] + 0x8] = 0x2468ACE0
+    model.check(EV_GROUP[0] + 0x8)
+    model.config_write(EV_GROUP[0] + 0x8, 0)
+    s.cmd('EV_ZERO')
+    reset_values(model, note='register reset values after the joint reset')
+    model.setup()
+    model.lookup(0, 0x0C0D, learn=True, expect=0, note='cache empty, epoch learnt again')
+    model.lookup(1, 0x0A0B, pasid=5, learn=True, expect=0)
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=20)
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=200)
+    model.set_root_port(ALL, RP_DELAY, (200 << 16) | 20)
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(40 << 16) | 1)
+    model.counter_snapshot()
+    model.submit([desc_devtlb(devices[0], 0x1), desc_iotlb(1, 0), desc_pgr(devices[5], 3)],
+                 note='no quarantine after a joint reset')
+    model.wait_count(CNT_ATS, 1, timeout=4000)
+    for i in range(4):
+        model.page_request(i, devices[2 * i], 0x77 + i, i, last=1)
+        model.fault(i, 0x99, 0x55, i)
+    model.fill(0, 0x0C0D, 0x44, rng.getrandbits(128))
+    model.lookup(0, 0x0C0D, expect=1)
+    model.sync()
+    s.cmd('MARK', a=0x1A, note='second joint reset with the queue idle, then an access at once')
+    s.cmd('RESET', unit=RESET_JOINT, a=40)
+    model.power_on()
+    s.cmd('EV_ZERO')
+    model.check(ATS_TIMEOUT)
+    model.check(ID)
+    model.setup()
+    model.lookup(0, 0x0C0D, learn=True, expect=0)
+    model.submit([desc_iotlb(2, 3)])
+    model.sync()
+    return finish(model)
+
+
+def errors(seed):
+    s, model = start('errors', seed)
+    rng = model.rng
+    model.setup()
+    devices = [model.device(p, 2) for p in range(4)]
+
+    def expect_stop(note):
+        model.quiet(note=note)
+        model.check_core()
+
+    def fix_and_restart(replacement, bit):
+        model.store(model.head, replacement)
+        model.ev_ctrl(EV_FAULT, complete=True)
+        model.clear_status(bit)
+        model.quiet()
+
+    s.cmd('MARK', a=0xE1, note='unknown types')
+    for kind in (0x0, 0x4, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF):
+        model.submit([desc_iotlb(1, 0), kind | (rng.getrandbits(252) << 4), desc_iotlb(2, kind)],
+                     note='unknown type %x' % kind)
+        expect_stop('stopped at the unknown descriptor')
+        fix_and_restart(desc_iotlb(3, 0x10 + kind, 0, 0, kind), IQE)
+    s.cmd('MARK', a=0xE2, note='malformed descriptors')
+    malformed = [desc_cc(0, 1), desc_pc(0, 1), desc_iotlb(0, 1), desc_iotlb(3, 1, am=53), desc_iotlb(3, 1, am=63),
+                 desc_piotlb(0, 1, 2), desc_piotlb(2, 1, 2), desc_piotlb(3, 1, 2, am=60)]
+    for desc in malformed:
+        model.submit([desc_wait(1, model.status_address()), desc, desc_iotlb(2, 0x77)])
+        expect_stop('stopped at the malformed descriptor')
+        fix_and_restart(desc_iotlb(1, 0), IQE)
+    s.cmd('MARK', a=0xE3, note='device on no root port')
+    model.set_root_port(ALL, RP_AUTO, 1)
+    for desc in (desc_devtlb(0x0508, 1), desc_pdevtlb(0xFF08, 1, 2), desc_pgr(0x9001, 1), desc_devtlb(0x2F01, 5)):
+        model.submit([desc_devtlb(devices[1], 7), desc])
+        expect_stop('stopped at the device on no root port')
+        fix_and_restart(desc_devtlb(devices[2], 9), IQE)
+    model.config_write(RP_BUS[2], (0x5F << 8) | 0x50)
+    model.submit([desc_devtlb(0x5508, 1)], note='range of a disabled port')
+    expect_stop('disabled range')
+    model.config_write(RP_BUS[2], (1 << 31) | (0x5F << 8) | 0x50)
+    fix_and_restart(desc_devtlb(0x5508, 9), IQE)
+    model.config_write(RP_BUS[1], (1 << 31) | (0x3F << 8) | 0x18)
+    model.submit([desc_devtlb(0x1A08, 3), desc_pgr(0x1A08, 4), desc_devtlb(0x2008, 5)],
+                 note='overlapping ranges: the lowest port takes the bus')
+    model.quiet()
+    model.config_write(RP_BUS[1], (1 << 31) | (0x3F << 8) | 0x30)
+    s.cmd('MARK', a=0xE5, note='fetch error')
+    first = model.tail
+    descs = [desc_iotlb(2, i) for i in range(6)]
+    bad = (first + 3) % model.ring_size()
+    address = model.base(IQ_BASE_LO) + 32 * bad
+    s.cmd('AXI_ERR', unit=0, a=2, b=address, c=address + 32)
+    model.fetch_errors = {bad}
+    model.submit(descs, note='the fourth descriptor comes with SLVERR')
+    expect_stop('stopped at the fetch error')
+    s.cmd('AXI_ERR', unit=0, a=0, b=0, c=0)
+    model.fetch_errors = set()
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(IFE, note='the descriptor is fetched again')
+    model.quiet()
+    model.check_core()
+    address = model.base(IQ_BASE_LO) + 32 * ((model.tail + 2) % model.ring_size())
+    s.cmd('AXI_ERR', unit=0, a=3, b=address, c=address + 32)
+    model.fetch_errors = {(model.tail + 2) % model.ring_size()}
+    model.submit([desc_iotlb(2, 0x40 + i) for i in range(4)], note='DECERR')
+    expect_stop('stopped at DECERR')
+    s.cmd('AXI_ERR', unit=0, a=0, b=0, c=0)
+    model.fetch_errors = set()
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(IFE)
+    model.quiet()
+    s.cmd('MARK', a=0xE6, note='write error on a status write')
+    address = model.status_address()
+    s.cmd('AXI_ERR', unit=1, a=2, b=address, c=address + 4)
+    model.submit([desc_wait(0xBAD, address), desc_iotlb(1, 0), desc_wait(0x600D, model.status_address())])
+    model.status |= WRE
+    model.quiet()
+    model.check_core()
+    s.cmd('AXI_ERR', unit=1, a=0, b=0, c=0)
+    model.clear_status(WRE)
+    model.check_core()
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.ev_ctrl(EV_COMPLETION, complete=True)
+    model.sync()
+    return finish(model)
+
+
+def overflow(seed):
+    s, model = start('overflow', seed)
+    rng = model.rng
+    model.setup(prq_log2=4, flt_log2=4)
+    s.cmd('MARK', a=0x0F1, note='page request ring full')
+    device = model.device(0, 4)
+    for i in range(20):
+        model.page_request(0, device, 0x4000 + i, group=i, last=int(i % 3 == 2), pasid=i, pasid_en=i % 2)
+    model.quiet()
+    model.check_core()
+    model.write_prq_head(8)
+    model.ev_ctrl(EV_PRQ, complete=True)
+    for i in range(7):
+        model.page_request(i % 4, model.device(i % 4, 4), 0x5000 + i, group=0x80 + i, last=1)
+    model.quiet()
+    for i in range(3):
+        model.page_request(2, model.device(2, 5), 0x5100 + i, group=0x90 + i, last=1)
+    model.quiet()
+    model.check_core()
+    model.clear_status(PRO)
+    model.write_prq_head(model.prq_tail)
+    s.cmd('MARK', a=0x0F2, note='fault ring full')
+    for i in range(20):
+        model.fault(2, 0x2000 + i, 0x6000 + i, i)
+    model.quiet()
+    model.check_core()
+    model.write_flt_head(model.flt_tail)
+    model.clear_status(FLTO)
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.ev_ctrl(EV_PRQ, complete=True)
+    s.cmd('MARK', a=0x0F3, note='rings disabled')
+    model.set_ctrl(1)
+    for i in range(3):
+        model.page_request(3, model.device(3, 4), 0x7000 + i, group=i, last=1)
+        model.fault(5, 0x3000, 0x7000 + i, 1)
+    model.quiet()
+    model.check_core()
+    model.set_ctrl(7)
+    s.cmd('MARK', a=0x0F4, note='thirty-three invalidations to one device and a wait behind them')
+    model.set_root_port(ALL, RP_AUTO, 0)
+    device = model.device(1, 6)
+    first = model.seq
+    model.submit([desc_devtlb(device, 0x100 + i) for i in range(33)]
+                 + [desc_wait(0x0033, model.status_address(), 1, 0, 1), desc_iotlb(2, 0x33)])
+    model.quiet()
+    s.cmd('WAIT', a=300)
+    model.complete([first + 5])
+    s.cmd('WAIT', a=100)
+    model.complete([first + i for i in range(8) if i != 5])
+    model.complete([first + i for i in range(8, 16)])
+    model.complete([first + i for i in range(16, 24)])
+    model.complete([first + i for i in range(24, 32)])
+    s.cmd('WAIT', a=500)
+    model.complete([first + 32])
+    model.quiet()
+    model.check_core()
+    s.cmd('MARK', a=0x0F5, note='four wait slots busy')
+    base = model.seq
+    descs = []
+    for i in range(5):
+        descs.append(desc_devtlb(model.device(i % 4, 20 + i), 0x900 + i))
+        descs.append(desc_wait(0x5000 + i, model.status_address(), 1, 0, 0))
+    descs.append(desc_iotlb(1, 0))
+    model.submit(descs)
+    s.cmd('WAIT', a=400)
+    model.complete([base + 3])
+    model.complete([base + 2])
+    s.cmd('WAIT', a=200)
+    model.complete([base + 0])
+    s.cmd('WAIT', a=200)
+    model.complete([base + 4])
+    s.cmd('WAIT', a=100)
+    model.complete([base + 1])
+    model.quiet()
+    model.check_core()
+    s.cmd('MARK', a=0x0F6, note='a full scoreboard')
+    base = model.seq
+    crowd = [model.device(k % 4, 30 + k) for k in range(6)]
+    descs = [desc_devtlb(crowd[i % 6], i) for i in range(180)]
+    descs.append(desc_wait(0xF011, model.status_address()))
+    model.submit(descs)
+    s.cmd('WAIT', a=600)
+    for chunk in range(0, 180, 6):
+        group = [base + i for i in range(chunk, chunk + 6)]
+        for device_index in range(6):
+            seqs = [seq for seq in group if (seq - base) % 6 == device_index]
+            if seqs:
+                model.complete(seqs)
+    model.quiet()
+    s.cmd('MARK', a=0x0F7, note='IOTLB counts at their limit')
+    model.set_root_port(ALL, RP_AUTO, 1)
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(3000 << 16) | 3000)
+    model.submit([desc_iotlb(2, i) for i in range(80)] + [desc_wait(0x1077, model.status_address())])
+    model.quiet()
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(10 << 16) | 1)
+    model.check_core()
+    model.ev_ctrl(EV_PRQ, complete=True)
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.sync()
+    return finish(model)
+
+
+def timeout(seed):
+    s, model = start('timeout', seed)
+    model.setup(timeout=1)
+    period = 4096
+    silent = model.device(1, 3)
+    other = model.device(1, 4)
+    model.set_root_port(ALL, RP_AUTO, 0)
+    model.set_silent(silent)
+    s.cmd('MARK', a=0x70, note='a silent device, a fenced wait behind it')
+    first = model.seq
+    model.submit([desc_devtlb(silent, 0xDEAD0), desc_devtlb(other, 0xBEEF),
+                  desc_wait(0x7001, model.status_address(), 1, 1, 1), desc_iotlb(2, 0x70)])
+    s.cmd('WAIT', a=40)
+    model.complete([first + 1])
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    s.cmd('WAIT', a=100)
+    model.timeout([first])
+    model.check_core()
+    s.cmd('MARK', a=0x71, note='restart: the wait is decoded again and retires without the timed-out entry')
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(ITE)
+    model.quiet()
+    model.submit([desc_devtlb(silent, 0xDEAD1)], note='resubmission takes another ITag')
+    model.quiet()
+    model.complete([first], note='late completion within the second period releases the entry')
+    s.cmd('WAIT', a=100)
+    model.quiet()
+    model.check_core()
+    model.set_silent(silent, False)
+    model.complete([first + 2])
+    model.submit([desc_devtlb(silent, 0xDEAD2), desc_wait(0x7002, model.status_address())])
+    model.quiet()
+    model.complete([first + 3])
+    model.quiet()
+    model.check_core()
+    s.cmd('MARK', a=0x72, note='a timeout released by the second period')
+    model.set_silent(silent)
+    base = model.seq
+    model.submit([desc_devtlb(silent, 0xA0), desc_wait(0x7003, model.status_address(), 1, 0, 0)])
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    s.cmd('WAIT', a=100)
+    model.timeout([base])
+    model.check_core()
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(ITE)
+    model.submit([desc_devtlb(silent, 0xA1)], note='the reserved ITag is still held')
+    model.quiet()
+    s.cmd('WAIT', a=3 * period)
+    model.release(base)
+    model.set_silent(silent, False)
+    model.complete([base + 1])
+    model.submit([desc_devtlb(silent, 0xA2), desc_wait(0x7004, model.status_address())],
+                 note='the released entry is allocated again')
+    model.quiet()
+    model.complete([base + 2])
+    model.quiet()
+    model.check_core()
+    s.cmd('MARK', a=0x73, note='timeout behind a stalled port')
+    stalled = model.device(2, 3)
+    fresh = model.device(2, 4)
+    model.set_silent(stalled)
+    model.set_root_port(2, RP_ATS_READY, 0)
+    base = model.seq
+    model.submit([desc_devtlb(stalled, 0xB0)])
+    model.ghost_next = 2
+    model.submit([desc_devtlb(stalled, 0xB0), desc_devtlb(stalled, 0xB0)])
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    s.cmd('WAIT', a=period + 200)
+    model.timeout([base, base + 1, base + 2])
+    model.to_info_mask = 0xFF83FFFF
+    model.check_core()
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(ITE)
+    model.submit([desc_devtlb(fresh, 0xC0)], note='entries held by the queued numbers are not reused')
+    s.cmd('WAIT', a=200)
+    model.set_root_port(2, RP_ATS_READY, 256)
+    model.quiet()
+    model.complete([base + 3])
+    model.complete([base], note='late completion of the request that was on the port')
+    model.quiet()
+    s.cmd('WAIT', a=3 * period)
+    model.release(base + 1)
+    model.release(base + 2)
+    model.set_silent(stalled, False)
+    model.submit([desc_devtlb(stalled, 0xB3), desc_wait(0x7005, model.status_address())])
+    model.quiet()
+    model.complete([base + 4])
+    model.quiet()
+    model.check_core()
+    model.sync()
+    return finish(model)
+
+
+def late_completion(seed):
+    s, model = start('late_completion', seed)
+    model.setup(timeout=1)
+    period = 4096
+    device = model.device(0, 6)
+    model.set_root_port(ALL, RP_AUTO, 0)
+    s.cmd('MARK', a=0x1A7, note='duplicated and unmatched completions')
+    base = model.seq
+    model.submit([desc_devtlb(device, i) for i in range(4)] + [desc_wait(0x1, model.status_address())])
+    model.quiet()
+    model.complete([base + 0, base + 1, base + 2, base + 3], note='one completion answers four')
+    s.cmd('WAIT', a=30)
+    model.duplicate(base + 1)
+    model.raw_completion(0, device, 0x10, note='ITag not held')
+    model.raw_completion(2, device, 0x1, note='wrong port')
+    model.raw_completion(0, device + 1, 0x1, note='other device')
+    model.quiet()
+    model.check_core()
+    s.cmd('MARK', a=0x1A8, note='a completion from before a core reset')
+    base = model.seq
+    model.submit([desc_devtlb(device, 0x10), desc_devtlb(device, 0x11), desc_devtlb(model.device(1, 6), 0x12)])
+    model.quiet()
+    s.cmd('CPL_SAVE', unit=0, a=2, data=base | ((base + 1) << 32))
+    s.cmd('CPL_SAVE', unit=1, a=1, data=base + 2)
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(2000 << 16) | 1500)
+    model.submit([desc_iotlb(2, 0x5)])
+    s.cmd('WAIT', a=100)
+    quarantine = model.core_reset(hold=100)
+    s.cmd('EV_ZERO')
+    model.ring_cfg()
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(1200 << 16) | 1000)
+    s.cmd('CPL_SAVED', unit=0, note='stale completion during the quarantine')
+    for source in range(3):
+        model.ev_ctrl(source, mask=0)
+    model.set_ctrl(7)
+    model.counter_snapshot()
+    base = model.seq
+    model.submit([desc_devtlb(device, 0x20), desc_iotlb(2, 0x6), desc_wait(0x2, model.status_address())],
+                 note='new work for the same device, held by the quarantine')
+    s.cmd('WAIT', a=period + 500)
+    s.cmd('CPL_SAVED', unit=0)
+    s.cmd('CPL_SAVED', unit=1)
+    s.cmd('WAIT', a=period - 1200)
+    s.cmd('CPL_SAVED', unit=0, note='stale completion up to two periods after the reset')
+    model.wait_count(CNT_ATS, 1, timeout=quarantine + 3000)
+    s.cmd('WAIT', a=600)
+    s.cmd('CPL_SAVED', unit=1, note='stale completion after the quarantine, for an ITag not held')
+    s.cmd('WAIT', a=400)
+    model.complete([base])
+    model.quiet()
+    model.check_core(skip=(UNMATCHED,))
+    model.sync()
+    model.quiet()
+    model.check_core(skip=(UNMATCHED,))
+    model.s.cmd('END')
+    return model.s
+
+
+def workload(seed):
+    s, model = start('workload', seed)
+    rng = model.rng
+    model.setup(iq_log2=12, timeout=16)
+    s.cmd('CFG', unit=CFG_WATCHDOG, a=300000)
+    model.set_root_port(ALL, RP_AUTO, 1)
+    model.set_root_port(ALL, RP_DELAY, (2048 << 16) | 2048)
+    model.set_root_port(ALL, RP_COALESCE, 0)
+    model.set_root_port(ALL, RP_ATS_READY, 256)
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=8, c=16)
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(4 << 16) | 2)
+    model.lookup(0, 0x0A0B, learn=True, expect=0)
+    model.lookup(1, 0x0A0B, pasid=5, learn=True, expect=0)
+    devices = [model.device(i % 4, i // 4) for i in range(16)]
+    count = 1536
+    descs = []
+    for i in range(count):
+        descs.append(desc_devtlb(devices[i % 16], rng.getrandbits(52), rng.getrandbits(1)))
+        if i % 128 == 127:
+            descs.append(desc_wait(rng.getrandbits(32), model.status_address()))
+    s.cmd('MARK', a=0x3D, note='sustained device-TLB invalidations, 16 devices in turn')
+    model.submit(descs)
+    for i in range(40):
+        model.fill(i % 2, 0x2000 + i, 0x10, rng.getrandbits(128), pasid=i)
+        model.lookup(i % 2, 0x2000 + i, pasid=i, expect=1)
+        s.cmd('WAIT', a=400)
+    model.quiet()
+    s.cmd('MEASURE', unit=MEAS_DEVTLB, a=256, b=1024)
+    s.cmd('MARK', a=0xDEC, note='decode rate over buffered IOTLB invalidations')
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=0)
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=8, c=8)
+    model.counter_snapshot()
+    first = model.iotlb_seq
+    model.submit([desc_iotlb(rng.choice([1, 2, 3]), rng.getrandbits(16), 0, 0, rng.getrandbits(52)) for _ in range(600)]
+                 + [desc_wait(0xDEC, model.status_address())])
+    s.cmd('WAIT', a=400)
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=256)
+    model.quiet()
+    s.cmd('MEASURE', unit=MEAS_DECODE, a=first + 1, b=512)
+    s.cmd('MEASURE', unit=MEAS_LOOKUP)
+    model.check_core()
+    s.cmd('END')
+    return s
+
+
+def protocol(seed):
+    """Cases from the protocol models and from the review, each in its smallest form."""
+    s, model = start('protocol', seed)
+    rng = model.rng
+    model.setup(timeout=1)
+    period = 4096
+    model.lookup(0, 0x0A0B, learn=True, expect=0)
+    model.lookup(1, 0x0A0B, pasid=5, learn=True, expect=0)
+    model.set_root_port(ALL, RP_AUTO, 0)
+    device = model.device(3, 1)
+    s.cmd('MARK', a=0x9D1, note='a wait decoded after a timeout neither hangs nor reports the timed-out invalidation')
+    model.set_silent(device)
+    base = model.seq
+    model.submit([desc_devtlb(device, 0x1), desc_wait(0x9D1, model.status_address(), 1, 1, 0)])
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    s.cmd('WAIT', a=50)
+    model.timeout([base])
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(ITE)
+    model.quiet()
+    model.submit([desc_wait(0x9D2, model.status_address(), 1, 0, 1), desc_iotlb(1, 0)])
+    model.quiet()
+    model.check_core()
+    model.set_silent(device, False)
+    s.cmd('MARK', a=0x9D2, note='a stale fill after a core reset is dropped')
+    model.fill(1, 0x0F0F, 0x9, rng.getrandbits(128), pasid=0x77)
+    model.lookup(1, 0x0E0E, pasid=0x77, expect=0)
+    held = model.caches[1].epoch
+    s.cmd('WAIT', a=3 * period)
+    model.release(base)
+    model.core_reset(hold=60)
+    s.cmd('WAIT', a=100)
+    s.cmd('EV_ZERO')
+    model.ring_cfg()
+    model.fill(1, 0x0E0E, 0x9, rng.getrandbits(128), pasid=0x77, epoch=held)
+    model.lookup(1, 0x0E0E, pasid=0x77, expect=0)
+    model.lookup(1, 0x0F0F, pasid=0x77, expect=0)
+    model.fill(1, 0x0E0E, 0x9, rng.getrandbits(128), pasid=0x77)
+    model.lookup(1, 0x0E0E, pasid=0x77, expect=1)
+    for source in range(3):
+        model.ev_ctrl(source, mask=0)
+    model.set_ctrl(7)
+    model.sync()
+    model.check_core()
+    return finish(model)
+
+
+SCENARIOS = {
+    'directed': directed,
+    'random_1': lambda seed: random_traffic(1),
+    'random_2': lambda seed: random_traffic(2),
+    'core_reset': core_reset,
+    'lite_reset': lite_reset,
+    'joint_reset': joint_reset,
+    'errors': errors,
+    'overflow': overflow,
+    'timeout': timeout,
+    'late_completion': late_completion,
+    'workload': workload,
+    'protocol': protocol,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--out', default='tests/cases', help='folder for the case files')
+    parser.add_argument('--only', action='append', help='generate only this case (repeatable)')
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name, build in SCENARIOS.items():
+        if args.only and name not in args.only:
+            continue
+        seed = int(name.split('_')[-1]) if name.startswith('random_') else 1
+        script = build(seed)
+        script.name = name
+        path = os.path.join(args.out, name + '.hex')
+        with open(path, 'w') as handle:
+            handle.write(script.text())
+        print('%s: %d commands' % (path, len(script.words)))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,282 @@
+// AXI4-Lite master on the register port, stepping on the clk_lite edges that lite_phase marks
+module iqe_tb_lite_master
+  import iqe_tb_pkg::*;
+(
+  input  logic          clk,
+  input  logic          lite_phase,
+
+  output logic          awvalid,
+  input  logic          awready,
+  output logic [11:0]   awaddr,
+  output logic          wvalid,
+  input  logic          wready,
+  output logic [31:0]   wdata,
+  output logic [3:0]    wstrb,
+  input  logic          bvalid,
+  output logic          bready,
+  input  logic [1:0]    bresp,
+  output logic          arvalid,
+  input  logic          arready,
+  output logic [11:0]   araddr,
+  input  logic          rvalid,
+  output logic          rready,
+  input  logic [31:0]   rdata,
+  input  logic [1:0]    rresp
+);
+
+  typedef enum int {IDLE, WRITE, WRITE_RESPONSE, READ, READ_RESPONSE} state_t;
+
+  state_t        state;
+  lite_request_t current;
+  bit            aw_on;
+  bit            w_on;
+  bit            ar_on;
+  bit            b_on;
+  bit            r_on;
+  bit            aw_done;
+  bit            w_done;
+  int            aw_delay;
+  int            w_delay;
+  int            response_delay;
+  int            attempt;
+  longint        started;
+  longint        taken_cycle;
+  logic [31:0]   write_value;
+  int            previous_tail;
+  bit            b_waiting;
+  bit            r_waiting;
+  logic [31:0]   r_held;
+  bit            lite_reset_before;
+  bit            probe_reading;
+  logic [31:0]   probe_value;
+
+  initial begin
+    state = IDLE;
+    aw_on = 0;
+    w_on = 0;
+    ar_on = 0;
+    b_on = 0;
+    r_on = 0;
+    b_waiting = 0;
+    r_waiting = 0;
+    lite_reset_before = 0;
+    probe_reading = 0;
+    awvalid = 0;
+    awaddr = '0;
+    wvalid = 0;
+    wdata = '0;
+    wstrb = '0;
+    bready = 0;
+    arvalid = 0;
+    araddr = '0;
+    rready = 0;
+  end
+
+  function automatic void finish();
+    lite_done++;
+    state = IDLE;
+    probe_reading = 0;
+  endfunction
+
+  function automatic void start_write(logic [31:0] value);
+    state = WRITE;
+    write_value = value;
+    aw_done = 0;
+    w_done = 0;
+    case (rnd() % 4)
+      0: begin aw_delay = 0; w_delay = 1; end
+      1: begin aw_delay = 1; w_delay = 0; end
+      2: begin aw_delay = 0; w_delay = 2; end
+      default: begin aw_delay = 0; w_delay = 0; end
+    endcase
+  endfunction
+
+  function automatic void start_read();
+    state = READ;
+    ar_on = 1;
+  endfunction
+
+  function automatic void write_response();
+    string name;
+    name = $sformatf("register write %h to %03x", write_value, current.addr);
+    if (current.kind == LITE_PROBE) begin
+      if (bresp == 2'b10) begin
+        if (taken_cycle > core_rise_cycle + 8 * 2 + 12 && !core_in_reset)
+          fail($sformatf("%s answered SLVERR %0d cycles after the core reset's release", name,
+                         taken_cycle - core_rise_cycle));
+        attempt++;
+        if (attempt > 64)
+          fail("register writes still refused long after the core reset");
+        start_write(current.data + 32'(attempt));
+        return;
+      end
+      if (bresp != 2'b00)
+        fail($sformatf("%s answered %0d", name, bresp));
+      probe_reading = 1;
+      probe_value = write_value;
+      start_read();
+      return;
+    end
+    if (current.resp != 3 && bresp != 2'(current.resp))
+      fail($sformatf("%s answered %0d, expected %0d", name, bresp, current.resp));
+    if (current.addr == 12'h020 && bresp != 2'b00)
+      iq_tail = previous_tail;
+    finish();
+  endfunction
+
+  function automatic void read_response();
+    if (rresp != 2'b00)
+      fail($sformatf("register read of %03x answered %0d", current.addr, rresp));
+    if (probe_reading) begin
+      if (rdata != probe_value)
+        fail($sformatf("register %03x reads %h after the first accepted write of %h", current.addr, rdata, probe_value));
+      finish();
+      return;
+    end
+    if (current.addr == 12'h004) begin
+      sb_entries = int'(rdata[7:0]) * 8;
+      if (sb_entries < 48 || sb_entries > 160 || sb_entries % 16 != 0)
+        fail($sformatf("CAP gives %0d scoreboard entries", sb_entries));
+    end
+    if (current.kind == LITE_POLL) begin
+      if ((rdata & current.mask) == current.expected) begin
+        finish();
+        return;
+      end
+      if (cycle > started + current.timeout) begin
+        fail($sformatf("register %03x still reads %h after %0d cycles, expected %h under mask %h", current.addr,
+                       rdata, current.timeout, current.expected, current.mask));
+        finish();
+        return;
+      end
+      start_read();
+      return;
+    end
+    if ((rdata & current.mask) != current.expected)
+      fail($sformatf("register %03x reads %h, expected %h under mask %h", current.addr, rdata, current.expected,
+                     current.mask));
+    finish();
+  endfunction
+
+  always @(posedge clk) begin
+    if (lite_phase === 1'b1) begin
+      // Register-domain reset: the port is idle, and a started access is presented again
+      if (lite_quiet_window() && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0
+                                  || rvalid !== 1'b0))
+        fail("AXI4-Lite port not idle during a register-domain reset");
+      if (lite_in_reset && !lite_reset_before) begin
+        if (state == WRITE_RESPONSE || state == READ_RESPONSE)
+          finish();
+        else if (state == WRITE && (aw_done || w_done))
+          start_write(write_value);
+      end
+      lite_reset_before = lite_in_reset;
+
+      if (lite_armed && !lite_quiet_window()) begin
+        if ($isunknown({awready, wready, arready, bvalid, rvalid}))
+          fail("AXI4-Lite control output unknown");
+        if (b_waiting && !bvalid && !lite_in_reset)
+          fail("s_axil_bvalid fell before its handshake");
+        if (r_waiting && !lite_in_reset && (!rvalid || rdata != r_held))
+          fail("s_axil_rvalid fell or its data changed before the handshake");
+        if (bvalid && state != WRITE_RESPONSE)
+          fail("s_axil_bvalid with no write accepted");
+        if (rvalid && state != READ_RESPONSE)
+          fail("s_axil_rvalid with no read accepted");
+        b_waiting = bvalid && !b_on;
+        r_waiting = rvalid && !r_on;
+        r_held = rdata;
+
+        // Handshakes on this edge
+        case (state)
+          WRITE: begin
+            if (aw_on && awready) begin
+              aw_on = 0;
+              aw_done = 1;
+            end
+            if (w_on && wready) begin
+              w_on = 0;
+              w_done = 1;
+            end
+            if (aw_done && w_done) begin
+              taken_cycle = cycle;
+              if (current.addr == 12'h020 && current.strobe == 4'hF) begin
+                previous_tail = iq_tail;
+                iq_tail = int'(write_value[14:0]);
+              end
+              state = WRITE_RESPONSE;
+              response_delay = between(0, 2);
+            end
+          end
+          WRITE_RESPONSE: begin
+            if (b_on && bvalid) begin
+              b_on = 0;
+              write_response();
+            end
+          end
+          READ: begin
+            if (ar_on && arready) begin
+              ar_on = 0;
+              state = READ_RESPONSE;
+              response_delay = between(0, 2);
+            end
+          end
+          READ_RESPONSE: begin
+            if (r_on && rvalid) begin
+              r_on = 0;
+              read_response();
+            end
+          end
+          default: ;
+        endcase
+      end
+
+      // Next access and its channel timing
+      if (state == IDLE && lite_queue.size() > 0) begin
+        current = lite_queue.pop_front();
+        started = cycle;
+        attempt = 0;
+        if (current.kind == LITE_WRITE || current.kind == LITE_PROBE)
+          start_write(current.data);
+        else
+          start_read();
+      end
+      if (state == WRITE) begin
+        if (!aw_done && !aw_on) begin
+          if (aw_delay == 0)
+            aw_on = 1;
+          else
+            aw_delay--;
+        end
+        if (!w_done && !w_on) begin
+          if (w_delay == 0)
+            w_on = 1;
+          else
+            w_delay--;
+        end
+      end
+      if ((state == WRITE_RESPONSE && !b_on) || (state == READ_RESPONSE && !r_on)) begin
+        if (response_delay == 0) begin
+          b_on = state == WRITE_RESPONSE;
+          r_on = state == READ_RESPONSE;
+        end else
+          response_delay--;
+      end
+    end
+    lite_busy = state != IDLE || lite_queue.size() > 0;
+  end
+
+  // Inputs change right after the clk_lite edge
+  always @(negedge clk) begin
+    awvalid <= aw_on;
+    awaddr <= current.addr;
+    wvalid <= w_on;
+    wdata <= write_value;
+    wstrb <= current.strobe;
+    bready <= b_on;
+    arvalid <= ar_on;
+    araddr <= current.addr;
+    rready <= r_on;
+  end
+
+endmodule
