@@ -1,0 +1,56 @@
+# Layout from the netlist to the placed block, included by the Makefile or run alone with
+# make -f flow/flow.mk
+
+ifndef LAYOUT_RUN
+include tools/tools.mk
+endif
+TOP ?= buxton_iqe
+BUILD ?= build
+PD ?= $(BUILD)/pd
+SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
+OPENROAD ?= openroad
+LAYOUT_ENV ?= NETLIST=$(SYNTH_NETLIST) PD_DIR=$(PD)
+
+.PHONY: floorplan place picture check-floorplan
+.DELETE_ON_ERROR:
+
+# Steps
+# Each step runs flow/NAME.tcl on the database of the step before it (the first on the
+# netlist) and writes N_NAME.odb.
+PLACE_STEPS := 1_floorplan 2_macros 3_pins 4_m7_reserve 5_pdn 6_place
+PLACED_DB := $(PD)/6_place.odb
+PLACED_DEF := $(PD)/6_place.def
+
+floorplan: $(PD)/5_pdn.odb
+place: $(PLACED_DB)
+
+define place_step
+$(PD)/$(1).odb: $(2) flow/$(3).tcl flow/settings.tcl
+	@mkdir -p $(PD)
+	$$(LAYOUT_ENV) $$(call LAYOUT_RUN,flow/$(3).tcl,$(PD)/$(1).log) > /dev/null
+endef
+place_previous := $(SYNTH_NETLIST)
+$(foreach step,$(PLACE_STEPS),\
+  $(eval $(call place_step,$(step),$(place_previous),$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step))))\
+  $(eval place_previous := $(PD)/$(step).odb))
+
+$(PLACED_DB): constraints/func.sdc constraints/grade.tcl
+$(PLACED_DEF): $(PLACED_DB)
+
+# Pictures
+# Drawn by OpenROAD from the DEF, since it can't read the router's database.
+picture: $(PD)/placed.png
+
+$(PD)/placed.png: $(PLACED_DEF) flow/picture.tcl
+	PD_DIR=$(PD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(PD)/picture.log 2>&1 \
+	  || (tail -n 20 $(PD)/picture.log; exit 1)
+
+doc/images/placed.png: $(PD)/placed.png
+	@mkdir -p doc/images
+	cp $(PD)/placed_small.png $@
+
+# Floorplan check
+check-floorplan: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	  > $(PD)/check_floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|passed, ' $(PD)/check_floorplan.log; \
+	  grep -q ' 0 failed$$' $(PD)/check_floorplan.log && exit $$status || exit 1

@@ -1,0 +1,84 @@
+# Taps, global and detailed placement
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+read_slow_libraries
+read_db $results_dir/5_pdn.odb
+read_sdc $func_sdc
+set_dont_use $dont_use_cells
+
+# Wire estimates
+# Signal wires take the mean of M3 and M4. Clock wires above the leaves run on M6 and M7.
+source $platform/setRC.tcl
+set_wire_rc -signal -layers {M3 M4}
+set_wire_rc -clock -layers {M6 M7}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Taps
+# Every row piece gets a tap cell at each end, so the 6 um rows of the pin channels are tapped
+# too, and taps stand 25 um apart in a checkerboard in longer rows.
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+global_connect
+
+# Global placement
+# A target under the default spreads the logic over the band and the east region and keeps
+# room for the clock tree and hold buffers. The placer raises it where the repaired cells
+# need more.
+set placement_density 0.55
+tee -variable placement_log \
+  [list global_placement -timing_driven -routability_driven -density $placement_density]
+estimate_parasitics -placement
+
+# Detailed placement
+detailed_placement
+check_placement -verbose
+
+write_db $results_dir/6_place.odb
+write_def $results_dir/6_place.def
+
+# Report
+set report [open $results_dir/6_place.rpt w]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts $report [format "cell_area_um2 %.1f\ntap_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f" \
+  $cell_area $tap_area $macro_area $core_area]
+puts $report [format "utilization_pct %.2f" [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+puts $report [format "worst_slack_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
+regexp {Final overflow: ([0-9.]+)} $placement_log -> density_overflow
+puts $report "placement_density_overflow $density_overflow"
+report_checks -path_delay max -group_path_count 5 > $results_dir/6_place_paths.rpt
+
+# Congestion
+# A global route of the placed cells gives the overflow to expect; its guides are not kept.
+tee -variable route_log \
+  [list global_route -allow_congestion -verbose -congestion_report_file $results_dir/6_congestion.rpt]
+regexp {Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_log -> \
+  resource demand usage overflow_h overflow_v overflow
+puts $report "route_usage_pct $usage"
+puts $report "route_overflow $overflow"
+close $report

@@ -1,0 +1,74 @@
+# Layout settings shared by the stage scripts and the floorplan check
+
+set design buxton_iqe
+set platform $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+
+# Inputs and outputs
+set repo [file normalize [file join [file dirname [info script]] ..]]
+set results_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "$repo/build/pd"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$repo/build/synth/buxton_iqe.v"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$repo/constraints/func.sdc"}]
+file mkdir $results_dir
+
+# Kit
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Outline
+set target_utilization 0.62
+# The core keeps 8 rows to the die on north and south and twice that distance on east and west,
+# so that die and core are both 2:1. 2.16 um is also a multiple of the M4 pitch, which puts the
+# macros' M4 pins on tracks when a macro sits on a row.
+set core_margin_y 2.16
+set core_margin_x 4.32
+
+# Routing layers
+set signal_layers {M2 M7}
+set clock_layers {M6 M7}
+
+# M7 reservation for the top level's mesh
+# In every 48 tracks from the die's M7 track origin, the first 32 are the block's and the last
+# 16 are reserved.
+set m7_offset 0.016
+set m7_pitch 0.064
+set m7_period_tracks 48
+set m7_reserved_tracks 16
+
+# M5 straps
+# A strap stands in the middle of each free M7 span, so that the grid's M7 via landings stay
+# out of the reserved stripes. VDD and VSS alternate, one stripe period apart.
+set m7_period [expr {$m7_period_tracks * $m7_pitch}]
+set m5_strap_width 0.12
+set m5_strap_pitch [expr {2 * $m7_period}]
+set m5_strap_centre [expr {$m7_offset + ($m7_period_tracks - $m7_reserved_tracks - 1) * $m7_pitch / 2.0}]
+
+# Macro channels and halos
+set pin_channel 8.0
+set channel_density 33
+set macro_halo_x 1.0
+set macro_halo_y 0.54
+set min_row_piece 14.0
+
+# Libraries at the slow corner, and the cells that synthesis also leaves out
+proc read_slow_libraries {} {
+  global platform macro_masters
+  foreach vt {RVT LVT SLVT} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
