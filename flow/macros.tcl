@@ -109,8 +109,8 @@ place_on_grid $prefetch $north_x [expr {$core_y1 - [macro_height $prefetch]}] R0
 set north_x [expr {[macro_x0 $prefetch] - $pin_channel - [macro_width [lindex $faults 0]]}]
 set north_y $core_y1
 foreach fault $faults {
-  set north_y [expr {$north_y - [macro_height $fault]}]
-  place_on_grid $fault $north_x $north_y MY
+  place_on_grid $fault $north_x [expr {$north_y - [macro_height $fault]}] MY
+  set north_y [expr {double([[$fault getBBox] yMin]) / $dbu}]
 }
 set fault_bottom [expr {double([[[lindex $faults end] getBBox] yMin]) / $dbu}]
 set fault_top [expr {double([[[lindex $faults 0] getBBox] yMax]) / $dbu}]
@@ -129,8 +129,8 @@ set payload_x [expr {$core_x1 - $east_margin - [macro_width [lindex $payloads 0]
 set north_bottom [expr {double([[$prefetch getBBox] yMin]) / $dbu}]
 set payload_y [expr {($core_y0 + $north_bottom + $payload_height) / 2.0}]
 foreach payload $payloads {
-  set payload_y [expr {$payload_y - [macro_height $payload]}]
-  place_on_grid $payload $payload_x $payload_y R0
+  place_on_grid $payload $payload_x [expr {$payload_y - [macro_height $payload]}] R0
+  set payload_y [expr {double([[$payload getBBox] yMin]) / $dbu}]
 }
 
 # Checks

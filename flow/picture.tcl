@@ -19,9 +19,11 @@ save_image -width $width \
   $results_dir/placed.png
 
 # A small copy for the documents
+# The detailed view draws cells that are narrower than a pixel.
 save_image -width 800 \
   -display_option {Layers/* false} \
   -display_option {{Misc/Instances/Names} false} \
+  -display_option {{Misc/Detailed view} true} \
   $results_dir/placed_small.png
 
 # Pins and the M7 reservation
