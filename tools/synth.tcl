@@ -58,6 +58,12 @@ set_layout_estimate -figures {latency 0}
 set_thread_count $threads
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Raw reset pins
+# Synthesis does not carry the constant on test_mode through logic, so it would time the test
+# bypass of the reset synchronizers from the raw reset pins to every synchronous reset and to
+# the outputs. With test_mode low the pins reach only the synchronizers' set and clear pins.
+set_false_path -from [get_ports {rst_n lite_rst_n}]
+
 synthesize -stages $out_dir/stages
 
 # Reports
