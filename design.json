@@ -28,16 +28,43 @@
     "rtl/buxton_iqe.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "buxton_iqe_tb",
-    "files": ["tb/buxton_iqe_tb.sv"],
+    "files": [
+      "tb/iqe_tb_pkg.sv",
+      "tb/iqe_tb_axi_memory.sv",
+      "tb/iqe_tb_iotlb_slices.sv",
+      "tb/iqe_tb_lite_master.sv",
+      "tb/iqe_tb_lookup.sv",
+      "tb/iqe_tb_root_ports.sv",
+      "tb/buxton_iqe_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=directed",
+      "+test=protocol",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=core_reset",
@@ -52,9 +79,26 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/iqe_ref.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x34", "fakeram_256x64", "fakeram7_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x34",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_devtlb_cycles_per_inv", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_devtlb_cycles_per_inv",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
