@@ -13,11 +13,10 @@ BENCH := $(shell $(PYTHON) scripts/design_files.py bench_files)
 MACROS := fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
 SDC := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
 
-.PHONY: all synth floorplan place cts route final handoff bench model \
-        signoff signoff-design signoff-early versions clean FORCE
+.PHONY: all synth handoff bench model signoff signoff-design signoff-early versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: final
+all: place
 
 # Synthesis
 SB_ENTRIES ?= 128
@@ -43,33 +42,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 comma := ,
 
 # Layout
-# Each step runs flow/NAME.tcl, which reads the last step's database from $(PD) (the first reads
-# the netlist) and writes N_NAME.odb there. A stage target stands for its last step.
 PD := $(BUILD)/pd
-LAYOUT_STEPS := 1_floorplan 2_macros 3_pins 4_place 5_cts 6_route 7_final
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) PD_DIR=$(PD)
+include flow/flow.mk
 
-floorplan: $(PD)/3_pins.odb
-place: $(PD)/4_place.odb
-cts: $(PD)/5_cts.odb
-route: $(PD)/6_route.odb
-final: $(PD)/7_final.odb
-
-define layout_step
-$(PD)/$(1).inputs.sha: $(2) FORCE
-	@$$(STAMP) $$@ --text "$$(call LAYOUT_RUN,flow/$(3).tcl,$(PD)/$(1).log)" \
-	  $(2) flow/$(3).tcl flow/settings.tcl $$(SDC)
-
-$(PD)/$(1).odb: $(PD)/$(1).inputs.sha
-	@mkdir -p $(PD)
-	$$(LAYOUT_ENV) $$(call LAYOUT_RUN,flow/$(3).tcl,$(PD)/$(1).log) > /dev/null
-endef
-layout_previous := $(SYNTH_NETLIST)
-$(foreach step,$(LAYOUT_STEPS),\
-  $(eval $(call layout_step,$(step),$(layout_previous),$(word 2,$(subst _, ,$(step)))))\
-  $(eval layout_previous := $(PD)/$(step).odb))
-
-handoff: $(PD)/7_final.odb
+handoff: $(PLACED_DB)
 	$(MAKE) -f flow/handoff.mk TOP=$(TOP) BUILD=$(BUILD)
 
 # Simulation
@@ -79,7 +56,7 @@ bench: $(BUILD)/bench/passed
 
 $(BUILD)/bench/inputs.sha: FORCE
 	@$(STAMP) $@ --text "$(call SIM_RUN,$(BUILD)/bench/files.f,$(TOP)_tb,)" \
-	  design.json $(RTL) $(BENCH) $(wildcard tb/macros/*.sv tb/cells/*.sv)
+	  design.json $(RTL) $(BENCH) $(wildcard tb/macros/*.sv tb/cells/*.sv tests/cases/*)
 
 $(BUILD)/bench/passed: $(BUILD)/bench/inputs.sha
 	@mkdir -p $(BUILD)/bench
@@ -88,7 +65,8 @@ $(BUILD)/bench/passed: $(BUILD)/bench/inputs.sha
 	$(PYTHON) scripts/design_files.py plusargs | while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',_'); \
 	  $(call SIM_RUN,$(BUILD)/bench/files.f,$(TOP)_tb,$$plusargs) > $(BUILD)/bench/$$name.log 2>&1; \
-	  if [ "$$(tail -n 1 $(BUILD)/bench/$$name.log)" = "BENCH PASS" ]; then echo "pass $$name"; \
+	  if grep -q "^BENCH PASS" $(BUILD)/bench/$$name.log && ! grep -q "BENCH FAIL" $(BUILD)/bench/$$name.log; \
+	  then echo "pass $$name"; \
 	  else echo "FAIL $$name: $(BUILD)/bench/$$name.log"; exit 1; fi; \
 	done
 	touch $@
@@ -107,7 +85,7 @@ $(BUILD)/model/%.log: model/%.m
 	mv $@.part $@
 
 # Sign-off
-EARLY_DB ?= $(SYNTH_NETLIST)
+EARLY_DB ?= $(PLACED_DEF)
 
 signoff-design:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/design
@@ -115,7 +93,7 @@ signoff-design:
 signoff-early: $(EARLY_DB)
 	signoff run $(CONFIG) --early $(EARLY_DB) --out $(BUILD)/signoff/early
 
-signoff: final
+signoff: all
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
 
 versions:

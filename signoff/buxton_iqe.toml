@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/buxton_iqe.v"
-def = "build/pd/7_final.def"
-gds = "build/pd/7_final.gds"
+def = "build/pd/final.def"
+gds = "build/pd/final.gds"
 
 # modes
 [[mode]]
