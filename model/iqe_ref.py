@@ -75,7 +75,7 @@ OP = dict(
     EXP_EXCLUDE=0x3A,
     CPL=0x40, CPL_SEQS=0x41, RP_CFG=0x42, RP_SILENT=0x43, PRQ=0x44, PRS_CFG=0x45, FLT=0x46,
     SLICE_CFG=0x47, CPL_DUP=0x48, CPL_SAVE=0x49, CPL_SAVED=0x4A,
-    LK=0x50,
+    LK=0x50, LK_READY_FALLS=0x51,
     RESET=0x60, RESET_ASSERT=0x61, RESET_RELEASE=0x62,
     MEASURE=0x70,
 )
@@ -422,8 +422,12 @@ class Model:
             if request.state in ('pending', 'reserved'):
                 request.state = 'stale'
 
-    def core_reset(self, hold=120, probes=None):
-        """A core reset alone. probes() emits accesses made while the reset is held."""
+    def core_reset(self, hold=120, probes=None, settle=True):
+        """A core reset alone. probes() emits accesses made while the reset is held.
+
+        With settle, software waits until the register domain has seen the release
+        before it goes on, as it must for a write to a register that the reset clears.
+        """
         s = self.s
         s.cmd('RESET_ASSERT', unit=RESET_CORE, note='core reset')
         s.cmd('WAIT', a=hold // 2)
@@ -432,6 +436,8 @@ class Model:
         s.cmd('WAIT', a=hold // 2)
         quarantine = 2 * (self.timeout_units() + 1) * 4096
         s.cmd('RESET_RELEASE', unit=RESET_CORE, b=quarantine)
+        if settle:
+            s.cmd('WAIT', a=40)
         self.core_clear()
         for cache in self.caches:
             cache.clear()
@@ -709,6 +715,7 @@ class Model:
             if gran != 3:
                 am, addr = 0, 0
             checks = (0 if (gran == 1 and not pasid_en) else 1) | (pasid_en << 1) | ((1 if gran == 3 else 0) << 2)
+            # The slices get the descriptor's granularity; with pasid_en, 1 means PASID-selective
             a = gran | (pasid_en << 2) | (ih << 3) | (am << 8) | (did << 16)
             self.s.cmd('EXP_IOTLB', unit=checks, flags=flags, a=a, b=addr, c=pasid | (self.head << 32), d=deps)
             self.iotlb_seq += 1
@@ -721,8 +728,8 @@ class Model:
                 return False
             return self.allocate(desc, kind, port, devid, flags, deps)
         if kind == 0x5:
-            if len(self.waits) >= 4:
-                return False
+            # A wait with no free slot holds the allocation pipeline, not decode, so
+            # later descriptors of other kinds may go ahead; only order matters here.
             deps_now = [r.seq for r in self.requests.values() if r.state == 'pending']
             wait = Wait(self.head, desc, deps_now, self.seq, self.iotlb_seq)
             wait.may_drop = self.may_drop
@@ -955,14 +962,18 @@ class Model:
 
     # Lookups and fills
 
-    def lookup(self, which, sid, pasid=0, ident=0, learn=False, expect=None, note=None):
+    def lookup(self, which, sid, pasid=0, ident=0, learn=False, expect=None, walks_ahead=0, background=False,
+               note=None):
+        """walks_ahead counts walks of this cache not yet decoded that may start while the lookup waits."""
         cache = self.caches[which]
         key = (sid, pasid if which else 0)
         hit, data = cache.expect(key)
         if expect is not None:
             assert hit == expect, 'scenario expected hit mode %d, model has %d for %r' % (expect, hit, key)
-        c = hit | (cache.epoch_low << 8) | (cache.epoch << 16)
-        self.s.cmd('LK', unit=which << 1, flags=1 if learn else 0, a=sid | (ident << 16),
+        if walks_ahead and hit == 1:
+            hit = 2
+        c = hit | ((cache.epoch_low & 0xFF) << 8) | (((cache.epoch + walks_ahead) & 0xFF) << 16)
+        self.s.cmd('LK', unit=which << 1, flags=(1 if learn else 0) | (2 if background else 0), a=sid | (ident << 16),
                    b=pasid if which else 0, c=c, data=data, note=note)
         return hit
 
@@ -972,7 +983,7 @@ class Model:
         epoch = cache.epoch if epoch is None else epoch & 0xFF
         cache.fill(key, did, data, epoch)
         self.s.cmd('LK', unit=(which << 1) | 1, a=sid | (ident << 16),
-                   b=(pasid if which else 0) | (did << 32), c=epoch, data=data, note=note)
+                   b=(pasid if which else 0) | (did << 32), c=epoch & 0xFF, data=data, note=note)
 
     # Barriers
 
@@ -1062,11 +1073,12 @@ def register_access(model):
         model.read(group + 0xC, 0)
         model.write(group + 0xC, 0x7FFFFFFF)
         model.read(group + 0xC, 1)
-    model.write(IQ_HEAD, 0x12)
-    model.head = 0x12
+    model.config_write(IQ_SIZE, 4)
+    model.write(IQ_HEAD, 0x5)
+    model.head = 0x5
     model.check(IQ_HEAD)
-    model.write(IQ_TAIL, 0x8012)
-    model.tail = 0x12
+    model.write(IQ_TAIL, 0x8005)
+    model.tail = 0x5
     model.check(IQ_TAIL)
     model.write(PRQ_HEAD, 0x7)
     model.prq_head = 7
@@ -1223,6 +1235,18 @@ def caches_directed(model):
     model.sync(lk_idle=True)
     model.lookup(0, 0x7777, expect=0)
     model.lookup(1, 0x0A00, pasid=pasids[0], expect=0)
+    s.cmd('MARK', a=0xCAD, note='a walk requested during back-to-back lookups is not held off')
+    model.set_root_port(ALL, RP_AUTO, 0)
+    held = model.seq
+    model.submit([desc_devtlb(model.device(2, 40), 0x1), desc_wait(0xCAD, model.status_address(), 1, 0, 1),
+                  desc_cc(1, 0)])
+    model.quiet()
+    for i in range(300):
+        model.lookup(0, 0x3000 + i, ident=i % 16, expect=0, walks_ahead=1, background=True)
+    model.complete([held])
+    s.cmd('LK_READY_FALLS', a=60)
+    model.set_root_port(ALL, RP_AUTO, 1)
+    model.sync()
     for i in range(16):
         model.lookup(i % 2, rng.getrandbits(16), pasid=rng.getrandbits(20), ident=i, expect=0)
 
@@ -1431,7 +1455,7 @@ def core_reset(seed):
         model.fill(1, 0x0100 + i, 0x45, rng.getrandbits(128), pasid=i)
         model.lookup(1, 0x0100 + i, pasid=i)
     s.cmd('WAIT', a=250)
-    quarantine = model.core_reset(hold=160, probes=lambda: core_reset_probes(model))
+    quarantine = model.core_reset(hold=160, probes=lambda: core_reset_probes(model), settle=False)
     s.cmd('PROBE_WRITE', a=IQ_TAIL, b=0x10, note='first write after the release')
     s.cmd('WAIT', a=200)
     s.cmd('EV_ZERO')

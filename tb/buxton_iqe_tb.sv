@@ -392,8 +392,11 @@ module buxton_iqe_tb;
         fail($sformatf("lite_phase %b does not alternate", lite_phase));
     end
     lite_phase_before = lite_phase;
-    if (cycle > watchdog_cycles)
-      fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL cycle %0d: watchdog: the run did not end within %0d cycles", cycle, watchdog_cycles);
+      $display("BENCH FAIL");
+      $finish;
+    end
   end
 
   always @(negedge clk) begin
@@ -413,14 +416,12 @@ module buxton_iqe_tb;
       rst_n = 0;
       core_in_reset = 1;
       core_fall_cycle = cycle;
-      iq_tail = 0;
       core_reset_asserted();
     end
     if (kind == 2 || kind == 3) begin
       lite_rst_n = 0;
       lite_in_reset = 1;
       lite_fall_edge = lite_edges;
-      iq_tail = 0;
     end
     if (kind == 3) begin
       joint_fall_cycle = cycle;
@@ -656,6 +657,20 @@ module buxton_iqe_tb;
     d = w[255:192];
     data = w[511:256];
     finished = 0;
+
+    // Lookups keep their place among the other stimulus unless sent in the background
+    if (!(op == OP_LK || op == OP_MARK || op == OP_HEADER || op == OP_CFG || (op >= OP_EXP_ATS && op <= OP_EXP_EXCLUDE))) begin
+      longint start;
+      start = cycle;
+      while (lookup_foreground > 0) begin
+        @(posedge clk);
+        if (cycle > start + 100000) begin
+          fail("lookups were not accepted");
+          break;
+        end
+      end
+    end
+
     case (op)
       OP_END: finished = 1;
       OP_HEADER: if (int'(a) != FORMAT_VERSION) fail($sformatf("case file format %0d, bench reads %0d", a, FORMAT_VERSION));
@@ -820,11 +835,14 @@ module buxton_iqe_tb;
       end
       OP_LK: begin
         lookup_t e;
-        while (lookup_queue.size() > 32)
+        while (lookup_queue.size() > 1024)
           @(posedge clk);
         e.fill = unit[0];
         e.pasid_cache = unit[1];
         e.learn = flags[0];
+        e.background = flags[1];
+        if (!e.background)
+          lookup_foreground++;
         e.sid = a[15:0];
         e.id = a[19:16];
         e.pasid = b[19:0];
@@ -835,6 +853,17 @@ module buxton_iqe_tb;
         e.epoch_high = c[23:16];
         e.data = data[127:0];
         lookup_queue.push_back(e);
+      end
+      OP_LK_READY_FALLS: begin
+        longint start;
+        start = cycle;
+        while (lk_req_ready !== 1'b0) begin
+          @(posedge clk);
+          if (cycle > start + longint'(a)) begin
+            fail($sformatf("lk_req_ready still high %0d cycles after a walk became due", a));
+            break;
+          end
+        end
       end
       OP_RESET: begin
         reset_assert(unit);
@@ -886,6 +915,7 @@ module buxton_iqe_tb;
     lite_fall_edge = 0;
     watchdog_cycles = 600000;
     keep_going = $test$plusargs("keep_going");
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("test=%s", test_name))
@@ -919,8 +949,9 @@ module buxton_iqe_tb;
     quiet(100000);
     if (!exp_queues_empty())
       fail($sformatf("expected outcomes never appeared:%s", pending_expectations()));
-    $display("%0d commands, %0d cycles, %0d ATS requests, %0d IOTLB invalidations", count, cycle, ats_times.size(),
-             iotlb_times.size());
+    $display("%0d commands, %0d cycles: %0d ATS requests, %0d IOTLB invalidations, %0d acknowledgments, %0d status writes, %0d page request and %0d fault records, %0d events, %0d page group responses, %0d lookups checked",
+             count, cycle, counters[CNT_ATS], counters[CNT_IOTLB], counters[CNT_ACK], counters[CNT_STATUS],
+             counters[CNT_PRQREC], counters[CNT_FLTREC], counters[CNT_EVENT], counters[CNT_PRS], lookups_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -233,6 +233,7 @@ module iqe_tb_axi_memory
       return;
     end
     void'(status_queue.pop_front());
+    trace_note($sformatf("status %h to %h", value, address));
     if (expected.may_drop && status_truncated)
       fail($sformatf("status write to %h after an earlier wait's was lost", address));
     if (!expected.may_drop)
@@ -338,6 +339,7 @@ module iqe_tb_axi_memory
         beat_t beat;
         longint ready_cycle;
         check_read(araddr, arlen);
+        trace_note($sformatf("read %h, %0d beats", araddr, arlen + 1));
         ready_cycle = cycle + between(axi_read_latency_min, axi_read_latency_max);
         for (int i = 0; i <= int'(arlen); i++) begin
           logic [63:0] address;

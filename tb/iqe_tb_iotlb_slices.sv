@@ -106,6 +106,7 @@ module iqe_tb_iotlb_slices
       return -1;
     end
     seq = iotlb_queue.pop_front();
+    trace_note($sformatf("IOTLB %0d gran %0d DID %04x", seq, inv_gran, inv_did));
     if (iotlbs[seq].may_drop && iotlb_truncated)
       fail($sformatf("IOTLB invalidation %0d after an earlier one was lost", seq));
     if (!iotlbs[seq].may_drop)

@@ -99,6 +99,7 @@ module iqe_tb_lite_master
   function automatic void write_response();
     string name;
     name = $sformatf("register write %h to %03x", write_value, current.addr);
+    trace_note($sformatf("%s: %0d", name, bresp));
     if (current.kind == LITE_PROBE) begin
       if (bresp == 2'b10) begin
         if (taken_cycle > core_rise_cycle + 8 * 2 + 12 && !core_in_reset)
@@ -125,6 +126,7 @@ module iqe_tb_lite_master
   endfunction
 
   function automatic void read_response();
+    trace_note($sformatf("register read %03x: %h", current.addr, rdata));
     if (rresp != 2'b00)
       fail($sformatf("register read of %03x answered %0d", current.addr, rresp));
     if (probe_reading) begin

@@ -62,6 +62,9 @@ module iqe_tb_lookup
     lookup_t e;
     logic [7:0] offset;
     e = slot.request;
+    lookups_checked++;
+    trace_note($sformatf("lookup %s %04x/%h id %0d: hit %0d epoch %0d data %h", e.pasid_cache ? "PASID" : "context",
+                         e.sid, e.pasid, rsp_id, rsp_hit, rsp_epoch, rsp_data));
     if (rsp_id != e.id)
       fail($sformatf("lookup response ID %0d, expected %0d", rsp_id, e.id));
     if (e.learn)
@@ -129,8 +132,13 @@ module iqe_tb_lookup
     if (req_valid && req_ready && armed) begin
       lookup_t request;
       request = lookup_queue.pop_front();
-      if (request.fill)
+      if (!request.background)
+        lookup_foreground--;
+      if (request.fill) begin
         fill_block_until = cycle + 3;
+        trace_note($sformatf("fill %s %04x/%h DID %04x epoch %0d", request.pasid_cache ? "PASID" : "context",
+                             request.sid, request.pasid, request.did, req_epoch));
+      end
       else begin
         int slot;
         slot = int'((cycle + RESPONSE_EDGE + 1) % 8);
@@ -143,6 +151,7 @@ module iqe_tb_lookup
     end
     if (joint_now) begin
       lookup_queue.delete();
+      lookup_foreground = 0;
       for (int i = 0; i < 8; i++)
         slots[i].pending = 0;
     end

@@ -43,6 +43,7 @@ package iqe_tb_pkg;
   localparam byte OP_CPL_SAVE     = 8'h49;
   localparam byte OP_CPL_SAVED    = 8'h4A;
   localparam byte OP_LK           = 8'h50;
+  localparam byte OP_LK_READY_FALLS = 8'h51;
   localparam byte OP_RESET        = 8'h60;
   localparam byte OP_RESET_ASSERT = 8'h61;
   localparam byte OP_RESET_RELEASE = 8'h62;
@@ -80,6 +81,7 @@ package iqe_tb_pkg;
   longint unsigned cycle;
   int unsigned errors;
   bit keep_going;
+  bit trace;
   bit armed;
   bit lite_armed;
   int sb_entries = 128;
@@ -138,6 +140,11 @@ package iqe_tb_pkg;
     $display("[%0d] %s", cycle, message);
   endfunction
 
+  function automatic void trace_note(string message);
+    if (trace)
+      $display("[%0d] %s", cycle, message);
+  endfunction
+
   // Reset windows, in which the contract fixes the outputs
   function automatic bit core_quiet_window();
     if (!armed)
@@ -176,6 +183,7 @@ package iqe_tb_pkg;
   longint ats_times[$];
   longint iotlb_times[$];
   int lookup_latency_max;
+  int lookups_checked;
 
   // Device-TLB requests, by sequence number in decode order
   typedef struct {
@@ -422,6 +430,7 @@ package iqe_tb_pkg;
     bit           fill;
     bit           pasid_cache;
     bit           learn;
+    bit           background;
     logic [3:0]   id;
     logic [15:0]  sid;
     logic [19:0]  pasid;
@@ -434,6 +443,7 @@ package iqe_tb_pkg;
   } lookup_t;
 
   lookup_t lookup_queue[$];
+  int lookup_foreground;
   logic [7:0] epoch_base[2];
   longint lookup_idle_until;
 

@@ -166,6 +166,7 @@ module iqe_tb_root_ports
     logic [15:0] devid;
     itag = ats_itag[p*5 +: 5];
     devid = ats_devid[p*16 +: 16];
+    trace_note($sformatf("ATS %0d port %0d device %04x ITag %0d", seq, p, devid, itag));
     if (cycle < quarantine_end)
       fail($sformatf("ATS request on port %0d during the quarantine, %0d cycles before its end", p,
                      quarantine_end - cycle));
@@ -236,6 +237,7 @@ module iqe_tb_root_ports
 
   // Completion of a set of requests of one device on one port, sampled by the engine next cycle
   function automatic void send(int p, logic [15:0] cid, logic [31:0] itags);
+    trace_note($sformatf("completion port %0d device %04x ITags %h", p, cid, itags));
     if (cpl_valid_next[p])
       fail($sformatf("bench: two completions on port %0d in one cycle", p));
     cpl_valid_next[p] = 1;
