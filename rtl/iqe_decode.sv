@@ -4,9 +4,12 @@
 // An unknown, malformed or unroutable descriptor or a fetch error stops decode and flushes
 // fetch; a timeout from the scoreboard does the same, drops a wait still held here and moves
 // the head back to the oldest aborted wait. The queue restarts once IQE, ITE and IFE are clear.
+// A register-domain reset, seen here through its core-domain synchronizer, clears the queue's
+// registers and fetched descriptors, while work already dispatched completes.
 module iqe_decode (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          lite_reset_core_n,
   input  logic          test_enable,
   // configuration and register strobes
   input  logic          cfg_iq_en,
@@ -129,7 +132,6 @@ module iqe_decode (
   logic         in_error;
   logic [2:0]   in_cause;
   logic [4:0]   in_target;
-  logic [1:0]   in_iotlb_gran;
   logic         in_clear_page;
   logic [127:16] in_data;
 
@@ -142,7 +144,6 @@ module iqe_decode (
   logic [2:0]   d1_cause;
   logic [4:0]   d1_target;
   logic [1:0]   d1_port;
-  logic [1:0]   d1_iotlb_gran;
   logic         d1_pasid_en;
   logic         d1_global;
   logic         d1_fenced;
@@ -156,7 +157,6 @@ module iqe_decode (
   logic [6:4]   out_flags;
   logic [14:0]  out_index;
   logic [1:0]   out_port;
-  logic [1:0]   out_iotlb_gran;
   logic         out_pasid_en;
   logic         out_global;
   logic         out_wait;
@@ -174,6 +174,7 @@ module iqe_decode (
   logic [14:0]  head;
   logic [14:0]  ring_mask;
   logic         head_write;
+  logic         register_clear;
   logic         timeout_take;
   logic         error_take;
   logic         go;
@@ -258,9 +259,7 @@ module iqe_decode (
 
   assign in_error = desc_fetch_error || in_unknown || in_malformed || in_no_port;
 
-  // A PASID-selective IOTLB invalidation goes out as domain granularity with the PASID, and
-  // the page fields of a non-page IOTLB invalidation are sent as 0.
-  assign in_iotlb_gran = (in_pasid_iotlb && (in_gran == 2'd1)) ? 2'd2 : in_gran;
+  // The page fields of a non-page IOTLB invalidation are sent as 0.
   assign in_clear_page = in_target[TARGET_IOTLB] && (in_gran != 2'd3);
 
   always_comb begin
@@ -272,10 +271,11 @@ module iqe_decode (
   end
 
   // Queue state
+  assign register_clear = !lite_reset_core_n;
   assign stopped = status_iqe || status_ite || status_ife;
-  assign timeout_take = sb_timeout;
-  assign head_write = wr_iq_head && lite_take && (!cfg_iq_en || stopped) && !timeout_take;
-  assign go = d1_valid && !stopped && !fence_hold && !timeout_take && !head_write;
+  assign timeout_take = sb_timeout && !register_clear;
+  assign head_write = wr_iq_head && lite_take && (!cfg_iq_en || stopped) && !timeout_take && !register_clear;
+  assign go = d1_valid && !stopped && !fence_hold && !timeout_take && !head_write && !register_clear;
   assign error_take = go && d1_error;
 
   assign out_accept = (out_valid[TARGET_CTX] && ctx_inv_ready)
@@ -289,6 +289,7 @@ module iqe_decode (
   // A flush is applied by fetch one cycle after it is decided here, so nothing is taken from
   // fetch in either cycle.
   assign desc_ready = !fetch_flush_q
+                   && !register_clear
                    && !timeout_take
                    && !head_write
                    && !error_take
@@ -301,7 +302,7 @@ module iqe_decode (
       d1_valid <= 1'b0;
     else if (d1_load)
       d1_valid <= 1'b1;
-    else if (d1_advance || error_take || timeout_take || head_write)
+    else if (d1_advance || error_take || timeout_take || head_write || register_clear)
       d1_valid <= 1'b0;
   end
 
@@ -320,7 +321,6 @@ module iqe_decode (
     d1_cause <= in_cause;
     d1_target <= in_target;
     d1_port <= in_port;
-    d1_iotlb_gran <= in_iotlb_gran;
     d1_pasid_en <= in_pasid_iotlb || in_pasid_device_tlb;
     d1_global <= in_pasid_device_tlb && desc_data[4];
     d1_fenced <= in_wait && desc_data[6];
@@ -349,7 +349,6 @@ module iqe_decode (
     out_flags <= d1_flags;
     out_index <= d1_index;
     out_port <= d1_port;
-    out_iotlb_gran <= d1_iotlb_gran;
     out_pasid_en <= d1_pasid_en;
     out_global <= d1_global;
     out_wait <= d1_wait;
@@ -369,7 +368,7 @@ module iqe_decode (
   assign pasid_inv_pasid = out_data[51:32];
 
   assign iotlb_req_valid = out_valid[TARGET_IOTLB];
-  assign iotlb_req_gran = out_iotlb_gran;
+  assign iotlb_req_gran = out_flags[5:4];
   assign iotlb_req_did = out_data[31:16];
   assign iotlb_req_pasid_en = out_pasid_en;
   assign iotlb_req_pasid = out_data[51:32];
@@ -416,12 +415,12 @@ module iqe_decode (
 
   // Head
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || register_clear)
       head <= 15'd0;
     else if (timeout_take)
       head <= timeout_head;
     else if (head_write)
-      head <= wr_iq_head_value & ring_mask;
+      head <= wr_iq_head_value;
     else if (error_take)
       head <= d1_index;
     else if (d1_advance)
@@ -436,11 +435,13 @@ module iqe_decode (
       fetch_run <= 1'b0;
       decode_flush <= 1'b0;
     end else begin
-      fetch_flush_q <= timeout_take || head_write || error_take;
-      if (timeout_take)
+      fetch_flush_q <= timeout_take || head_write || error_take || register_clear;
+      if (register_clear)
+        restart_index_q <= 15'd0;
+      else if (timeout_take)
         restart_index_q <= timeout_head;
       else if (head_write)
-        restart_index_q <= wr_iq_head_value & ring_mask;
+        restart_index_q <= wr_iq_head_value;
       else if (error_take)
         restart_index_q <= d1_index;
       fetch_run <= cfg_iq_en && !stopped;
@@ -473,7 +474,7 @@ module iqe_decode (
   assign any_error = stopped;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || register_clear) begin
       status_iqe <= 1'b0;
       status_ite <= 1'b0;
       status_ife <= 1'b0;
@@ -490,7 +491,7 @@ module iqe_decode (
 
   // First error and first timeout
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || register_clear) begin
       st_iq_err <= 19'd0;
     end else if (timeout_take && !any_error) begin
       st_iq_err <= {CAUSE_TIMEOUT, 1'b0, timeout_head};
@@ -500,7 +501,7 @@ module iqe_decode (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || register_clear) begin
       st_to_info <= 23'd0;
       st_to_addr <= 52'd0;
     end else if (timeout_take && !status_ite) begin

@@ -3,6 +3,9 @@
 // its address, so one of each is taken at a time. Registers that the core reset clears are held
 // at their reset values while the core domain is seen in reset, and a write to one of them then
 // answers SLVERR with no effect. Writes that act in the core domain leave as one-cycle strobes.
+// The address and data capture registers take a copy of the synchronized reset one cycle
+// late, so that the handshakes, which the reset clears first, are already low at the edge
+// where the capture is cleared and no transfer is taken as the block enters reset.
 module iqe_regs #(
   parameter int SB_ENTRIES = 128
 ) (
@@ -115,6 +118,9 @@ module iqe_regs #(
   logic        write_blocked;
   logic        write_effect;
 
+  // Reset of the address and data capture, one cycle late
+  logic        state_reset_n;
+
   // Handshake registers
   logic        awready_q;
   logic        wready_q;
@@ -179,13 +185,15 @@ module iqe_regs #(
 
   assign core_up = core_reset_seen_n;
 
+  always_ff @(posedge clk_lite) begin
+    state_reset_n <= lite_reset_n;
+  end
+
   // Write address and data
   always_ff @(posedge clk_lite) begin
-    if (!lite_reset_n) begin
+    if (!state_reset_n) begin
       aw_full <= 1'b0;
       w_full <= 1'b0;
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
     end else begin
       if (s_axil_awvalid && awready_q)
         aw_full <= 1'b1;
@@ -195,6 +203,14 @@ module iqe_regs #(
         w_full <= 1'b1;
       else if (write_fire)
         w_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_lite) begin
+    if (!lite_reset_n) begin
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+    end else begin
       awready_q <= !aw_full && !(s_axil_awvalid && awready_q) && !bvalid_q && !write_fire;
       wready_q <= !w_full && !(s_axil_wvalid && wready_q) && !bvalid_q && !write_fire;
     end
@@ -516,15 +532,19 @@ module iqe_regs #(
 
   // Read channel
   always_ff @(posedge clk_lite) begin
-    if (!lite_reset_n) begin
+    if (!state_reset_n)
       ar_full <= 1'b0;
+    else if (s_axil_arvalid && arready_q)
+      ar_full <= 1'b1;
+    else if (!rvalid_q)
+      ar_full <= 1'b0;
+  end
+
+  always_ff @(posedge clk_lite) begin
+    if (!lite_reset_n) begin
       arready_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
-      if (s_axil_arvalid && arready_q)
-        ar_full <= 1'b1;
-      else if (!rvalid_q)
-        ar_full <= 1'b0;
       if (ar_full && !rvalid_q)
         rvalid_q <= 1'b1;
       else if (s_axil_rready)
@@ -541,13 +561,11 @@ module iqe_regs #(
   end
 
   // Handshake outputs
-  // The synchronized reset also gates the handshake outputs, so that they fall in the cycle
-  // that the reset reaches this block and no transfer is taken at the edge that clears it.
-  assign s_axil_awready = awready_q && lite_reset_n;
-  assign s_axil_wready = wready_q && lite_reset_n;
-  assign s_axil_bvalid = bvalid_q && lite_reset_n;
-  assign s_axil_arready = arready_q && lite_reset_n;
-  assign s_axil_rvalid = rvalid_q && lite_reset_n;
+  assign s_axil_awready = awready_q;
+  assign s_axil_wready = wready_q;
+  assign s_axil_bvalid = bvalid_q;
+  assign s_axil_arready = arready_q;
+  assign s_axil_rvalid = rvalid_q;
   assign s_axil_rresp = RESP_OKAY;
   assign unused_address_bits = ^{s_axil_awaddr[1:0], s_axil_araddr[1:0]};
 

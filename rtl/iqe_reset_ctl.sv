@@ -90,13 +90,14 @@ module iqe_reset_ctl (
 
   // Quarantine
   // The count is loaded throughout the engine reset from the timeout setting, which the core
-  // reset keeps, and counts ticks down from the release. The power-on reset leaves no work
+  // reset keeps, and counts ticks down from the release. The tick runs free, so one tick more
+  // than 2 x (ATS_TIMEOUT + 1) makes the quarantine last at least that many periods. The power-on reset leaves no work
   // outstanding, so it starts none. It is taken from the synchronizers directly, in the same
   // cycle as the engine reset, so a joint reset never loads a count.
   always_comb begin
     quarantine_ticks_next = quarantine_ticks;
     if (!engine_rst_n)
-      quarantine_ticks_next = power_on ? 9'd0 : {{1'b0, cfg_ats_timeout} + 8'd1, 1'b0};
+      quarantine_ticks_next = power_on ? 9'd0 : {{1'b0, cfg_ats_timeout} + 8'd1, 1'b1};
     else if (timeout_tick && (quarantine_ticks != 9'd0))
       quarantine_ticks_next = quarantine_ticks - 9'd1;
   end

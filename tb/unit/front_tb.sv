@@ -21,6 +21,7 @@ module front_tb;
   logic [31:0]   cfg_rp_last;
   logic [3:0]    cfg_rp_enable;
   logic          lite_take;
+  logic          lite_reset_core_n;
   logic          wr_iq_head;
   logic [14:0]   wr_iq_head_value;
   logic [2:0]    wr_status_clear;
@@ -147,6 +148,7 @@ module front_tb;
   iqe_decode u_decode (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .lite_reset_core_n   (lite_reset_core_n),
     .test_enable         (1'b0),
     .cfg_iq_en           (cfg_iq_en),
     .cfg_iq_size         (cfg_iq_size),
@@ -420,7 +422,7 @@ module front_tb;
         if (gran == 2'd3)
           dispatch.record = {2'd3, d[31:16], 1'b1, d[51:32], d[69:64], d[70], d[127:76]};
         else
-          dispatch.record = {2'd2, d[31:16], 1'b1, d[51:32], 6'd0, d[70], 52'd0};
+          dispatch.record = {2'd1, d[31:16], 1'b1, d[51:32], 6'd0, d[70], 52'd0};
       end
       4'h3: begin
         if (port < 0)
@@ -647,6 +649,7 @@ module front_tb;
     rst_n = 1'b0;
     joint_rst_n = 1'b0;
     lite_take = 1'b0;
+    lite_reset_core_n = 1'b1;
     wr_iq_head = 1'b0;
     wr_iq_head_value = 15'd0;
     wr_status_clear = 3'd0;
@@ -948,6 +951,49 @@ module front_tb;
     cfg_iq_en <= 1'b0;
     step(10);
     check("disabled and drained queue reported stopped", st_iq_stopped && (st_status == 3'd0));
+
+    // Register-domain reset seen in the core domain: the queue's registers clear, fetched
+    // descriptors are dropped and owed beats sunk, and dispatched work still goes out
+    configure(52'h00000_7C000, 4'd10);
+    full_reset();
+    for (int index = 0; index < 1024; index++)
+      ring[index] = random_good_descriptor(1'b0);
+    ring[30][3:0] = 4'hC;
+    read_latency = 40;
+    expect_range(0, 30);
+    cfg_iq_tail <= 15'd600;
+    cfg_iq_en <= 1'b1;
+    wait_drained(3000);
+    check("register reset: stopped with IQE at 30 before the reset", (st_status == 3'b001) && (st_iq_head == 15'd30));
+    ring[30] = random_good_descriptor(1'b0);
+    dispatch_count = 0;
+    expect_range(30, 400);
+    clear_status(3'b001);
+    while (dispatch_count < 5) step(1);
+    ready_percent = 0;
+    step(10);
+    check("register reset: a descriptor held in decode and one in dispatch", u_decode.d1_valid && (u_decode.out_valid != 5'd0));
+    head_before = dispatch_count;
+    lite_reset_core_n <= 1'b0;
+    cfg_iq_en <= 1'b0;
+    cfg_iq_tail <= 15'd0;
+    step(5);
+    ready_percent = 100;
+    check("register reset: head, status and IQ_ERR cleared", (st_iq_head == 15'd0) && (st_status == 3'd0) && (st_iq_err == 19'd0));
+    step(200);
+    lite_reset_core_n <= 1'b1;
+    check("register reset: owed beats sunk", fetch_idle);
+    step(50);
+    check("register reset: only the dispatched descriptor went out", dispatch_count == head_before + 1);
+    expected.delete();
+    ignore_dispatch = 1'b0;
+    dispatch_count = 0;
+    expect_range(0, 100);
+    cfg_iq_tail <= 15'd100;
+    cfg_iq_en <= 1'b1;
+    wait_drained(5000);
+    check("after a register reset the queue runs again from index 0", (expected.size() == 0) && (dispatch_count == 100) && (st_iq_head == 15'd100));
+    read_latency = 30;
 
     // Engine reset in mid-burst: the channel finishes, sinks owed beats, then reports idle
     configure(52'h00000_80000, 4'd10);

@@ -263,8 +263,10 @@ module regs_tb;
       quarantine_after_power_on++;
   end
 
+  // The handshakes must be low in every cycle that ends on an edge at which the register
+  // file's address and data capture is held in reset.
   always @(negedge clk_lite) begin
-    if (!lite_reset_n && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+    if (!u_regs.state_reset_n && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
       ready_in_reset++;
   end
 
@@ -627,11 +629,11 @@ module regs_tb;
     read_expect(12'h008, 32'h0000_0000, "CTRL cleared by the core reset");
     read_expect(12'h01C, 32'h0000_2A5A, "IQ_HEAD visible again");
 
-    // Quarantine of 2 x (1 + 1) ticks
+    // Quarantine of 2 x (1 + 1) timeout periods
     while (quarantine && ((cycle - release_cycle) < 20000)) step(1);
     quarantine_length = int'(cycle - release_cycle);
     $display("quarantine after the core reset: %0d cycles", quarantine_length);
-    check("quarantine lasts 4 ticks", (quarantine_length > 3 * 4096) && (quarantine_length <= 4 * 4096 + 2));
+    check("quarantine lasts at least 2 x (1 + 1) timeout periods", (quarantine_length >= 4 * 4096) && (quarantine_length <= 5 * 4096 + 2));
     core_alone_seen = 1'b0;
 
     // Register-domain reset alone
