@@ -1,11 +1,8 @@
-// Descriptor decode and invalidation queue control. A descriptor is classified on its way
-// into the decode register (kind, error cause, root port by bus range), leaves it in order into
-// one dispatch register that presents it to its target, and IQ_HEAD moves past it as it leaves.
-// An unknown, malformed or unroutable descriptor or a fetch error stops decode and flushes
-// fetch; a timeout from the scoreboard does the same, drops a wait still held here and moves
-// the head back to the oldest aborted wait. The queue restarts once IQE, ITE and IFE are clear.
-// A register-domain reset, seen here through its core-domain synchronizer, clears the queue's
-// registers and fetched descriptors, while work already dispatched completes.
+// Descriptor decode and invalidation queue control. A descriptor is classified on its way into
+// the decode register (kind, error cause, root port by bus range) and leaves it in order into
+// one dispatch register that presents it to its target, moving IQ_HEAD past it. An erroneous
+// descriptor, a timeout or a register-domain reset stops decode and flushes fetch, and the
+// queue restarts once IQE, ITE and IFE are clear.
 module iqe_decode (
   input  logic          clk,
   input  logic          rst_n,

@@ -1,11 +1,8 @@
-// AXI4-Lite register slave and register file, on clk_lite. A write runs once both its address
-// and data have arrived and its response channel is free, and a read answers in the cycle after
-// its address, so one of each is taken at a time. Registers that the core reset clears are held
-// at their reset values while the core domain is seen in reset, and a write to one of them then
-// answers SLVERR with no effect. Writes that act in the core domain leave as one-cycle strobes.
-// The address and data capture registers take a copy of the synchronized reset one cycle
-// late, so that the handshakes, which the reset clears first, are already low at the edge
-// where the capture is cleared and no transfer is taken as the block enters reset.
+// AXI4-Lite register slave and register file on clk_lite, taking one write and one read at a
+// time. Registers that the core reset clears are held at their reset values while the core
+// domain is seen in reset, and a write to one of them then answers SLVERR with no effect.
+// Writes that act in the core domain leave as one-cycle strobes. The address and data capture
+// is reset one cycle after the handshakes, so no transfer is taken as the block enters reset.
 module iqe_regs #(
   parameter int SB_ENTRIES = 128
 ) (

@@ -1,5 +1,4 @@
-// Register file, reset control and clocking test: AXI4-Lite accesses, a joint reset, a core
-// reset alone and a register-domain reset alone, wired as in the top
+// Register file, reset control and clocking test with both resets, wired as in the top
 module regs_tb;
 
   logic clk;
