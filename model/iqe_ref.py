@@ -263,7 +263,12 @@ class Event:
 
 
 class Cache:
-    """A cache at transaction level. Each key is present, absent, or maybe present."""
+    """A cache at transaction level. Each key is present, absent, maybe present, or unknown.
+
+    An entry keeps the epoch that its fill presented. A fill lands only while
+    no walk is pending, so a walk removes the entries filled before it, those
+    with an older epoch than the one the walk advanced to.
+    """
 
     def __init__(self, pasid_cache):
         self.pasid_cache = pasid_cache
@@ -280,13 +285,18 @@ class Cache:
             return (pasid ^ sid) & 0xFF
         return sid & 0xFF
 
+    @staticmethod
+    def hits(walk, key, did, born):
+        serial, match, number = walk
+        return born < number and match(key, did)
+
     def expect(self, key):
         """Hit mode (0 miss, 1 hit, 2 either, 3 unchecked) and the data of a hit."""
         if key in self.unknown:
             return 3, 0
         if key in self.present:
-            did, data = self.present[key]
-            if any(match(key, did) for _, match in self.walks):
+            did, data, born = self.present[key]
+            if any(self.hits(walk, key, did, born) for walk in self.walks):
                 return 2, data
             return 1, data
         if key in self.maybe:
@@ -304,48 +314,46 @@ class Cache:
             return
         if not settled and not (self.epoch_low <= epoch <= self.epoch):
             return
-        certain = settled
         if key in self.present or key in self.maybe or key in self.unknown:
-            if certain and key in self.present:
-                self.present[key] = (did, data)
+            if settled and key in self.present:
+                self.present[key] = (did, data, epoch)
                 return
-            if not certain:
-                dids = set(self.unknown.get(key, set())) | {did}
+            if not settled or key in self.unknown:
+                choices = set(self.unknown.get(key, set())) | {(did, epoch)}
                 for table in (self.present, self.maybe):
                     if key in table:
-                        dids.add(table.pop(key)[0])
-                self.unknown[key] = dids
+                        choices.add((table[key][0], table[key][2]))
+                        del table[key]
+                self.unknown[key] = choices
                 return
         if len(self.occupants(key)) >= 4:
             for other in self.occupants(key):
                 if other in self.present:
                     self.maybe[other] = self.present.pop(other)
         self.maybe.pop(key, None)
-        self.unknown.pop(key, None)
-        if certain:
-            self.present[key] = (did, data)
+        if settled:
+            self.present[key] = (did, data, epoch)
         else:
-            self.maybe[key] = (did, data)
+            self.maybe[key] = (did, data, epoch)
 
     def invalidate(self, match, serial):
         self.epoch += 1
-        self.walks.append((serial, match))
+        self.walks.append((serial, match, self.epoch))
 
     def settle(self, mark):
         """Every walk decoded before the descriptor numbered mark has finished."""
         remaining = []
-        for serial, match in self.walks:
-            if serial >= mark:
-                remaining.append((serial, match))
+        for walk in self.walks:
+            if walk[0] >= mark:
+                remaining.append(walk)
                 continue
-            for key in list(self.present):
-                if match(key, self.present[key][0]):
-                    del self.present[key]
-            for key in list(self.maybe):
-                if match(key, self.maybe[key][0]):
-                    del self.maybe[key]
+            for table in (self.present, self.maybe):
+                for key in list(table):
+                    if self.hits(walk, key, table[key][0], table[key][2]):
+                        del table[key]
             for key in list(self.unknown):
-                if all(match(key, did) for did in self.unknown[key]):
+                self.unknown[key] = {c for c in self.unknown[key] if not self.hits(walk, key, c[0], c[1])}
+                if not self.unknown[key]:
                     del self.unknown[key]
         self.walks = remaining
         self.epoch_low = self.epoch - len(remaining)
@@ -797,7 +805,7 @@ class Model:
         pasid = bits(desc, 32, 20) if pasid_en else 0
         global_bit = bits(desc, 4, 1) if pasid_en else 0
         a = (devid | ((itag or 0) << 16) | ((0 if exact else 1) << 21) | (size << 22) | (pasid_en << 23)
-             | (global_bit << 24) | ((1 if request.silent else 0) << 25))
+             | (global_bit << 24) | ((1 if request.silent else 0) << 25) | ((1 if auto else 0) << 26))
         if self.ghost_next:
             self.ghost_next -= 1
             flags |= XF_GHOST
@@ -1300,97 +1308,131 @@ def directed(seed):
     return finish(model)
 
 
+def random_descriptors(model, devices, dids, count):
+    rng = model.rng
+    descs = []
+    for _ in range(count):
+        kind = rng.choices(['cc', 'pc', 'iotlb', 'piotlb', 'devtlb', 'pdevtlb', 'wait', 'pgr'],
+                           [2, 2, 5, 3, 10, 4, 3, 2])[0]
+        did = rng.choice(dids) if rng.random() < 0.5 else rng.getrandbits(16)
+        if kind == 'cc':
+            gran = rng.choice([1, 2, 3]) if rng.random() < 0.15 else rng.choice([2, 3])
+            descs.append(desc_cc(gran, did, rng.getrandbits(16)))
+        elif kind == 'pc':
+            gran = rng.choice([1, 2, 3]) if rng.random() < 0.15 else rng.choice([2, 3])
+            descs.append(desc_pc(gran, did, rng.getrandbits(20)))
+        elif kind == 'iotlb':
+            descs.append(desc_iotlb(rng.choice([1, 2, 3]), did, rng.randint(0, 52), rng.getrandbits(1),
+                                    rng.getrandbits(52)))
+        elif kind == 'piotlb':
+            descs.append(desc_piotlb(rng.choice([1, 3]), did, rng.getrandbits(20), rng.randint(0, 52),
+                                     rng.getrandbits(1), rng.getrandbits(52)))
+        elif kind == 'devtlb':
+            descs.append(desc_devtlb(rng.choice(devices), rng.getrandbits(52), rng.getrandbits(1)))
+        elif kind == 'pdevtlb':
+            descs.append(desc_pdevtlb(rng.choice(devices), rng.getrandbits(20), rng.getrandbits(52),
+                                      rng.getrandbits(1), rng.getrandbits(1)))
+        elif kind == 'wait':
+            descs.append(desc_wait(rng.getrandbits(32), model.status_address(), int(rng.random() < 0.8),
+                                   int(rng.random() < 0.3), int(rng.random() < 0.25)))
+        else:
+            descs.append(desc_pgr(rng.choice(devices), rng.getrandbits(9), rng.getrandbits(4),
+                                  rng.getrandbits(20), rng.getrandbits(1)))
+    return descs
+
+
+def answer_all(model):
+    """Answer every pending request in random order, a few of one device at a time.
+
+    Each answer that lets decode go on is followed by a barrier, so that every
+    allocation sees a known set of free entries and its ITag stays exact.
+    """
+    rng = model.rng
+    model.quiet()
+    while True:
+        pending = [r for r in model.requests.values() if r.state == 'pending' and not r.silent]
+        if not pending:
+            return
+        first = rng.choice(pending)
+        group = [r.seq for r in pending if r.devid == first.devid and r.port == first.port]
+        rng.shuffle(group)
+        before = model.seq
+        model.complete(sorted(group[:rng.randint(1, 4)]))
+        if model.seq != before:
+            model.quiet()
+        elif rng.random() < 0.3:
+            model.s.cmd('WAIT', a=rng.randint(1, 60))
+
+
 def random_traffic(seed):
     s, model = start('random', seed)
     rng = model.rng
-    model.setup(iq_log2=rng.choice([6, 7, 8, 9]), prq_log2=9, flt_log2=9)
-    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=40)
+    model.setup(iq_log2=rng.choice([6, 7, 8, 9]), prq_log2=6, flt_log2=6)
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=rng.randint(8, 60))
     s.cmd('AXI_CFG', a=AXI_ARREADY, b=rng.randint(80, 256))
     s.cmd('AXI_CFG', a=AXI_RVALID, b=rng.randint(120, 256))
     s.cmd('AXI_CFG', a=AXI_AWREADY, b=rng.randint(80, 256))
     s.cmd('AXI_CFG', a=AXI_WREADY, b=rng.randint(80, 256))
-    s.cmd('AXI_CFG', a=AXI_B_LATENCY, b=1, c=30)
-    model.set_root_port(ALL, RP_AUTO, 1)
-    model.set_root_port(ALL, RP_DELAY, (rng.randint(40, 400) << 16) | 8)
+    s.cmd('AXI_CFG', a=AXI_B_LATENCY, b=1, c=rng.randint(4, 40))
+    model.set_root_port(ALL, RP_DELAY, (rng.randint(40, 500) << 16) | 8)
     model.set_root_port(ALL, RP_COALESCE, 128)
     for port in range(4):
         model.set_root_port(port, RP_ATS_READY, rng.randint(64, 256))
         s.cmd('PRS_CFG', unit=port, a=rng.randint(64, 256))
     s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=rng.randint(100, 256))
-    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(rng.randint(10, 60) << 16) | 1)
-    devices = [model.device(p, n) for p in range(4) for n in (1, 2, 9)]
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(rng.randint(10, 80) << 16) | 1)
+    devices = [model.device(p, n) for p in range(4) for n in (1, 2, 9, 17)]
+    dids = [0x8000 | k for k in range(6)]
     model.lookup(0, 0x0001, learn=True)
     model.lookup(1, 0x0001, pasid=1, learn=True)
-    stable = {}
-    for key_index in range(12):
+    keys = []
+    for key_index in range(24):
         which = key_index % 2
-        sid = rng.getrandbits(16)
-        pasid = rng.getrandbits(20) if which else 0
-        did = 0x8000 | key_index
-        value = rng.getrandbits(128)
-        model.fill(which, sid, did, value, pasid=pasid)
-        stable[(which, sid, pasid)] = did
-    for batch in range(9):
-        descs = []
-        for _ in range(rng.randint(20, 50)):
-            kind = rng.choices(['cc', 'pc', 'iotlb', 'piotlb', 'devtlb', 'pdevtlb', 'wait', 'pgr'],
-                               [2, 2, 5, 3, 10, 4, 3, 2])[0]
-            if kind == 'cc':
-                gran = rng.choice([1, 2, 3]) if rng.random() < 0.2 else rng.choice([2, 3])
-                descs.append(desc_cc(gran, rng.getrandbits(12), rng.getrandbits(16)))
-            elif kind == 'pc':
-                gran = rng.choice([1, 2, 3]) if rng.random() < 0.2 else rng.choice([2, 3])
-                descs.append(desc_pc(gran, rng.getrandbits(12), rng.getrandbits(20)))
-            elif kind == 'iotlb':
-                descs.append(desc_iotlb(rng.choice([1, 2, 3]), rng.getrandbits(16), rng.randint(0, 52),
-                                        rng.getrandbits(1), rng.getrandbits(52)))
-            elif kind == 'piotlb':
-                descs.append(desc_piotlb(rng.choice([1, 3]), rng.getrandbits(16), rng.getrandbits(20),
-                                         rng.randint(0, 52), rng.getrandbits(1), rng.getrandbits(52)))
-            elif kind == 'devtlb':
-                descs.append(desc_devtlb(rng.choice(devices), rng.getrandbits(52), rng.getrandbits(1)))
-            elif kind == 'pdevtlb':
-                descs.append(desc_pdevtlb(rng.choice(devices), rng.getrandbits(20), rng.getrandbits(52),
-                                          rng.getrandbits(1), rng.getrandbits(1)))
-            elif kind == 'wait':
-                descs.append(desc_wait(rng.getrandbits(32), model.status_address(), rng.random() < 0.8,
-                                       rng.random() < 0.3, rng.random() < 0.3))
-            else:
-                descs.append(desc_pgr(rng.choice(devices), rng.getrandbits(9), rng.getrandbits(4),
-                                      rng.getrandbits(20), rng.getrandbits(1)))
-        model.submit(descs, note='batch %d' % batch)
-        for _ in range(rng.randint(0, 10)):
+        keys.append((which, rng.getrandbits(16), rng.getrandbits(20) if which else 0, rng.choice(dids)))
+    records = 0
+    for batch in range(26):
+        manual = rng.random() < 0.35
+        model.set_root_port(ALL, RP_AUTO, 0 if manual else 1)
+        for which, sid, pasid, did in rng.sample(keys, 4):
+            model.fill(which, sid, did, rng.getrandbits(128), pasid=pasid)
+        model.submit(random_descriptors(model, devices, dids, rng.randint(20, 60)),
+                     note='batch %d, %s completions' % (batch, 'script' if manual else 'automatic'))
+        for _ in range(rng.randint(0, 12)):
             op = rng.random()
-            if op < 0.3:
+            if op < 0.3 and records < 40:
                 port = rng.randrange(4)
-                model.page_request(port, rng.choice(devices[port * 3:port * 3 + 3]), rng.getrandbits(52),
+                model.page_request(port, rng.choice(devices[port * 4:port * 4 + 4]), rng.getrandbits(52),
                                    rng.getrandbits(9), last=rng.getrandbits(1), pasid=rng.getrandbits(20),
                                    pasid_en=rng.getrandbits(1), read=rng.getrandbits(1), write=rng.getrandbits(1),
                                    execute=rng.getrandbits(1), priv=rng.getrandbits(1))
-            elif op < 0.55:
+                records += 1
+            elif op < 0.55 and records < 40:
                 model.fault(rng.randrange(8), rng.getrandbits(16), rng.getrandbits(52), rng.getrandbits(8),
                             pasid=rng.getrandbits(20), pasid_en=rng.getrandbits(1), write=rng.getrandbits(1),
                             execute=rng.getrandbits(1), priv=rng.getrandbits(1))
-            elif op < 0.8:
-                which, sid, pasid = rng.choice(list(stable))
+                records += 1
+            elif op < 0.85:
+                which, sid, pasid, did = rng.choice(keys)
                 model.lookup(which, sid, pasid=pasid, ident=rng.getrandbits(4))
-            elif op < 0.9:
+            else:
                 port = rng.randrange(4)
                 model.raw_completion(port, model.device(port, 100 + rng.randrange(20)), rng.getrandbits(32) | 1,
                                      note='completion from a device with no invalidation')
-            else:
-                model.ev_ctrl(rng.randrange(3), complete=True)
-        s.cmd('WAIT', a=rng.randint(0, 400))
-        if rng.random() < 0.5:
+        if manual:
+            answer_all(model)
+        else:
+            s.cmd('WAIT', a=rng.randint(0, 400))
+        if rng.random() < 0.4 or records >= 30:
             model.sync()
-            for key in list(stable)[:4]:
-                which, sid, pasid = key
+            for which, sid, pasid, did in rng.sample(keys, 6):
                 model.lookup(which, sid, pasid=pasid)
             model.check_core()
             for source in range(3):
                 model.ev_ctrl(source, complete=True)
             model.write_prq_head(model.prq_tail)
             model.write_flt_head(model.flt_tail)
+            records = 0
+    model.set_root_port(ALL, RP_AUTO, 1)
     model.sync()
     return finish(model)
 

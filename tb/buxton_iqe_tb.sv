@@ -514,6 +514,7 @@ module buxton_iqe_tb;
     r.pasid_en = w[55];
     r.global_bit = w[56];
     r.silent = w[57];
+    r.auto_answer = w[58];
     r.addr = w[115:64];
     r.pasid = w[147:128];
     r.desc_index = int'(w[190:160]);

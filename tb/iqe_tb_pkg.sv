@@ -195,6 +195,7 @@ package iqe_tb_pkg;
     bit           pasid_en;
     bit           global_bit;
     bit           silent;
+    bit           auto_answer;
     logic [51:0]  addr;
     logic [19:0]  pasid;
     int           desc_index;

@@ -421,7 +421,7 @@ module iqe_tb_root_ports
               requests[seq].accept_cycle = cycle;
               if (!requests[seq].completed) begin
                 outstanding[p].push_back(seq);
-                if (rp_auto[p] && !silent_device.exists(requests[seq].devid))
+                if (requests[seq].auto_answer && !silent_device.exists(requests[seq].devid))
                   requests[seq].due = cycle + between(rp_delay_min[p], rp_delay_max[p]) - 1;
               end
             end
@@ -458,8 +458,7 @@ module iqe_tb_root_ports
     // Completions: script commands first, then automatic answers
     run_command();
     for (int p = 0; p < 4; p++) begin
-      if (rp_auto[p])
-        auto_complete(p);
+      auto_complete(p);
       foreach (outstanding[p][i])
         if (requests[outstanding[p][i]].due > 0)
           busy = 1;
