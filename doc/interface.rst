@@ -21,7 +21,7 @@ Parameters
 ============== ======= ========================================================
 name           default meaning
 ============== ======= ========================================================
-``SB_ENTRIES`` 128     device-TLB scoreboard entries, 48 to 160, a multiple of 32
+``SB_ENTRIES`` 160     device-TLB scoreboard entries, 48 to 160, a multiple of 16
 ============== ======= ========================================================
 
 Ports
@@ -518,19 +518,28 @@ engine leaves reset, the scoreboard and IOTLB counts stay in quarantine for two
 timeout periods (2 x (ATS_TIMEOUT + 1) x 4,096 cycles): no device-TLB or IOTLB
 invalidation is sent, and completions and IOTLB acks are dropped. Decode runs,
 and stalls at the first device-TLB or IOTLB invalidation until the quarantine
-ends. While the register domain sees the core domain in reset (through its own
-synchronizer, up to 8 ``clk_lite`` cycles after ``rst_n`` changes), a write to a
-"core" register answers SLVERR and has no effect, and a read returns its reset
-value. Other registers are written normally. The first write in the first
-``clk_lite`` cycle after that synchronizer releases takes effect with OKAY.
+ends. While the register domain sees the engine in reset (through its own
+synchronizer, from about 4 ``clk_lite`` cycles after ``rst_n`` falls until
+about 4 ``clk_lite`` cycles after the engine leaves reset, which waits for the
+AXI4 drain), a write to a "core" register answers SLVERR and has no effect,
+and a read returns its reset value. Other registers are written normally. The
+first write in the first ``clk_lite`` cycle after that synchronizer releases
+takes effect with OKAY.
 
 A register-domain reset alone (``lite_rst_n`` low, ``rst_n`` high) returns every
-register to its reset value, which disables the queues. The AXI4-Lite channels
-are not ready during it, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. The
-engine finishes its AXI transactions in flight, stops fetching, and keeps its
-scoreboard and wait slots, so work already decoded completes. The first access
-in the first ``clk_lite`` cycle after release is accepted normally.
+register to its reset value, which disables the queues. The registers that the
+engine keeps (IQ_HEAD, IQ_ERR, the STATUS bits, TO_*, PRQ_TAIL, FLT_TAIL,
+UNMATCHED, DROPPED and the event sources' PENDING and IN_FLIGHT) are cleared
+through a synchronizer into the core domain, a few cycles after the register
+domain. Page requests and faults that are buffered and not yet being written
+are dropped without setting PRO or FLTO, and fetched descriptors that have not
+been decoded are discarded. The AXI4-Lite channels are not ready during the
+reset, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. The engine finishes
+its AXI transactions in flight, stops fetching, and keeps its scoreboard and
+wait slots, so work already decoded completes. The first access in the first
+``clk_lite`` cycle after release is accepted normally.
 
-In each reset, a reset's assertion reaches the logic two cycles of its own domain
-after the asynchronous input falls, and its release four cycles after the input
-rises.
+In each reset, a reset's assertion reaches the logic two or three cycles of its
+own domain after the asynchronous input falls, and its release four cycles after
+the input rises. Every ready output is already low at the edge at which the
+logic behind it enters reset, so no transfer is accepted by logic in reset.
