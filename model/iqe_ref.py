@@ -876,6 +876,7 @@ class Model:
             request.state = 'reserved'
             if first and not (self.status & ERROR_BITS):
                 self.iq_err = CAUSE_TIMEOUT << 16
+            if first and not (self.status & ITE):
                 self.to_info = request.devid | (request.port << 16) | ((request.itag or 0) << 18)
                 self.to_info_mask = 0xFFFFFFFF if request.itag is not None else 0xFF83FFFF
                 self.to_addr = request.addr
@@ -1201,6 +1202,10 @@ def caches_directed(model):
         model.lookup(1, 0x0300 + i, pasid=pasid, expect=1)
         data[(0x300 + i, pasid)] = pasid
     model.lookup(0, 0x1142, ident=3)
+    model.fill(0, 0x6042, did=0x100, data=rng.getrandbits(128))
+    model.lookup(0, 0x6042, ident=7, expect=1, note='a lookup, then a fill of the same key, then a lookup')
+    model.fill(0, 0x6042, did=0x100, data=rng.getrandbits(128))
+    model.lookup(0, 0x6042, ident=8, expect=1)
     stale = model.caches[0].epoch
     model.submit([desc_cc(2, 0x101)], note='domain walk of the context cache')
     for i in range(8):
@@ -1294,12 +1299,35 @@ def records_directed(model):
     model.quiet()
 
 
+def queue_control(model):
+    """IQ_HEAD is kept while the queue runs, and IQ_EN stops and restarts the queue without loss."""
+    s, rng = model.s, model.rng
+    s.cmd('MARK', a=0x9C, note='queue control')
+    model.write_head((model.head + 7) % model.ring_size())
+    model.check(IQ_HEAD, note='a head write while the queue runs is ignored')
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=20, c=40)
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=60)
+    model.submit([desc_iotlb(2, 0x900 + i) for i in range(90)] + [desc_wait(0x9C9C, model.status_address())],
+                 note='IQ_EN is cleared while these are fetched')
+    s.cmd('WAIT', a=30)
+    model.ctrl = 6
+    model.write(CTRL, 6)
+    s.cmd('WAIT', a=300)
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=256)
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=10)
+    s.cmd('WAIT', a=200)
+    model.set_ctrl(7)
+    model.quiet()
+    model.check(IQ_HEAD)
+
+
 def directed(seed):
     s, model = start('directed', seed)
     reset_values(model)
     register_access(model)
     model.setup()
     devices = [model.device(p, 2) for p in range(4)]
+    queue_control(model)
     all_kinds(model, devices)
     manual_itags(model, devices)
     caches_directed(model)
@@ -1680,6 +1708,15 @@ def errors(seed):
                      note='unknown type %x' % kind)
         expect_stop('stopped at the unknown descriptor')
         fix_and_restart(desc_iotlb(3, 0x10 + kind, 0, 0, kind), IQE)
+    s.cmd('MARK', a=0xE7, note='a stopped queue restarts from a head that software moves past the error')
+    model.submit([desc_iotlb(1, 0), 0xB, desc_iotlb(2, 0xE7)])
+    expect_stop('stopped at the unknown descriptor')
+    model.write_head((model.head + 1) % model.ring_size())
+    model.check(IQ_HEAD)
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(IQE)
+    model.quiet()
+    model.check_core()
     s.cmd('MARK', a=0xE2, note='malformed descriptors')
     malformed = [desc_cc(0, 1), desc_pc(0, 1), desc_iotlb(0, 1), desc_iotlb(3, 1, am=53), desc_iotlb(3, 1, am=63),
                  desc_piotlb(0, 1, 2), desc_piotlb(2, 1, 2), desc_piotlb(3, 1, 2, am=60)]
@@ -1935,6 +1972,24 @@ def timeout(seed):
     model.complete([base + 4])
     model.quiet()
     model.check_core()
+    s.cmd('MARK', a=0x74, note='a timeout while the queue is stopped by an unknown descriptor')
+    base = model.seq
+    model.set_silent(silent)
+    model.submit([desc_devtlb(silent, 0xE0), 0xC, desc_iotlb(1, 0)])
+    model.quiet()
+    model.check_core()
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    s.cmd('WAIT', a=100)
+    model.timeout([base])
+    model.check_core()
+    model.store(model.head, desc_iotlb(2, 0xE1))
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(IQE | ITE)
+    model.quiet()
+    model.check_core()
+    s.cmd('WAIT', a=3 * period)
+    model.release(base)
+    model.set_silent(silent, False)
     model.sync()
     return finish(model)
 

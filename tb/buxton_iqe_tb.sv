@@ -381,8 +381,8 @@ module buxton_iqe_tb;
   end
 
   // Cycle count, clk_lite edges and the divider's phase
-  bit lite_phase_seen;
-  bit lite_phase_before;
+  bit lite_phase_seen = 0;
+  bit lite_phase_before = 0;
   longint watchdog_cycles;
 
   always @(posedge clk) begin
@@ -412,6 +412,7 @@ module buxton_iqe_tb;
   // Resets, applied between clock edges
   task automatic reset_assert(int kind);
     @(negedge clk);
+    note($sformatf("reset %s asserted", kind == 1 ? "core" : kind == 2 ? "register-domain" : "joint"));
     if (kind == 1 || kind == 3) begin
       rst_n = 0;
       core_in_reset = 1;
@@ -431,6 +432,7 @@ module buxton_iqe_tb;
 
   task automatic reset_release(int kind, longint quarantine);
     @(negedge clk);
+    note($sformatf("reset %s released", kind == 1 ? "core" : kind == 2 ? "register-domain" : "joint"));
     if (kind == 1 || kind == 3) begin
       rst_n = 1;
       core_in_reset = 0;
@@ -447,7 +449,8 @@ module buxton_iqe_tb;
   endtask
 
   // Register accesses through the AXI4-Lite master
-  int lite_issued;
+  int lite_issued = 0;
+  int completion_issued = 0;
 
   task automatic lite_access(int kind, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, int resp,
                              logic [31:0] mask, logic [31:0] expected, longint timeout, bit wait_done);
@@ -606,8 +609,6 @@ module buxton_iqe_tb;
     completion_issued++;
   endfunction
 
-  int completion_issued;
-
   // Measurements for the figures
   function automatic void measure(int kind, int first, int count);
     real value;
@@ -620,6 +621,10 @@ module buxton_iqe_tb;
         value = real'(ats_times[first + count] - ats_times[first]) / real'(count);
         $display("FIGURE devtlb_cycles_per_inv %.3f", value);
         $display("note: %0d scoreboard entries", sb_entries);
+        // Entries over the 2,048-cycle answer plus 32 cycles of the engine's own
+        if (value > 2080.0 / real'(sb_entries))
+          fail($sformatf("%.3f cycles a device-TLB invalidation, above %.3f for %0d entries", value,
+                         2080.0 / real'(sb_entries), sb_entries));
       end
       1: begin
         if (iotlb_times.size() <= first + count) begin
@@ -628,6 +633,8 @@ module buxton_iqe_tb;
         end
         value = real'(iotlb_times[first + count] - iotlb_times[first]) / real'(count);
         $display("FIGURE decode_cycles_per_desc %.3f", value);
+        if (value > 1.05)
+          fail($sformatf("%.3f cycles a descriptor over buffered descriptors, above 1.05", value));
       end
       default: begin
         if (lookup_latency_max == 0)

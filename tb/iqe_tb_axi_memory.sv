@@ -353,6 +353,8 @@ module iqe_tb_axi_memory
         end
         reads_outstanding++;
         bursts++;
+        if (reads_outstanding > 4)
+          fail($sformatf("%0d descriptor reads in flight, more than four", reads_outstanding));
         ar_waiting = 0;
       end else begin
         ar_waiting = arvalid;

@@ -78,28 +78,28 @@ package iqe_tb_pkg;
   localparam int CPL_TO_REUSE = 3;
 
   // Run state
-  longint unsigned cycle;
-  int unsigned errors;
-  bit keep_going;
-  bit trace;
-  bit armed;
-  bit lite_armed;
+  longint unsigned cycle = 0;
+  int unsigned errors = 0;
+  bit keep_going = 0;
+  bit trace = 0;
+  bit armed = 0;
+  bit lite_armed = 0;
   int sb_entries = 128;
   int ats_timeout = 16;
   string test_name;
 
   // Reset state as driven by the bench, in core cycles and in clk_lite edges
-  bit core_in_reset;
-  bit lite_in_reset;
-  longint core_fall_cycle;
-  longint core_rise_cycle;
-  longint joint_fall_cycle;
-  longint joint_rise_cycle;
-  longint lite_edges;
-  longint lite_fall_edge;
-  longint lite_rise_edge;
-  longint quarantine_end;
-  int joint_reset_count;
+  bit core_in_reset = 0;
+  bit lite_in_reset = 0;
+  longint core_fall_cycle = 0;
+  longint core_rise_cycle = 0;
+  longint joint_fall_cycle = 0;
+  longint joint_rise_cycle = 0;
+  longint lite_edges = 0;
+  longint lite_fall_edge = 0;
+  longint lite_rise_edge = 0;
+  longint quarantine_end = 0;
+  int joint_reset_count = 0;
 
   // Pseudo-random numbers of the bench's own, so that every simulator draws the same
   longint unsigned rng_state = 64'h9E3779B97F4A7C15;
@@ -178,12 +178,12 @@ package iqe_tb_pkg;
   endfunction
 
   // Counters and measurements
-  longint counters[COUNTERS];
-  longint snapshot[COUNTERS];
+  longint counters[COUNTERS] = '{default: 0};
+  longint snapshot[COUNTERS] = '{default: 0};
   longint ats_times[$];
   longint iotlb_times[$];
-  int lookup_latency_max;
-  int lookups_checked;
+  int lookup_latency_max = 0;
+  int lookups_checked = 0;
 
   // Device-TLB requests, by sequence number in decode order
   typedef struct {
@@ -220,12 +220,12 @@ package iqe_tb_pkg;
   } request_t;
 
   request_t requests[int];
-  int request_next;
+  int request_next = 0;
   int ats_queue[4][$];
-  bit ats_truncated[4];
+  bit ats_truncated[4] = '{default: 0};
 
   // Prefix of the device-TLB sequence that has completed, with the latest completion in it
-  int devtlb_done_upto;
+  int devtlb_done_upto = 0;
   longint devtlb_done_time[$];
 
   function automatic bit request_done(int seq);
@@ -287,10 +287,10 @@ package iqe_tb_pkg;
   } iotlb_t;
 
   iotlb_t iotlbs[int];
-  int iotlb_next;
+  int iotlb_next = 0;
   int iotlb_queue[$];
-  bit iotlb_truncated;
-  int iotlb_acked_upto;
+  bit iotlb_truncated = 0;
+  int iotlb_acked_upto = 0;
   longint iotlb_ack_time[$];
 
   function automatic void advance_iotlb_prefix();
@@ -330,7 +330,7 @@ package iqe_tb_pkg;
 
   prs_t prs_queue[4][$];
   prs_t prs_auto_queue[4][$];
-  bit prs_truncated[4];
+  bit prs_truncated[4] = '{default: 0};
 
   // Status writes in retirement order
   typedef struct {
@@ -345,7 +345,7 @@ package iqe_tb_pkg;
   } status_t;
 
   status_t status_queue[$];
-  bit status_truncated;
+  bit status_truncated = 0;
 
   // Records, by source port or slice
   typedef struct {
@@ -355,19 +355,19 @@ package iqe_tb_pkg;
 
   record_t prq_queue[4][$];
   record_t flt_queue[8][$];
-  bit prq_truncated[4];
-  bit flt_truncated[8];
+  bit prq_truncated[4] = '{default: 0};
+  bit flt_truncated[8] = '{default: 0};
 
   // Rings: 0 page requests, 1 faults, 2 invalidation queue
-  logic [63:0] ring_base[3];
-  int ring_log2[3];
-  int ring_next[3];
-  int iq_tail;
+  logic [63:0] ring_base[3] = '{default: 0};
+  int ring_log2[3] = '{default: 4};
+  int ring_next[3] = '{default: 0};
+  int iq_tail = 0;
 
   // Events
-  logic [63:0] ev_addr[3];
-  logic [31:0] ev_data[3];
-  int ev_messages[3];
+  logic [63:0] ev_addr[3] = '{default: 0};
+  logic [31:0] ev_data[3] = '{default: 0};
+  int ev_messages[3] = '{default: 0};
 
   // Root-port models
   int rp_ready_probability[4] = '{256, 256, 256, 256};
@@ -390,7 +390,7 @@ package iqe_tb_pkg;
   } completion_cmd_t;
 
   completion_cmd_t completion_cmds[$];
-  int completion_cmds_done;
+  int completion_cmds_done = 0;
   completion_cmd_t saved_completions[8];
 
   typedef struct {
@@ -444,9 +444,9 @@ package iqe_tb_pkg;
   } lookup_t;
 
   lookup_t lookup_queue[$];
-  int lookup_foreground;
-  logic [7:0] epoch_base[2];
-  longint lookup_idle_until;
+  int lookup_foreground = 0;
+  logic [7:0] epoch_base[2] = '{default: 0};
+  longint lookup_idle_until = 0;
 
   // Register accesses
   localparam int LITE_WRITE = 0;
@@ -466,7 +466,7 @@ package iqe_tb_pkg;
   } lite_request_t;
 
   lite_request_t lite_queue[$];
-  int lite_done;
+  int lite_done = 0;
 
   // AXI memory model
   int axi_read_latency_min = 2;
@@ -477,41 +477,41 @@ package iqe_tb_pkg;
   int axi_wready_probability = 256;
   int axi_b_latency_min = 1;
   int axi_b_latency_max = 8;
-  logic [63:0] read_error_low;
-  logic [63:0] read_error_high;
-  logic [1:0] read_error_resp;
-  logic [63:0] write_error_low;
-  logic [63:0] write_error_high;
-  logic [1:0] write_error_resp;
+  logic [63:0] read_error_low = 0;
+  logic [63:0] read_error_high = 0;
+  logic [1:0] read_error_resp = 0;
+  logic [63:0] write_error_low = 0;
+  logic [63:0] write_error_high = 0;
+  logic [1:0] write_error_resp = 0;
   logic [255:0] memory[longint unsigned];
 
   // Activity of the models, for QUIET
-  bit axi_busy;
-  bit rp_busy;
-  bit slices_busy;
-  bit lookup_busy;
-  bit lite_busy;
-  bit outputs_active;
+  bit axi_busy = 0;
+  bit rp_busy = 0;
+  bit slices_busy = 0;
+  bit lookup_busy = 0;
+  bit lite_busy = 0;
+  bit outputs_active = 0;
 
   // Expectation queues
 
   function automatic bit exp_queues_empty();
     for (int p = 0; p < 4; p++) begin
-      foreach (ats_queue[p][i])
+      for (int i = 0; i < ats_queue[p].size(); i++)
         if (!requests[ats_queue[p][i]].may_drop)
           return 0;
-      foreach (prs_queue[p][i])
+      for (int i = 0; i < prs_queue[p].size(); i++)
         if (!prs_queue[p][i].may_drop)
           return 0;
-      foreach (prs_auto_queue[p][i])
+      for (int i = 0; i < prs_auto_queue[p].size(); i++)
         if (!prs_auto_queue[p][i].may_drop)
           return 0;
-      foreach (prq_queue[p][i])
+      for (int i = 0; i < prq_queue[p].size(); i++)
         if (!prq_queue[p][i].may_drop)
           return 0;
     end
     for (int s = 0; s < 8; s++)
-      foreach (flt_queue[s][i])
+      for (int i = 0; i < flt_queue[s].size(); i++)
         if (!flt_queue[s][i].may_drop)
           return 0;
     foreach (iotlb_queue[i])
@@ -582,13 +582,13 @@ package iqe_tb_pkg;
   // A core or joint reset ends everything in flight: nothing queued needs to appear any more
   function automatic void core_reset_asserted();
     for (int p = 0; p < 4; p++) begin
-      foreach (ats_queue[p][i])
+      for (int i = 0; i < ats_queue[p].size(); i++)
         requests[ats_queue[p][i]].may_drop = 1;
-      foreach (prs_queue[p][i])
+      for (int i = 0; i < prs_queue[p].size(); i++)
         prs_queue[p][i].may_drop = 1;
-      foreach (prs_auto_queue[p][i])
+      for (int i = 0; i < prs_auto_queue[p].size(); i++)
         prs_auto_queue[p][i].may_drop = 1;
-      foreach (prq_queue[p][i])
+      for (int i = 0; i < prq_queue[p].size(); i++)
         prq_queue[p][i].may_drop = 1;
       ats_truncated[p] = 0;
       prs_truncated[p] = 0;
@@ -596,7 +596,7 @@ package iqe_tb_pkg;
       prq_inject[p].delete();
     end
     for (int s = 0; s < 8; s++) begin
-      foreach (flt_queue[s][i])
+      for (int i = 0; i < flt_queue[s].size(); i++)
         flt_queue[s][i].may_drop = 1;
       flt_truncated[s] = 0;
       flt_inject[s].delete();

@@ -253,7 +253,7 @@ module iqe_tb_root_ports
     requests[seq].cpl_port = p;
     requests[seq].cpl_cid = cid;
     requests[seq].cpl_itags = itags;
-    foreach (outstanding[p][i])
+    for (int i = 0; i < outstanding[p].size(); i++)
       if (outstanding[p][i] == seq) begin
         outstanding[p].delete(i);
         break;
@@ -342,7 +342,7 @@ module iqe_tb_root_ports
     if (cpl_valid_next[p])
       return;
     best = -1;
-    foreach (outstanding[p][i]) begin
+    for (int i = 0; i < outstanding[p].size(); i++) begin
       int seq;
       seq = outstanding[p][i];
       if (requests[seq].due > 0 && requests[seq].due <= cycle && (best < 0 || requests[seq].due < requests[best].due))
@@ -354,7 +354,7 @@ module iqe_tb_root_ports
     itags = 32'b1 << requests[best].itag;
     chosen.push_back(best);
     if (chance(rp_coalesce[p]))
-      foreach (outstanding[p][i]) begin
+      for (int i = 0; i < outstanding[p].size(); i++) begin
         int seq;
         seq = outstanding[p][i];
         if (seq != best && requests[seq].devid == devid && requests[seq].due > 0 && requests[seq].due <= cycle + 64
@@ -459,7 +459,7 @@ module iqe_tb_root_ports
     run_command();
     for (int p = 0; p < 4; p++) begin
       auto_complete(p);
-      foreach (outstanding[p][i])
+      for (int i = 0; i < outstanding[p].size(); i++)
         if (requests[outstanding[p][i]].due > 0)
           busy = 1;
       if (ats_presenting[p] || prs_presenting[p] || prq_inject[p].size() > 0)

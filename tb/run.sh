@@ -48,7 +48,7 @@ if [ "$sim" = 1 ]; then
     command=$(printf 'include tools/tools.mk\nshow:\n\t@echo $(call SIM_RUN,%s,buxton_iqe_tb,--seed %s %s +period_ns=%s)\n' \
       "$files" "$seed" "$plusargs" "$period" | make -s -f -)
     start=$(date +%s.%N)
-    $command > "$build/sim_$name.log" 2>&1
+    $command < /dev/null > "$build/sim_$name.log" 2>&1
     end=$(date +%s.%N)
     if grep -q "^BENCH PASS" "$build/sim_$name.log" && ! grep -q "BENCH FAIL" "$build/sim_$name.log"; then
       echo "pass $name $(echo "$end - $start" | bc) s"
@@ -81,7 +81,7 @@ echo "$runs" | while read -r plusargs; do
   name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',_')
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/buxton_iqe_tb" $plusargs +period_ns=$period > "$build/$name.log" 2>&1
+  "$build/obj/buxton_iqe_tb" $plusargs +period_ns=$period < /dev/null > "$build/$name.log" 2>&1
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   figures=$(grep '^FIGURE' "$build/$name.log" | cut -d' ' -f2- | tr '\n' ' ')
