@@ -13,6 +13,7 @@ module iqe_reset_sync (
   logic stage2_reset_n;
   logic retime_stage1;
   logic retime_stage2;
+  logic test_mode_n;
 
   // Asynchronous stages
   // The kit flop has only an inverted output, so stage 1 is preset to a high "in reset"
@@ -40,6 +41,20 @@ module iqe_reset_sync (
   end
 
   // Test bypass
-  assign reset_n_out = test_mode ? reset_n_in : retime_stage2;
+  // Built from kit cells, because synthesis adds a consensus term to a plain multiplexer that
+  // the constant on test_mode does not block in timing, and the raw reset would then reach
+  // every synchronous reset in the functional mode.
+  INVx1_ASAP7_75t_L u_bypass_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass_select (
+    .A1 (reset_n_in),
+    .A2 (test_mode),
+    .B1 (retime_stage2),
+    .B2 (test_mode_n),
+    .Y  (reset_n_out)
+  );
 
 endmodule
