@@ -1262,6 +1262,21 @@ def caches_directed(model):
     model.sync()
     for i in range(16):
         model.lookup(i % 2, rng.getrandbits(16), pasid=rng.getrandbits(20), ident=i, expect=0)
+    s.cmd('MARK', a=0xCAE, note='four ways of sets that differ in one address bit')
+    model.submit([desc_cc(1, 0), desc_pc(1, 0)])
+    model.sync()
+    keys = []
+    for which in (0, 1):
+        for index in [0x00, 0xFF] + [1 << k for k in range(8)]:
+            for way in range(4):
+                if which == 0:
+                    key = (((0x20 + way * 0x11) << 8) | index, 0)
+                else:
+                    key = ((0x40 + way) << 8, (rng.getrandbits(12) << 8) | index)
+                keys.append((which, key))
+                model.fill(which, key[0], 0x300 + way, rng.getrandbits(128), pasid=key[1])
+    for which, key in keys:
+        model.lookup(which, key[0], pasid=key[1], expect=1)
 
 
 def records_directed(model):
@@ -1296,6 +1311,25 @@ def records_directed(model):
     model.check_core()
     model.ev_ctrl(EV_PRQ, complete=True)
     model.ev_ctrl(EV_FAULT, complete=True)
+    model.quiet()
+    s.cmd('MARK', a=0x9E1, note='records held in the buffers while memory writes wait')
+    model.write_prq_head(model.prq_tail)
+    model.write_flt_head(model.flt_tail)
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=0)
+    for i in range(40):
+        port = i % 4
+        model.page_request(port, model.device(port, 6 + i % 3), addr=0x3000 + i, group=0x40 + i, last=int(i % 5 == 4),
+                           pasid=0x300 + i, pasid_en=i % 2, write=int(i % 3 == 1))
+    for i in range(48):
+        model.fault(i % 8, 0x4000 + i, addr=0x5000 + i, reason=i, pasid=0x400 + i, pasid_en=(i >> 3) % 2)
+    s.cmd('WAIT', a=600)
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=256)
+    model.quiet()
+    model.check_core()
+    model.ev_ctrl(EV_PRQ, complete=True)
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.write_prq_head(model.prq_tail)
+    model.write_flt_head(model.flt_tail)
     model.quiet()
 
 
@@ -1811,11 +1845,22 @@ def overflow(seed):
     model.clear_status(FLTO)
     model.ev_ctrl(EV_FAULT, complete=True)
     model.ev_ctrl(EV_PRQ, complete=True)
-    s.cmd('MARK', a=0x0F3, note='rings disabled')
+    s.cmd('MARK', a=0x0F3, note='rings disabled, automatic responses held by the ports')
     model.set_ctrl(1)
-    for i in range(3):
-        model.page_request(3, model.device(3, 4), 0x7000 + i, group=i, last=1)
+    for port in range(4):
+        s.cmd('PRS_CFG', unit=port, a=0)
+    for i in range(8):
+        port = i % 4
+        model.page_request(port, model.device(port, 4 + i), 0x7000 + i, group=0x10 + i, last=1, pasid=0x700 + i,
+                           pasid_en=i % 2)
         model.fault(5, 0x3000, 0x7000 + i, 1)
+    for i in range(8):
+        port = i % 4
+        model.page_request(port, model.device(port, 40 + i), 0x7100 + i, group=0x1F0 + i, last=0,
+                           pasid=0xFFFFF - i, pasid_en=1)
+    s.cmd('WAIT', a=300)
+    for port in range(4):
+        s.cmd('PRS_CFG', unit=port, a=256)
     model.quiet()
     model.check_core()
     model.set_ctrl(7)
@@ -1930,14 +1975,22 @@ def timeout(seed):
     model.clear_status(ITE)
     model.submit([desc_devtlb(silent, 0xA1)], note='the reserved ITag is still held')
     model.quiet()
-    s.cmd('WAIT', a=3 * period)
+    model.complete([base + 1])
+    busy = model.device(1, 30)
+    model.set_root_port(1, RP_AUTO, 1)
+    model.set_root_port(1, RP_DELAY, (60 << 16) | 20)
+    for _ in range(13):
+        model.submit([desc_devtlb(busy, 0xB5) for _ in range(6)], note='other requests leave the same port meanwhile')
+        s.cmd('WAIT', a=1000)
+    model.quiet()
+    model.set_root_port(1, RP_AUTO, 0)
     model.release(base)
     model.set_silent(silent, False)
-    model.complete([base + 1])
+    again = model.seq
     model.submit([desc_devtlb(silent, 0xA2), desc_wait(0x7004, model.status_address())],
                  note='the released entry is allocated again')
     model.quiet()
-    model.complete([base + 2])
+    model.complete([again])
     model.quiet()
     model.check_core()
     s.cmd('MARK', a=0x73, note='timeout behind a stalled port')
@@ -1990,6 +2043,48 @@ def timeout(seed):
     s.cmd('WAIT', a=3 * period)
     model.release(base)
     model.set_silent(silent, False)
+    model.sync()
+    s.cmd('MARK', a=0x75, note='a hundred entries time out together')
+    model.set_root_port(3, RP_ATS_READY, 0)
+    quiet_devices = [model.device(2, 50 + k) for k in range(4)]
+    for devid in quiet_devices + [model.device(3, 50)]:
+        model.set_silent(devid)
+    base = model.seq
+    descs = []
+    for i in range(100):
+        descs.append(desc_devtlb(quiet_devices[i % 4], 0x7500 + i, i % 2))
+    model.submit(descs)
+    model.quiet()
+    model.submit([desc_devtlb(model.device(3, 50), 0x75FF)])
+    model.ghost_next = 3
+    model.submit([desc_devtlb(model.device(3, 50), 0x75FF) for _ in range(3)])
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    s.cmd('WAIT', a=period + 500)
+    model.timeout(list(range(base, base + 104)))
+    model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(ITE)
+    model.set_root_port(3, RP_ATS_READY, 256)
+    model.quiet()
+    for k in range(2):
+        seqs = [base + i for i in range(100) if i % 4 == k]
+        for chunk in range(0, len(seqs), 8):
+            model.complete(seqs[chunk:chunk + 8], note='late completions' if chunk == 0 else None)
+    s.cmd('WAIT', a=3 * period)
+    for seq in range(base, base + 104):
+        model.release(seq)
+    for devid in quiet_devices + [model.device(3, 50)]:
+        model.set_silent(devid, False)
+    base = model.seq
+    model.submit([desc_devtlb(quiet_devices[i % 4], 0x7600 + i) for i in range(110)]
+                 + [desc_wait(0x7575, model.status_address())], note='every entry is allocated again')
+    model.quiet()
+    for k in range(4):
+        seqs = [base + i for i in range(110) if i % 4 == k]
+        for chunk in range(0, len(seqs), 8):
+            model.complete(seqs[chunk:chunk + 8])
+    model.quiet()
+    model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
     model.sync()
     return finish(model)
 

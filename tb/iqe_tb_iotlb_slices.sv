@@ -214,10 +214,9 @@ module iqe_tb_iotlb_slices
       if (flt_inject[s].size() > 0) begin
         flt_shown[s] = flt_inject[s][0];
         busy = 1;
-      end else begin
-        flt_shown[s].sid = 16'(rnd());
-        flt_shown[s].reason = 8'(rnd());
-      end
+      end else
+        flt_shown[s] = '{sid: 16'(rnd()), pasid: 20'(rnd()), pasid_en: 1'(rnd()), write: 1'(rnd()),
+                         execute: 1'(rnd()), priv: 1'(rnd()), reason: 8'(rnd()), addr: {20'(rnd()), rnd()}};
       inv_ready_next[s] = chance(slice_ready_probability[s]);
     end
     if (inv_valid != 0 && armed)

@@ -49,6 +49,7 @@ module iqe_tb_lite_master
   bit            lite_reset_before;
   bit            probe_reading;
   logic [31:0]   probe_value;
+  logic [63:0]   idle_value;
 
   initial begin
     state = IDLE;
@@ -61,6 +62,7 @@ module iqe_tb_lite_master
     r_waiting = 0;
     lite_reset_before = 0;
     probe_reading = 0;
+    idle_value = '0;
     awvalid = 0;
     awaddr = '0;
     wvalid = 0;
@@ -266,18 +268,21 @@ module iqe_tb_lite_master
       end
     end
     lite_busy = state != IDLE || lite_queue.size() > 0;
+    if (lite_phase === 1'b1)
+      idle_value = {rnd(), rnd()};
   end
 
   // Inputs change right after the clk_lite edge
+  // Channels without valid carry random values, which the slave must not take
   always @(negedge clk) begin
     awvalid <= aw_on;
-    awaddr <= current.addr;
+    awaddr <= aw_on ? current.addr : idle_value[11:0];
     wvalid <= w_on;
-    wdata <= write_value;
-    wstrb <= current.strobe;
+    wdata <= w_on ? write_value : idle_value[43:12];
+    wstrb <= w_on ? current.strobe : idle_value[47:44];
     bready <= b_on;
     arvalid <= ar_on;
-    araddr <= current.addr;
+    araddr <= ar_on ? current.addr : idle_value[59:48];
     rready <= r_on;
   end
 

@@ -168,9 +168,13 @@ module iqe_tb_lookup
         shown.epoch = shown.epoch + epoch_base[shown.pasid_cache];
     end else begin
       shown.fill = 1'(rnd());
+      shown.pasid_cache = 1'(rnd());
       shown.sid = 16'(rnd());
+      shown.pasid = 20'(rnd());
+      shown.did = 16'(rnd());
+      shown.epoch = 8'(rnd());
       shown.id = 4'(rnd());
-      shown.data = {4{rnd()}};
+      shown.data = {rnd(), rnd(), rnd(), rnd()};
     end
     lookup_busy = lookup_queue.size() > 0;
     for (int i = 0; i < 8; i++)

@@ -476,10 +476,10 @@ module iqe_tb_root_ports
       prq_valid_next[p] = prq_inject[p].size() > 0;
       if (prq_inject[p].size() > 0)
         prq_shown[p] = prq_inject[p][0];
-      else begin
-        prq_shown[p].devid = 16'(rnd());
-        prq_shown[p].addr = {rnd(), rnd()};
-      end
+      else
+        prq_shown[p] = '{devid: 16'(rnd()), pasid: 20'(rnd()), pasid_en: 1'(rnd()), read: 1'(rnd()),
+                         write: 1'(rnd()), execute: 1'(rnd()), priv: 1'(rnd()), last: 1'(rnd()),
+                         group: 9'(rnd()), addr: {20'(rnd()), rnd()}};
       if (!cpl_valid_next[p]) begin
         cpl_cid_next[p*16 +: 16] = 16'(rnd());
         cpl_itags_next[p*32 +: 32] = rnd();
