@@ -1,0 +1,718 @@
+// Device-TLB scoreboard. Device-TLB invalidations and waits pass in order through a
+// two-stage allocation pipeline: stage one ORs the ITags that the device holds, stage two
+// takes the lowest free entry whose ITag (entry mod 32) is free, or hands a wait to the
+// wait slots with the current pending vector. Completions are registered at the edge, one
+// copy per group of 32 entries, and clear matching entries in the next cycle. An entry past
+// its timeout is reported, then stays reserved with its ITag until a late completion or a
+// second period, and until its number has left the issue queue.
+module iqe_scoreboard #(
+  parameter int SB_ENTRIES = 128
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
+  input  logic                  quarantine,
+  input  logic                  timeout_tick,
+  input  logic [6:0]            cfg_ats_timeout,
+
+  // Allocation pipeline from decode
+  input  logic                  alloc_valid,
+  output logic                  alloc_ready,
+  input  logic                  alloc_wait,
+  input  logic [14:0]           alloc_index,
+  input  logic [15:0]           alloc_devid,
+  input  logic [1:0]            alloc_port,
+  input  logic [51:0]           alloc_addr,
+  input  logic                  alloc_size,
+  input  logic [19:0]           alloc_pasid,
+  input  logic                  alloc_pasid_en,
+  input  logic                  alloc_global,
+  input  logic                  alloc_event,
+  input  logic                  alloc_status_write,
+  input  logic                  alloc_fence,
+  input  logic [31:0]           alloc_status_data,
+  input  logic [63:2]           alloc_status_addr,
+  input  logic                  decode_flush,
+
+  // Timeout report to decode
+  output logic                  sb_timeout,
+  output logic [15:0]           sb_timeout_devid,
+  output logic [1:0]            sb_timeout_port,
+  output logic [4:0]            sb_timeout_itag,
+  output logic [51:0]           sb_timeout_addr,
+  output logic                  sb_abort_head_valid,
+  output logic [14:0]           sb_abort_head,
+
+  // ATS completions, east edge
+  input  logic [3:0]            rp_cpl_valid,
+  input  logic [63:0]           rp_cpl_cid,
+  input  logic [127:0]          rp_cpl_itags,
+  output logic [15:0]           st_unmatched,
+
+  // ATS issue
+  output logic                  issue_push_valid,
+  output logic [7:0]            issue_push_entry,
+  output logic [1:0]            issue_push_port,
+  output logic [15:0]           issue_push_devid,
+  output logic [51:0]           issue_push_addr,
+  output logic                  issue_push_size,
+  output logic [19:0]           issue_push_pasid,
+  output logic                  issue_push_pasid_en,
+  output logic                  issue_push_global,
+  input  logic [3:0]            issue_space,
+  input  logic [3:0]            issue_sent_valid,
+  input  logic [31:0]           issue_sent_entry,
+  input  logic                  issue_skip_valid,
+  input  logic [7:0]            issue_skip_entry,
+  output logic [SB_ENTRIES-1:0] entry_reserved,
+  output logic                  payload_read_valid,
+  output logic [7:0]            payload_read_entry,
+  input  logic                  payload_read_done,
+  input  logic [15:0]           payload_read_devid,
+  input  logic [1:0]            payload_read_port,
+  input  logic [51:0]           payload_read_addr,
+
+  // Wait slots
+  output logic                  wait_load,
+  output logic [SB_ENTRIES-1:0] wait_load_pending,
+  output logic [14:0]           wait_load_index,
+  output logic                  wait_load_event,
+  output logic                  wait_load_status_write,
+  output logic                  wait_load_fence,
+  output logic [31:0]           wait_load_status_data,
+  output logic [63:2]           wait_load_status_addr,
+  input  logic                  wait_space,
+  output logic [SB_ENTRIES-1:0] entry_free,
+  output logic                  abort_valid,
+  output logic [SB_ENTRIES-1:0] abort_entry,
+  input  logic                  abort_done,
+  input  logic                  abort_slot_valid,
+  input  logic [14:0]           abort_slot_index,
+  output logic                  abort_pipe_fence
+);
+
+  localparam int GROUPS = (SB_ENTRIES + 31) / 32;
+  localparam int BODY_BITS = 97;
+
+  // Body fields of an invalidation
+  localparam int BODY_SIZE = 52;
+  localparam int BODY_PASID = 53;
+  localparam int BODY_PASID_EN = 73;
+  localparam int BODY_GLOBAL = 74;
+  localparam int BODY_PORT = 75;
+
+  // Body fields of a wait
+  localparam int BODY_DATA = 62;
+  localparam int BODY_FENCE = 94;
+  localparam int BODY_STATUS_WRITE = 95;
+  localparam int BODY_EVENT = 96;
+
+  typedef enum logic [2:0] {
+    TIMEOUT_IDLE,
+    TIMEOUT_TAKE,
+    TIMEOUT_CHECK,
+    TIMEOUT_COLLECT,
+    TIMEOUT_REPORT,
+    TIMEOUT_FLUSH
+  } timeout_state_t;
+
+  function automatic logic [7:0] entry_number(input logic [SB_ENTRIES-1:0] onehot);
+    logic [7:0] number;
+    number = '0;
+    for (int i = 0; i < SB_ENTRIES; i++) begin
+      if (onehot[i]) begin
+        number = number | 8'(i);
+      end
+    end
+    return number;
+  endfunction
+
+  // Entry state
+  logic [SB_ENTRIES-1:0] entry_valid;
+  logic [SB_ENTRIES-1:0] entry_queued;
+  logic [SB_ENTRIES-1:0] entry_lapsed;
+  logic [SB_ENTRIES-1:0] entry_on_port [4];
+
+  logic [SB_ENTRIES-1:0] valid_next;
+  logic [SB_ENTRIES-1:0] reserved_next;
+  logic [SB_ENTRIES-1:0] queued_next;
+  logic [SB_ENTRIES-1:0] lapsed_next;
+  logic [SB_ENTRIES-1:0] hit;
+  logic [SB_ENTRIES-1:0] hit_q;
+  logic [SB_ENTRIES-1:0] device_match;
+  logic [SB_ENTRIES-1:0] candidate;
+  logic [SB_ENTRIES-1:0] alloc_grant;
+  logic [SB_ENTRIES-1:0] write_entry;
+  logic [SB_ENTRIES-1:0] reload;
+  logic [SB_ENTRIES-1:0] expired;
+  logic [SB_ENTRIES-1:0] expired_grant;
+  logic [SB_ENTRIES-1:0] take_q;
+  logic                  candidate_any;
+  logic                  expired_any;
+
+  // Allocation pipeline
+  logic                  skid_valid;
+  logic                  skid_wait;
+  logic [14:0]           skid_index;
+  logic [15:0]           skid_devid;
+  logic [BODY_BITS-1:0]  skid_body;
+  logic                  s1_valid;
+  logic                  s1_wait;
+  logic [14:0]           s1_index;
+  logic [15:0]           s1_devid;
+  logic [BODY_BITS-1:0]  s1_body;
+  logic                  s2_valid;
+  logic                  s2_wait;
+  logic [14:0]           s2_index;
+  logic [15:0]           s2_devid;
+  logic [BODY_BITS-1:0]  s2_body;
+  logic [BODY_BITS-1:0]  alloc_body;
+  logic                  s2_fresh;
+  logic                  refresh;
+  logic [31:0]           in_use_now;
+  logic [31:0]           in_use_q;
+  logic [31:0]           in_use;
+  logic                  bypass_q;
+  logic [31:0]           last_itag_q;
+  logic [31:0]           alloc_itag;
+  logic [15:0]           compare_devid;
+  logic [1:0]            s2_port;
+  logic                  s2_inval;
+  logic                  accept;
+  logic                  attempt;
+  logic                  fire;
+  logic                  wait_fire;
+  logic                  s2_leave;
+  logic                  s1_advance;
+  logic                  s1_free;
+  logic                  drop_waits;
+  logic                  frozen;
+
+  // Coarse age
+  logic [6:0]            period_q;
+  logic [6:0]            tick_count_q;
+  logic [6:0]            tick_count_plus1_q;
+  logic [6:0]            deadline_base_q;
+  logic [6:0]            tick_count_next;
+
+  // Completion input registers, one copy per group of 32 entries
+  logic [3:0]            cpl_valid_q [GROUPS];
+  logic [63:0]           cpl_cid_q [GROUPS];
+  logic [127:0]          cpl_itags_q;
+  logic [3:0]            cpl_seen_q;
+  logic [3:0]            cpl_miss_q;
+  logic [3:0]            port_hit;
+  logic [2:0]            miss_count;
+  logic [16:0]           unmatched_sum;
+
+  // Completions from the issue unit
+  logic [SB_ENTRIES-1:0] sent_hit;
+  logic [SB_ENTRIES-1:0] done_hit;
+
+  // Timeout sequence
+  timeout_state_t        timeout_state;
+  logic                  take_now;
+  logic                  take_confirmed;
+  logic                  got_abort;
+  logic                  got_read;
+  logic                  got_abort_next;
+  logic                  got_read_next;
+  logic                  report;
+  logic                  pipe_wait_any;
+  logic [14:0]           pipe_wait_index;
+  logic                  pipe_fence_any;
+  logic [7:0]            take_entry;
+
+  // Stage inputs
+  always_comb begin
+    if (alloc_wait) begin
+      alloc_body = {alloc_event, alloc_status_write, alloc_fence, alloc_status_data, alloc_status_addr};
+    end else begin
+      alloc_body = {20'd0, alloc_port, alloc_global, alloc_pasid_en, alloc_pasid, alloc_size, alloc_addr};
+    end
+  end
+
+  assign frozen = timeout_state != TIMEOUT_IDLE;
+  assign alloc_ready = ~skid_valid & ~frozen;
+  assign accept = alloc_valid & alloc_ready;
+
+  assign s2_port = s2_body[BODY_PORT +: 2];
+  assign s2_inval = s2_valid & ~s2_wait;
+  assign attempt = s2_inval & s2_fresh & ~frozen & ~quarantine & issue_space[s2_port];
+  assign fire = attempt & candidate_any;
+  assign wait_fire = s2_valid & s2_wait & wait_space & ~frozen;
+  assign s2_leave = fire | wait_fire;
+  assign s1_advance = s1_valid & ~frozen & (~s2_valid | s2_leave);
+  assign s1_free = ~s1_valid | s1_advance;
+
+  // Oldest wait in the pipeline
+  always_comb begin
+    pipe_wait_any = 1'b1;
+    pipe_wait_index = s2_index;
+    if (s2_valid & s2_wait) begin
+      pipe_wait_index = s2_index;
+    end else if (s1_valid & s1_wait) begin
+      pipe_wait_index = s1_index;
+    end else if (skid_valid & skid_wait) begin
+      pipe_wait_index = skid_index;
+    end else begin
+      pipe_wait_any = 1'b0;
+    end
+  end
+
+  assign pipe_fence_any = (s2_valid & s2_wait & s2_body[BODY_FENCE])
+                        | (s1_valid & s1_wait & s1_body[BODY_FENCE])
+                        | (skid_valid & skid_wait & skid_body[BODY_FENCE]);
+
+  // Pipeline valids
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      abort_pipe_fence <= 1'b0;
+    end else begin
+      if (s1_advance) begin
+        s2_valid <= ~(drop_waits & s1_wait);
+      end else if (s2_leave | (drop_waits & s2_wait)) begin
+        s2_valid <= 1'b0;
+      end
+
+      if (s1_free) begin
+        if (skid_valid) begin
+          s1_valid <= ~(drop_waits & skid_wait);
+        end else begin
+          s1_valid <= accept & ~(drop_waits & alloc_wait);
+        end
+      end else if (drop_waits & s1_wait) begin
+        s1_valid <= 1'b0;
+      end
+
+      if (s1_free) begin
+        skid_valid <= 1'b0;
+      end else if (accept) begin
+        skid_valid <= ~(drop_waits & alloc_wait);
+      end else if (drop_waits & skid_wait) begin
+        skid_valid <= 1'b0;
+      end
+
+      abort_pipe_fence <= drop_waits & pipe_fence_any;
+    end
+  end
+
+  // Pipeline contents, each stage on its own clock gate
+  logic skid_clk;
+  logic s1_clk;
+  logic s2_clk;
+
+  iqe_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (accept & ~s1_free),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  iqe_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s1_free & (skid_valid | accept)),
+    .test_enable (test_enable),
+    .gated_clk   (s1_clk)
+  );
+
+  iqe_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_advance),
+    .test_enable (test_enable),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_wait <= alloc_wait;
+    skid_index <= alloc_index;
+    skid_devid <= alloc_devid;
+    skid_body <= alloc_body;
+  end
+
+  always_ff @(posedge s1_clk) begin
+    if (skid_valid) begin
+      s1_wait <= skid_wait;
+      s1_index <= skid_index;
+      s1_devid <= skid_devid;
+      s1_body <= skid_body;
+    end else begin
+      s1_wait <= alloc_wait;
+      s1_index <= alloc_index;
+      s1_devid <= alloc_devid;
+      s1_body <= alloc_body;
+    end
+  end
+
+  always_ff @(posedge s2_clk) begin
+    s2_wait <= s1_wait;
+    s2_index <= s1_index;
+    s2_devid <= s1_devid;
+    s2_body <= s1_body;
+  end
+
+  // Stage one: ITags in use by the device
+  // A stage-two request that failed to allocate takes the comparators for one cycle to
+  // refresh its vector, since completions may have freed ITags since it was built.
+  assign compare_devid = refresh ? s2_devid : s1_devid;
+
+  always_comb begin
+    in_use_now = '0;
+    for (int i = 0; i < SB_ENTRIES; i++) begin
+      in_use_now[i % 32] = in_use_now[i % 32] | device_match[i];
+    end
+  end
+
+  // The vector loads every cycle; stage two uses it only after a load from stage one or a refresh.
+  always_ff @(posedge clk) begin
+    in_use_q <= in_use_now;
+    bypass_q <= s1_devid == s2_devid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_fresh <= 1'b0;
+      refresh <= 1'b0;
+      last_itag_q <= '0;
+    end else begin
+      if (s1_advance | refresh) begin
+        s2_fresh <= 1'b1;
+      end else if (s2_inval & ~fire) begin
+        s2_fresh <= 1'b0;
+      end
+      refresh <= s2_inval & ~fire & ~refresh;
+      last_itag_q <= fire ? alloc_itag : '0;
+    end
+  end
+
+  // Stage two: lowest free entry with a free ITag
+  // The allocation at the edge that loaded this request is not in in_use_q, so it is added here.
+  assign in_use = in_use_q | (bypass_q ? last_itag_q : '0);
+
+  for (genvar i = 0; i < SB_ENTRIES; i++) begin : g_candidate
+    assign candidate[i] = ~entry_valid[i] & ~entry_reserved[i] & ~in_use[i % 32];
+  end
+
+  iqe_first_set #(
+    .WIDTH (SB_ENTRIES)
+  ) u_alloc_pick (
+    .request (candidate),
+    .grant   (alloc_grant),
+    .any     (candidate_any)
+  );
+
+  always_comb begin
+    alloc_itag = '0;
+    for (int i = 0; i < SB_ENTRIES; i++) begin
+      alloc_itag[i % 32] = alloc_itag[i % 32] | alloc_grant[i];
+    end
+  end
+
+  // A grant during an attempt is exactly the allocation, since the grant is empty without a candidate.
+  assign write_entry = alloc_grant & {SB_ENTRIES{attempt}};
+
+  // Request to the issue unit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_push_valid <= 1'b0;
+    end else begin
+      issue_push_valid <= fire;
+    end
+  end
+
+  logic push_clk;
+
+  iqe_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (test_enable),
+    .gated_clk   (push_clk)
+  );
+
+  always_ff @(posedge push_clk) begin
+    issue_push_entry <= entry_number(alloc_grant);
+    issue_push_port <= s2_port;
+    issue_push_devid <= s2_devid;
+    issue_push_addr <= s2_body[51:0];
+    issue_push_size <= s2_body[BODY_SIZE];
+    issue_push_pasid <= s2_body[BODY_PASID +: 20];
+    issue_push_pasid_en <= s2_body[BODY_PASID_EN];
+    issue_push_global <= s2_body[BODY_GLOBAL];
+  end
+
+  // Wait to its slot
+  assign wait_load = wait_fire;
+  assign wait_load_pending = entry_valid;
+  assign wait_load_index = s2_index;
+  assign wait_load_event = s2_body[BODY_EVENT];
+  assign wait_load_status_write = s2_body[BODY_STATUS_WRITE];
+  assign wait_load_fence = s2_body[BODY_FENCE];
+  assign wait_load_status_data = s2_body[BODY_DATA +: 32];
+  assign wait_load_status_addr = s2_body[61:0];
+
+  // Coarse age
+  // Entries keep the tick count at which they expire, so an entry lapses on the (period + 1)th
+  // tick after its load, counting a tick in the cycle of the load.
+  assign tick_count_next = tick_count_q + 7'(timeout_tick);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period_q <= 7'd2;
+      tick_count_q <= '0;
+      tick_count_plus1_q <= 7'd1;
+      deadline_base_q <= 7'd2;
+    end else begin
+      period_q <= (cfg_ats_timeout == 7'd0 ? 7'd1 : cfg_ats_timeout) + 7'd1;
+      tick_count_q <= tick_count_next;
+      tick_count_plus1_q <= tick_count_next + 7'd1;
+      deadline_base_q <= tick_count_next + period_q;
+    end
+  end
+
+  // Completion input registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        cpl_valid_q[g] <= '0;
+      end
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        cpl_valid_q[g] <= rp_cpl_valid & {4{~quarantine}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      cpl_cid_q[g] <= rp_cpl_cid;
+    end
+    cpl_itags_q <= rp_cpl_itags;
+  end
+
+  // Issue unit's sent and skipped entries
+  always_comb begin
+    for (int i = 0; i < SB_ENTRIES; i++) begin
+      sent_hit[i] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        sent_hit[i] = sent_hit[i] | (issue_sent_valid[p] & (issue_sent_entry[p*8 +: 8] == 8'(i)));
+      end
+      done_hit[i] = sent_hit[i] | (issue_skip_valid & (issue_skip_entry == 8'(i)));
+    end
+  end
+
+  // Entries
+  assign take_now = timeout_state == TIMEOUT_TAKE;
+
+  for (genvar i = 0; i < SB_ENTRIES; i++) begin : g_entry
+    localparam int GROUP = i / 32;
+    localparam int ITAG = i % 32;
+
+    logic [15:0] devid;
+    logic [1:0]  port;
+    logic [6:0]  deadline;
+    logic        fields_clk;
+    logic        deadline_clk;
+    logic [15:0] cid;
+    logic        cpl_valid;
+    logic        itag_set;
+    logic        take;
+    logic        restart;
+    logic        release_entry;
+    logic        lapse;
+
+    // Device, port and deadline, each loaded rarely behind its own clock gate
+    iqe_clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (write_entry[i]),
+      .test_enable (test_enable),
+      .gated_clk   (fields_clk)
+    );
+
+    iqe_clock_gate u_deadline_gate (
+      .clk         (clk),
+      .enable      (reload[i]),
+      .test_enable (test_enable),
+      .gated_clk   (deadline_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      devid <= s2_devid;
+      port <= s2_port;
+    end
+
+    always_ff @(posedge deadline_clk) begin
+      deadline <= deadline_base_q;
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_port
+      assign entry_on_port[p][i] = port == 2'(p);
+    end
+
+    assign device_match[i] = (entry_valid[i] | entry_reserved[i]) & (devid == compare_devid);
+
+    // Match: only entries whose request has left the issue unit can complete
+    assign cid = cpl_cid_q[GROUP][port*16 +: 16];
+    assign cpl_valid = cpl_valid_q[GROUP][port];
+    assign itag_set = cpl_itags_q[port*32 + ITAG];
+    assign hit[i] = cpl_valid & itag_set & (cid == devid)
+                  & (entry_valid[i] | entry_reserved[i]) & ~entry_queued[i];
+
+    // A late completion in the cycle of a release puts the release off by one cycle. The free
+    // pulse is the registered match of an entry that is not reserved, so a reserved entry must
+    // still be reserved in the cycle after its own match.
+    assign take = take_now & take_q[i];
+    assign restart = entry_reserved[i] & sent_hit[i];
+    assign release_entry = entry_reserved[i] & ~entry_queued[i] & entry_lapsed[i] & ~hit[i];
+    assign reload[i] = write_entry[i] | take | restart;
+    assign lapse = timeout_tick & (deadline == tick_count_plus1_q) & (entry_valid[i] | entry_reserved[i]);
+
+    assign valid_next[i] = (entry_valid[i] & ~hit[i] & ~take) | write_entry[i];
+    assign reserved_next[i] = (entry_reserved[i] & ~release_entry) | (take & entry_valid[i] & ~hit[i]);
+    assign queued_next[i] = (entry_queued[i] & ~done_hit[i]) | write_entry[i];
+    assign lapsed_next[i] = ~reload[i] & (entry_lapsed[i] | lapse | (hit[i] & entry_reserved[i]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_reserved <= '0;
+      entry_queued <= '0;
+      entry_lapsed <= '0;
+      hit_q <= '0;
+    end else begin
+      entry_valid <= valid_next;
+      entry_reserved <= reserved_next;
+      entry_queued <= queued_next;
+      entry_lapsed <= lapsed_next;
+      hit_q <= hit;
+    end
+  end
+
+  // Free pulses and unmatched completions
+  assign entry_free = hit_q & ~entry_reserved;
+
+  for (genvar p = 0; p < 4; p++) begin : g_port_hit
+    assign port_hit[p] = |(hit_q & entry_on_port[p]);
+  end
+
+  assign miss_count = {2'b00, cpl_miss_q[0]} + {2'b00, cpl_miss_q[1]} + {2'b00, cpl_miss_q[2]} + {2'b00, cpl_miss_q[3]};
+  assign unmatched_sum = {1'b0, st_unmatched} + 17'(miss_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_seen_q <= '0;
+      cpl_miss_q <= '0;
+      st_unmatched <= '0;
+    end else begin
+      cpl_seen_q <= cpl_valid_q[0];
+      cpl_miss_q <= cpl_seen_q & ~port_hit;
+      st_unmatched <= unmatched_sum[16] ? 16'hFFFF : unmatched_sum[15:0];
+    end
+  end
+
+  // Timeouts, one at a time
+  assign expired = entry_valid & entry_lapsed;
+
+  iqe_first_set #(
+    .WIDTH (SB_ENTRIES)
+  ) u_expired_pick (
+    .request (expired),
+    .grant   (expired_grant),
+    .any     (expired_any)
+  );
+
+  assign take_confirmed = |(take_q & entry_reserved);
+  assign take_entry = entry_number(take_q);
+  assign got_abort_next = got_abort | abort_done;
+  assign got_read_next = got_read | payload_read_done;
+  assign report = (timeout_state == TIMEOUT_COLLECT) & got_abort_next & got_read_next;
+  assign drop_waits = report | decode_flush;
+  assign abort_entry = take_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_state <= TIMEOUT_IDLE;
+      abort_valid <= 1'b0;
+      payload_read_valid <= 1'b0;
+      sb_timeout <= 1'b0;
+      sb_abort_head_valid <= 1'b0;
+      got_abort <= 1'b0;
+      got_read <= 1'b0;
+    end else begin
+      abort_valid <= 1'b0;
+      payload_read_valid <= 1'b0;
+      sb_timeout <= 1'b0;
+      case (timeout_state)
+        TIMEOUT_IDLE: begin
+          if (expired_any) begin
+            timeout_state <= TIMEOUT_TAKE;
+          end
+        end
+        TIMEOUT_TAKE: begin
+          timeout_state <= TIMEOUT_CHECK;
+        end
+        TIMEOUT_CHECK: begin
+          // A completion in the take cycle wins, and the entry is not reported
+          if (take_confirmed) begin
+            abort_valid <= 1'b1;
+            payload_read_valid <= 1'b1;
+            got_abort <= 1'b0;
+            got_read <= 1'b0;
+            timeout_state <= TIMEOUT_COLLECT;
+          end else begin
+            timeout_state <= TIMEOUT_IDLE;
+          end
+        end
+        TIMEOUT_COLLECT: begin
+          if (abort_done) begin
+            sb_abort_head_valid <= abort_slot_valid | pipe_wait_any;
+          end
+          got_abort <= got_abort_next;
+          got_read <= got_read_next;
+          if (report) begin
+            sb_timeout <= 1'b1;
+            timeout_state <= TIMEOUT_REPORT;
+          end
+        end
+        TIMEOUT_REPORT: begin
+          timeout_state <= TIMEOUT_FLUSH;
+        end
+        default: begin
+          timeout_state <= TIMEOUT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  logic take_clk;
+
+  iqe_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      ((timeout_state == TIMEOUT_IDLE) & expired_any),
+    .test_enable (test_enable),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    take_q <= expired_grant;
+  end
+
+  always_ff @(posedge clk) begin
+    if (timeout_state == TIMEOUT_CHECK) begin
+      payload_read_entry <= take_entry;
+      sb_timeout_itag <= take_entry[4:0];
+    end
+    if ((timeout_state == TIMEOUT_COLLECT) & abort_done) begin
+      sb_abort_head <= abort_slot_valid ? abort_slot_index : pipe_wait_index;
+    end
+    if ((timeout_state == TIMEOUT_COLLECT) & payload_read_done) begin
+      sb_timeout_devid <= payload_read_devid;
+      sb_timeout_port <= payload_read_port;
+      sb_timeout_addr <= payload_read_addr;
+    end
+  end
+
+endmodule
