@@ -111,7 +111,8 @@ module iqe_scoreboard #(
     TIMEOUT_IDLE,
     TIMEOUT_TAKE,
     TIMEOUT_CHECK,
-    TIMEOUT_COLLECT,
+    TIMEOUT_READ,
+    TIMEOUT_ABORT,
     TIMEOUT_REPORT,
     TIMEOUT_FLUSH
   } timeout_state_t;
@@ -213,10 +214,6 @@ module iqe_scoreboard #(
   timeout_state_t        timeout_state;
   logic                  take_now;
   logic                  take_confirmed;
-  logic                  got_abort;
-  logic                  got_read;
-  logic                  got_abort_next;
-  logic                  got_read_next;
   logic                  report;
   logic                  pipe_wait_any;
   logic [14:0]           pipe_wait_index;
@@ -270,7 +267,6 @@ module iqe_scoreboard #(
       skid_valid <= 1'b0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
-      abort_pipe_fence <= 1'b0;
     end else begin
       if (s1_advance) begin
         s2_valid <= ~(drop_waits & s1_wait);
@@ -296,9 +292,11 @@ module iqe_scoreboard #(
         skid_valid <= 1'b0;
       end
 
-      abort_pipe_fence <= drop_waits & pipe_fence_any;
     end
   end
+
+  // The wait unit registers this with its own fence release, in the cycle of sb_timeout.
+  assign abort_pipe_fence = drop_waits & pipe_fence_any;
 
   // Pipeline contents, each stage on its own clock gate
   logic skid_clk;
@@ -626,9 +624,7 @@ module iqe_scoreboard #(
 
   assign take_confirmed = |(take_q & entry_reserved);
   assign take_entry = entry_number(take_q);
-  assign got_abort_next = got_abort | abort_done;
-  assign got_read_next = got_read | payload_read_done;
-  assign report = (timeout_state == TIMEOUT_COLLECT) & got_abort_next & got_read_next;
+  assign report = (timeout_state == TIMEOUT_ABORT) & abort_done;
   assign drop_waits = report | decode_flush;
   assign abort_entry = take_q;
 
@@ -639,8 +635,6 @@ module iqe_scoreboard #(
       payload_read_valid <= 1'b0;
       sb_timeout <= 1'b0;
       sb_abort_head_valid <= 1'b0;
-      got_abort <= 1'b0;
-      got_read <= 1'b0;
     end else begin
       abort_valid <= 1'b0;
       payload_read_valid <= 1'b0;
@@ -657,23 +651,24 @@ module iqe_scoreboard #(
         TIMEOUT_CHECK: begin
           // A completion in the take cycle wins, and the entry is not reported
           if (take_confirmed) begin
-            abort_valid <= 1'b1;
             payload_read_valid <= 1'b1;
-            got_abort <= 1'b0;
-            got_read <= 1'b0;
-            timeout_state <= TIMEOUT_COLLECT;
+            timeout_state <= TIMEOUT_READ;
           end else begin
             timeout_state <= TIMEOUT_IDLE;
           end
         end
-        TIMEOUT_COLLECT: begin
-          if (abort_done) begin
-            sb_abort_head_valid <= abort_slot_valid | pipe_wait_any;
+        TIMEOUT_READ: begin
+          if (payload_read_done) begin
+            abort_valid <= 1'b1;
+            timeout_state <= TIMEOUT_ABORT;
           end
-          got_abort <= got_abort_next;
-          got_read <= got_read_next;
+        end
+        TIMEOUT_ABORT: begin
+          // The abort is asked for last, so the report follows its answer by one cycle and the
+          // wait unit releases the fence of an aborted slot in the cycle of sb_timeout.
           if (report) begin
             sb_timeout <= 1'b1;
+            sb_abort_head_valid <= abort_slot_valid | pipe_wait_any;
             timeout_state <= TIMEOUT_REPORT;
           end
         end
@@ -705,10 +700,10 @@ module iqe_scoreboard #(
       payload_read_entry <= take_entry;
       sb_timeout_itag <= take_entry[4:0];
     end
-    if ((timeout_state == TIMEOUT_COLLECT) & abort_done) begin
+    if (report) begin
       sb_abort_head <= abort_slot_valid ? abort_slot_index : pipe_wait_index;
     end
-    if ((timeout_state == TIMEOUT_COLLECT) & payload_read_done) begin
+    if ((timeout_state == TIMEOUT_READ) & payload_read_done) begin
       sb_timeout_devid <= payload_read_devid;
       sb_timeout_port <= payload_read_port;
       sb_timeout_addr <= payload_read_addr;

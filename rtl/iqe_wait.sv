@@ -95,6 +95,7 @@ module iqe_wait #(
   logic                  abort_any;
   logic [1:0]            abort_first;
   logic                  abort_fence;
+  logic                  abort_fence_q;
 
   assign tail = head + count[1:0];
   assign wait_space = ~count[2];
@@ -255,6 +256,8 @@ module iqe_wait #(
   assign status_wr_size = 3'd2;
 
   // Abort: the oldest slot holding the entry and every slot behind it
+  // The scoreboard reports the timeout in the cycle after abort_done, and an aborted fenced
+  // wait is released in that cycle, not before, so decode does not run on before it stops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort_stage <= 1'b0;
@@ -297,6 +300,7 @@ module iqe_wait #(
       fence_retired <= 1'b0;
       abort_done <= 1'b0;
       abort_slot_valid <= 1'b0;
+      abort_fence_q <= 1'b0;
     end else begin
       busy <= (busy | slot_load) & ~({3'd0, finish} << head) & ~(abort_stage ? aborted : 4'd0);
       if (finish) begin
@@ -308,8 +312,9 @@ module iqe_wait #(
         count <= count + 3'(wait_load) - 3'(finish);
       end
       wait_event <= finish & slot_event[head];
-      fence_retired <= (finish & slot_fence[head]) | (abort_stage & abort_fence) | abort_pipe_fence;
+      fence_retired <= (finish & slot_fence[head]) | abort_fence_q | abort_pipe_fence;
       abort_done <= abort_stage;
+      abort_fence_q <= abort_stage & abort_fence;
       abort_slot_valid <= abort_stage & abort_any;
     end
   end

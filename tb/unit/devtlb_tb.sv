@@ -381,6 +381,7 @@ module devtlb_tb;
   // Event, fence, timeout and free-pulse monitors
   int events = 0;
   int fences = 0;
+  longint fence_cycle = 0;
 
   typedef struct {
     bit [15:0] devid;
@@ -398,7 +399,10 @@ module devtlb_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       if (wait_event) events++;
-      if (fence_retired) fences++;
+      if (fence_retired) begin
+        fences++;
+        fence_cycle = cycle;
+      end
       free_seen <= free_seen | entry_free;
       if (sb_timeout) begin
         timeout_t report;
@@ -760,11 +764,13 @@ module devtlb_tb;
       check(timeouts[0].devid == 16'h0C00 && timeouts[0].port == 2'd1 && timeouts[0].itag == 5'd0
             && timeouts[0].addr == 52'hC000, "timeout fields");
       check(timeouts[0].head_valid && timeouts[0].head == 15'd70, "abort head is the oldest wait");
-      check(timeouts[0].cycle - start >= 80 && timeouts[0].cycle - start <= 130, "timeout between 2 and 3 periods");
+      check(timeouts[0].cycle - start >= 80 && timeouts[0].cycle - start <= 140, "timeout between 2 and 3 periods, reported within 20 cycles");
+      $display("timeout reported %0d cycles after the request was decoded", timeouts[0].cycle - start);
     end
     idle(4);
     check(u_wait.busy == '0, "both waits aborted");
     check(fences == 1 && events == 0 && status_writes.size() == 0, "no status, fence released");
+    check(timeouts.size() == 1 && fence_cycle == timeouts[0].cycle, "fence released in the cycle of the report");
     check(u_scoreboard.entry_reserved[0] && !u_scoreboard.entry_valid[0], "entry 0 reserved");
 
     // a later wait does not wait on the reserved entry
