@@ -95,22 +95,27 @@ foreach cache {ctx_cache pasid_cache} {
 set cache_east [macro_x1 $data_east]
 
 # East region
-# The page request and prefetch macros stand back to back along the north edge under the AXI4
-# pins, the page request one with its pins toward the root ports. The two fault macros are
-# stacked west of them and share a pin channel with the prefetch macro.
+# The fault macros stand back to back with the last tag macro, stacked, with their pins east
+# toward the prefetch macro, which shares their pin channel. The page request macro stands
+# back to back with the prefetch macro, with its pins toward the root ports. The row follows
+# the cache block, so it moves with the outline, and must stay clear of the east edge.
 set east_margin 30.0
+set east_edge_clearance 20.0
 set prq [find_macros fakeram7_64x256 *prq*]
 set prefetch [find_macros fakeram7_64x256 *fetch*]
 set faults [find_macros fakeram7_128x64 *]
-set north_x [expr {$core_x1 - $east_margin - [macro_width $prq]}]
-place_on_grid $prq $north_x [expr {$core_y1 - [macro_height $prq]}] MY
-set north_x [expr {[macro_x0 $prq] - [macro_width $prefetch]}]
-place_on_grid $prefetch $north_x [expr {$core_y1 - [macro_height $prefetch]}] R0
-set north_x [expr {[macro_x0 $prefetch] - $pin_channel - [macro_width [lindex $faults 0]]}]
+set north_x [expr {$cache_east + 2.0}]
 set north_y $core_y1
 foreach fault $faults {
-  place_on_grid $fault $north_x [expr {$north_y - [macro_height $fault]}] MY
+  place_on_grid $fault [expr {$north_x + $site_width - 1e-6}] [expr {$north_y - [macro_height $fault]}] MY
   set north_y [expr {double([[$fault getBBox] yMin]) / $dbu}]
+}
+set north_x [expr {[macro_x1 [lindex $faults 0]] + $pin_channel + $site_width - 1e-6}]
+place_on_grid $prefetch $north_x [expr {$core_y1 - [macro_height $prefetch]}] R0
+set north_x [expr {[macro_x1 $prefetch] + $site_width - 1e-6}]
+place_on_grid $prq $north_x [expr {$core_y1 - [macro_height $prq]}] MY
+if {[macro_x1 $prq] > $core_x1 - $east_edge_clearance} {
+  error "the north row of the east region reaches within $east_edge_clearance um of the east edge"
 }
 set fault_bottom [expr {double([[[lindex $faults end] getBBox] yMin]) / $dbu}]
 set fault_top [expr {double([[[lindex $faults 0] getBBox] yMax]) / $dbu}]

@@ -37,8 +37,22 @@ tee -variable placement_log \
   [list global_placement -timing_driven -routability_driven -density $placement_density]
 estimate_parasitics -placement
 
+# Port buffers and electrical repair
+# Every port that switches gets its own buffer at the pin, and slew, capacitance and fanout are
+# mended before timing is judged.
+buffer_ports -inputs -outputs
+repair_design
+estimate_parasitics -placement
+
+# Setup repair
+# The clock is still ideal here, so this only removes what sizing and buffering can mend at
+# placement. What remains is an RTL matter.
+repair_timing -setup -skip_pin_swap
+estimate_parasitics -placement
+
 # Detailed placement
 detailed_placement
+estimate_parasitics -placement
 check_placement -verbose
 
 write_db $results_dir/6_place.odb
@@ -72,6 +86,7 @@ puts $report [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -
 regexp {Final overflow: ([0-9.]+)} $placement_log -> density_overflow
 puts $report "placement_density_overflow $density_overflow"
 report_checks -path_delay max -group_path_count 5 > $results_dir/6_place_paths.rpt
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $results_dir/6_place_ends.rpt
 
 # Congestion
 # A global route of the placed cells gives the overflow to expect; its guides are not kept.
