@@ -19,7 +19,7 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
 all: place
 
 # Synthesis
-SB_ENTRIES ?= 128
+SB_ENTRIES ?= 160
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 

@@ -2,7 +2,7 @@
 // the units, makes the register clock and the resets, and fans out the configuration and
 // status between the register domain and the engine.
 module buxton_iqe #(
-  parameter int SB_ENTRIES = 128
+  parameter int SB_ENTRIES = 160
 ) (
   // clocks, resets and test
   input  logic          clk,
