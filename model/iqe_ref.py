@@ -425,6 +425,7 @@ class Model:
         self.waits = []
         self.fence_wait = None
         self.fence_deps = None
+        self.stalled_alloc = None
         self.exact = True
         for request in self.requests.values():
             if request.state in ('pending', 'reserved'):
@@ -458,6 +459,8 @@ class Model:
         self.config = {reg: 0 for reg in CONFIG_MASKS}
         self.config[ATS_TIMEOUT] = 16
         self.ctrl = 0
+        self.head = 0
+        self.confirmed_head = 0
         self.status = 0
         self.tail = 0
         self.iq_err = 0
@@ -664,8 +667,19 @@ class Model:
     def decode(self):
         while True:
             self.retire_waits()
-            start = (self.head, self.serial)
-            while (self.ctrl & 1) and not self.stopped and self.head != self.tail and self.fence_wait is None:
+            start = (self.head, self.serial, self.stalled_alloc)
+            while (self.ctrl & 1) and not self.stopped and self.fence_wait is None:
+                if self.stalled_alloc is not None:
+                    # An invalidation waiting in allocation holds everything behind it
+                    index = self.head
+                    self.head = self.stalled_alloc[-1]
+                    done = self.allocate(*self.stalled_alloc[:-1])
+                    self.head = index
+                    if not done:
+                        break
+                    self.stalled_alloc = None
+                if self.head == self.tail:
+                    break
                 if self.head in self.fetch_errors:
                     self.error(IFE, CAUSE_FETCH)
                     break
@@ -674,7 +688,7 @@ class Model:
                 self.serial += 1
                 self.head = (self.head + 1) % self.ring_size()
             self.retire_waits()
-            if (self.head, self.serial) == start:
+            if (self.head, self.serial, self.stalled_alloc) == start:
                 break
 
     def error(self, bit, cause):
@@ -734,7 +748,9 @@ class Model:
             if port is None:
                 self.error(IQE, CAUSE_NO_PORT)
                 return False
-            return self.allocate(desc, kind, port, devid, flags, deps)
+            if not self.allocate(desc, kind, port, devid, flags, deps):
+                self.stalled_alloc = (desc, kind, port, devid, flags, deps, self.head)
+            return True
         if kind == 0x5:
             # A wait with no free slot holds the allocation pipeline, not decode, so
             # later descriptors of other kinds may go ahead; only order matters here.
@@ -898,6 +914,12 @@ class Model:
             self.fence_wait = None
         self.confirmed_head = self.head
         self.s.cmd('RING_CFG', unit=2, a=self.ring_log2(IQ_SIZE), b=self.base(IQ_BASE_LO), c=self.head)
+
+    def release_all(self, seqs, note=None):
+        """Reserved entries pass their second period during the next wait of the script."""
+        for seq in seqs:
+            self.release(seq)
+        self.run(lambda: self.s.cmd('MARK', a=0x5E1, note=note))
 
     def release(self, seq):
         """A reserved entry has passed its second period."""
@@ -1542,6 +1564,9 @@ def core_reset_probes(model):
     model.read(EV_GROUP[0] + 0xC, 1)
     model.read(UNMATCHED, 0)
     model.read(DROPPED, 0)
+    for reg in (UNMATCHED, DROPPED, IQ_ERR, PRQ_TAIL, TO_INFO):
+        model.write(reg, 0xFFFF, resp=ANY_RESPONSE, note='a read-only core register' if reg == UNMATCHED else None)
+        model.read(reg, 0)
     s.cmd('EV_CFG', unit=2, b=model.ev_addr(2), c=model.ev_data(2))
 
 
@@ -1645,13 +1670,13 @@ def lite_reset(seed):
     for reg in sorted(CONFIG_MASKS):
         if reg != EV_GROUP[1] + 0x8:
             model.check(reg)
-    model.check_core(skip=(IQ_HEAD,))
+    model.check_core()
     s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=256)
     s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=10)
     for i in range(3):
         model.page_request(i, devices[2 * i], 0x200 + i, 0x20 + i, last=1, note='dropped while PRQ_EN is 0')
     model.quiet()
-    model.check_core(skip=(IQ_HEAD,))
+    model.check_core()
     model.setup(enable=False)
     model.write_head(0)
     model.tail = 0
@@ -2044,37 +2069,59 @@ def timeout(seed):
     model.release(base)
     model.set_silent(silent, False)
     model.sync()
+    s.cmd('MARK', a=0x76, note='a fenced wait in the allocation pipeline behind a device holding every ITag')
+    crowded = model.device(0, 60)
+    model.set_silent(crowded)
+    base = model.seq
+    model.submit([desc_devtlb(crowded, 0x7600 + i) for i in range(33)]
+                 + [desc_wait(0x7676, model.status_address(), 1, 0, 1), desc_iotlb(2, 0x76)])
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    s.cmd('WAIT', a=period + 200)
+    model.timeout(list(range(base, base + 32)))
+    model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.set_silent(crowded, False)
+    model.clear_status(ITE)
+    model.release_all(list(range(base, base + 32)), note='the timed-out entries are released')
+    model.complete([base + 32], note='answered as soon as it leaves the port')
+    model.quiet()
+    model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
     s.cmd('MARK', a=0x75, note='a hundred entries time out together')
     model.set_root_port(3, RP_ATS_READY, 0)
-    quiet_devices = [model.device(2, 50 + k) for k in range(4)]
-    for devid in quiet_devices + [model.device(3, 50)]:
-        model.set_silent(devid)
+    quiet_devices = [model.device(2, k) for k in range(99)]
+    late_device = model.device(3, 50)
     base = model.seq
-    descs = []
-    for i in range(100):
-        descs.append(desc_devtlb(quiet_devices[i % 4], 0x7500 + i, i % 2))
-    model.submit(descs)
+    model.submit([desc_devtlb(quiet_devices[i], 0x7500 + i, i % 2) for i in range(99)],
+                 note='one request per device, so that they take entries 0 to 98')
     model.quiet()
-    model.submit([desc_devtlb(model.device(3, 50), 0x75FF)])
+    model.submit([desc_devtlb(late_device, 0x75FF)], note='entry 99, held on a stalled port')
     model.ghost_next = 3
-    model.submit([desc_devtlb(model.device(3, 50), 0x75FF) for _ in range(3)])
+    model.submit([desc_devtlb(late_device, 0x75FF) for _ in range(3)])
     s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
     s.cmd('WAIT', a=period + 500)
-    model.timeout(list(range(base, base + 104)))
+    model.timeout(list(range(base, base + 103)))
     model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
     model.ev_ctrl(EV_FAULT, complete=True)
     model.clear_status(ITE)
+    model.quiet()
+    for i in range(0, 99, 2):
+        model.complete([base + i], note='late completions' if i == 0 else None)
+    s.cmd('WAIT', a=2 * period + 500)
+    for seq in range(base, base + 103):
+        if seq != base + 99:
+            model.release(seq)
     model.set_root_port(3, RP_ATS_READY, 256)
     model.quiet()
-    for k in range(2):
-        seqs = [base + i for i in range(100) if i % 4 == k]
-        for chunk in range(0, len(seqs), 8):
-            model.complete(seqs[chunk:chunk + 8], note='late completions' if chunk == 0 else None)
-    s.cmd('WAIT', a=3 * period)
-    for seq in range(base, base + 104):
-        model.release(seq)
-    for devid in quiet_devices + [model.device(3, 50)]:
-        model.set_silent(devid, False)
+    model.set_silent(late_device, False)
+    again = model.seq
+    model.submit([desc_devtlb(late_device, 0x7700 + i) for i in range(32)] + [desc_wait(0x7777, model.status_address())],
+                 note='the entry taken late keeps its ITag for a period after it leaves the port')
+    for chunk in range(0, 32, 8):
+        model.complete([again + i for i in range(chunk, min(chunk + 8, 31))])
+    model.complete([again + 31], note='the last one waits for that ITag')
+    model.quiet()
+    model.release(base + 99)
+    quiet_devices = [model.device(2, 50 + k) for k in range(4)]
     base = model.seq
     model.submit([desc_devtlb(quiet_devices[i % 4], 0x7600 + i) for i in range(110)]
                  + [desc_wait(0x7575, model.status_address())], note='every entry is allocated again')
@@ -2174,7 +2221,7 @@ def workload(seed):
         model.lookup(i % 2, 0x2000 + i, pasid=i, expect=1)
         s.cmd('WAIT', a=400)
     model.quiet()
-    s.cmd('MEASURE', unit=MEAS_DEVTLB, a=256, b=1024)
+    s.cmd('MEASURE', unit=MEAS_DEVTLB, a=0, b=0, note='from the second wave of requests, over whole waves')
     s.cmd('MARK', a=0xDEC, note='decode rate over buffered IOTLB invalidations')
     s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=0)
     s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=8, c=8)

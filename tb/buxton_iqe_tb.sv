@@ -410,8 +410,10 @@ module buxton_iqe_tb;
   end
 
   // Resets, applied between clock edges
+  // The counts are read just after the falling edge, once every process of that edge has run
   task automatic reset_assert(int kind);
     @(negedge clk);
+    #0.001;
     note($sformatf("reset %s asserted", kind == 1 ? "core" : kind == 2 ? "register-domain" : "joint"));
     if (kind == 1 || kind == 3) begin
       rst_n = 0;
@@ -432,6 +434,7 @@ module buxton_iqe_tb;
 
   task automatic reset_release(int kind, longint quarantine);
     @(negedge clk);
+    #0.001;
     note($sformatf("reset %s released", kind == 1 ? "core" : kind == 2 ? "register-domain" : "joint"));
     if (kind == 1 || kind == 3) begin
       rst_n = 1;
@@ -614,7 +617,13 @@ module buxton_iqe_tb;
     real value;
     case (kind)
       0: begin
-        if (ats_times.size() <= first + count) begin
+        // Requests leave in waves of one scoreboard's worth, one wave a round trip, so the
+        // window starts at the second wave and spans whole waves
+        if (first == 0) begin
+          first = sb_entries;
+          count = ((ats_times.size() - 1 - first) / sb_entries) * sb_entries;
+        end
+        if (count <= 0 || ats_times.size() <= first + count) begin
           fail($sformatf("only %0d ATS requests for the device-TLB figure", ats_times.size()));
           return;
         end

@@ -482,6 +482,8 @@ module iqe_tb_axi_memory
       bresp_next = 2'(rnd());
     end
     axi_busy = reads_outstanding > 0 || writes_outstanding > 0 || arvalid || awvalid || wvalid;
+    if (axi_busy)
+      axi_last_active = cycle;
   end
 
   always @(negedge clk) begin

@@ -104,8 +104,10 @@ module iqe_tb_lite_master
     trace_note($sformatf("%s: %0d", name, bresp));
     if (current.kind == LITE_PROBE) begin
       if (bresp == 2'b10) begin
-        if (taken_cycle > core_rise_cycle + 8 * 2 + 12 && !core_in_reset)
-          fail($sformatf("%s answered SLVERR %0d cycles after the core reset's release", name,
+        // The engine leaves reset once the reset input has risen and the AXI4 master has
+        // drained; the register domain sees that about four clk_lite cycles later.
+        if (!core_in_reset && taken_cycle > (axi_last_active > core_rise_cycle ? axi_last_active : core_rise_cycle) + 30)
+          fail($sformatf("%s answered SLVERR %0d cycles after the core reset's release and the AXI drain", name,
                          taken_cycle - core_rise_cycle));
         attempt++;
         if (attempt > 64)
@@ -167,7 +169,9 @@ module iqe_tb_lite_master
       // Register-domain reset: the port is idle, and a started access is presented again
       if (lite_quiet_window() && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0
                                   || rvalid !== 1'b0))
-        fail("AXI4-Lite port not idle during a register-domain reset");
+        fail($sformatf("AXI4-Lite port not idle during a register-domain reset, %0d clk_lite edges in: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       lite_in_reset ? lite_edges - lite_fall_edge + 1 : lite_edges - lite_rise_edge + 1,
+                       awready, wready, arready, bvalid, rvalid));
       if (lite_in_reset && !lite_reset_before) begin
         if (state == WRITE_RESPONSE || state == READ_RESPONSE)
           finish();

@@ -70,7 +70,7 @@ package iqe_tb_pkg;
   // Margins in core cycles around the reset inputs
   localparam int RESET_ACTS = 6;
   localparam int RESET_LEAVES = 4;
-  localparam int LITE_RESET_ACTS = 4;
+  localparam int LITE_RESET_ACTS = 3;
 
   // Completion timing: an entry is freed after the edge that registers the
   // completion, and a new entry reaches the port at least two edges after allocation
@@ -487,6 +487,7 @@ package iqe_tb_pkg;
 
   // Activity of the models, for QUIET
   bit axi_busy = 0;
+  longint axi_last_active = 0;
   bit rp_busy = 0;
   bit slices_busy = 0;
   bit lookup_busy = 0;

@@ -462,7 +462,8 @@ module iqe_tb_root_ports
       for (int i = 0; i < outstanding[p].size(); i++)
         if (requests[outstanding[p][i]].due > 0)
           busy = 1;
-      if (ats_presenting[p] || prs_presenting[p] || prq_inject[p].size() > 0)
+      // A port held stalled by the script keeps its request, and is not waited for
+      if ((ats_presenting[p] && rp_ready_probability[p] > 0) || prs_presenting[p] || prq_inject[p].size() > 0)
         busy = 1;
     end
     if (completion_cmds.size() > 0)
