@@ -13,24 +13,35 @@ Common signals
 Made in the top from ``iqe_reset_sync``, ``iqe_clk_div`` and the reset control
 (``iqe_reset_ctl``, owned with the top).
 
-===================== ========================================================
-signal                meaning
-===================== ========================================================
-``engine_rst_n``      core reset of the engine. Asserted two cycles after
-                      ``rst_n`` falls; released only when the core reset has
-                      been released and both AXI channel blocks report idle
-``joint_rst_n``       low while both domains are in reset (power-on reset).
-                      Resets the AXI channel logic and the cache epochs only
-``quarantine``        high from the engine's reset release for two timeout
-                      periods (scoreboard and IOTLB unit)
-``timeout_tick``      one-cycle pulse every 4,096 cycles, free-running from
-                      ``joint_rst_n``
-``lite_take``         high in the core cycle that ends on a clk_lite rising
-                      edge (the internal copy of ``lite_phase``). A core
-                      register takes a register-domain strobe only in a cycle
-                      with ``lite_take`` high, so it is taken exactly once
-``test_enable``       ``scan_en``, to the test enable of every clock gate
-===================== ========================================================
+======================= ======================================================
+signal                  meaning
+======================= ======================================================
+``engine_rst_early_n``  engine reset one cycle ahead, from the reset control.
+                        Asserted two cycles after ``rst_n`` falls; released
+                        only when the core reset has been released and both
+                        AXI channel blocks report idle. It feeds the engine
+                        reset registers
+``reset_copy_<unit>_n`` the engine reset as each unit takes it on ``rst_n``:
+                        one register per unit instance in the top, fed from
+                        ``engine_rst_early_n``, so every unit enters reset
+                        three cycles after ``rst_n`` falls and leaves it on
+                        the same edge. The reset control keeps a register of
+                        its own (``engine_rst_n``) for the quarantine, and
+                        ``engine_rst_copy_n`` for the register domain's
+                        synchronizer
+``joint_rst_n``         low while both domains are in reset (power-on reset).
+                        Resets the AXI channel logic and the cache epochs only
+``quarantine``          high from the engine's reset release for two timeout
+                        periods (scoreboard and IOTLB unit)
+``timeout_tick``        one-cycle pulse every 4,096 cycles, free-running from
+                        ``joint_rst_n``
+``lite_take``           high in the core cycle that ends on a clk_lite rising
+                        edge (the internal copy of ``lite_phase``). A core
+                        register takes a register-domain strobe only in a
+                        cycle with ``lite_take`` high, so it is taken exactly
+                        once
+``test_enable``         ``scan_en``, to the test enable of every clock gate
+======================= ======================================================
 
 Register domain and configuration
 ---------------------------------

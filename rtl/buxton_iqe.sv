@@ -132,8 +132,21 @@ module buxton_iqe #(
   logic          lite_reset_core_n;
   logic          lite_reset_n;
   logic          core_reset_seen_n;
-  logic          engine_rst_n;
+  logic          engine_rst_early_n;
   logic          engine_rst_copy_n;
+  logic          reset_copy_fetch_n;
+  logic          reset_copy_decode_n;
+  logic          reset_copy_iotlb_inv_n;
+  logic          reset_copy_scoreboard_n;
+  logic          reset_copy_ats_issue_n;
+  logic          reset_copy_wait_n;
+  logic          reset_copy_lookup_port_n;
+  logic          reset_copy_ctx_cache_n;
+  logic          reset_copy_pasid_cache_n;
+  logic          reset_copy_prq_n;
+  logic          reset_copy_fault_n;
+  logic          reset_copy_event_n;
+  logic          reset_copy_axi_wr_n;
   logic          joint_rst_n;
   logic          divider_hold_n;
   logic          quarantine;
@@ -392,20 +405,40 @@ module buxton_iqe #(
 
   // Reset control and register clock
   iqe_reset_ctl u_reset_ctl (
-    .clk               (clk),
-    .core_reset_n      (core_reset_n),
-    .lite_reset_core_n (lite_reset_core_n),
-    .fetch_idle        (fetch_idle),
-    .write_idle        (write_idle),
-    .cfg_ats_timeout   (cfg_ats_timeout),
-    .engine_rst_n      (engine_rst_n),
-    .engine_rst_copy_n (engine_rst_copy_n),
-    .joint_rst_n       (joint_rst_n),
-    .divider_hold_n    (divider_hold_n),
-    .quarantine        (quarantine),
-    .timeout_tick      (timeout_tick),
-    .lite_take         (lite_take)
+    .clk                (clk),
+    .core_reset_n       (core_reset_n),
+    .lite_reset_core_n  (lite_reset_core_n),
+    .fetch_idle         (fetch_idle),
+    .write_idle         (write_idle),
+    .cfg_ats_timeout    (cfg_ats_timeout),
+    .engine_rst_early_n (engine_rst_early_n),
+    .engine_rst_copy_n  (engine_rst_copy_n),
+    .joint_rst_n        (joint_rst_n),
+    .divider_hold_n     (divider_hold_n),
+    .quarantine         (quarantine),
+    .timeout_tick       (timeout_tick),
+    .lite_take          (lite_take)
   );
+
+  // Engine reset copies
+  // Each unit takes its own register of the engine reset, so the reset net is split by unit and
+  // every unit enters and leaves reset on the same edge as the reset control's engine reset.
+  // The copies are equal registers, which synthesis keeps because it keeps every register.
+  always_ff @(posedge clk) begin
+    reset_copy_fetch_n <= engine_rst_early_n;
+    reset_copy_decode_n <= engine_rst_early_n;
+    reset_copy_iotlb_inv_n <= engine_rst_early_n;
+    reset_copy_scoreboard_n <= engine_rst_early_n;
+    reset_copy_ats_issue_n <= engine_rst_early_n;
+    reset_copy_wait_n <= engine_rst_early_n;
+    reset_copy_lookup_port_n <= engine_rst_early_n;
+    reset_copy_ctx_cache_n <= engine_rst_early_n;
+    reset_copy_pasid_cache_n <= engine_rst_early_n;
+    reset_copy_prq_n <= engine_rst_early_n;
+    reset_copy_fault_n <= engine_rst_early_n;
+    reset_copy_event_n <= engine_rst_early_n;
+    reset_copy_axi_wr_n <= engine_rst_early_n;
+  end
 
   iqe_clk_div u_clk_div (
     .clk        (clk),
@@ -481,7 +514,7 @@ module buxton_iqe #(
   // Descriptor fetch and decode
   iqe_fetch u_fetch (
     .clk                 (clk),
-    .rst_n               (engine_rst_n),
+    .rst_n               (reset_copy_fetch_n),
     .joint_rst_n         (joint_rst_n),
     .test_enable         (test_enable),
     .cfg_iq_base         (cfg_iq_base),
@@ -511,7 +544,7 @@ module buxton_iqe #(
 
   iqe_decode u_decode (
     .clk                 (clk),
-    .rst_n               (engine_rst_n),
+    .rst_n               (reset_copy_decode_n),
     .lite_reset_core_n   (lite_reset_core_n),
     .test_enable         (test_enable),
     .cfg_iq_en           (cfg_iq_en),
@@ -596,7 +629,7 @@ module buxton_iqe #(
   // IOTLB broadcast
   iqe_iotlb_inv u_iotlb_inv (
     .clk                (clk),
-    .rst_n              (engine_rst_n),
+    .rst_n              (reset_copy_iotlb_inv_n),
     .test_enable        (test_enable),
     .quarantine         (quarantine),
     .iotlb_req_valid    (iotlb_req_valid),
@@ -627,7 +660,7 @@ module buxton_iqe #(
     .SB_ENTRIES (SB_ENTRIES)
   ) u_scoreboard (
     .clk                    (clk),
-    .rst_n                  (engine_rst_n),
+    .rst_n                  (reset_copy_scoreboard_n),
     .test_enable            (test_enable),
     .quarantine             (quarantine),
     .timeout_tick           (timeout_tick),
@@ -703,7 +736,7 @@ module buxton_iqe #(
     .SB_ENTRIES (SB_ENTRIES)
   ) u_ats_issue (
     .clk                 (clk),
-    .rst_n               (engine_rst_n),
+    .rst_n               (reset_copy_ats_issue_n),
     .test_enable         (test_enable),
     .quarantine          (quarantine),
     .issue_push_valid    (issue_push_valid),
@@ -742,7 +775,7 @@ module buxton_iqe #(
     .SB_ENTRIES (SB_ENTRIES)
   ) u_wait (
     .clk                    (clk),
-    .rst_n                  (engine_rst_n),
+    .rst_n                  (reset_copy_wait_n),
     .test_enable            (test_enable),
     .wait_load              (wait_load),
     .wait_load_pending      (wait_load_pending),
@@ -779,7 +812,7 @@ module buxton_iqe #(
   // Caches and lookup port
   iqe_lookup_port u_lookup_port (
     .clk                (clk),
-    .rst_n              (engine_rst_n),
+    .rst_n              (reset_copy_lookup_port_n),
     .lk_req_valid       (lk_req_valid),
     .lk_req_ready       (lk_req_ready),
     .lk_req_fill        (lk_req_fill),
@@ -817,7 +850,7 @@ module buxton_iqe #(
 
   iqe_ctx_cache u_ctx_cache (
     .clk            (clk),
-    .rst_n          (engine_rst_n),
+    .rst_n          (reset_copy_ctx_cache_n),
     .joint_rst_n    (joint_rst_n),
     .req_valid      (ctx_req_valid),
     .req_fill       (cache_req_fill),
@@ -841,7 +874,7 @@ module buxton_iqe #(
 
   iqe_pasid_cache u_pasid_cache (
     .clk              (clk),
-    .rst_n            (engine_rst_n),
+    .rst_n            (reset_copy_pasid_cache_n),
     .joint_rst_n      (joint_rst_n),
     .req_valid        (pasid_req_valid),
     .req_fill         (cache_req_fill),
@@ -867,7 +900,7 @@ module buxton_iqe #(
   // Page requests, faults and events
   iqe_prq u_prq (
     .clk             (clk),
-    .rst_n           (engine_rst_n),
+    .rst_n           (reset_copy_prq_n),
     .test_enable     (test_enable),
     .lite_take       (lite_take),
     .pro_clear       (wr_status_clear[3]),
@@ -916,7 +949,7 @@ module buxton_iqe #(
 
   iqe_fault u_fault (
     .clk                (clk),
-    .rst_n              (engine_rst_n),
+    .rst_n              (reset_copy_fault_n),
     .test_enable        (test_enable),
     .lite_take          (lite_take),
     .flto_clear         (wr_status_clear[4]),
@@ -951,7 +984,7 @@ module buxton_iqe #(
 
   iqe_event u_event (
     .clk             (clk),
-    .rst_n           (engine_rst_n),
+    .rst_n           (reset_copy_event_n),
     .lite_take       (lite_take),
     .ev_raise        (ev_raise),
     .cfg_ev_addr     (cfg_ev_addr),
@@ -971,7 +1004,7 @@ module buxton_iqe #(
   iqe_axi_wr u_axi_wr (
     .clk             (clk),
     .joint_rst_n     (joint_rst_n),
-    .engine_rst_n    (engine_rst_n),
+    .engine_rst_n    (reset_copy_axi_wr_n),
     .test_enable     (test_enable),
     .lite_take       (lite_take),
     .wre_clear       (wr_status_clear[5]),

@@ -1,8 +1,9 @@
-// Core-domain reset control. The engine reset follows the synchronized core reset in, and is
-// released only once the core reset has gone and both AXI channel blocks report nothing
-// outstanding. A joint reset of both domains is the power-on reset: it also resets the channel
-// logic and holds the clock divider for its first 8 cycles. After a core reset alone the
-// engine stays in quarantine for 2 x (ATS_TIMEOUT + 1) timeout ticks from its release.
+// Core-domain reset control. The engine reset is registered from engine_rst_early_n, which
+// follows the synchronized core reset in and is released only once the core reset has gone and
+// both AXI channel blocks report nothing outstanding. A joint reset of both domains is the
+// power-on reset: it also resets the channel logic and holds the clock divider for its first 8
+// cycles. After a core reset alone the engine stays in quarantine for 2 x (ATS_TIMEOUT + 1)
+// timeout ticks from its release.
 module iqe_reset_ctl (
   input  logic        clk,
   input  logic        core_reset_n,
@@ -10,7 +11,7 @@ module iqe_reset_ctl (
   input  logic        fetch_idle,
   input  logic        write_idle,
   input  logic [6:0]  cfg_ats_timeout,
-  output logic        engine_rst_n,
+  output logic        engine_rst_early_n,
   output logic        engine_rst_copy_n,
   output logic        joint_rst_n,
   output logic        divider_hold_n,
@@ -21,6 +22,7 @@ module iqe_reset_ctl (
 
   logic        joint_now;
   logic        idle_gate;
+  logic        engine_rst_n;
   logic [3:0]  hold_count;
   logic        divider_running;
   logic [11:0] tick_count;
@@ -37,7 +39,9 @@ module iqe_reset_ctl (
 
   // Engine reset
   // The idle gate follows the channels while the core reset is asserted and holds once the
-  // engine has been released.
+  // engine has been released. A channel can still start a transfer in the cycle before the
+  // engine reset reaches it and reports it a cycle later, which the gate sees because the
+  // synchronized core reset lasts at least two cycles.
   always_ff @(posedge clk) begin
     if (!core_reset_n)
       idle_gate <= fetch_idle && write_idle;
@@ -45,12 +49,16 @@ module iqe_reset_ctl (
       idle_gate <= idle_gate || (fetch_idle && write_idle);
   end
 
-  assign engine_rst_n = core_reset_n && idle_gate;
+  assign engine_rst_early_n = core_reset_n && idle_gate;
 
-  // The register domain's synchronizer takes the engine reset asynchronously, so it gets a
-  // glitch-free registered copy.
   always_ff @(posedge clk) begin
-    engine_rst_copy_n <= engine_rst_n;
+    engine_rst_n <= engine_rst_early_n;
+  end
+
+  // The register domain's synchronizer takes the engine reset on its asynchronous pins, so it
+  // gets a glitch-free copy of its own, registered like the engine's.
+  always_ff @(posedge clk) begin
+    engine_rst_copy_n <= engine_rst_early_n;
   end
 
   // Divider hold
@@ -91,9 +99,10 @@ module iqe_reset_ctl (
   // Quarantine
   // The count is loaded throughout the engine reset from the timeout setting, which the core
   // reset keeps, and counts ticks down from the release. The tick runs free, so one tick more
-  // than 2 x (ATS_TIMEOUT + 1) makes the quarantine last at least that many periods. The power-on reset leaves no work
-  // outstanding, so it starts none. It is taken from the synchronizers directly, in the same
-  // cycle as the engine reset, so a joint reset never loads a count.
+  // than 2 x (ATS_TIMEOUT + 1) makes the quarantine last at least that many periods. The
+  // power-on reset leaves no work outstanding, so it starts none. It is taken from the
+  // synchronizers directly, a cycle ahead of the engine reset, so a joint reset never loads a
+  // count.
   always_comb begin
     quarantine_ticks_next = quarantine_ticks;
     if (!engine_rst_n)

@@ -13,6 +13,7 @@ module regs_tb;
   // Reset and clock structure
   logic core_reset_n;
   logic lite_reset_core_n;
+  logic engine_rst_early_n;
   logic engine_rst_n;
   logic engine_rst_copy_n;
   logic joint_rst_n;
@@ -114,20 +115,23 @@ module regs_tb;
   );
 
   iqe_reset_ctl u_reset_ctl (
-    .clk               (clk),
-    .core_reset_n      (core_reset_n),
-    .lite_reset_core_n (lite_reset_core_n),
-    .fetch_idle        (fetch_idle),
-    .write_idle        (write_idle),
-    .cfg_ats_timeout   (cfg_ats_timeout),
-    .engine_rst_n      (engine_rst_n),
-    .engine_rst_copy_n (engine_rst_copy_n),
-    .joint_rst_n       (joint_rst_n),
-    .divider_hold_n    (divider_hold_n),
-    .quarantine        (quarantine),
-    .timeout_tick      (timeout_tick),
-    .lite_take         (lite_take)
+    .clk                (clk),
+    .core_reset_n       (core_reset_n),
+    .lite_reset_core_n  (lite_reset_core_n),
+    .fetch_idle         (fetch_idle),
+    .write_idle         (write_idle),
+    .cfg_ats_timeout    (cfg_ats_timeout),
+    .engine_rst_early_n (engine_rst_early_n),
+    .engine_rst_copy_n  (engine_rst_copy_n),
+    .joint_rst_n        (joint_rst_n),
+    .divider_hold_n     (divider_hold_n),
+    .quarantine         (quarantine),
+    .timeout_tick       (timeout_tick),
+    .lite_take          (lite_take)
   );
+
+  // A unit's copy of the engine reset, as the top makes it
+  always @(posedge clk) engine_rst_n <= engine_rst_early_n;
 
   iqe_clk_div u_clk_div (
     .clk        (clk),
@@ -514,7 +518,7 @@ module regs_tb;
     lite_rst_n = 1'b1;
     release_cycle = cycle;
     while (!engine_rst_n) step(1);
-    check("engine released 4 cycles after the core reset input rises", (cycle - release_cycle) == 4);
+    check("engine released 5 cycles after the core reset input rises", (cycle - release_cycle) == 5);
     while (!lite_reset_n) step(1);
     step(4);
     check("AXI4-Lite not ready and no responses during the register-domain reset", ready_in_reset == 0);
@@ -579,7 +583,7 @@ module regs_tb;
     rst_n = 1'b0;
     fall_cycle = cycle;
     while (engine_rst_n) step(1);
-    check("engine reset asserted 2 cycles after rst_n falls", (cycle - fall_cycle) == 2);
+    check("engine reset asserted 3 cycles after rst_n falls", (cycle - fall_cycle) == 3);
     check("core reset alone is no joint reset", joint_rst_n && divider_hold_n);
     lite_edges_before = lite_edges;
     while (core_reset_seen_n) @(negedge clk_lite);
