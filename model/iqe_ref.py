@@ -82,20 +82,20 @@ OP = dict(
 FORMAT_VERSION = 4
 
 # COUNT counters
-CNT_ATS, CNT_IOTLB, CNT_STATUS, CNT_PRQREC, CNT_FLTREC, CNT_EVENT, CNT_PRS, CNT_ACK = range(8)
+CNT_ATS, CNT_PRQREC = 0, 3
 COUNT_SNAP = 1
 
 # CFG keys
 CFG_ATS_TIMEOUT, CFG_WATCHDOG = 1, 2
 
 # AXI_CFG keys
-AXI_READ_LATENCY, AXI_ARREADY, AXI_RVALID, AXI_AWREADY, AXI_WREADY, AXI_B_LATENCY, AXI_BVALID = range(7)
+AXI_READ_LATENCY, AXI_ARREADY, AXI_RVALID, AXI_AWREADY, AXI_WREADY, AXI_B_LATENCY = range(6)
 
 # RP_CFG keys
 RP_ATS_READY, RP_AUTO, RP_DELAY, RP_COALESCE = range(4)
 
 # SLICE_CFG keys
-SL_READY, SL_ACK_DELAY, SL_FLT_GAP = range(3)
+SL_READY, SL_ACK_DELAY = range(2)
 
 # MEASURE kinds
 MEAS_DEVTLB, MEAS_DECODE, MEAS_LOOKUP = range(3)
@@ -287,7 +287,7 @@ class Cache:
 
     @staticmethod
     def hits(walk, key, did, born):
-        serial, match, number = walk
+        _, match, number = walk
         return born < number and match(key, did)
 
     def expect(self, key):
@@ -1130,7 +1130,6 @@ def register_access(model):
 
 def all_kinds(model, devices):
     """One of every descriptor kind and granularity, with outcomes checked one by one."""
-    rng = model.rng
     d0, d1, d2, d3 = devices
     model.set_root_port(ALL, RP_AUTO, 1)
     model.submit([desc_cc(1, 0x11), desc_cc(2, 0x22), desc_cc(3, 0x33, 0x1234)], note='context cache')
@@ -1357,7 +1356,7 @@ def records_directed(model):
 
 def queue_control(model):
     """IQ_HEAD is kept while the queue runs, and IQ_EN stops and restarts the queue without loss."""
-    s, rng = model.s, model.rng
+    s = model.s
     s.cmd('MARK', a=0x9C, note='queue control')
     model.write_head((model.head + 7) % model.ring_size())
     model.check(IQ_HEAD, note='a head write while the queue runs is ignored')
@@ -1378,7 +1377,7 @@ def queue_control(model):
 
 
 def directed(seed):
-    s, model = start('directed', seed)
+    _, model = start('directed', seed)
     reset_values(model)
     register_access(model)
     model.setup()
@@ -1842,7 +1841,6 @@ def errors(seed):
 
 def overflow(seed):
     s, model = start('overflow', seed)
-    rng = model.rng
     model.setup(prq_log2=4, flt_log2=4)
     s.cmd('MARK', a=0x0F1, note='page request ring full')
     device = model.device(0, 4)
@@ -2129,6 +2127,35 @@ def timeout(seed):
     for k in range(4):
         seqs = [base + i for i in range(110) if i % 4 == k]
         for chunk in range(0, len(seqs), 8):
+            model.complete(seqs[chunk:chunk + 8])
+    model.quiet()
+    model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
+    s.cmd('MARK', a=0x77, note='entries released by their second period while every port keeps sending')
+    holders = [model.device(k, 70) for k in range(4)]
+    base = model.seq
+    model.submit([desc_devtlb(holders[i % 4], 0x7700 + i) for i in range(128)])
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    s.cmd('WAIT', a=period + 500)
+    model.timeout(list(range(base, base + 128)))
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(ITE)
+    talkers = [model.device(k, 71) for k in range(4)]
+    model.set_root_port(ALL, RP_AUTO, 1)
+    model.set_root_port(ALL, RP_DELAY, (60 << 16) | 20)
+    for _ in range(12):
+        model.submit([desc_devtlb(talkers[i % 4], 0x7800 + i) for i in range(8)])
+        s.cmd('WAIT', a=1000)
+    model.quiet()
+    model.set_root_port(ALL, RP_AUTO, 0)
+    model.release_all(list(range(base, base + 128)))
+    again = model.seq
+    model.counter_snapshot()
+    model.submit([desc_devtlb(holders[i % 4], 0x7900 + i) for i in range(128)],
+                 note='every ITag of the four devices is free again')
+    model.wait_count(CNT_ATS, 128, timeout=2000, note='allocated at once, none waits for a release')
+    for k in range(4):
+        seqs = [again + i for i in range(128) if i % 4 == k]
+        for chunk in range(0, 32, 8):
             model.complete(seqs[chunk:chunk + 8])
     model.quiet()
     model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))

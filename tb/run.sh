@@ -1,9 +1,5 @@
 #!/bin/sh
-# Build the testbench and run its cases: tb/run.sh [--sim] [--seed N] [PLUSARGS ...]
-#
-# With no plusargs every run that design.json lists is made, each as its own
-# process. --sim runs the first of them (or the one given) in the team's
-# four-state simulator instead of Verilator, through the command in tools/.
+# Build the testbench and run the cases that design.json lists, or the plusargs given
 set -u
 cd "$(dirname "$0")/.."
 
@@ -40,7 +36,7 @@ files="$build/files.f"
 passed=0
 failed=0
 
-# Four-state simulator
+# Four-state simulator, through the command that tools/ holds; one run unless more are given
 if [ "$sim" = 1 ]; then
   echo "$runs" | while read -r plusargs; do
     [ -n "$plusargs" ] || continue
