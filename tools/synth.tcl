@@ -5,8 +5,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 # Libraries
-# LVT comes first and sets the units. The macros' views are in ns and pF, so they go last.
-foreach vt {LVT RVT SLVT} {
+# LVT comes first and sets the units; SLVT serves the critical paths. RVT is left out, since
+# its cells are too slow for this clock at the slow corner with the grade. The macros' views
+# are in ns and pF, so they go last.
+foreach vt {LVT SLVT} {
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
   foreach group {INVBUF SIMPLE AO OA} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
@@ -18,7 +20,7 @@ foreach macro $macros {
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
+foreach vt {L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macros {
