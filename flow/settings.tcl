@@ -61,7 +61,7 @@ set min_row_piece 14.0
 # Libraries at the slow corner, and the cells that synthesis also leaves out
 proc read_slow_libraries {} {
   global platform macro_masters
-  foreach vt {RVT LVT SLVT} {
+  foreach vt {LVT SLVT} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
     foreach group {INVBUF SIMPLE AO OA} {
       read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
