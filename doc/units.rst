@@ -20,7 +20,13 @@ signal                  meaning
                         Asserted two cycles after ``rst_n`` falls; released
                         only when the core reset has been released and both
                         AXI channel blocks report idle. It feeds the engine
-                        reset registers
+                        reset registers and, as ``rst_early_n``, clears the
+                        ready registers of ``iqe_lookup_port``,
+                        ``iqe_fault`` and ``iqe_prq``, so each ready is low
+                        at the edge at which its unit enters reset. The
+                        lookup port's ready also waits for the port's own
+                        reset, because the caches ask for their restart walk
+                        only once they are out of reset
 ``reset_copy_<unit>_n`` the engine reset as each unit takes it on ``rst_n``:
                         one register per unit instance in the top, fed from
                         ``engine_rst_early_n``, so every unit enters reset

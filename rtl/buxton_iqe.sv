@@ -813,6 +813,7 @@ module buxton_iqe #(
   iqe_lookup_port u_lookup_port (
     .clk                (clk),
     .rst_n              (reset_copy_lookup_port_n),
+    .rst_early_n        (engine_rst_early_n),
     .lk_req_valid       (lk_req_valid),
     .lk_req_ready       (lk_req_ready),
     .lk_req_fill        (lk_req_fill),
@@ -901,6 +902,7 @@ module buxton_iqe #(
   iqe_prq u_prq (
     .clk             (clk),
     .rst_n           (reset_copy_prq_n),
+    .rst_early_n     (engine_rst_early_n),
     .test_enable     (test_enable),
     .lite_take       (lite_take),
     .pro_clear       (wr_status_clear[3]),
@@ -950,6 +952,7 @@ module buxton_iqe #(
   iqe_fault u_fault (
     .clk                (clk),
     .rst_n              (reset_copy_fault_n),
+    .rst_early_n        (engine_rst_early_n),
     .test_enable        (test_enable),
     .lite_take          (lite_take),
     .flto_clear         (wr_status_clear[4]),

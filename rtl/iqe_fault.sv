@@ -8,6 +8,7 @@
 module iqe_fault (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_early_n,
   input  logic          test_enable,
   input  logic          lite_take,
   input  logic          flto_clear,
@@ -131,9 +132,17 @@ module iqe_fault (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         in_valid_q[s] <= 1'b0;
-        in_ready_q[s] <= 1'b0;
       end else begin
         in_valid_q[s] <= in_valid_next[s];
+      end
+    end
+
+    // Ready is cleared by the early reset, so it is already low at the edge at which the
+    // input register enters reset, and rises at the edge after which it is out of reset.
+    always_ff @(posedge clk) begin
+      if (!rst_early_n) begin
+        in_ready_q[s] <= 1'b0;
+      end else begin
         in_ready_q[s] <= ~in_valid_next[s];
       end
     end

@@ -5,6 +5,7 @@
 module iqe_lookup_port (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_early_n,
 
   // lookup port
   input  logic           lk_req_valid,
@@ -65,12 +66,21 @@ module iqe_lookup_port (
   assign walk_pending = ctx_walk_request || pasid_walk_request || ctx_walk_busy || pasid_walk_busy;
   assign ready_next = !(accept && lk_req_fill) && fill_hold == 2'd0 && !walk_pending;
 
+  // Ready is cleared by the early reset, so it is already low at the edge at which the port
+  // enters reset. It also waits for the port's own reset, because the caches ask for their
+  // restart walk only once they are out of reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_early_n || !rst_n) begin
       lk_req_ready <= 1'b0;
-      fill_hold <= '0;
     end else begin
       lk_req_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_hold <= '0;
+    end else begin
       if (accept && lk_req_fill) begin
         fill_hold <= 2'd2;
       end else if (fill_hold != 2'd0) begin

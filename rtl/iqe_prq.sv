@@ -8,6 +8,7 @@
 module iqe_prq (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_early_n,
   input  logic          test_enable,
   input  logic          lite_take,
   input  logic          pro_clear,
@@ -162,9 +163,17 @@ module iqe_prq (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         in_valid_q[p] <= 1'b0;
-        in_ready_q[p] <= 1'b0;
       end else begin
         in_valid_q[p] <= in_valid_next[p];
+      end
+    end
+
+    // Ready is cleared by the early reset, so it is already low at the edge at which the
+    // input register enters reset, and rises at the edge after which it is out of reset.
+    always_ff @(posedge clk) begin
+      if (!rst_early_n) begin
+        in_ready_q[p] <= 1'b0;
+      end else begin
         in_ready_q[p] <= ~in_valid_next[p];
       end
     end

@@ -9,8 +9,14 @@ module cache_tb;
 
   always #0.5 clk = !clk;
 
+  logic           rst_early_n = 1'b0;
   logic           rst_n = 1'b0;
   logic           joint_rst_n = 1'b0;
+
+  // The test drives the early engine reset, and the units take a registered copy, as in the top.
+  always @(posedge clk) begin
+    rst_n <= rst_early_n;
+  end
 
   logic           lk_req_valid = 1'b0;
   logic           lk_req_ready;
@@ -65,6 +71,7 @@ module cache_tb;
   iqe_lookup_port u_port (
     .clk                (clk),
     .rst_n              (rst_n),
+    .rst_early_n        (rst_early_n),
     .lk_req_valid       (lk_req_valid),
     .lk_req_ready       (lk_req_ready),
     .lk_req_fill        (lk_req_fill),
@@ -231,6 +238,8 @@ module cache_tb;
   int             walk_cycles [2];
   int             walk_cycle_log [$];
   int             ready_low_until = 0;
+  int             reset_entry_edge = 0;
+  int             accept_edges [$];
   int             accepts_since [2];
   bit             rsp_seen [int];
   bit             rsp_hit_at [int];
@@ -330,6 +339,13 @@ module cache_tb;
     end
     if (!rst_n_before) begin
       reset_seen = 1'b1;
+    end
+
+    if (!rst_n && rst_n_before) begin
+      reset_entry_edge = edge_count;
+    end
+    if (!rst_n && lk_req_valid && lk_req_ready) begin
+      error("request accepted at an edge at which the port is in reset");
     end
 
     if (!rst_n) begin
@@ -450,6 +466,7 @@ module cache_tb;
       if (lk_req_valid && lk_req_ready) begin
         int cache = lk_req_pasid_cache ? 1 : 0;
         bit [35:0] key = cache == 1 ? {lk_req_pasid, lk_req_sid} : {20'd0, lk_req_sid};
+        accept_edges.push_back(edge_count);
         accepts_since[0]++;
         accepts_since[1]++;
         if (lk_req_fill) begin
@@ -639,10 +656,10 @@ module cache_tb;
   endfunction
 
   task automatic engine_reset(input bit joint, input int length);
-    rst_n = 1'b0;
+    rst_early_n = 1'b0;
     joint_rst_n = !joint;
     wait_cycles(length);
-    rst_n = 1'b1;
+    rst_early_n = 1'b1;
     joint_rst_n = 1'b1;
   endtask
 
@@ -927,9 +944,9 @@ module cache_tb;
       end
       begin
         wait_cycles(25);
-        rst_n = 1'b0;
+        rst_early_n = 1'b0;
         wait_cycles(6);
-        rst_n = 1'b1;
+        rst_early_n = 1'b1;
         first = edge_count;
       end
     join_any
@@ -951,6 +968,45 @@ module cache_tb;
     end
     if (ctx_issued_seq != 4'd1 || ctx_done_seq != 4'd1) begin
       error("sequence numbers after core reset");
+    end
+    wait_idle();
+    end_test();
+
+    // A lookup is presented in every cycle while a core reset is asserted at four phases. The
+    // port takes lookups up to the edge before it enters reset and none at an edge in reset,
+    // and after the release it waits for the reset walks.
+    begin_test("lookups in every cycle around a core reset");
+    for (int phase = 0; phase < 4; phase++) begin
+      int taken_before;
+      wait_idle();
+      accept_edges.delete();
+      walk_cycles[0] = 0;
+      lk_req_valid = 1'b1;
+      lk_req_fill = 1'b0;
+      lk_req_pasid_cache = 1'b0;
+      lk_req_sid = 16'h0c01;
+      wait_cycles(3 + phase);
+      rst_early_n = 1'b0;
+      wait_cycles(5);
+      rst_early_n = 1'b1;
+      first = edge_count;
+      while (!lk_req_ready && edge_count < first + 400) begin
+        next_cycle();
+      end
+      next_cycle();
+      lk_req_valid = 1'b0;
+      taken_before = 0;
+      foreach (accept_edges[index]) begin
+        if (accept_edges[index] == reset_entry_edge - 1) begin
+          taken_before++;
+        end
+      end
+      if (taken_before != 1) begin
+        error("lookup not taken at the edge before the port enters reset");
+      end
+      if (walk_cycles[0] != 256) begin
+        error("port ready before the reset walk");
+      end
     end
     wait_idle();
     end_test();

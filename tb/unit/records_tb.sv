@@ -18,15 +18,18 @@ module records_tb;
 
   logic clk = 1'b0;
   logic joint_rst_n = 1'b0;
+  logic engine_rst_early_n = 1'b0;
   logic engine_rst_n = 1'b0;
   logic lite_take = 1'b0;
   int   cycle = 0;
 
   always #0.5 clk = !clk;
 
+  // The test drives the early engine reset, and each unit takes a registered copy, as in the top.
   always @(posedge clk) begin
     lite_take <= !lite_take;
     cycle <= cycle + 1;
+    engine_rst_n <= engine_rst_early_n;
   end
 
   // Stimulus changes and checks sample 0.1 ns after a rising edge.
@@ -160,6 +163,34 @@ module records_tb;
         responses[p].push_back({rp_prs_devid[p*16 +: 16], rp_prs_pasid[p*20 +: 20],
                                 rp_prs_pasid_en[p], rp_prs_group[p*9 +: 9], rp_prs_code[p*4 +: 4]});
       end
+    end
+  end
+
+  // Port handshakes against the engine reset as the units sample it at each edge: entry is the
+  // first edge sampled in reset and exit the first edge sampled out of it again.
+  int  accepts_in_reset = 0;
+  int  reset_entry_edge = 0;
+  int  reset_exit_edge = 0;
+  bit  reset_sampled_before = 1'b0;
+  int  prq_accept_edges [$];
+  int  flt_accept_edges [$];
+
+  always @(posedge clk) begin
+    if (!engine_rst_n && reset_sampled_before) begin
+      reset_entry_edge = cycle;
+    end
+    if (engine_rst_n && !reset_sampled_before) begin
+      reset_exit_edge = cycle;
+    end
+    reset_sampled_before = engine_rst_n;
+    if (|(rp_prq_valid & rp_prq_ready)) begin
+      prq_accept_edges.push_back(cycle);
+    end
+    if (|(iotlb_flt_valid & iotlb_flt_ready)) begin
+      flt_accept_edges.push_back(cycle);
+    end
+    if (!engine_rst_n && (|(rp_prq_valid & rp_prq_ready) || |(iotlb_flt_valid & iotlb_flt_ready))) begin
+      accepts_in_reset++;
     end
   end
 
@@ -305,6 +336,7 @@ module records_tb;
   iqe_prq u_prq (
     .clk              (clk),
     .rst_n            (engine_rst_n),
+    .rst_early_n      (engine_rst_early_n),
     .test_enable      (1'b0),
     .lite_take        (lite_take),
     .pro_clear        (status_clear[0]),
@@ -354,6 +386,7 @@ module records_tb;
   iqe_fault u_fault (
     .clk                (clk),
     .rst_n              (engine_rst_n),
+    .rst_early_n        (engine_rst_early_n),
     .test_enable        (1'b0),
     .lite_take          (lite_take),
     .flto_clear         (status_clear[1]),
@@ -746,11 +779,11 @@ module records_tb;
   endtask
 
   task automatic engine_reset();
-    engine_rst_n = 1'b0;
+    engine_rst_early_n = 1'b0;
     clear_core_registers();
     wait_cycles(4);
     while (!write_idle) next_cycle();
-    engine_rst_n = 1'b1;
+    engine_rst_early_n = 1'b1;
     next_cycle();
   endtask
 
@@ -1236,7 +1269,7 @@ module records_tb;
     prq_to_send[3].push_back(random_request(1'b0));
     while (!m_axi_awvalid) next_cycle();
     held_addr = m_axi_awaddr;
-    engine_rst_n = 1'b0;
+    engine_rst_early_n = 1'b0;
     clear_core_registers();
     status_wr_valid = 1'b1;
     status_wr_addr = 64'h7000_0040;
@@ -1269,7 +1302,7 @@ module records_tb;
     check(write_idle && writes_landed == landed + 1 && b_queue.size() == 0,
           "write completes, B accepted and write_idle raised during the core reset");
     status_wr_valid = 1'b0;
-    engine_rst_n = 1'b1;
+    engine_rst_early_n = 1'b1;
     cfg_prq_en = 1'b1;
     // access in the first cycle after the release
     next_cycle();
@@ -1280,6 +1313,82 @@ module records_tb;
     check(st_prq_tail == 15'd1, "page request presented at the release is written");
     check_prq_ring(64'h5000_0000, 0, 1, 16, "record of the first request after the core reset");
     check(protocol_errors == 0, "AXI rules held through the core reset");
+  endtask
+
+  // Requests are presented on every port and slice in every cycle while the engine reset is
+  // asserted and released at four phases. None may be taken at an edge at which the units are
+  // in reset, a request may still be taken at the edge just before, and the first one after
+  // the release is taken at the first edge out of reset.
+  function automatic int first_at_or_after(ref int edges [$], input int from);
+    foreach (edges[index]) begin
+      if (edges[index] >= from) begin
+        return edges[index];
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_ready_around_reset();
+    int taken_just_before = 0;
+    int late_prq = 0;
+    int late_flt = 0;
+    wait_until_idle(400);
+    cfg_prq_base = 52'h0000_9000_0;
+    cfg_prq_size = 4'd12;
+    cfg_prq_head = '0;
+    cfg_prq_en = 1'b1;
+    cfg_flt_base = 52'h0000_a000_0;
+    cfg_flt_size = 4'd12;
+    cfg_flt_head = '0;
+    cfg_flt_en = 1'b1;
+    accepts_in_reset = 0;
+    for (int p = 0; p < 4; p++) begin
+      repeat (200) prq_to_send[p].push_back(random_request(1'b0));
+    end
+    for (int s = 0; s < 8; s++) begin
+      repeat (200) flt_to_send[s].push_back(random_fault());
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_cycles(12 + phase);
+      prq_accept_edges.delete();
+      flt_accept_edges.delete();
+      check(rp_prq_valid == 4'hf && iotlb_flt_valid == 8'hff, "requests presented when the reset is asserted");
+      engine_rst_early_n = 1'b0;
+      wait_cycles(6);
+      while (!write_idle) next_cycle();
+      check(rp_prq_valid == 4'hf && iotlb_flt_valid == 8'hff, "requests presented when the reset is released");
+      engine_rst_early_n = 1'b1;
+      wait_cycles(8);
+      if (prq_accept_edges.size() > 0 && prq_accept_edges[0] == reset_entry_edge - 1) begin
+        taken_just_before++;
+      end
+      if (flt_accept_edges.size() > 0 && flt_accept_edges[0] == reset_entry_edge - 1) begin
+        taken_just_before++;
+      end
+      if (first_at_or_after(prq_accept_edges, reset_entry_edge) != reset_exit_edge) begin
+        late_prq++;
+      end
+      if (first_at_or_after(flt_accept_edges, reset_entry_edge) != reset_exit_edge) begin
+        late_flt++;
+      end
+    end
+    check(accepts_in_reset == 0, "no page request or fault taken at an edge at which the units are in reset");
+    check(taken_just_before > 0, "requests taken up to the edge before the units enter reset");
+    check(late_prq == 0 && late_flt == 0, "first requests after the release taken at the first edge out of reset");
+    prq_hold = 1'b1;
+    flt_hold = 1'b1;
+    wait_cycles(4);
+    for (int p = 0; p < 4; p++) begin
+      prq_to_send[p].delete();
+      prq_taken[p].delete();
+    end
+    for (int s = 0; s < 8; s++) begin
+      flt_to_send[s].delete();
+      flt_taken[s].delete();
+    end
+    prq_hold = 1'b0;
+    flt_hold = 1'b0;
+    wait_until_idle(2000);
   endtask
 
   initial begin
@@ -1293,7 +1402,7 @@ module records_tb;
     joint_rst_n = 1'b1;
     wait_cycles(2);
     check(rp_prq_ready == 4'h0 && iotlb_flt_ready == 8'h0 && write_idle, "ports not ready in reset, writes idle");
-    engine_rst_n = 1'b1;
+    engine_rst_early_n = 1'b1;
     wait_cycles(2);
 
     test_four_ports();
@@ -1307,6 +1416,7 @@ module records_tb;
     test_back_pressure();
     test_priority();
     test_engine_reset();
+    test_ready_around_reset();
 
     check(protocol_errors == 0, "AXI rules held for the whole run");
     $display("%0d passed, %0d failed", passed, failed);

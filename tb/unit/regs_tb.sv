@@ -273,6 +273,56 @@ module regs_tb;
       ready_in_reset++;
   end
 
+  // Handshakes against the reset of the logic behind them, labelled with the clk_lite edge
+  // that takes them: the address and data capture for the lite reset, and the core registers
+  // for the core reset as the register domain sees it.
+  int lite_edge;
+  int handshakes_in_reset;
+  int capture_entry_edge;
+  int capture_exit_edge;
+  bit capture_before;
+  int handshake_edges [$];
+  int core_exit_edge;
+  bit core_up_before;
+  int core_effects_in_reset;
+  int core_taken_in_reset;
+  int core_fire_edges [$];
+  int core_effect_edges [$];
+
+  always @(negedge clk_lite) begin
+    lite_edge++;
+    if (!u_regs.state_reset_n && capture_before)
+      capture_entry_edge = lite_edge;
+    if (u_regs.state_reset_n && !capture_before)
+      capture_exit_edge = lite_edge;
+    capture_before = u_regs.state_reset_n;
+    if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) || (s_axil_arvalid && s_axil_arready)) begin
+      handshake_edges.push_back(lite_edge);
+      if (!u_regs.state_reset_n)
+        handshakes_in_reset++;
+    end
+    if (core_reset_seen_n && !core_up_before)
+      core_exit_edge = lite_edge;
+    core_up_before = core_reset_seen_n;
+    if (u_regs.write_fire && u_regs.write_core) begin
+      core_fire_edges.push_back(lite_edge);
+      if (!core_reset_seen_n && u_regs.write_effect)
+        core_effects_in_reset++;
+      if (!core_reset_seen_n && !u_regs.write_blocked)
+        core_taken_in_reset++;
+    end
+    if (u_regs.write_effect && u_regs.write_core)
+      core_effect_edges.push_back(lite_edge);
+  end
+
+  function automatic int first_at_or_after(ref int edges [$], input int from);
+    foreach (edges[index]) begin
+      if (edges[index] >= from)
+        return edges[index];
+    end
+    return -1;
+  endfunction
+
   // Strobe monitor: a strobe lasts two core cycles, with lite_take high in one of them
   int head_strobe_cycles;
   int head_strobe_takes;
@@ -485,6 +535,7 @@ module regs_tb;
   int unsigned fall_cycle;
   int          quarantine_length;
   int          lite_edges_before;
+  int          taken_before;
 
   initial begin
     passed = 0;
@@ -664,6 +715,77 @@ module regs_tb;
     read_expect(12'h08C, 32'h0000_0007, "EV_CTRL mask back to 1");
     read_expect(12'h01C, 32'h0000_2A5A, "core status still visible");
 
+    // Requests in every cycle around a register-domain reset, at four phases of clk_lite
+    handshakes_in_reset = 0;
+    capture_before = 1'b1;
+    taken_before = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      @(negedge clk_lite);
+      s_axil_awaddr = 12'h014;
+      s_axil_wdata = 32'h5A5A_0000 + phase;
+      s_axil_wstrb = 4'hF;
+      s_axil_araddr = 12'h014;
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_arvalid = 1'b1;
+      handshake_edges.delete();
+      step(8 + 2 * phase);
+      lite_rst_n = 1'b0;
+      step(20);
+      lite_rst_n = 1'b1;
+      while (!lite_reset_n) @(negedge clk_lite);
+      repeat (4) @(negedge clk_lite);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      repeat (4) @(negedge clk_lite);
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+      foreach (handshake_edges[index]) begin
+        if (handshake_edges[index] == capture_entry_edge - 1)
+          taken_before++;
+      end
+      check("first request after the register reset taken at the first edge out of reset",
+            first_at_or_after(handshake_edges, capture_entry_edge) == capture_exit_edge);
+    end
+    check("no AXI4-Lite request taken at an edge at which its capture is in reset", handshakes_in_reset == 0);
+    check("requests taken up to the edge before the register reset reaches the capture", taken_before > 0);
+    read_expect(12'h014, 32'h5A5A_0003, "register written by the last requests after the register reset");
+
+    // Writes to a core register in every cycle around a core reset: each one while the core is
+    // seen in reset answers SLVERR without effect, and the first one after the release acts.
+    core_up_before = 1'b1;
+    core_effects_in_reset = 0;
+    core_taken_in_reset = 0;
+    core_alone_seen = 1'b1;
+    core_fire_edges.delete();
+    core_effect_edges.delete();
+    @(negedge clk_lite);
+    s_axil_awaddr = 12'h008;
+    s_axil_wdata = 32'h0000_0001;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b1;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    step(10);
+    @(negedge clk);
+    rst_n = 1'b0;
+    step(12);
+    rst_n = 1'b1;
+    while (!core_reset_seen_n) @(negedge clk_lite);
+    repeat (6) @(negedge clk_lite);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    repeat (4) @(negedge clk_lite);
+    s_axil_bready = 1'b0;
+    check("no core register written while the core is seen in reset", core_effects_in_reset == 0 && core_taken_in_reset == 0);
+    check("first core write after the core reset takes effect",
+          core_effect_edges.size() > 0 && first_at_or_after(core_effect_edges, core_exit_edge) == first_at_or_after(core_fire_edges, core_exit_edge));
+    check("CTRL written after the core reset", cfg_iq_en);
+    write_ok(12'h008, 32'h0000_0000, "CTRL after the writes around the core reset");
+
     // Joint reset from a running state holds the divider for exactly 8 cycles
     hold_cycles = 0;
     hold_runs = 0;
@@ -671,6 +793,7 @@ module regs_tb;
     rst_n = 1'b0;
     lite_rst_n = 1'b0;
     step(40);
+    core_alone_seen = 1'b0;
     check("joint reset: divider held for exactly 8 cycles", (hold_cycles == 8) && (hold_runs == 1));
     check("joint reset: channel logic reset", !joint_rst_n);
     @(negedge clk);
