@@ -37,6 +37,12 @@ signal                  meaning
                         synchronizer
 ``joint_rst_n``         low while both domains are in reset (power-on reset).
                         Resets the AXI channel logic and the cache epochs only
+``lite_reset_core_n``   the register-domain reset through a ``clk``
+                        synchronizer. While it is low, decode, ``iqe_prq``,
+                        ``iqe_fault``, ``iqe_event``, ``iqe_axi_wr`` and
+                        ``iqe_scoreboard`` clear the registers that the engine
+                        keeps for the register file (see Register-domain
+                        reset in the engine)
 ``quarantine``          high from the engine's reset release for two timeout
                         periods (scoreboard and IOTLB unit)
 ``timeout_tick``        one-cycle pulse every 4,096 cycles, free-running from
@@ -76,6 +82,59 @@ as in IQ_ERR), ``st_to_info[22:0]``, ``st_to_addr[63:12]``,
 Status bits are owned where they are set: IQE, ITE, IFE, IQ_HEAD, IQ_ERR and
 TO_* in ``iqe_decode``; PRO in ``iqe_prq``; FLTO in ``iqe_fault``; WRE in
 ``iqe_axi_wr``. Each takes its bit of ``wr_status_clear`` (with ``lite_take``).
+
+Register-domain reset in the engine
+-----------------------------------
+
+While ``lite_reset_core_n`` is low, each unit holds the registers that it keeps
+for the register file at their reset values:
+
+================== ============================================================
+unit               cleared while ``lite_reset_core_n`` is low
+================== ============================================================
+``iqe_decode``     IQ_HEAD, IQ_ERR, TO_INFO, TO_ADDR, IQE, ITE and IFE, and the
+                   fetched descriptors that are not yet decoded
+``iqe_prq``        PRQ_TAIL, the page request drop count and PRO
+``iqe_fault``      FLT_TAIL, the fault drop count and FLTO
+``iqe_event``      PENDING and IN_FLIGHT of every source
+``iqe_axi_wr``     WRE
+``iqe_scoreboard`` UNMATCHED
+================== ============================================================
+
+The records in the page request and fault macros are dropped, and their
+buffer credits return at once. A request or fault that reaches the ring check
+stage during the reset is dropped there without being counted, and a last page
+request still gets its automatic response. A record already presented to
+``iqe_axi_wr``, and every record that it has taken, is still written to the
+slot it was given. ``iqe_prq`` and ``iqe_fault`` count these records as stale,
+and their responses move no tail and raise no event, so both rings start again
+from slot 0. A message already in the event writer register is still written,
+and no new one is sent during the reset. Dispatched descriptors, the scoreboard
+entries and the wait slots are kept, so work already decoded completes.
+
+Unit ports
+----------
+
+The reset inputs of each unit, as the top connects them. A unit's ``rst_n``
+(and ``engine_rst_n`` of ``iqe_axi_wr``) is its own ``reset_copy_<unit>_n``.
+
+=================== ========================================================
+unit                reset inputs
+=================== ========================================================
+``iqe_fetch``       ``rst_n``, ``joint_rst_n``
+``iqe_decode``      ``rst_n``, ``lite_reset_core_n``
+``iqe_lookup_port`` ``rst_n``, ``rst_early_n``
+``iqe_ctx_cache``   ``rst_n``, ``joint_rst_n``
+``iqe_pasid_cache`` ``rst_n``, ``joint_rst_n``
+``iqe_iotlb_inv``   ``rst_n``
+``iqe_scoreboard``  ``rst_n``, ``lite_reset_core_n``
+``iqe_ats_issue``   ``rst_n``
+``iqe_wait``        ``rst_n``
+``iqe_prq``         ``rst_n``, ``rst_early_n``, ``lite_reset_core_n``
+``iqe_fault``       ``rst_n``, ``rst_early_n``, ``lite_reset_core_n``
+``iqe_event``       ``rst_n``, ``lite_reset_core_n``
+``iqe_axi_wr``      ``joint_rst_n``, ``engine_rst_n``, ``lite_reset_core_n``
+=================== ========================================================
 
 Descriptor path
 ---------------

@@ -10,6 +10,7 @@ module iqe_axi_wr (
   input  logic          clk,
   input  logic          joint_rst_n,
   input  logic          engine_rst_n,
+  input  logic          lite_reset_core_n,
   input  logic          test_enable,
   input  logic          lite_take,
   input  logic          wre_clear,
@@ -274,9 +275,9 @@ module iqe_axi_wr (
 
   assign write_idle = idle_q;
 
-  // write error status
+  // write error status, cleared by either reset
   always_ff @(posedge clk) begin
-    if (!engine_rst_n) begin
+    if (!engine_rst_n || !lite_reset_core_n) begin
       wre_q <= 1'b0;
     end else begin
       wre_q <= (response_q & response_error_q) | (wre_q & ~(wre_clear & lite_take));

@@ -3,10 +3,13 @@
 // in flight is taken round-robin into the event writer register, with its
 // EV_ADDR and EV_DATA as they stand, and is in flight from then until software
 // writes its COMPLETE bit. Raises while a message is in flight or masked stay
-// pending and are sent as one message later.
+// pending and are sent as one message later. While the register domain is in
+// reset every source is cleared and nothing is sent; a message already in the
+// writer register is still written.
 module iqe_event (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          lite_reset_core_n,
   input  logic          lite_take,
 
   input  logic [2:0]    ev_raise,
@@ -49,7 +52,7 @@ module iqe_event (
 
   always_comb begin
     candidate = pending_q & ~in_flight_q & ~cfg_ev_mask;
-    if (!writer_free) begin
+    if (!writer_free || !lite_reset_core_n) begin
       candidate = '0;
     end
     masked = candidate & rr_mask_q;
@@ -70,16 +73,20 @@ module iqe_event (
 
   // source state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !lite_reset_core_n) begin
       pending_q <= '0;
       in_flight_q <= '0;
-      rr_mask_q <= '1;
     end else begin
       pending_q <= ev_raise | (pending_q & ~send);
       in_flight_q <= send | (in_flight_q & ~complete);
-      if (send != '0) begin
-        rr_mask_q <= ~((send << 1) - 1'b1);
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rr_mask_q <= '1;
+    end else if (send != '0) begin
+      rr_mask_q <= ~((send << 1) - 1'b1);
     end
   end
 

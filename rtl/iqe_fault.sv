@@ -4,11 +4,13 @@
 // The second stage reserves a ring slot and writes the record as two halves
 // into the low and high macros, or drops the fault when the ring is full or
 // disabled. Records leave oldest first through the fault writer, and the tail
-// moves on each write response.
+// moves on each write response. While the register domain is in reset the ring
+// state is cleared and the buffered records are dropped.
 module iqe_fault (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          rst_early_n,
+  input  logic          lite_reset_core_n,
   input  logic          test_enable,
   input  logic          lite_take,
   input  logic          flto_clear,
@@ -86,6 +88,11 @@ module iqe_fault (
   logic [14:0]       reserve_ahead_q;
   logic [14:0]       issue_q;
   logic [14:0]       tail_q;
+  logic              register_clear;
+  logic              tail_move;
+  logic [4:0]        written_q;
+  logic [4:0]        written_next;
+  logic [4:0]        stale_q;
   logic              ring_room;
   logic              accept;
   logic              drop;
@@ -94,6 +101,8 @@ module iqe_fault (
   logic [7:0]        read_ptr_q;
   logic              read_fire;
   logic              read_wait_q;
+  logic              out_load;
+  logic [7:0]        discard;
   logic [6:0]        macro_address;
   logic [63:0]       low_write_data;
   logic [63:0]       high_write_data;
@@ -196,7 +205,7 @@ module iqe_fault (
       if (grant != '0) begin
         rr_mask_q <= ~((grant << 1) - 1'b1);
       end
-      credit_q <= credit_q - 8'(grant != '0) + 8'(drop_return_q) + 8'(read_return_q);
+      credit_q <= credit_q - 8'(grant != '0) + 8'(drop_return_q) + 8'(read_return_q) + discard;
     end
   end
 
@@ -246,33 +255,64 @@ module iqe_fault (
   end
 
   // Ring slots are reserved at intake, so the ring counts as full when the
-  // slot after the next one to reserve is the head.
+  // slot after the next one to reserve is the head. A register-domain reset
+  // drops every fault that reaches the stage.
+  assign register_clear = ~lite_reset_core_n;
   assign ring_room = reserve_ahead_q != cfg_flt_head;
-  assign accept = stage_valid_q & cfg_flt_en & ring_room;
+  assign accept = stage_valid_q & cfg_flt_en & ring_room & ~register_clear;
   assign drop = stage_valid_q & ~accept;
 
-  // ring pointers
+  // Records on their way to memory
+  // A record already presented to the writer when the register domain resets is still
+  // written, and so are the ones the writer has taken. Their responses are counted off as
+  // stale and move the tail no more, so the ring starts again from slot 0.
+  assign out_load = read_wait_q & ~register_clear;
+  assign written_next = written_q + 5'(out_load) - 5'(fault_wr_done);
+  assign tail_move = fault_wr_done & (stale_q == 5'd0) & ~register_clear;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ring_mask_q <= 15'h000f;
+      written_q <= '0;
+      stale_q <= '0;
+    end else begin
+      written_q <= written_next;
+      if (register_clear) begin
+        stale_q <= written_next;
+      end else if (fault_wr_done && stale_q != 5'd0) begin
+        stale_q <= stale_q - 5'd1;
+      end
+    end
+  end
+
+  // ring pointers
+  // The issue pointer counts records loaded for the writer, which gives each its slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n || register_clear) begin
       reserve_ahead_q <= 15'd1;
       issue_q <= '0;
       tail_q <= '0;
       tail_moved_q <= 1'b0;
     end else begin
-      for (int i = 0; i < 15; i++) begin
-        ring_mask_q[i] <= (i < 4) || (4'(i) < cfg_flt_size);
-      end
       if (accept) begin
         reserve_ahead_q <= (reserve_ahead_q + 15'd1) & ring_mask_q;
       end
-      if (fault_wr_valid && fault_wr_ready) begin
+      if (out_load) begin
         issue_q <= (issue_q + 15'd1) & ring_mask_q;
       end
-      if (fault_wr_done) begin
+      if (tail_move) begin
         tail_q <= (tail_q + 15'd1) & ring_mask_q;
       end
-      tail_moved_q <= fault_wr_done;
+      tail_moved_q <= tail_move;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_mask_q <= 15'h000f;
+    end else begin
+      for (int i = 0; i < 15; i++) begin
+        ring_mask_q[i] <= (i < 4) || (4'(i) < cfg_flt_size);
+      end
     end
   end
 
@@ -281,7 +321,7 @@ module iqe_fault (
 
   // overflow status and drop count
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || register_clear) begin
       flto_q <= 1'b0;
       dropped_q <= '0;
     end else begin
@@ -296,9 +336,11 @@ module iqe_fault (
   assign st_flt_dropped = dropped_q;
 
   // Record macros. A write from the stage cannot wait, so it wins, and a read
-  // takes any cycle without one.
+  // takes any cycle without one. A register-domain reset discards the buffered
+  // records and gives their credits back.
   assign read_fire = ~accept & (write_ptr_q != read_ptr_q) & ~read_wait_q
-                     & (~out_valid_q | fault_wr_ready);
+                     & (~out_valid_q | fault_wr_ready) & ~register_clear;
+  assign discard = register_clear ? write_ptr_q - read_ptr_q : 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,7 +353,9 @@ module iqe_fault (
       if (accept) begin
         write_ptr_q <= write_ptr_q + 8'd1;
       end
-      if (read_fire) begin
+      if (register_clear) begin
+        read_ptr_q <= write_ptr_q;
+      end else if (read_fire) begin
         read_ptr_q <= read_ptr_q + 8'd1;
       end
       read_wait_q <= read_fire;
@@ -349,13 +393,13 @@ module iqe_fault (
     if (!rst_n) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= read_wait_q | (out_valid_q & ~fault_wr_ready);
+      out_valid_q <= out_load | (out_valid_q & ~fault_wr_ready);
     end
   end
 
   iqe_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (read_wait_q | ~rst_n),
+    .enable      (out_load | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (out_clk)
   );

@@ -10,6 +10,7 @@ module iqe_scoreboard #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  lite_reset_core_n,
   input  logic                  test_enable,
   input  logic                  quarantine,
   input  logic                  timeout_tick,
@@ -603,10 +604,17 @@ module iqe_scoreboard #(
     if (!rst_n) begin
       cpl_seen_q <= '0;
       cpl_miss_q <= '0;
-      st_unmatched <= '0;
     end else begin
       cpl_seen_q <= cpl_valid_q[0];
       cpl_miss_q <= cpl_seen_q & ~port_hit;
+    end
+  end
+
+  // The register-domain reset clears the count and keeps the entries.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !lite_reset_core_n) begin
+      st_unmatched <= '0;
+    end else begin
       st_unmatched <= unmatched_sum[16] ? 16'hFFFF : unmatched_sum[15:0];
     end
   end

@@ -8,6 +8,7 @@ module devtlb_tb;
   // Clock and reset
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic lite_reset_core_n = 1'b1;
 
   always #0.5 clk = ~clk;
 
@@ -120,6 +121,7 @@ module devtlb_tb;
   ) u_scoreboard (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .lite_reset_core_n      (lite_reset_core_n),
     .test_enable            (1'b0),
     .quarantine             (quarantine),
     .timeout_tick           (timeout_tick),
@@ -1055,6 +1057,44 @@ module devtlb_tb;
   endtask
 
   // Watchdog
+  // A register-domain reset clears UNMATCHED and keeps the entries and the wait slots, so the
+  // work already decoded completes.
+  task automatic test_register_clear();
+    int base;
+    logic [SB_ENTRIES-1:0] valid_before;
+    bit kept;
+    test_name = "register reset";
+    reset_all();
+    base = requests.size();
+    inval(16'h0D00, 2'd1, 52'hD000);
+    inval(16'h0D00, 2'd1, 52'hD001);
+    wait_desc(15'd90, 1'b1, 1'b1, 1'b0, 32'h90);
+    idle(2);
+    wait_requests(base, 16'h0D00, 2);
+    complete(1, 16'h0D77, 32'h1);
+    idle(4);
+    check(st_unmatched == 16'd1 && u_wait.busy != '0, "unmatched completion and a waiting slot before the reset");
+    valid_before = u_scoreboard.entry_valid;
+    lite_reset_core_n = 1'b0;
+    kept = 1'b1;
+    repeat (6) begin
+      @(negedge clk);
+      kept &= st_unmatched == 16'd0 && u_scoreboard.entry_valid == valid_before && u_wait.busy != '0;
+    end
+    complete(1, 16'h0D77, 32'h1);
+    idle(4);
+    kept &= st_unmatched == 16'd0;
+    lite_reset_core_n = 1'b1;
+    check(kept, "UNMATCHED held at 0, entries and wait slot kept during the reset");
+    complete(1, 16'h0D00, 32'h3);
+    idle(12);
+    check(u_scoreboard.entry_valid == '0 && status_writes.size() == 1 && status_writes[0].data == 32'h90 && events == 1,
+          "wait decoded before the reset retires after it");
+    complete(1, 16'h0D77, 32'h1);
+    idle(4);
+    check(st_unmatched == 16'd1, "UNMATCHED counts again after the reset");
+  endtask
+
   initial begin
     #1ms;
     check(1'b0, "tests finished in time");
@@ -1070,6 +1110,8 @@ module devtlb_tb;
     test_reuse();
     settle();
     test_completions();
+    settle();
+    test_register_clear();
     settle();
     test_timeout();
     settle();

@@ -20,6 +20,7 @@ module records_tb;
   logic joint_rst_n = 1'b0;
   logic engine_rst_early_n = 1'b0;
   logic engine_rst_n = 1'b0;
+  logic lite_reset_core_n = 1'b1;
   logic lite_take = 1'b0;
   int   cycle = 0;
 
@@ -194,6 +195,19 @@ module records_tb;
     end
   end
 
+  // Tail moves, counted for the register-domain reset test
+  int prq_moves = 0;
+  int flt_moves = 0;
+
+  always @(posedge clk) begin
+    if (prq_tail_moved) begin
+      prq_moves++;
+    end
+    if (flt_tail_moved) begin
+      flt_moves++;
+    end
+  end
+
   // descriptor page group responses
 
   logic          prs_req_valid = 1'b0;
@@ -337,6 +351,7 @@ module records_tb;
     .clk              (clk),
     .rst_n            (engine_rst_n),
     .rst_early_n      (engine_rst_early_n),
+    .lite_reset_core_n (lite_reset_core_n),
     .test_enable      (1'b0),
     .lite_take        (lite_take),
     .pro_clear        (status_clear[0]),
@@ -387,6 +402,7 @@ module records_tb;
     .clk                (clk),
     .rst_n              (engine_rst_n),
     .rst_early_n        (engine_rst_early_n),
+    .lite_reset_core_n  (lite_reset_core_n),
     .test_enable        (1'b0),
     .lite_take          (lite_take),
     .flto_clear         (status_clear[1]),
@@ -419,6 +435,7 @@ module records_tb;
   iqe_event u_event (
     .clk             (clk),
     .rst_n           (engine_rst_n),
+    .lite_reset_core_n (lite_reset_core_n),
     .lite_take       (lite_take),
     .ev_raise        ({tb_raise[2], tb_raise[1] | prq_tail_moved, tb_raise[0] | flt_tail_moved}),
     .cfg_ev_addr     (cfg_ev_addr),
@@ -438,6 +455,7 @@ module records_tb;
     .clk             (clk),
     .joint_rst_n     (joint_rst_n),
     .engine_rst_n    (engine_rst_n),
+    .lite_reset_core_n (lite_reset_core_n),
     .test_enable     (1'b0),
     .lite_take       (lite_take),
     .wre_clear       (status_clear[2]),
@@ -1391,6 +1409,127 @@ module records_tb;
     wait_until_idle(2000);
   endtask
 
+  // A register-domain reset in mid-traffic. The writes that the writer has taken and the
+  // records already presented to it still land but move no tail, the buffered records are
+  // dropped, the engine's copies of the registers clear, and a last request that arrives
+  // during the reset is answered without being counted. The rings then start from slot 0.
+  task automatic test_register_clear();
+    int            landed;
+    int            moves_prq;
+    int            moves_flt;
+    bit            cleared_during;
+    page_request_t last_request;
+    engine_reset();
+    for (int p = 0; p < 4; p++) begin
+      prq_taken[p].delete();
+      responses[p].delete();
+    end
+
+    // PRO and FLTO from full rings, WRE from an error response
+    cfg_prq_base = 52'h0000_b000_0;
+    cfg_prq_size = 4'd4;
+    cfg_prq_head = 15'd1;
+    cfg_prq_en = 1'b1;
+    cfg_flt_base = 52'h0000_c000_0;
+    cfg_flt_size = 4'd4;
+    cfg_flt_head = 15'd1;
+    cfg_flt_en = 1'b1;
+    prq_to_send[0].push_back(random_request(1'b0));
+    flt_to_send[0].push_back(random_fault());
+    wait_cycles(20);
+    error_writes = 1;
+    status_write(64'h7000_0050, 32'h1);
+    wait_cycles(15);
+    check(st_pro && st_flto && st_wre && st_prq_dropped == 16'd1 && st_flt_dropped == 16'd1,
+          "register reset: PRO, FLTO, WRE and drop counts set beforehand");
+    cfg_prq_head = '0;
+    cfg_flt_head = '0;
+    prq_taken[0].delete();
+    flt_taken[0].delete();
+
+    // fault source in flight, page request source pending
+    cfg_ev_mask = 3'b110;
+    tb_raise = 3'b011;
+    next_cycle();
+    tb_raise = 3'b000;
+    wait_cycles(12);
+    check(st_ev_in_flight[0] && st_ev_pending[1], "register reset: one event in flight and one pending beforehand");
+
+    // Three page request records written with slow responses, then the channel stalls with
+    // a fault in the AW and W registers, one fault and one page request presented to the
+    // writer and more of both buffered.
+    b_delay = 100;
+    landed = writes_landed;
+    repeat (3) prq_to_send[0].push_back(random_request(1'b0));
+    while (writes_landed < landed + 3 && cycle < 300000) next_cycle();
+    aw_mode = 1;
+    w_mode = 1;
+    repeat (3) flt_to_send[1].push_back(random_fault());
+    repeat (4) prq_to_send[1].push_back(random_request(1'b0));
+    wait_cycles(30);
+    check(m_axi_awvalid && fault_wr_valid && prq_wr_valid && st_prq_tail == 15'd0
+          && u_prq.write_ptr_q != u_prq.read_ptr_q && u_fault.write_ptr_q != u_fault.read_ptr_q,
+          "register reset: records on the channel, presented to the writer and buffered");
+
+    // The engine sees the register reset first, and the registers follow a few cycles later.
+    moves_prq = prq_moves;
+    moves_flt = flt_moves;
+    landed = writes_landed;
+    lite_reset_core_n = 1'b0;
+    last_request = random_request(1'b1);
+    prq_to_send[2].push_back(last_request);
+    wait_cycles(3);
+    cfg_prq_en = 1'b0;
+    cfg_flt_en = 1'b0;
+    cfg_prq_base = '0;
+    cfg_flt_base = '0;
+    cfg_ev_mask = 3'b111;
+    aw_mode = 0;
+    w_mode = 0;
+    cleared_during = 1'b1;
+    repeat (40) begin
+      cleared_during &= st_prq_tail == 15'd0 && st_flt_tail == 15'd0 && st_prq_dropped == 16'd0
+                        && st_flt_dropped == 16'd0 && !st_pro && !st_flto && !st_wre
+                        && st_ev_pending == 3'b000 && st_ev_in_flight == 3'b000;
+      next_cycle();
+    end
+    check(cleared_during, "register reset: tails, drop counts, PRO, FLTO, WRE, PENDING and IN_FLIGHT held clear");
+    check(u_prq.write_ptr_q == u_prq.read_ptr_q && u_fault.write_ptr_q == u_fault.read_ptr_q
+          && u_prq.credit_q == 7'd64 && u_fault.credit_q == 8'd128, "register reset: buffered records dropped, credits back");
+    lite_reset_core_n = 1'b1;
+    wait_until_idle(1000);
+    check(writes_landed == landed + 3, "register reset: the record on the channel and the two presented still written");
+    check(st_prq_tail == 15'd0 && st_flt_tail == 15'd0 && prq_moves == moves_prq && flt_moves == moves_flt,
+          "register reset: responses of the older records move no tail");
+    check(st_ev_pending == 3'b000 && st_ev_in_flight == 3'b000, "register reset: no event from the older records");
+    check(responses[2].size() == 1 && responses[2][0].devid == last_request.devid && responses[2][0].code == 4'd0,
+          "register reset: last request arriving during it answered");
+    check(st_prq_dropped == 16'd0 && !st_pro, "register reset: request dropped during it not counted");
+
+    // The rings start again from slot 0.
+    for (int p = 0; p < 4; p++) begin
+      prq_taken[p].delete();
+      responses[p].delete();
+    end
+    for (int s = 0; s < 8; s++) begin
+      flt_taken[s].delete();
+    end
+    b_delay = 4;
+    cfg_prq_base = 52'h0000_d000_0;
+    cfg_prq_en = 1'b1;
+    cfg_flt_base = 52'h0000_e000_0;
+    cfg_flt_en = 1'b1;
+    prq_to_send[3].push_back(random_request(1'b0));
+    flt_to_send[4].push_back(random_fault());
+    while ((st_prq_tail != 15'd1 || st_flt_tail != 15'd1) && cycle < 300000) next_cycle();
+    wait_until_idle(400);
+    check(st_prq_tail == 15'd1 && st_flt_tail == 15'd1, "register reset: first records after it move each tail to 1");
+    check_prq_ring(64'hd000_0000, 0, 1, 16, "register reset: first page request after it in slot 0");
+    check_fault_ring(64'he000_0000, 0, 1, 16, "register reset: first fault after it in slot 0");
+    check(st_ev_pending == 3'b011, "register reset: tail moves after it raise their events");
+    check(protocol_errors == 0, "AXI rules held through the register reset");
+  endtask
+
   initial begin
     for (int p = 0; p < 4; p++) begin
       prq_drive[p] = '0;
@@ -1417,6 +1556,7 @@ module records_tb;
     test_priority();
     test_engine_reset();
     test_ready_around_reset();
+    test_register_clear();
 
     check(protocol_errors == 0, "AXI rules held for the whole run");
     $display("%0d passed, %0d failed", passed, failed);
