@@ -13,7 +13,7 @@ BENCH := $(shell $(PYTHON) scripts/design_files.py bench_files)
 MACROS := fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
 SDC := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
 
-.PHONY: all synth handoff bench model signoff signoff-design signoff-early versions clean FORCE
+.PHONY: all synth equiv handoff bench model signoff signoff-design signoff-early versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -84,6 +84,14 @@ $(BUILD)/model/%.log: model/%.m
 	cc -std=c11 -O2 -mcx16 -o $(BUILD)/model/$* $(BUILD)/model/$*.c -lpthread
 	timeout 300 $(BUILD)/model/$* > $@.part 2>&1 || (tail -n 30 $@.part; exit 1)
 	mv $@.part $@
+
+# Equivalence
+# The last netlist of the flow is proved equal to the RTL, with synthesis's inner stages as guides.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR ?= $(BUILD)/equiv
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	@$(call EQUIV_CHECK,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(SB_ENTRIES),$(RTL))
 
 # Sign-off
 EARLY_DB ?= $(PLACED_DEF)
