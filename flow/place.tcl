@@ -50,6 +50,11 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 estimate_parasitics -placement
 
+# Sizing for slack also shrinks drivers of long nets below the slew limit, so the electrical
+# repair runs once more.
+repair_design
+estimate_parasitics -placement
+
 # Detailed placement
 detailed_placement
 estimate_parasitics -placement
@@ -87,6 +92,7 @@ regexp {Final overflow: ([0-9.]+)} $placement_log -> density_overflow
 puts $report "placement_density_overflow $density_overflow"
 report_checks -path_delay max -group_path_count 5 > $results_dir/6_place_paths.rpt
 report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $results_dir/6_place_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results_dir/6_place_electrical.rpt
 
 # Congestion
 # A global route of the placed cells gives the overflow to expect; its guides are not kept.
