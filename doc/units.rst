@@ -181,8 +181,11 @@ Fence and timeout
 -----------------
 
 ``iqe_wait`` to ``iqe_decode``: ``fence_retired`` (pulse: the oldest fenced
-wait retired or was aborted). Decode stops after dispatching a fenced wait until
-this pulse.
+wait retired). Decode stops after dispatching a fenced wait until this pulse or
+the next ``sb_timeout``. An aborted wait gives no pulse. A timeout aborts the
+fenced wait wherever it is (decode's dispatch register, the allocation pipeline
+or a slot), so decode drops its hold on ``sb_timeout`` itself, also while
+``lite_reset_core_n`` is low, when it otherwise ignores the timeout.
 
 ``iqe_scoreboard`` to ``iqe_decode``: ``sb_timeout`` (pulse, at most one per
 cycle), ``sb_timeout_devid[15:0]``, ``sb_timeout_port[1:0]``,

@@ -304,7 +304,6 @@ module buxton_iqe #(
   logic                  abort_done;
   logic                  abort_slot_valid;
   logic [14:0]           abort_slot_index;
-  logic                  abort_pipe_fence;
   logic                  wait_event;
 
   // IOTLB counts and cache sequence numbers
@@ -729,8 +728,7 @@ module buxton_iqe #(
     .abort_entry            (abort_entry),
     .abort_done             (abort_done),
     .abort_slot_valid       (abort_slot_valid),
-    .abort_slot_index       (abort_slot_index),
-    .abort_pipe_fence       (abort_pipe_fence)
+    .abort_slot_index       (abort_slot_index)
   );
 
   iqe_ats_issue #(
@@ -793,7 +791,6 @@ module buxton_iqe #(
     .abort_done             (abort_done),
     .abort_slot_valid       (abort_slot_valid),
     .abort_slot_index       (abort_slot_index),
-    .abort_pipe_fence       (abort_pipe_fence),
     .iotlb_outstanding      (iotlb_outstanding),
     .iotlb_ack_taken        (iotlb_ack_taken),
     .ctx_issued_seq         (ctx_issued_seq),

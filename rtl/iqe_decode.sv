@@ -330,7 +330,7 @@ module iqe_decode (
       out_valid <= 5'd0;
     else if (d1_advance)
       out_valid <= d1_target;
-    else if (out_accept || (timeout_take && out_valid[TARGET_ALLOC] && out_wait))
+    else if (out_accept || (sb_timeout && out_valid[TARGET_ALLOC] && out_wait))
       out_valid <= 5'd0;
   end
 
@@ -442,7 +442,7 @@ module iqe_decode (
       else if (error_take)
         restart_index_q <= d1_index;
       fetch_run <= cfg_iq_en && !stopped;
-      decode_flush <= timeout_take;
+      decode_flush <= sb_timeout;
     end
   end
 
@@ -450,12 +450,13 @@ module iqe_decode (
   assign fetch_restart_index = restart_index_q;
 
   // Fence
-  // A timeout clears the hold as well, because the fenced wait may be dropped before it
-  // reaches a wait slot, and the queue stays stopped until software clears ITE.
+  // fence_retired pulses only when a fenced wait retires. A timeout aborts the fenced wait
+  // wherever it is, so it clears the hold as well, also during a register-domain reset, which
+  // otherwise ignores the timeout. The queue stays stopped until software clears ITE.
   always_ff @(posedge clk) begin
     if (!rst_n)
       fence_hold <= 1'b0;
-    else if (timeout_take || fence_retired)
+    else if (sb_timeout || fence_retired)
       fence_hold <= 1'b0;
     else if (d1_advance && d1_fenced)
       fence_hold <= 1'b1;

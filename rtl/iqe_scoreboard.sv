@@ -88,8 +88,7 @@ module iqe_scoreboard #(
   output logic [SB_ENTRIES-1:0] abort_entry,
   input  logic                  abort_done,
   input  logic                  abort_slot_valid,
-  input  logic [14:0]           abort_slot_index,
-  output logic                  abort_pipe_fence
+  input  logic [14:0]           abort_slot_index
 );
 
   localparam int GROUPS = (SB_ENTRIES + 31) / 32;
@@ -218,7 +217,6 @@ module iqe_scoreboard #(
   logic                  report;
   logic                  pipe_wait_any;
   logic [14:0]           pipe_wait_index;
-  logic                  pipe_fence_any;
   logic [7:0]            take_entry;
 
   // Stage inputs
@@ -258,10 +256,6 @@ module iqe_scoreboard #(
     end
   end
 
-  assign pipe_fence_any = (s2_valid & s2_wait & s2_body[BODY_FENCE])
-                        | (s1_valid & s1_wait & s1_body[BODY_FENCE])
-                        | (skid_valid & skid_wait & skid_body[BODY_FENCE]);
-
   // Pipeline valids
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,9 +289,6 @@ module iqe_scoreboard #(
 
     end
   end
-
-  // The wait unit registers this with its own fence release, in the cycle of sb_timeout.
-  assign abort_pipe_fence = drop_waits & pipe_fence_any;
 
   // Pipeline contents, each stage on its own clock gate
   logic skid_clk;
@@ -672,8 +663,8 @@ module iqe_scoreboard #(
           end
         end
         TIMEOUT_ABORT: begin
-          // The abort is asked for last, so the report follows its answer by one cycle and the
-          // wait unit releases the fence of an aborted slot in the cycle of sb_timeout.
+          // The abort is asked for last, so the report follows its answer by one cycle and
+          // carries the oldest aborted slot.
           if (report) begin
             sb_timeout <= 1'b1;
             sb_abort_head_valid <= abort_slot_valid | pipe_wait_any;

@@ -26,7 +26,6 @@ module iqe_wait #(
   output logic                  abort_done,
   output logic                  abort_slot_valid,
   output logic [14:0]           abort_slot_index,
-  input  logic                  abort_pipe_fence,
 
   // IOTLB unit and caches
   input  logic [47:0]           iotlb_outstanding,
@@ -94,8 +93,6 @@ module iqe_wait #(
   logic [2:0]            abort_keep;
   logic                  abort_any;
   logic [1:0]            abort_first;
-  logic                  abort_fence;
-  logic                  abort_fence_q;
 
   assign tail = head + count[1:0];
   assign wait_space = ~count[2];
@@ -256,8 +253,6 @@ module iqe_wait #(
   assign status_wr_size = 3'd2;
 
   // Abort: the oldest slot holding the entry and every slot behind it
-  // The scoreboard reports the timeout in the cycle after abort_done, and an aborted fenced
-  // wait is released in that cycle, not before, so decode does not run on before it stops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort_stage <= 1'b0;
@@ -287,10 +282,11 @@ module iqe_wait #(
         aborted[2'(head + 2'(k))] = 1'b1;
       end
     end
-    abort_fence = |(aborted & slot_fence);
   end
 
   // Slot occupancy
+  // Only a retiring fenced wait releases decode. An aborted one gives no pulse, because decode
+  // drops its fence hold on the timeout report itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
@@ -300,7 +296,6 @@ module iqe_wait #(
       fence_retired <= 1'b0;
       abort_done <= 1'b0;
       abort_slot_valid <= 1'b0;
-      abort_fence_q <= 1'b0;
     end else begin
       busy <= (busy | slot_load) & ~({3'd0, finish} << head) & ~(abort_stage ? aborted : 4'd0);
       if (finish) begin
@@ -312,9 +307,8 @@ module iqe_wait #(
         count <= count + 3'(wait_load) - 3'(finish);
       end
       wait_event <= finish & slot_event[head];
-      fence_retired <= (finish & slot_fence[head]) | abort_fence_q | abort_pipe_fence;
+      fence_retired <= finish & slot_fence[head];
       abort_done <= abort_stage;
-      abort_fence_q <= abort_stage & abort_fence;
       abort_slot_valid <= abort_stage & abort_any;
     end
   end

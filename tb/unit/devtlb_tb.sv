@@ -112,7 +112,6 @@ module devtlb_tb;
   logic                  abort_done;
   logic                  abort_slot_valid;
   logic [14:0]           abort_slot_index;
-  logic                  abort_pipe_fence;
   logic                  wait_event;
   logic                  fence_retired;
 
@@ -189,8 +188,7 @@ module devtlb_tb;
     .abort_entry            (abort_entry),
     .abort_done             (abort_done),
     .abort_slot_valid       (abort_slot_valid),
-    .abort_slot_index       (abort_slot_index),
-    .abort_pipe_fence       (abort_pipe_fence)
+    .abort_slot_index       (abort_slot_index)
   );
 
   iqe_ats_issue #(
@@ -253,7 +251,6 @@ module devtlb_tb;
     .abort_done             (abort_done),
     .abort_slot_valid       (abort_slot_valid),
     .abort_slot_index       (abort_slot_index),
-    .abort_pipe_fence       (abort_pipe_fence),
     .iotlb_outstanding      (iotlb_outstanding),
     .iotlb_ack_taken        (iotlb_ack_taken),
     .ctx_issued_seq         (ctx_issued_seq),
@@ -383,7 +380,6 @@ module devtlb_tb;
   // Event, fence, timeout and free-pulse monitors
   int events = 0;
   int fences = 0;
-  longint fence_cycle = 0;
 
   typedef struct {
     bit [15:0] devid;
@@ -401,10 +397,7 @@ module devtlb_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       if (wait_event) events++;
-      if (fence_retired) begin
-        fences++;
-        fence_cycle = cycle;
-      end
+      if (fence_retired) fences++;
       free_seen <= free_seen | entry_free;
       if (sb_timeout) begin
         timeout_t report;
@@ -771,8 +764,7 @@ module devtlb_tb;
     end
     idle(4);
     check(u_wait.busy == '0, "both waits aborted");
-    check(fences == 1 && events == 0 && status_writes.size() == 0, "no status, fence released");
-    check(timeouts.size() == 1 && fence_cycle == timeouts[0].cycle, "fence released in the cycle of the report");
+    check(fences == 0 && events == 0 && status_writes.size() == 0, "no status and no fence pulse for the aborted waits");
     check(u_scoreboard.entry_reserved[0] && !u_scoreboard.entry_valid[0], "entry 0 reserved");
 
     // a later wait does not wait on the reserved entry
@@ -820,6 +812,42 @@ module devtlb_tb;
           "released after a second period");
     check(!free_seen[entry], "second-period release gives no free pulse");
     check(allocations.size() == 4, "no other allocation");
+    cfg_ats_timeout = 7'd127;
+    tick_period = 1000000;
+  endtask
+
+  // A fenced wait held in the allocation pipeline, behind an invalidation that finds no free
+  // ITag, is dropped by a timeout without a fence pulse.
+  task automatic test_pipeline_fence();
+    int base;
+    longint start;
+    test_name = "fenced wait in the pipeline";
+    reset_all();
+    cfg_ats_timeout = 7'd2;
+    tick_period = 40;
+    base = requests.size();
+    for (int i = 0; i < 33; i++) begin
+      inval(16'h0600, 2'd2, 52'h6000 + 52'(i));
+    end
+    wait_desc(15'd50, 1'b1, 1'b0, 1'b1, 32'h50);
+    idle(10);
+    check(u_wait.busy == '0 && u_scoreboard.s1_valid && u_scoreboard.s1_wait, "fenced wait held in the pipeline");
+    start = cycle;
+    while (timeouts.size() == 0 && cycle < start + 400) @(negedge clk);
+    idle(4);
+    check(timeouts.size() >= 1 && timeouts[0].head_valid && timeouts[0].head == 15'd50,
+          "timeout aborts the wait in the pipeline");
+    check(fences == 0 && status_writes.size() == 0 && u_wait.busy == '0 && !(u_scoreboard.s1_valid && u_scoreboard.s1_wait),
+          "no fence pulse for the dropped wait");
+
+    // the device answers late, and the 33rd invalidation then goes out and completes
+    complete(2, 16'h0600, 32'hFFFF_FFFF);
+    idle(4);
+    wait_requests(base, 16'h0600, 33);
+    idle(2);
+    complete(2, 16'h0600, 32'h1);
+    idle(4);
+    check(fences == 0, "no fence pulse at all");
     cfg_ats_timeout = 7'd127;
     tick_period = 1000000;
   endtask
@@ -1114,6 +1142,8 @@ module devtlb_tb;
     test_register_clear();
     settle();
     test_timeout();
+    settle();
+    test_pipeline_fence();
     settle();
     test_stalled_port();
     settle();

@@ -952,6 +952,43 @@ module front_tb;
     step(10);
     check("disabled and drained queue reported stopped", st_iq_stopped && (st_status == 3'd0));
 
+    // A fenced wait that the scoreboard has taken holds decode, and a timeout during a
+    // register-domain reset still releases the hold, though the reset keeps ITE clear. No
+    // fence pulse comes for the aborted wait.
+    configure(52'h00000_7A000, 4'd8);
+    full_reset();
+    for (int index = 0; index < 40; index++)
+      ring[index] = random_good_descriptor(1'b0);
+    ring[4] = '0;
+    ring[4][3:0] = 4'h5;
+    ring[4][6] = 1'b1;
+    fence_delay = 100000;
+    expect_range(0, 5);
+    cfg_iq_tail <= 15'd40;
+    cfg_iq_en <= 1'b1;
+    step(200);
+    check("fenced wait taken and decode held", u_decode.fence_hold && (dispatch_count == 5) && (expected.size() == 0));
+    lite_reset_core_n <= 1'b0;
+    cfg_iq_en <= 1'b0;
+    cfg_iq_tail <= 15'd0;
+    step(5);
+    sb_timeout <= 1'b1;
+    step(1);
+    sb_timeout <= 1'b0;
+    fence_countdown = 0;
+    step(5);
+    check("timeout during a register reset releases the fence hold", !u_decode.fence_hold && (st_status == 3'd0));
+    step(20);
+    lite_reset_core_n <= 1'b1;
+    fence_delay = 12;
+    dispatch_count = 0;
+    expect_range(0, 40);
+    cfg_iq_tail <= 15'd40;
+    cfg_iq_en <= 1'b1;
+    wait_drained(5000);
+    check("after the register reset the queue runs through the fenced wait again",
+          (expected.size() == 0) && (dispatch_count == 40) && (st_iq_head == 15'd40));
+
     // Register-domain reset seen in the core domain: the queue's registers clear, fetched
     // descriptors are dropped and owed beats sunk, and dispatched work still goes out
     configure(52'h00000_7C000, 4'd10);
