@@ -530,6 +530,25 @@ module buxton_iqe_tb;
     r.fence_devtlb = int'(w[215:192]);
     r.fence_iotlb = int'(w[239:216]);
     r.push_cycle = cycle;
+    if (predicting) begin
+      int entry;
+      entry = -1;
+      for (int i = 0; i < sb_entries; i++)
+        if (!predicted_used.exists(i) && !predicted_held[r.devid].exists(i % 32)) begin
+          entry = i;
+          break;
+        end
+      if (entry < 0)
+        predicting = 0;
+      else begin
+        if (!r.itag_any && r.itag != 5'(entry % 32))
+          fail($sformatf("bench: the case file gives ITag %0d where the allocation rule gives %0d", r.itag, entry % 32));
+        r.itag = 5'(entry % 32);
+        r.itag_any = 0;
+        predicted_used[entry] = 1;
+        predicted_held[r.devid][entry % 32] = 1;
+      end
+    end
     requests[request_next] = r;
     if (!r.ghost)
       ats_queue[port].push_back(request_next);
@@ -600,6 +619,7 @@ module buxton_iqe_tb;
                                           logic [255:0] seqs, bit separate, int save_slot, bit from_slot);
     completion_cmd_t command;
     command.raw = raw;
+    command.repeats = 1;
     command.port = port;
     command.cid = cid;
     command.itags = itags;
@@ -709,6 +729,11 @@ module buxton_iqe_tb;
         end
       end
       OP_MARK: note($sformatf("mark %h", a));
+      OP_PREDICT: begin
+        predicting = a[0];
+        predicted_used.delete();
+        predicted_held.delete();
+      end
       OP_CFG: begin
         if (unit == 1)
           ats_timeout = int'(a);
@@ -829,6 +854,41 @@ module buxton_iqe_tb;
         prq_inject[unit].push_back(e);
       end
       OP_PRS_CFG: prs_ready_probability[unit] = int'(a);
+      OP_PRQ_BULK: begin
+        page_request_t e;
+        e.devid = a[15:0];
+        e.pasid_en = 0;
+        e.read = 1;
+        e.write = 0;
+        e.execute = 0;
+        e.priv = 0;
+        e.last = 0;
+        e.pasid = '0;
+        for (int i = 0; i < int'(b); i++) begin
+          e.group = 9'(i);
+          e.addr = 52'(i);
+          prq_inject[unit].push_back(e);
+        end
+      end
+      OP_FLT_BULK: begin
+        fault_t e;
+        e.sid = a[15:0];
+        e.pasid_en = 0;
+        e.pasid = '0;
+        e.write = 0;
+        e.execute = 0;
+        e.priv = 0;
+        for (int i = 0; i < int'(b); i++) begin
+          e.reason = 8'(i);
+          e.addr = 52'(i);
+          flt_inject[unit].push_back(e);
+        end
+      end
+      OP_CPL_BULK: begin
+        push_completion(1, unit, a[15:0], b[31:0], 0, '0, 0, -1, 0);
+        completion_cmds[$].repeats = int'(c);
+        wait_completions();
+      end
       OP_FLT: begin
         fault_t e;
         e.sid = a[15:0];
@@ -958,6 +1018,15 @@ module buxton_iqe_tb;
 
     count = 0;
     for (int i = 0; i < MAX_COMMANDS; i++) begin
+      // A block that needs more scoreboard entries than the engine has is left out
+      if (script[i][7:0] == OP_IF_SB) begin
+        if (sb_entries < int'(script[i][63:32])) begin
+          note($sformatf("%0d commands left out: they need %0d scoreboard entries", script[i][127:64],
+                         script[i][63:32]));
+          i += int'(script[i][127:64]);
+        end
+        continue;
+      end
       run_command(script[i], finished);
       count++;
       if (finished)

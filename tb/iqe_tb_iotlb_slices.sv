@@ -127,12 +127,9 @@ module iqe_tb_iotlb_slices
     last_joint = joint_reset_count;
     busy = 0;
 
-    if (joint_now) begin
+    if (joint_now)
       for (int s = 0; s < 8; s++)
         acks[s].delete();
-      current = -1;
-      taken = '0;
-    end
 
     // Reset windows
     if (core_quiet_window()) begin
@@ -141,7 +138,7 @@ module iqe_tb_iotlb_slices
       if (flt_ready !== 8'h00)
         fail("iotlb_flt_ready high during a core reset");
     end
-    if (core_in_reset && current >= 0) begin
+    if (core_quiet_window() && current >= 0) begin
       current = -1;
       taken = '0;
     end

@@ -2,7 +2,7 @@
 package iqe_tb_pkg;
 
   // Commands of the case files, as model/iqe_ref.py writes them
-  localparam int FORMAT_VERSION = 4;
+  localparam int FORMAT_VERSION = 5;
 
   localparam byte OP_END          = 8'h00;
   localparam byte OP_WAIT         = 8'h01;
@@ -11,6 +11,8 @@ package iqe_tb_pkg;
   localparam byte OP_MARK         = 8'h04;
   localparam byte OP_CFG          = 8'h05;
   localparam byte OP_HEADER       = 8'h06;
+  localparam byte OP_IF_SB        = 8'h07;
+  localparam byte OP_PREDICT      = 8'h08;
   localparam byte OP_RW           = 8'h10;
   localparam byte OP_RR           = 8'h11;
   localparam byte OP_RPOLL        = 8'h12;
@@ -42,6 +44,9 @@ package iqe_tb_pkg;
   localparam byte OP_CPL_DUP      = 8'h48;
   localparam byte OP_CPL_SAVE     = 8'h49;
   localparam byte OP_CPL_SAVED    = 8'h4A;
+  localparam byte OP_CPL_BULK     = 8'h4B;
+  localparam byte OP_PRQ_BULK     = 8'h4C;
+  localparam byte OP_FLT_BULK     = 8'h4D;
   localparam byte OP_LK           = 8'h50;
   localparam byte OP_LK_READY_FALLS = 8'h51;
   localparam byte OP_RESET        = 8'h60;
@@ -220,6 +225,12 @@ package iqe_tb_pkg;
   } request_t;
 
   request_t requests[int];
+
+  // Allocation from an empty scoreboard, worked out by the bench because it
+  // knows SB_ENTRIES: every ITag is exact until the first allocation that waits
+  bit predicting = 0;
+  bit predicted_used[int];
+  bit predicted_held[logic [15:0]][int];
   int request_next = 0;
   int ats_queue[4][$];
   bit ats_truncated[4] = '{default: 0};
@@ -380,6 +391,7 @@ package iqe_tb_pkg;
 
   typedef struct {
     bit           raw;
+    int           repeats;
     int           port;
     logic [15:0]  cid;
     logic [31:0]  itags;

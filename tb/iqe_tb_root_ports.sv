@@ -280,9 +280,15 @@ module iqe_tb_root_ports
       command_start = cycle;
     end
     if (command.raw || command.from_slot) begin
+      int repeats;
+      repeats = command.repeats;
       if (command.from_slot)
         command = saved_completions[command.save_slot];
       send(command.port, command.cid, command.itags);
+      if (repeats > 1) begin
+        completion_cmds[0].repeats = repeats - 1;
+        return;
+      end
       void'(completion_cmds.pop_front());
       completion_cmds_done++;
       command_active = 0;
@@ -377,15 +383,14 @@ module iqe_tb_root_ports
     busy = 0;
 
     if (joint_now)
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 4; p++)
         outstanding[p].delete();
-        ats_presenting[p] = 0;
-        prs_presenting[p] = 0;
-      end
 
     for (int p = 0; p < 4; p++) begin
       // Reset windows
       if (core_quiet_window()) begin
+        ats_presenting[p] = 0;
+        prs_presenting[p] = 0;
         if (ats_valid[p] !== 1'b0 || prs_valid[p] !== 1'b0)
           fail($sformatf("root port %0d valid high during a core reset", p));
         if (prq_ready[p] !== 1'b0)
