@@ -159,7 +159,8 @@ port                   dir   bits meaning
 ``iotlb_inv_valid``    out   8    one per slice
 ``iotlb_inv_ready``    in    8
 ``iotlb_inv_ack``      in    8    one-cycle pulse per completed invalidation
-``iotlb_inv_gran``     out   2    1 global, 2 domain, 3 page
+``iotlb_inv_gran``     out   2    1 global, 2 domain, 3 page; with
+                                  ``iotlb_inv_pasid_en`` 1 PASID or page
 ``iotlb_inv_did``      out   16
 ``iotlb_inv_pasid_en`` out   1    1 for a PASID-based IOTLB invalidation
 ``iotlb_inv_pasid``    out   20
@@ -239,11 +240,14 @@ offset name              type reset meaning
                                     slices (8)
 0x008  ``CTRL``          RW   core  [0] IQ_EN, [1] PRQ_EN, [2] FLT_EN
 0x00C  ``STATUS``        W1C  core  [0] IQE, [1] ITE, [2] IFE, [3] PRO,
-                                    [4] FLTO, [5] WRE; [8] IQ_STOPPED (RO)
+                                    [4] FLTO, [5] WRE; [8] IQ_STOPPED (RO):
+                                    stopped by an error, or IQ_EN is 0 and
+                                    nothing fetched is left to decode
 0x010  ``IQ_BASE_LO``    RW         [31:12] base address bits 31:12
 0x014  ``IQ_BASE_HI``    RW         base address bits 63:32
 0x018  ``IQ_SIZE``       RW         [3:0] log2 of the ring's descriptors, 4 to
-                                    15 (smaller values read as 4)
+                                    15; reset 4, and a smaller value is stored
+                                    as 4 (the same for PRQ_SIZE and FLT_SIZE)
 0x01C  ``IQ_HEAD``       RW   core  [14:0] next descriptor to be carried out
 0x020  ``IQ_TAIL``       RW   core  [14:0] descriptor after the last valid one
 0x024  ``IQ_ERR``        RO   core  [14:0] descriptor of the first error,
@@ -421,13 +425,22 @@ such entry is free, decode waits. A completion on root port ``p`` clears every
 entry of port ``p`` whose device ID equals the completer ID and whose ITag bit is
 set in the vector, so one completion may answer several invalidations. A
 completion that clears no entry is counted in UNMATCHED and dropped. A second
-copy of a completion therefore counts as unmatched.
+copy of a completion therefore counts as unmatched, and so does a completion
+that arrives before the port has accepted the request it answers. A late
+completion that releases a reserved entry counts as matched. Completions
+dropped during the quarantine after a core reset are not counted.
 
 An entry that has not completed after its timeout period times out. The period
 runs from allocation, and the entry times out between ATS_TIMEOUT x 4,096 and
-(ATS_TIMEOUT + 1) x 4,096 cycles later. A timeout:
+(ATS_TIMEOUT + 1) x 4,096 cycles later, with the value of ATS_TIMEOUT at its
+allocation. The report follows the lapse by up to 16 cycles, and timeouts are
+reported one at a time. Each root port's issue queue holds 16 entry numbers,
+and decode also waits while the queue of the device's port is full. A
+timeout:
 
-* sets STATUS.ITE and, for the first timeout, IQ_ERR, TO_INFO and TO_ADDR;
+* sets STATUS.ITE and, for the first timeout since ITE was last clear,
+  TO_INFO and TO_ADDR, and IQ_ERR if no error is recorded there (its index is
+  then the new IQ_HEAD);
 * stops decode and discards every fetched descriptor that has not been decoded;
 * aborts every wait in the scoreboard's allocation pipeline, the slot whose
   pending set holds the entry, and every slot behind it, without status writes
