@@ -549,10 +549,16 @@ are dropped without setting PRO or FLTO, and fetched descriptors that have not
 been decoded are discarded. The AXI4-Lite channels are not ready during the
 reset, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. The engine finishes
 its AXI transactions in flight, stops fetching, and keeps its scoreboard and
-wait slots, so work already decoded completes. The first access in the first
+wait slots, so work already decoded completes. Because the registers that
+record it are held clear, a completion event or a timeout during the reset is
+not reported, and a buffered page request that is last in its group gets no
+automatic response. Software that resets the register domain alone therefore
+also restarts the devices' page request interfaces. The first access in the first
 ``clk_lite`` cycle after release is accepted normally.
 
-In each reset, a reset's assertion reaches the logic two or three cycles of its
-own domain after the asynchronous input falls, and its release four cycles after
-the input rises. Every ready output is already low at the edge at which the
+A core reset reaches the engine three ``clk`` cycles after ``rst_n`` falls, and
+the engine leaves reset five cycles after ``rst_n`` rises, or later while the
+AXI4 drain goes on. The register domain's reset reaches its logic two
+``clk_lite`` cycles after ``lite_rst_n`` falls and releases four cycles after it
+rises. Every ready output is already low at the edge at which the
 logic behind it enters reset, so no transfer is accepted by logic in reset.
