@@ -13,7 +13,7 @@ BENCH := $(shell $(PYTHON) scripts/design_files.py bench_files)
 MACROS := fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
 SDC := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
 
-.PHONY: all synth equiv handoff bench model signoff signoff-design signoff-early versions clean FORCE
+.PHONY: all synth equiv handoff bench model signoff signoff-design signoff-early ci versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -104,6 +104,27 @@ signoff-early: $(EARLY_DB)
 
 signoff: all
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+# Continuous integration
+# The steps run in order and stop at the first failure. Each prints its verdict and time, and
+# their logs and a table of results go to build/ci. The layout goes as far as the flow does,
+# now placement, and equivalence takes the last netlist of that flow.
+CI_DIR := $(BUILD)/ci
+CI_JOBS ?= 8
+CI_STEPS := bench mutants synthesis layout early equivalence floorplan
+CI_STEP = $(PYTHON) scripts/ci_step.py $(CI_DIR)
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@printf "%s\n" $(CI_STEPS) > $(CI_DIR)/steps.planned
+	@$(CI_STEP) bench --signoff -- signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_bench -j $(CI_JOBS)
+	@$(CI_STEP) mutants --signoff -- signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/ci_mutants -j $(CI_JOBS)
+	@$(CI_STEP) synthesis -- $(MAKE) --no-print-directory synth
+	@$(CI_STEP) layout --report $(PD)/6_place.rpt -- $(MAKE) --no-print-directory place
+	@$(CI_STEP) early --signoff -- signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early -j $(CI_JOBS)
+	@$(CI_STEP) equivalence -- $(MAKE) --no-print-directory equiv
+	@$(CI_STEP) floorplan -- $(MAKE) --no-print-directory check-floorplan
 
 versions:
 	@$(TOOL_VERSIONS)
