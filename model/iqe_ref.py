@@ -1035,6 +1035,10 @@ class Model:
 
     # Barriers
 
+    def settle(self, timeout=400000, note=None):
+        """Barrier on activity alone: the ports idle for a while, whatever is still expected."""
+        self.s.cmd('QUIET', flags=1, a=timeout, note=note)
+
     def quiet(self, timeout=400000, note=None):
         """Barrier: every expectation met and the ports idle. Walks behind a written status are done."""
         self.s.cmd('QUIET', a=timeout, note=note)
@@ -1391,8 +1395,9 @@ def queue_control(model):
     model.set_ctrl(7)
     model.quiet()
     model.check(IQ_HEAD)
-    s.cmd('MARK', a=0x9D, note='the largest rings, wrapping at their ends')
-    for log2, head in ((14, 0x3FFE), (15, 0x7FFD)):
+    s.cmd('MARK', a=0x9D, note='the largest rings, stopped just before and wrapping at their ends')
+    model.set_root_port(ALL, RP_AUTO, 0)
+    for log2, head in ((14, 0x3FFD), (15, 0x7FFD), (15, 0x5FFD)):
         model.set_ctrl(6)
         model.config_write(IQ_SIZE, log2)
         model.write_head(head)
@@ -1401,10 +1406,16 @@ def queue_control(model):
         model.ring_cfg()
         model.confirmed_head = head
         model.set_ctrl(7)
-        model.submit([desc_iotlb(3, 0x9D00 + i, 0, 0, (log2 << 16) | i) for i in range(6)]
+        held = model.seq
+        model.submit([desc_devtlb(model.device(1, 33), 0x9D), desc_wait(0x9D9C, model.status_address(), 1, 0, 1)]
+                     + [desc_iotlb(3, 0x9D00 + i, 0, 0, (log2 << 16) | i) for i in range(6)]
                      + [desc_wait(0x9D9D, model.status_address())])
         model.quiet()
+        model.check(IQ_HEAD, note='the head stands at the last index of the ring, behind a fenced wait')
+        model.complete([held])
+        model.quiet()
         model.check(IQ_HEAD)
+    model.set_root_port(ALL, RP_AUTO, 1)
     model.set_ctrl(6)
     model.config_write(IQ_SIZE, 8)
     model.write_head(0)
@@ -1852,6 +1863,17 @@ def errors(seed):
                  note='overlapping ranges: the lowest port takes the bus')
     model.quiet()
     model.config_write(RP_BUS[1], (1 << 31) | (0x3F << 8) | 0x30)
+    for k, latency in enumerate((150, 260, 330, 410)):
+        s.cmd('MARK', a=0xE80 + k, note='a restart while reads issued before the error are still in flight')
+        s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=latency - 40, c=latency)
+        model.submit([desc_iotlb(1, 0), 0xD | (k << 8)] + [desc_iotlb(2, 0xE800 + 0x100 * k + i) for i in range(70)])
+        s.cmd('RPOLL', a=STATUS, b=IQE, c=IQE, d=20000)
+        s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=20)
+        model.store(model.head, desc_iotlb(3, 0xE8, 0, 0, k))
+        model.ev_ctrl(EV_FAULT, complete=True)
+        model.clear_status(IQE)
+        model.quiet()
+        model.check_core()
     s.cmd('MARK', a=0xE5, note='fetch error')
     first = model.tail
     descs = [desc_iotlb(2, i) for i in range(6)]
@@ -1986,7 +2008,7 @@ def overflow(seed):
         model.submit([desc_devtlb(crowd[i % 5], 0xF600 + i) for i in range(160)]
                      + [desc_wait(0xF600 + port, model.status_address())])
         model.predict(False)
-        model.quiet(note='every allocation that fits is made before any answer')
+        model.settle(note='every allocation that fits is made before any answer')
         for chunk in range(4):
             for k in range(5):
                 seqs = [base + k + 5 * j for j in range(32)]
@@ -2151,6 +2173,16 @@ def timeout(seed):
     model.complete([base + 32], note='answered as soon as it leaves the port')
     model.quiet()
     model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
+    model.sync()
+    s.sb_block(160, lambda: many_entries_time_out(model))
+    s.cmd('END')
+    return s
+
+
+def many_entries_time_out(model):
+    """Timeouts over most of the scoreboard; the requests fit from an empty one of 160 entries."""
+    s = model.s
+    period = 4096
     s.cmd('MARK', a=0x75, note='a hundred entries time out together')
     model.set_root_port(3, RP_ATS_READY, 0)
     quiet_devices = [model.device(2, k) for k in range(99)]
@@ -2226,10 +2258,7 @@ def timeout(seed):
             model.complete(seqs[chunk:chunk + 8])
     model.quiet()
     model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
-    model.sync()
-    s.sb_block(160, lambda: every_entry_times_out(model))
-    s.cmd('END')
-    return s
+    every_entry_times_out(model)
 
 
 def every_entry_times_out(model):

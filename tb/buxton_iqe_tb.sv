@@ -482,7 +482,7 @@ module buxton_iqe_tb;
   endtask
 
   // Barrier: every expectation met and every model idle for a while
-  task automatic quiet(longint limit);
+  task automatic quiet(longint limit, bit activity_only = 0);
     longint start;
     int idle;
     start = cycle;
@@ -490,7 +490,7 @@ module buxton_iqe_tb;
     while (idle < 64) begin
       @(posedge clk);
       #0;
-      if (exp_queues_empty() && !axi_busy && !rp_busy && !slices_busy && !lookup_busy && !lite_busy)
+      if ((activity_only || exp_queues_empty()) && !axi_busy && !rp_busy && !slices_busy && !lookup_busy && !lite_busy)
         idle++;
       else
         idle = 0;
@@ -502,7 +502,9 @@ module buxton_iqe_tb;
         return;
       end
     end
-    purge_may_drop();
+    if (!activity_only)
+      purge_may_drop();
+    trace_note($sformatf("barrier reached after %0d cycles", cycle - start));
   endtask
 
   function automatic void push_request(logic [511:0] w);
@@ -712,7 +714,7 @@ module buxton_iqe_tb;
       OP_END: finished = 1;
       OP_HEADER: if (int'(a) != FORMAT_VERSION) fail($sformatf("case file format %0d, bench reads %0d", a, FORMAT_VERSION));
       OP_WAIT: repeat (int'(a)) @(posedge clk);
-      OP_QUIET: quiet(longint'(a));
+      OP_QUIET: quiet(longint'(a), flags[0]);
       OP_COUNT: begin
         if (flags & 1)
           snapshot = counters;

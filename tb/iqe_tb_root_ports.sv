@@ -468,7 +468,7 @@ module iqe_tb_root_ports
         if (requests[outstanding[p][i]].due > 0)
           busy = 1;
       // A port held stalled by the script keeps its request, and is not waited for
-      if ((ats_presenting[p] && rp_ready_probability[p] > 0) || prs_presenting[p] || prq_inject[p].size() > 0)
+      if ((ats_valid[p] === 1'b1 && rp_ready_probability[p] > 0) || prs_valid[p] === 1'b1 || prq_inject[p].size() > 0)
         busy = 1;
     end
     if (completion_cmds.size() > 0)
