@@ -405,6 +405,8 @@ class Model:
     def power_on(self):
         self.config = {reg: 0 for reg in CONFIG_MASKS}
         self.config[ATS_TIMEOUT] = 16
+        for reg in (IQ_SIZE, PRQ_SIZE, FLT_SIZE):
+            self.config[reg] = 4
         self.caches = [Cache(False), Cache(True)]
         self.port_auto = [True] * 4
         self.silent = set()
@@ -466,6 +468,8 @@ class Model:
         """The register domain's reset returns every register to its reset value."""
         self.config = {reg: 0 for reg in CONFIG_MASKS}
         self.config[ATS_TIMEOUT] = 16
+        for reg in (IQ_SIZE, PRQ_SIZE, FLT_SIZE):
+            self.config[reg] = 4
         self.ctrl = 0
         self.head = 0
         self.confirmed_head = 0
@@ -494,6 +498,8 @@ class Model:
 
     def config_write(self, reg, value):
         self.config[reg] = value & CONFIG_MASKS[reg]
+        if reg in (IQ_SIZE, PRQ_SIZE, FLT_SIZE):
+            self.config[reg] = max(4, self.config[reg])
         self.write(reg, value)
         if reg == ATS_TIMEOUT:
             self.s.cmd('CFG', unit=CFG_ATS_TIMEOUT, a=self.timeout_units())
@@ -514,15 +520,13 @@ class Model:
         return self.config[EV_GROUP[source] + 8]
 
     def register_value(self, reg):
-        if reg == IQ_SIZE:
-            return max(4, self.config[reg] & 0xF)
         if reg == ATS_TIMEOUT:
             return self.timeout_units()
         if reg in CONFIG_MASKS:
             return self.config[reg]
         table = {
             ID: ID_VALUE, CAP: CAP_FIXED, CTRL: self.ctrl,
-            STATUS: self.status | (IQ_STOPPED if self.stopped else 0),
+            STATUS: self.status | (IQ_STOPPED if self.stopped or not (self.ctrl & 1) else 0),
             IQ_HEAD: self.head, IQ_TAIL: self.tail, IQ_ERR: self.iq_err,
             PRQ_HEAD: self.prq_head, PRQ_TAIL: self.prq_tail,
             FLT_HEAD: self.flt_head, FLT_TAIL: self.flt_tail, TO_INFO: self.to_info,
@@ -537,17 +541,8 @@ class Model:
     def check(self, reg, mask=0xFFFFFFFF, note=None):
         if reg == CAP:
             mask &= 0xFFFFFF00
-        if reg == IQ_ERR and (self.iq_err >> 16) == CAUSE_TIMEOUT:
-            # The interface does not say which index a timeout records
-            mask &= 0xFFFF0000
         if reg == TO_INFO:
             mask &= self.to_info_mask
-        if reg == STATUS and not (self.ctrl & 1):
-            # Whether a disabled queue counts as stopped is not specified
-            mask &= ~IQ_STOPPED
-        if reg in (PRQ_SIZE, FLT_SIZE) and (self.config[reg] & 0xF) < 4:
-            # Only IQ_SIZE is specified to read small values as 4
-            mask &= 0xFFFFFFF0
         self.read(reg, self.register_value(reg), mask, note)
 
     def check_core(self, skip=()):
@@ -895,11 +890,10 @@ class Model:
         """The bench has seen ITE and waited long enough for every listed entry to time out."""
         first = True
         aborted_index = None
+        records_error = not (self.status & ERROR_BITS)
         for seq in seqs:
             request = self.requests[seq]
             request.state = 'reserved'
-            if first and not (self.status & ERROR_BITS):
-                self.iq_err = CAUSE_TIMEOUT << 16
             if first and not (self.status & ITE):
                 self.to_info = request.devid | (request.port << 16) | ((request.itag or 0) << 18)
                 self.to_info_mask = 0xFFFFFFFF if request.itag is not None else 0xFF83FFFF
@@ -918,6 +912,8 @@ class Model:
             self.s.cmd('EXP_EXCLUDE', a=seq)
         if aborted_index is not None:
             self.head = aborted_index
+        if records_error:
+            self.iq_err = self.head | (CAUSE_TIMEOUT << 16)
         if self.fence_wait is not None and self.fence_wait not in self.waits:
             self.fence_wait = None
         self.confirmed_head = self.head
@@ -1089,8 +1085,6 @@ def reset_values(model, note='register reset values'):
     model.check(ID)
     model.check(CAP)
     model.check_config()
-    model.read(PRQ_SIZE, 0, mask=0xFFFFFFF0)
-    model.read(FLT_SIZE, 0, mask=0xFFFFFFF0)
     model.check_core()
     for offset in UNUSED_OFFSETS:
         model.read(offset, 0)
@@ -1613,7 +1607,7 @@ def core_reset_probes(model):
     model.write(EV_GROUP[0] + 0xC, 0x0, resp=SLVERR)
     model.read(IQ_TAIL, 0)
     model.read(CTRL, 0)
-    model.read(STATUS, 0)
+    model.read(STATUS, 0, mask=~IQ_STOPPED)
     model.read(EV_GROUP[0] + 0xC, 1)
     model.read(UNMATCHED, 0)
     model.read(DROPPED, 0)
@@ -2348,15 +2342,13 @@ def late_completion(seed):
     model.wait_count(CNT_ATS, 1, timeout=quarantine + 3000)
     s.cmd('WAIT', a=600)
     s.cmd('CPL_SAVED', unit=1, note='stale completion after the quarantine, for an ITag not held')
+    model.unmatched += 1
     s.cmd('WAIT', a=400)
     model.complete([base])
     model.quiet()
-    model.check_core(skip=(UNMATCHED,))
+    model.check_core()
     model.sync()
-    model.quiet()
-    model.check_core(skip=(UNMATCHED,))
-    model.s.cmd('END')
-    return model.s
+    return finish(model)
 
 
 def workload(seed):

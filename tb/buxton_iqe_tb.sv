@@ -440,7 +440,7 @@ module buxton_iqe_tb;
       rst_n = 1;
       core_in_reset = 0;
       core_rise_cycle = cycle;
-      quarantine_end = kind == 1 ? cycle + RESET_LEAVES + quarantine : 0;
+      quarantine_end = kind == 1 ? cycle + ENGINE_LEAVES + quarantine : 0;
     end
     if (kind == 2 || kind == 3) begin
       lite_rst_n = 1;

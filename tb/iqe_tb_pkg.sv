@@ -73,8 +73,9 @@ package iqe_tb_pkg;
   localparam int COUNTERS   = 8;
 
   // Margins in core cycles around the reset inputs
-  localparam int RESET_ACTS = 6;
+  localparam int RESET_ACTS = 4;
   localparam int RESET_LEAVES = 4;
+  localparam int ENGINE_LEAVES = 5;
   localparam int LITE_RESET_ACTS = 3;
 
   // Completion timing: an entry is freed after the edge that registers the
