@@ -144,6 +144,7 @@ module iqe_lookup_port (
   end
 
   // response registers
+  // A cache's answer data is 0 unless it holds the lookup that answers now, so the two are ORed with no select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lk_rsp_valid <= 1'b0;
@@ -156,7 +157,7 @@ module iqe_lookup_port (
       lk_rsp_hit <= lookup_valid[3] && (lookup_select[3] ? pasid_rsp_hit : ctx_rsp_hit);
       if (lookup_valid[3]) begin
         lk_rsp_id <= lookup_id[3];
-        lk_rsp_data <= lookup_select[3] ? pasid_rsp_data : ctx_rsp_data;
+        lk_rsp_data <= ctx_rsp_data | pasid_rsp_data;
         lk_rsp_epoch <= lookup_select[3] ? pasid_rsp_epoch : ctx_rsp_epoch;
       end
     end

@@ -1,7 +1,10 @@
 // PASID cache of 256 sets and four ways, one tag macro and one data macro a way, found by source ID and PASID.
-// A request held in the port's input registers reads its set on the next edge. Tags and data are captured beside
-// the macros on the second edge, compared and selected on the third, and the port registers the answer on the
-// fourth. A fill writes on the fourth edge. Invalidations queue as walks, which start once no request is in flight.
+// A request held in the port's input registers reads its tags on the next edge, and they are compared as they leave
+// the macros. The second edge registers the hit of each way, in one copy for every 4 data bits, and reads the data
+// macros from a set register of the cache's own. The third edge ORs the data of each pair of ways, masked by their
+// own hit copies, into that pair's answer register, and the port registers the OR of the answers on the fourth. A
+// fill writes on the fourth edge from the cache's own registers. Invalidations queue as walks, which start once no
+// request is in flight.
 module iqe_pasid_cache (
   input  logic           clk,
   input  logic           rst_n,
@@ -36,10 +39,11 @@ module iqe_pasid_cache (
 );
 
   // tag word: [0] valid, [16:1] SID, [36:17] PASID, [52:37] DID, the rest 0
-  localparam int TAG_USED = 53;
+  // Each hit register copy masks one group of 4 data bits of its way.
+  localparam int GROUPS = 32;
+  localparam int GROUP_BITS = 4;
 
   logic [7:0]                 request_set;
-  logic [63:0]                request_tag;
 
   logic [7:0]                 epoch;
   logic [7:0]                 epoch_before;
@@ -63,10 +67,9 @@ module iqe_pasid_cache (
   logic [7:0]                 walk_set;
   logic                       walk_read;
   logic                       walk_write;
-  logic                       walk_read_done;
   logic [3:0]                 walk_did_match;
   logic [3:0]                 walk_pasid_match;
-  logic [3:0]                 walk_match;
+  logic [3:0]                 walk_tag_match;
   logic [3:0]                 walk_clear;
   logic                       pipe_empty;
 
@@ -79,30 +82,37 @@ module iqe_pasid_cache (
   logic [3:0][127:0]          data_read_data;
 
   logic                       s1_valid;
+  logic                       s1_lookup;
   logic                       s1_fill;
   logic                       s1_fill_current;
-  logic [35:0]                s1_key;
   logic [7:0]                 s1_epoch;
-  logic                       s2_valid;
-  logic                       s2_fill;
-  logic                       s2_fill_current;
-  logic [35:0]                s2_key;
-  logic [7:0]                 s2_epoch;
-  logic [3:0][TAG_USED-1:0]   capture_tag;
-  logic [3:0][127:0]          capture_data;
-  logic                       s3_valid;
-  logic [3:0]                 s3_write_way;
+  logic [7:0]                 s1_set;
+  logic [35:0]                s1_key;
+  logic [15:0]                s1_did;
+  logic [127:0]               fill_data;
+  logic [3:0]                 tag_hit;
 
+  logic                       s2_valid;
+  logic                       s2_lookup;
+  logic                       s2_fill_write;
+  logic [7:0]                 s2_epoch;
+  logic [3:0][GROUPS-1:0]     hit_copy;
   logic [3:0]                 hit_way;
   logic [3:0]                 invalid_way;
+  logic [3:0]                 walk_match;
+
+  logic                       s3_valid;
+  logic [3:0]                 tag_write_way;
+  logic [3:0]                 data_write_way;
+
   logic [3:0]                 first_invalid;
   logic [3:0]                 victim_way;
   logic [3:0]                 fill_way;
-  logic [127:0]               selected_data;
+  logic [1:0][127:0]          pair_select;
+  logic [1:0][127:0]          pair_data;
   logic [7:0]                 lfsr;
 
   assign request_set = req_pasid[7:0] ^ req_sid[7:0];
-  assign request_tag = {11'd0, req_did, req_pasid, req_sid, 1'b1};
 
   // walk requests
   // The first cycle after an engine reset requests a global walk of its own, so the cache starts empty.
@@ -191,9 +201,7 @@ module iqe_pasid_cache (
       walk_active <= 1'b0;
       walk_step <= '0;
       walk_last <= 1'b0;
-      walk_read_done <= 1'b0;
     end else begin
-      walk_read_done <= walk_read;
       if (walk_start) begin
         walk_active <= 1'b1;
         walk_step <= '0;
@@ -206,30 +214,33 @@ module iqe_pasid_cache (
     end
   end
 
-  // A selective walk takes sets in pairs: read both, then write back both from the capture registers, which
-  // hold each set's tags until its write. 256 pairs of four steps make 512 cycles.
+  // A selective walk takes sets in pairs: read both, then write back both. Each set's tags are compared as they
+  // leave the macros, and the match of each way is held until the set's write. 256 pairs of four steps make 512
+  // cycles.
   assign walk_set = walk_selective ? {walk_step[8:2], walk_step[0]} : walk_step[7:0];
   assign walk_read = walk_active && walk_selective && !walk_step[1];
   assign walk_write = walk_active && (!walk_selective || walk_step[1]);
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      walk_did_match[way] = capture_tag[way][52:37] == walk_did;
-      walk_pasid_match[way] = capture_tag[way][36:17] == walk_pasid;
-      walk_match[way] = capture_tag[way][0] && walk_did_match[way] && (!walk_by_pasid || walk_pasid_match[way]);
+      walk_did_match[way] = tag_read_data[way][52:37] == walk_did;
+      walk_pasid_match[way] = tag_read_data[way][36:17] == walk_pasid;
+      walk_tag_match[way] = tag_read_data[way][0] && walk_did_match[way] && (!walk_by_pasid || walk_pasid_match[way]);
       walk_clear[way] = walk_write && (!walk_selective || walk_match[way]);
     end
   end
 
   // macro controls
+  // The data macros are read one edge after the tags, so that their output is the data capture register and the
+  // hit copies mask it directly. A fill writes its set, tag and data from the stage 1 registers.
   assign tag_address = walk_active ? walk_set : request_set;
-  assign tag_write_data = walk_active ? 64'd0 : request_tag;
+  assign tag_write_data = walk_active ? 64'd0 : {11'd0, s1_did, s1_key, 1'b1};
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      tag_enable[way] = req_valid || s3_write_way[way] || walk_read || walk_clear[way];
-      tag_write[way] = s3_write_way[way] || walk_clear[way];
-      data_enable[way] = (req_valid && !req_fill) || s3_write_way[way];
+      tag_enable[way] = req_valid || tag_write_way[way] || walk_read || walk_clear[way];
+      tag_write[way] = tag_write_way[way] || walk_clear[way];
+      data_enable[way] = s1_lookup || data_write_way[way];
     end
   end
 
@@ -273,95 +284,108 @@ module iqe_pasid_cache (
   iqe_sram_256x128 u_data0 (
     .clk        (clk),
     .enable     (data_enable[0]),
-    .write      (s3_write_way[0]),
-    .address    (request_set),
-    .write_data (req_data),
+    .write      (data_write_way[0]),
+    .address    (s1_set),
+    .write_data (fill_data),
     .read_data  (data_read_data[0])
   );
 
   iqe_sram_256x128 u_data1 (
     .clk        (clk),
     .enable     (data_enable[1]),
-    .write      (s3_write_way[1]),
-    .address    (request_set),
-    .write_data (req_data),
+    .write      (data_write_way[1]),
+    .address    (s1_set),
+    .write_data (fill_data),
     .read_data  (data_read_data[1])
   );
 
   iqe_sram_256x128 u_data2 (
     .clk        (clk),
     .enable     (data_enable[2]),
-    .write      (s3_write_way[2]),
-    .address    (request_set),
-    .write_data (req_data),
+    .write      (data_write_way[2]),
+    .address    (s1_set),
+    .write_data (fill_data),
     .read_data  (data_read_data[2])
   );
 
   iqe_sram_256x128 u_data3 (
     .clk        (clk),
     .enable     (data_enable[3]),
-    .write      (s3_write_way[3]),
-    .address    (request_set),
-    .write_data (req_data),
+    .write      (data_write_way[3]),
+    .address    (s1_set),
+    .write_data (fill_data),
     .read_data  (data_read_data[3])
   );
 
-  // stage 1: key and the epoch at acceptance
+  // stage 1: request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+      s1_lookup <= 1'b0;
       s1_fill <= 1'b0;
       s1_fill_current <= 1'b0;
-      s1_key <= '0;
       s1_epoch <= '0;
     end else begin
       s1_valid <= req_valid;
+      s1_lookup <= req_valid && !req_fill;
       if (req_valid) begin
         s1_fill <= req_fill;
         s1_fill_current <= req_fill && req_epoch == epoch_before;
-        s1_key <= {req_pasid, req_sid};
         s1_epoch <= epoch_before;
       end
     end
   end
 
-  // stage 2: capture beside the macros
+  // The port changes its input registers only when it accepts a request, and a fill holds the port until it has
+  // written, so these registers follow the input registers on every edge and still hold the fill at its write.
+  // Like the answer registers, they carry no reset, since a valid bit or write enable that the reset clears
+  // qualifies every use of them.
+  always_ff @(posedge clk) begin
+    s1_set <= request_set;
+    s1_key <= {req_pasid, req_sid};
+    s1_did <= req_did;
+    fill_data <= req_data;
+  end
+
+  // tag compare on the macros' output
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      tag_hit[way] = tag_read_data[way][0] && tag_read_data[way][36:1] == s1_key;
+    end
+  end
+
+  // stage 2: hits
+  // The hit of each way is registered once for every 4 data bits, so that the fanout of the select is spent in the
+  // compare cycle, and each copy drives only the few gates of its bits wherever the placer puts them.
+  // Only a lookup sets the hit copies, so the answer is 0 unless this cache answers a lookup at the next edge,
+  // which lets the port OR the answers of both caches.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
-      s2_fill <= 1'b0;
-      s2_fill_current <= 1'b0;
-      s2_key <= '0;
+      s2_lookup <= 1'b0;
+      s2_fill_write <= 1'b0;
       s2_epoch <= '0;
-      capture_tag <= '0;
-      capture_data <= '0;
+      hit_copy <= '0;
+      hit_way <= '0;
+      invalid_way <= '0;
+      walk_match <= '0;
     end else begin
       s2_valid <= s1_valid;
+      s2_lookup <= s1_lookup;
+      s2_fill_write <= s1_valid && s1_fill && s1_fill_current;
       if (s1_valid) begin
-        s2_fill <= s1_fill;
-        s2_fill_current <= s1_fill_current;
-        s2_key <= s1_key;
         s2_epoch <= s1_epoch;
       end
       for (int way = 0; way < 4; way++) begin
-        if (s1_valid || walk_read_done) begin
-          capture_tag[way] <= tag_read_data[way][TAG_USED-1:0];
-        end
-        if (s1_valid && !s1_fill) begin
-          capture_data[way] <= data_read_data[way];
-        end
+        hit_copy[way] <= {GROUPS{s1_lookup && tag_hit[way]}};
+        hit_way[way] <= s1_valid && tag_hit[way];
+        invalid_way[way] <= !tag_read_data[way][0];
+        walk_match[way] <= walk_tag_match[way];
       end
     end
   end
 
-  // compare and way select
-  always_comb begin
-    for (int way = 0; way < 4; way++) begin
-      hit_way[way] = capture_tag[way][0] && capture_tag[way][36:1] == s2_key;
-      invalid_way[way] = !capture_tag[way][0];
-    end
-  end
-
+  // fill way
   assign first_invalid[0] = invalid_way[0];
   assign first_invalid[1] = invalid_way[1] && !invalid_way[0];
   assign first_invalid[2] = invalid_way[2] && invalid_way[1:0] == 2'b00;
@@ -369,31 +393,45 @@ module iqe_pasid_cache (
   assign victim_way = 4'b0001 << lfsr[1:0];
   assign fill_way = (hit_way != 4'd0) ? hit_way : ((invalid_way != 4'd0) ? first_invalid : victim_way);
 
+  // way select
+  // Ways 0 and 1, and ways 2 and 3, face each other across one pin channel. Each pair selects its hit way into
+  // its own answer register, and the two answers are ORed on their way to the port.
   always_comb begin
-    selected_data = '0;
+    pair_select = '0;
     for (int way = 0; way < 4; way++) begin
-      selected_data = selected_data | ({128{hit_way[way]}} & capture_data[way]);
+      for (int group = 0; group < GROUPS; group++) begin
+        pair_select[way / 2][group * GROUP_BITS +: GROUP_BITS] |=
+          {GROUP_BITS{hit_copy[way][group]}} & data_read_data[way][group * GROUP_BITS +: GROUP_BITS];
+      end
     end
   end
 
   // stage 3: answer and fill way
+  // The write way is registered once for the tag macros and once for the data macros, which stand at opposite
+  // edges of the block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-      s3_write_way <= '0;
+      tag_write_way <= '0;
+      data_write_way <= '0;
       rsp_hit <= 1'b0;
-      rsp_data <= '0;
       rsp_epoch <= '0;
     end else begin
       s3_valid <= s2_valid;
-      s3_write_way <= {4{s2_valid && s2_fill && s2_fill_current}} & fill_way;
-      rsp_hit <= s2_valid && !s2_fill && hit_way != 4'd0;
-      if (s2_valid && !s2_fill) begin
-        rsp_data <= selected_data;
+      tag_write_way <= {4{s2_fill_write}} & fill_way;
+      data_write_way <= {4{s2_fill_write}} & fill_way;
+      rsp_hit <= s2_lookup && hit_way != 4'd0;
+      if (s2_lookup) begin
         rsp_epoch <= s2_epoch;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    pair_data <= pair_select;
+  end
+
+  assign rsp_data = pair_data[0] | pair_data[1];
 
   // victim choice
   always_ff @(posedge clk) begin

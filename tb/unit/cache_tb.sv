@@ -913,6 +913,52 @@ module cache_tb;
     end
     end_test();
 
+    // Each way of one set holds an entry in which every 4-bit group differs from the same group of the other ways,
+    // so a hit register copy that masks the wrong way shows in the data. Fills follow each other with no gap, so
+    // each write must take its key and data from the cache's own registers while the port already holds the next
+    // request.
+    begin_test("every way and data group, back to back");
+    invalidate(0, 1, '0, '0);
+    invalidate(1, 1, '0, '0);
+    wait_idle();
+    for (int way = 0; way < 4; way++) begin
+      bit [127:0] pattern [2];
+      for (int cache = 0; cache < 2; cache++) begin
+        for (int group = 0; group < 32; group++) begin
+          pattern[cache][group * 4 +: 4] = 4'(group + 4 * way + 8 * cache);
+        end
+      end
+      request(1'b1, 0, {8'h11 + 8'(way), 8'h5a}, '0, 16'h21, model_epoch[0], pattern[0], accepted);
+      request(1'b1, 1, 16'h0077, 20'h00100 * 20'(way + 1), 16'h21, model_epoch[1], pattern[1], accepted);
+    end
+    for (int way = 0; way < 4; way++) begin
+      request(1'b0, 0, {8'h11 + 8'(way), 8'h5a}, '0, '0, '0, '0, accepted);
+      request(1'b0, 1, 16'h0077, 20'h00100 * 20'(way + 1), '0, '0, '0, accepted);
+      request(1'b0, 0, {8'h21 + 8'(way), 8'h5a}, '0, '0, '0, '0, accepted);
+      request(1'b0, 1, 16'h0077, 20'h00100 * 20'(way + 5), '0, '0, '0, accepted);
+    end
+    wait_idle();
+    for (int way = 0; way < 4; way++) begin
+      if (!model[0][8'h5a][way].valid || model[0][8'h5a][way].key[15:8] != 8'h11 + 8'(way)) begin
+        error($sformatf("context way %0d does not hold its entry", way));
+      end
+      if (!model[1][8'h77][way].valid || model[1][8'h77][way].key[35:16] != 20'h00100 * 20'(way + 1)) begin
+        error($sformatf("PASID way %0d does not hold its entry", way));
+      end
+    end
+    // A lookup answers with the data it read even when a fill of its key follows it at once.
+    request(1'b0, 0, 16'h115a, '0, '0, '0, '0, accepted);
+    first = accepted;
+    request(1'b1, 0, 16'h115a, '0, 16'h21, model_epoch[0], 128'h0f0f, accepted);
+    request(1'b0, 1, 16'h0077, 20'h00100, '0, '0, '0, accepted);
+    request(1'b1, 1, 16'h0077, 20'h00100, 16'h21, model_epoch[1], 128'hf0f0, accepted);
+    request(1'b0, 0, 16'h115a, '0, '0, '0, '0, accepted);
+    wait_idle();
+    if (rsp_data_at[first][3:0] != 4'h0 || !rsp_hit_at[accepted] || rsp_data_at[accepted] != 128'h0f0f) begin
+      error("lookup around a fill of its key");
+    end
+    end_test();
+
     begin_test("lookup and fill of one key in flight");
     fork
       begin
