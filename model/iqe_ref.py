@@ -409,6 +409,7 @@ class Model:
             self.config[reg] = 4
         self.caches = [Cache(False), Cache(True)]
         self.port_auto = [True] * 4
+        self.bus_first = [0x10, 0x30, 0x50, 0x70]
         self.silent = set()
         self.core_clear()
 
@@ -566,15 +567,16 @@ class Model:
 
     # Setup
 
-    def setup(self, iq_log2=8, prq_log2=6, flt_log2=6, timeout=16, enable=True):
+    def setup(self, iq_log2=8, prq_log2=6, flt_log2=6, timeout=16, enable=True, buses=(0x10, 0x30, 0x50, 0x70)):
         s = self.s
         s.cmd('MARK', a=0x5E7, note='setup')
         self.config_write(IQ_BASE_LO, 0x0010_0000)
         self.config_write(IQ_BASE_HI, 0x1)
         self.config_write(IQ_SIZE, iq_log2)
         self.config_write(ATS_TIMEOUT, timeout)
+        self.bus_first = list(buses)
         for port in range(4):
-            first = 0x10 + port * 0x20
+            first = buses[port]
             self.config_write(RP_BUS[port], (1 << 31) | ((first + 0xF) << 8) | first)
         self.config_write(PRQ_BASE_LO, 0x0040_0000)
         self.config_write(PRQ_BASE_HI, 0x2)
@@ -606,10 +608,9 @@ class Model:
                 return port
         return None
 
-    @staticmethod
-    def device(port, number):
-        """Device number (0 to 255) on a port of the standard bus ranges, with every ID bit in use."""
-        return ((0x10 + port * 0x20 + (number % 16)) << 8) | ((number * 0x9D + 1) & 0xFF)
+    def device(self, port, number):
+        """Device number (0 to 255) on a port, in the first 16 buses of its range, with every devfn bit in use."""
+        return ((self.bus_first[port] + (number % 16)) << 8) | ((number * 0x9D + 1) & 0xFF)
 
     def set_root_port(self, port, key, value):
         if key == RP_AUTO:
@@ -1031,11 +1032,11 @@ class Model:
 
     # Barriers
 
-    def settle(self, timeout=400000, note=None):
+    def settle(self, timeout=100000, note=None):
         """Barrier on activity alone: the ports idle for a while, whatever is still expected."""
         self.s.cmd('QUIET', flags=1, a=timeout, note=note)
 
-    def quiet(self, timeout=400000, note=None):
+    def quiet(self, timeout=100000, note=None):
         """Barrier: every expectation met and the ports idle. Walks behind a written status are done."""
         self.s.cmd('QUIET', a=timeout, note=note)
         self.confirmed_head = self.head
@@ -1313,6 +1314,28 @@ def caches_directed(model):
                 model.fill(which, key[0], 0x300 + way, rng.getrandbits(128), pasid=key[1])
     for which, key in keys:
         model.lookup(which, key[0], pasid=key[1], expect=1)
+    s.cmd('MARK', a=0xCAF, note='selective walks reach every way of a set')
+    model.submit([desc_cc(1, 0), desc_pc(1, 0)])
+    model.sync()
+    for which, gran in ((0, 3), (0, 2), (1, 3), (1, 2)):
+        keys = []
+        for way in range(4):
+            if which == 0:
+                keys.append(((((0x60 + 4 * gran + way) << 8) | (0x58 + gran)), 0))
+            else:
+                keys.append((((0x80 + way) << 8), (way << 12) | (0x100 * gran) | 0x5C))
+        dids = [0x40 + way if gran == 2 else 0x40 for way in range(4)]
+        for key, did in zip(keys, dids):
+            model.fill(which, key[0], did, rng.getrandbits(128), pasid=key[1])
+        for way in range(4):
+            if which == 0:
+                desc = desc_cc(gran, dids[way], keys[way][0])
+            else:
+                desc = desc_pc(gran, dids[way], keys[way][1])
+            model.submit([desc])
+            model.sync()
+            for key in keys:
+                model.lookup(which, key[0], pasid=key[1])
 
 
 def records_directed(model):
@@ -1420,6 +1443,19 @@ def queue_control(model):
     model.set_ctrl(7)
 
 
+def slow_slices(model):
+    """Each wait slot waits for each slice as the last to acknowledge."""
+    s = model.s
+    s.cmd('MARK', a=0x5105, note='every wait slot waits for each slice in turn')
+    for slow in range(8):
+        for source in range(8):
+            s.cmd('SLICE_CFG', unit=source, a=SL_ACK_DELAY, b=((300 << 16) | 280) if source == slow else ((3 << 16) | 1))
+        for _ in range(4):
+            model.submit([desc_iotlb(2, 0x5100 + slow), desc_wait(0x5100 + slow, model.status_address())])
+            model.quiet()
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(8 << 16) | 1)
+
+
 def directed(seed):
     _, model = start('directed', seed)
     reset_values(model)
@@ -1427,6 +1463,7 @@ def directed(seed):
     model.setup()
     devices = [model.device(p, 2) for p in range(4)]
     queue_control(model)
+    slow_slices(model)
     all_kinds(model, devices)
     manual_itags(model, devices)
     caches_directed(model)
@@ -1494,7 +1531,9 @@ def answer_all(model):
 def random_traffic(seed):
     s, model = start('random', seed)
     rng = model.rng
-    model.setup(iq_log2=rng.choice([6, 7, 8, 9]), prq_log2=6, flt_log2=6)
+    windows = rng.sample([0x00, 0x20, 0x40, 0x60, 0x80, 0xA0, 0xC0, 0xE0], 4)
+    model.setup(iq_log2=rng.choice([6, 7, 8, 9]), prq_log2=6, flt_log2=6,
+                buses=[w + rng.choice([0, 0x10]) for w in windows])
     s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=rng.randint(8, 60))
     s.cmd('AXI_CFG', a=AXI_ARREADY, b=rng.randint(80, 256))
     s.cmd('AXI_CFG', a=AXI_RVALID, b=rng.randint(120, 256))
@@ -1507,7 +1546,9 @@ def random_traffic(seed):
         model.set_root_port(port, RP_ATS_READY, rng.randint(64, 256))
         s.cmd('PRS_CFG', unit=port, a=rng.randint(64, 256))
     s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=rng.randint(100, 256))
-    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(rng.randint(10, 80) << 16) | 1)
+    for slice_index in range(8):
+        slow = rng.choice([10, 40, 80, 300])
+        s.cmd('SLICE_CFG', unit=slice_index, a=SL_ACK_DELAY, b=(slow << 16) | rng.randint(1, 8))
     devices = [model.device(p, n) for p in range(4) for n in (1, 2, 9, 17)]
     dids = [0x8000 | k for k in range(6)]
     model.lookup(0, 0x0001, learn=True)
@@ -1620,7 +1661,7 @@ def core_reset_probes(model):
 def core_reset(seed):
     s, model = start('core_reset', seed)
     rng = model.rng
-    model.setup(timeout=1)
+    model.setup(timeout=1, prq_log2=7, flt_log2=8)
     devices = [model.device(p, n) for p in range(4) for n in (1, 2)]
     model.lookup(0, 0x0A0B, learn=True, expect=0)
     model.lookup(1, 0x0A0B, pasid=5, learn=True, expect=0)
@@ -1662,6 +1703,20 @@ def core_reset(seed):
         model.fault(i, 0x99, 0x55, i)
     model.sync()
     model.check_core()
+    s.cmd('MARK', a=0xC1B, note='record buffers filled after a core reset')
+    model.write_prq_head(model.prq_tail)
+    model.write_flt_head(model.flt_tail)
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=0)
+    for i in range(70):
+        model.page_request(i % 4, devices[(2 * i) % 8], 0xC100 + i, i, pasid=i, pasid_en=i % 2)
+    for i in range(140):
+        model.fault(i % 8, 0xC1 + i, 0xC200 + i, i % 256, pasid=i, pasid_en=(i >> 3) % 2)
+    s.cmd('WAIT', a=800)
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=200)
+    model.quiet()
+    model.check_core()
+    for source in range(3):
+        model.ev_ctrl(source, complete=True)
     for k, delay in enumerate((20, 47, 71, 95)):
         s.cmd('MARK', a=0xC2 + k, note='a core reset during a burst of fetches, %d cycles in' % delay)
         s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=40, c=90)
@@ -1745,7 +1800,28 @@ def lite_reset(seed):
         model.page_request(i, devices[2 * i], 0x300 + i, 0x30 + i)
         model.fault(i + 4, 0x4444, 0x300 + i, 0x12)
     model.sync()
-    return finish(model)
+    model.quiet()
+    model.check_core()
+    s.cmd('MARK', a=0x1E5, note='records buffered at a register-domain reset are dropped; the one being written is not')
+    model.write_prq_head(model.prq_tail)
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=0)
+    model.page_request(0, devices[0], 0x1E50, 0x150)
+    model.may_drop = True
+    model.page_request(0, devices[0], 0x1E51, 0x151, note='written or dropped: the interface does not say')
+    model.may_drop = False
+    for i in range(2, 8):
+        s.cmd('PRQ', unit=0, a=devices[0] | (1 << 17), b=0x1E50 + i, c=0, d=0x150 + i)
+    s.cmd('WAIT', a=200)
+    s.cmd('RESET_ASSERT', unit=RESET_LITE)
+    s.cmd('WAIT', a=40)
+    s.cmd('RESET_RELEASE', unit=RESET_LITE)
+    s.cmd('LITE_SYNC')
+    s.cmd('WAIT', a=60)
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=256)
+    s.cmd('WAIT', a=400)
+    model.quiet()
+    s.cmd('END')
+    return s
 
 
 def joint_reset(seed):
@@ -1994,9 +2070,11 @@ def overflow(seed):
     model.complete([base + 1])
     model.quiet()
     model.check_core()
-    for port in range(4):
-        s.cmd('MARK', a=0x0F60 + port, note='a full scoreboard, every entry on port %d' % port)
-        crowd = [model.device(port, 90 + k) for k in range(5)]
+    for port, complement in [(p, c) for p in range(4) for c in (0, 0xFFFF)]:
+        crowd = [devid ^ complement for devid in (0x0001, 0xFFFE, 0x55AA, 0xAA55, 0x0FF0)]
+        s.cmd('MARK', a=0x0F60 + port, note='a full scoreboard, every entry on port %d, all buses' % port)
+        for other in range(4):
+            model.config_write(RP_BUS[other], (1 << 31) | 0xFF00 if other == port else 0)
         base = model.seq
         model.predict(True)
         model.submit([desc_devtlb(crowd[i % 5], 0xF600 + i) for i in range(160)]
@@ -2008,6 +2086,9 @@ def overflow(seed):
                 seqs = [base + k + 5 * j for j in range(32)]
                 model.complete(seqs[chunk * 8:chunk * 8 + 8])
         model.quiet()
+    for port in range(4):
+        first = model.bus_first[port]
+        model.config_write(RP_BUS[port], (1 << 31) | ((first + 0xF) << 8) | first)
     s.cmd('MARK', a=0x0F8, note='counters saturate')
     model.set_ctrl(1)
     for port in range(4):
@@ -2167,6 +2248,29 @@ def timeout(seed):
     model.complete([base + 32], note='answered as soon as it leaves the port')
     model.quiet()
     model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
+    model.sync()
+    s.cmd('MARK', a=0x79, note='a timeout aborts the slot holding the entry and those behind it, wherever the slots start')
+    for source in range(8):
+        s.cmd('SLICE_CFG', unit=source, a=SL_ACK_DELAY, b=((10000 << 16) | 10000) if source == 0 else ((4 << 16) | 1))
+    for k in range(4):
+        stuck = model.device(1, 60 + k)
+        model.set_silent(stuck)
+        model.submit([desc_wait(0, 0, 0, 0, 0)] * k + [desc_iotlb(1, 0), desc_wait(0x79A0 + k, model.status_address())])
+        base = model.seq
+        model.submit([desc_devtlb(stuck, 0x7900 + k), desc_wait(0x79B0 + k, model.status_address()),
+                      desc_wait(0x79C0 + k, model.status_address())])
+        s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+        s.cmd('WAIT', a=50)
+        model.timeout([base])
+        model.check_core()
+        model.quiet(note='the wait ahead of the timed-out entry retires once the slow slice answers')
+        model.ev_ctrl(EV_FAULT, complete=True)
+        model.clear_status(ITE)
+        model.quiet()
+        model.complete([base], note='a late completion releases the entry at once')
+        model.quiet()
+        model.check_core()
+    s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(8 << 16) | 1)
     model.sync()
     s.sb_block(160, lambda: many_entries_time_out(model))
     s.cmd('END')

@@ -233,7 +233,8 @@ module iqe_tb_axi_memory
       return;
     end
     void'(status_queue.pop_front());
-    trace_note($sformatf("status %h to %h", value, address));
+    trace_note($sformatf("status %h to %h (device-TLB %0d, IOTLB %0d acknowledged up to %0d)", value, address,
+                         expected.devtlb_before, expected.iotlb_before, iotlb_acked_upto));
     if (expected.may_drop && status_truncated)
       fail($sformatf("status write to %h after an earlier wait's was lost", address));
     if (!expected.may_drop)
