@@ -30,7 +30,9 @@ foreach macro $macros {
 # Barred cells
 # The platform's small-drive cells and scan flops stay out. DFFHQx4 has no scan twin, so only
 # DFFHQN flops are mapped, which scan insertion swaps for SDFH. Clock gates come from the RTL.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+# The full-adder cell is slow at this corner and its carry chains cross the unit when placed,
+# so adders are built from plain gates.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* FAx1* HAxp5*}
 
 # Sources
 set files {}
