@@ -71,4 +71,4 @@ proc read_slow_libraries {} {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
 }
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* FAx1* HAxp5*}
