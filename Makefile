@@ -111,7 +111,7 @@ signoff: all
 # now placement, and equivalence takes the last netlist of that flow.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 8
-CI_STEPS := bench mutants synthesis layout early equivalence floorplan
+CI_STEPS := bench mutants synthesis layout pending early equivalence floorplan
 CI_STEP = $(PYTHON) scripts/ci_step.py $(CI_DIR)
 
 ci:
@@ -122,6 +122,7 @@ ci:
 	@$(CI_STEP) mutants --signoff -- signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/ci_mutants -j $(CI_JOBS)
 	@$(CI_STEP) synthesis -- $(MAKE) --no-print-directory synth
 	@$(CI_STEP) layout --report $(PD)/6_place.rpt -- $(MAKE) --no-print-directory place
+	@$(CI_STEP) pending -- $(PYTHON) scripts/check_pending.py $(PD)/6_place.rpt signoff/pending
 	@$(CI_STEP) early --signoff -- signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early -j $(CI_JOBS)
 	@$(CI_STEP) equivalence -- $(MAKE) --no-print-directory equiv
 	@$(CI_STEP) floorplan -- $(MAKE) --no-print-directory check-floorplan

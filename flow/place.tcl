@@ -93,6 +93,7 @@ puts $report "placement_density_overflow $density_overflow"
 report_checks -path_delay max -group_path_count 5 > $results_dir/6_place_paths.rpt
 report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $results_dir/6_place_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results_dir/6_place_electrical.rpt
+puts $report "max_slew_violations [sta::max_slew_violation_count]"
 
 # Congestion
 # A global route of the placed cells gives the overflow to expect; its guides are not kept.
@@ -102,4 +103,14 @@ regexp {Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_l
   resource demand usage overflow_h overflow_v overflow
 puts $report "route_usage_pct $usage"
 puts $report "route_overflow $overflow"
+
+# Timing on the global route
+# Long nets go to the upper layers there, so this is nearer to the routed block than the
+# placement estimate. Clocks are still ideal.
+estimate_parasitics -global_routing
+puts $report [format "grt_worst_slack_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "grt_total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
+puts $report "grt_max_slew_violations [sta::max_slew_violation_count]"
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $results_dir/6_grt_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} > $results_dir/6_grt_paths.rpt
 close $report
