@@ -106,19 +106,30 @@ Caches
 Each cache has 256 sets of four ways, one tag macro and one data macro a way.
 The valid bit sits in the tag word, so a global invalidation writes every set
 once (256 cycles), and a selective one reads and writes each set (at most 512).
-A lookup answers on the fourth edge after acceptance, against a limit of five:
+A lookup answers on the fourth edge after acceptance, against a limit of five.
+Every wide select is driven by a register next to its loads, because the data
+macros of one cache spread over about 85 um of the south row:
 
-===== ==================================================================
+===== ======================================================================
 edge  what happens
-===== ==================================================================
-1     the accepted request, registered at the west edge, reads the macros
-2     tag and data are captured in registers beside the macros
-3     tags are compared and the way is selected
-4     the west-edge response registers are loaded
-===== ==================================================================
+===== ======================================================================
+0     the west-edge port registers take the request
+1     the tag macros read the set; the cache's own set, key and fill
+      registers copy the port registers
+1-2   the tags are compared as they leave the macros
+2     each way's hit is registered, one copy for every 4 data bits, next to
+      that way's data macro; the data macros read the set
+2-3   each data macro's output is masked by its own hit copies and ORed with
+      the other way of its facing pair
+3     one answer register for each pair of ways takes the result
+4     the port ORs the pair answers of both caches into its response
+      register; a fill writes the tag and data macros from the cache's own
+      registers
+===== ======================================================================
 
-Only the selected data, the hit and the epoch of each cache run west to the
-port, about 140 nets a cache.
+Only the pair answers, the hit and the epoch of each cache run west to the
+port. A fill holds the port for four cycles, so a lookup accepted after it
+reads the written set.
 
 Clocks, resets and modes
 ------------------------
@@ -142,8 +153,11 @@ Each reset input passes through a synchronizer of two flops with asynchronous
 assertion, followed by two ordinary flops on the domain's clock. Only the
 output of the ordinary flops drives synchronous resets, clock-gate enables and
 the start of the AXI drain, so no register sees the asynchronous edge.
-``test_mode`` bypasses the synchronizers. Every other register has a synchronous
-reset, so every register can be a scan flop. Clock gates are enabled while their
+``test_mode`` bypasses the synchronizers. Control registers have a synchronous
+reset. Wide data registers whose every use is qualified by a valid bit or a
+write enable that is reset (cache keys and answers, payload staging, the wait
+slots' pending vectors) have none. No register outside the synchronizers has an
+asynchronous reset, so every register can be a scan flop. Clock gates are enabled while their
 domain is in reset, so gated registers see the reset.
 
 A joint reset holds the divider for its first 8 core cycles and then lets it
