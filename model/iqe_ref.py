@@ -1294,7 +1294,7 @@ def caches_directed(model):
     for i in range(300):
         model.lookup(0, 0x3000 + i, ident=i % 16, expect=0, walks_ahead=1, background=True)
     model.complete([held])
-    s.cmd('LK_READY_FALLS', a=60)
+    s.cmd('LK_READY_FALLS', a=60, b=256)
     model.set_root_port(ALL, RP_AUTO, 1)
     model.sync()
     for i in range(16):

@@ -943,6 +943,16 @@ module buxton_iqe_tb;
             break;
           end
         end
+        // A global walk writes every set once, so the port stays closed at least that long
+        trace_note("lk_req_ready fell for a walk");
+        start = cycle;
+        while (cycle < start + longint'(b)) begin
+          @(posedge clk);
+          if (lk_req_ready === 1'b1) begin
+            fail($sformatf("lk_req_ready rose %0d cycles into a walk of %0d sets", cycle - start, b));
+            break;
+          end
+        end
       end
       OP_RESET: begin
         reset_assert(unit);
