@@ -430,13 +430,16 @@ that arrives before the port has accepted the request it answers. A late
 completion that releases a reserved entry counts as matched. Completions
 dropped during the quarantine after a core reset are not counted.
 
-An entry that has not completed after its timeout period times out. The period
-runs from allocation, and the entry times out between ATS_TIMEOUT x 4,096 and
-(ATS_TIMEOUT + 1) x 4,096 cycles later, with the value of ATS_TIMEOUT at its
-allocation. The report follows the lapse by up to 16 cycles, and timeouts are
-reported one at a time. Each root port's issue queue holds 16 entry numbers,
-and decode also waits while the queue of the device's port is full. A
-timeout:
+An entry that has not completed after its timeout period times out. Periods
+are counted in ticks of a free-running 4,096-cycle prescaler, from the first
+tick after the event that starts them, and a period is ATS_TIMEOUT + 1 ticks
+(ATS_TIMEOUT at the start of the period). The age of an entry starts at its
+allocation and starts again when the root port accepts its request, so a sent
+request times out one period after it left, and one that was never sent one
+period after allocation. The report follows the lapse by up to 16 cycles, and
+timeouts are reported one at a time. Each root port's issue queue holds 16
+entry numbers, and decode also waits while the queue of the device's port is
+full. A timeout:
 
 * sets STATUS.ITE and, for the first timeout since ITE was last clear,
   TO_INFO and TO_ADDR, and IQ_ERR if no error is recorded there (its index is
@@ -450,12 +453,20 @@ timeout:
 * discards the entry's ATS request if it has not been sent.
 
 The timed-out entry then stays reserved with its ITag for that device until its
-late completion arrives or a second period passes. The second period starts at
-the timeout, or when a request that was already on the port is accepted, and
-the entry is not released while its number is still queued for the port. A
-reserved entry is never part of a later wait's pending set, and its release
-completes no wait. Software restarts the queue by writing IQ_HEAD if it wishes
-and clearing ITE, and must resubmit the invalidation that timed out.
+late completion arrives, or until its age reaches 2 x ATS_TIMEOUT + 1 ticks,
+counted from the acceptance of its request if it was sent (also where the port
+takes it after the timeout) and from its allocation if it was not. The entry is
+never released while its number is still queued for the port. A reserved entry
+is never part of a later wait's pending set, and its release completes no wait.
+Software restarts the queue by writing IQ_HEAD if it wishes and clearing ITE, and
+must resubmit the invalidation that timed out.
+
+These rules rest on two properties of the system. A device answers an
+invalidation within two timeout periods of the root port accepting it, or never.
+A root port presents exactly one completion for each request, so a device's
+completion that comes in several messages is merged there. A second copy of a
+completion is counted as unmatched only while no newer invalidation of that
+device holds the ITag; after that it would clear the newer one.
 
 Caches
 ~~~~~~
