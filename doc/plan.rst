@@ -261,3 +261,40 @@ straps over each macro. The core clock runs on an M6 spine in the band between
 the macro rows and on M7 branches to the leaf buffers, with the divider at the
 spine's root. The targets are 60 ps of skew and insertion delays of 380 ps on
 clk and 450 ps on clk_lite.
+
+Protocol models
+---------------
+
+Two Murphi models under ``model/`` check the device-TLB, wait and cache
+protocol before and beside the RTL: one of the messages and one of the
+allocation pipeline, cycle by cycle, at the smallest size at which requests
+collide. ``make model`` runs them outside CI, together with one run for each
+rule with that rule taken out, each of which must find its counterexample. The
+models' own notes give the state counts and what each model leaves out. Each
+counterexample is a case of the bench.
+
+The models settled these points, which the interface specification states:
+
+* A device answers within two timeout periods of the root port accepting the
+  request, or never, and a root port presents one completion for each request.
+  A duplicated completion that arrives after its ITag was reused would clear
+  the newer invalidation, so the root port merges a device's messages.
+* An entry's age starts again when its request is accepted. A timeout fires
+  one period after that (or after allocation for a request never sent), and a
+  reserved entry is released two periods plus a tick after the same point.
+  Counting the second period from the timeout, or a first period from
+  allocation for a sent request, let a late completion clear a reused ITag.
+* An entry is never free while its number is in an issue queue.
+* The quarantine lasts at least two periods from the engine's release, at the
+  timeout value set before the reset.
+* A request that fails in allocation stage two builds its ITag vector again
+  from the live entries before it retries, or it could wait forever for ITags
+  that have come free.
+* Stage one adds the entry that stage two allocates in the same cycle when the
+  devices are equal. No other bypass is needed.
+* A wait that takes its slot in the cycle in which a completion clears an entry
+  loads that entry's bit as clear.
+* The cache epoch is compared when a fill is accepted, survives a core reset
+  and advances for the walk after every reset. With 8 bits and walks of at least
+  256 cycles, a slice must present or drop a fill within about 65,000 cycles of
+  its miss.
