@@ -62,8 +62,11 @@ module iqe_ats_issue #(
   logic [7:0]   mem_address;
   logic [63:0]  mem_write_lo;
   logic [63:0]  mem_write_hi;
+  // The zero bits of the payload are not read back.
+  // verilator lint_off UNUSEDSIGNAL
   logic [63:0]  mem_read_lo;
   logic [63:0]  mem_read_hi;
+  // verilator lint_on UNUSEDSIGNAL
 
   // Port arbitration
   logic [3:0]   ready_to_read;

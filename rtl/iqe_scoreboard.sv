@@ -1,10 +1,11 @@
 // Device-TLB scoreboard. Device-TLB invalidations and waits pass in order through a
-// two-stage allocation pipeline: stage one ORs the ITags that the device holds, stage two
-// takes the lowest free entry whose ITag (entry mod 32) is free, or hands a wait to the
-// wait slots with the current pending vector. Completions are registered at the edge, one
-// copy per group of 32 entries, and clear matching entries in the next cycle. An entry past
-// its timeout is reported, then stays reserved with its ITag until a late completion or a
-// second period, and until its number has left the issue queue.
+// two-stage allocation pipeline: stage one ORs the ITags that the device holds, and stage
+// two takes the lowest free entry whose ITag (entry mod 32) is free, writing it a cycle
+// later, or hands a wait to the wait slots with the current pending vector. Completions are
+// registered at the edge and copied once per group of 32 entries, and clear matching
+// entries in the cycle after the copy. An entry past its timeout is reported, then stays
+// reserved with its ITag until a late completion or a second period, and until its number
+// has left the issue queue.
 module iqe_scoreboard #(
   parameter int SB_ENTRIES = 128
 ) (
@@ -92,6 +93,7 @@ module iqe_scoreboard #(
 );
 
   localparam int GROUPS = (SB_ENTRIES + 31) / 32;
+  localparam int QUARTERS = (SB_ENTRIES + 15) / 16;
   localparam int BODY_BITS = 97;
 
   // Body fields of an invalidation
@@ -111,6 +113,7 @@ module iqe_scoreboard #(
     TIMEOUT_IDLE,
     TIMEOUT_TAKE,
     TIMEOUT_CHECK,
+    TIMEOUT_CONFIRM,
     TIMEOUT_READ,
     TIMEOUT_ABORT,
     TIMEOUT_REPORT,
@@ -144,8 +147,13 @@ module iqe_scoreboard #(
   logic [SB_ENTRIES-1:0] candidate;
   logic [SB_ENTRIES-1:0] alloc_grant;
   logic [SB_ENTRIES-1:0] write_entry;
+  logic                  write_any;
+  logic [15:0]           write_devid;
+  logic [1:0]            write_port;
+  logic [31:0]           write_itag;
   logic [SB_ENTRIES-1:0] reload;
   logic [SB_ENTRIES-1:0] expired;
+  logic [SB_ENTRIES-1:0] expired_q;
   logic [SB_ENTRIES-1:0] expired_grant;
   logic [SB_ENTRIES-1:0] take_q;
   logic                  candidate_any;
@@ -174,7 +182,6 @@ module iqe_scoreboard #(
   logic [31:0]           in_use_q;
   logic [31:0]           in_use;
   logic                  bypass_q;
-  logic [31:0]           last_itag_q;
   logic [31:0]           alloc_itag;
   logic [15:0]           compare_devid;
   logic [1:0]            s2_port;
@@ -196,7 +203,10 @@ module iqe_scoreboard #(
   logic [6:0]            deadline_base_q;
   logic [6:0]            tick_count_next;
 
-  // Completion input registers, one copy per group of 32 entries
+  // Completion input registers, then one copy per group of 32 entries
+  logic [3:0]            cpl_edge_valid_q;
+  logic [63:0]           cpl_edge_cid_q;
+  logic [127:0]          cpl_edge_itags_q;
   logic [3:0]            cpl_valid_q [GROUPS];
   logic [63:0]           cpl_cid_q [GROUPS];
   logic [127:0]          cpl_itags_q;
@@ -214,6 +224,8 @@ module iqe_scoreboard #(
   timeout_state_t        timeout_state;
   logic                  take_now;
   logic                  take_confirmed;
+  logic [QUARTERS-1:0]   take_held_q;
+  logic [16*QUARTERS-1:0] take_held;
   logic                  report;
   logic                  pipe_wait_any;
   logic [14:0]           pipe_wait_index;
@@ -349,8 +361,9 @@ module iqe_scoreboard #(
   // refresh its vector, since completions may have freed ITags since it was built.
   assign compare_devid = refresh ? s2_devid : s1_devid;
 
+  // The entry being written is not yet valid, so its ITag is added by device.
   always_comb begin
-    in_use_now = '0;
+    in_use_now = (write_any & (write_devid == compare_devid)) ? write_itag : '0;
     for (int i = 0; i < SB_ENTRIES; i++) begin
       in_use_now[i % 32] = in_use_now[i % 32] | device_match[i];
     end
@@ -366,7 +379,6 @@ module iqe_scoreboard #(
     if (!rst_n) begin
       s2_fresh <= 1'b0;
       refresh <= 1'b0;
-      last_itag_q <= '0;
     end else begin
       if (s1_advance | refresh) begin
         s2_fresh <= 1'b1;
@@ -374,16 +386,15 @@ module iqe_scoreboard #(
         s2_fresh <= 1'b0;
       end
       refresh <= s2_inval & ~fire & ~refresh;
-      last_itag_q <= fire ? alloc_itag : '0;
     end
   end
 
   // Stage two: lowest free entry with a free ITag
   // The allocation at the edge that loaded this request is not in in_use_q, so it is added here.
-  assign in_use = in_use_q | (bypass_q ? last_itag_q : '0);
+  assign in_use = in_use_q | ((bypass_q & write_any) ? write_itag : '0);
 
   for (genvar i = 0; i < SB_ENTRIES; i++) begin : g_candidate
-    assign candidate[i] = ~entry_valid[i] & ~entry_reserved[i] & ~in_use[i % 32];
+    assign candidate[i] = ~entry_valid[i] & ~entry_reserved[i] & ~write_entry[i] & ~in_use[i % 32];
   end
 
   iqe_first_set #(
@@ -401,8 +412,27 @@ module iqe_scoreboard #(
     end
   end
 
-  // A grant during an attempt is exactly the allocation, since the grant is empty without a candidate.
-  assign write_entry = alloc_grant & {SB_ENTRIES{attempt}};
+  // Entry write
+  // The grant is registered and written in the next cycle, so that the pick and the entries'
+  // update do not share a cycle across the scoreboard. A grant during an attempt is exactly
+  // the allocation, since the grant is empty without a candidate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_entry <= '0;
+      write_any <= 1'b0;
+    end else begin
+      write_entry <= alloc_grant & {SB_ENTRIES{attempt}};
+      write_any <= fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      write_devid <= s2_devid;
+      write_port <= s2_port;
+      write_itag <= alloc_itag;
+    end
+  end
 
   // Request to the issue unit
   always_ff @(posedge clk) begin
@@ -435,7 +465,7 @@ module iqe_scoreboard #(
 
   // Wait to its slot
   assign wait_load = wait_fire;
-  assign wait_load_pending = entry_valid;
+  assign wait_load_pending = entry_valid | write_entry;
   assign wait_load_index = s2_index;
   assign wait_load_event = s2_body[BODY_EVENT];
   assign wait_load_status_write = s2_body[BODY_STATUS_WRITE];
@@ -463,23 +493,29 @@ module iqe_scoreboard #(
   end
 
   // Completion input registers
+  // The port registers stay at the east edge, and the group copies a cycle later sit with
+  // their entries, so that neither the input budget nor the match carries the wire across.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      cpl_edge_valid_q <= '0;
       for (int g = 0; g < GROUPS; g++) begin
         cpl_valid_q[g] <= '0;
       end
     end else begin
+      cpl_edge_valid_q <= rp_cpl_valid & {4{~quarantine}};
       for (int g = 0; g < GROUPS; g++) begin
-        cpl_valid_q[g] <= rp_cpl_valid & {4{~quarantine}};
+        cpl_valid_q[g] <= cpl_edge_valid_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    cpl_edge_cid_q <= rp_cpl_cid;
+    cpl_edge_itags_q <= rp_cpl_itags;
     for (int g = 0; g < GROUPS; g++) begin
-      cpl_cid_q[g] <= rp_cpl_cid;
+      cpl_cid_q[g] <= cpl_edge_cid_q;
     end
-    cpl_itags_q <= rp_cpl_itags;
+    cpl_itags_q <= cpl_edge_itags_q;
   end
 
   // Issue unit's sent and skipped entries
@@ -529,8 +565,8 @@ module iqe_scoreboard #(
     );
 
     always_ff @(posedge fields_clk) begin
-      devid <= s2_devid;
-      port <= s2_port;
+      devid <= write_devid;
+      port <= write_port;
     end
 
     always_ff @(posedge deadline_clk) begin
@@ -611,17 +647,36 @@ module iqe_scoreboard #(
   end
 
   // Timeouts, one at a time
+  // The pick works from a registered copy of the expired entries. An entry that completes
+  // meanwhile is no longer valid when it is taken, so the take leaves it alone.
   assign expired = entry_valid & entry_lapsed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expired_q <= '0;
+    end else begin
+      expired_q <= expired;
+    end
+  end
 
   iqe_first_set #(
     .WIDTH (SB_ENTRIES)
   ) u_expired_pick (
-    .request (expired),
+    .request (expired_q),
     .grant   (expired_grant),
     .any     (expired_any)
   );
 
-  assign take_confirmed = |(take_q & entry_reserved);
+  // Whether the taken entry became reserved is gathered in groups of 16 over one cycle.
+  assign take_held = (16*QUARTERS)'(take_q & entry_reserved);
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUARTERS; q++) begin
+      take_held_q[q] <= |take_held[q*16 +: 16];
+    end
+  end
+
+  assign take_confirmed = |take_held_q;
   assign take_entry = entry_number(take_q);
   assign report = (timeout_state == TIMEOUT_ABORT) & abort_done;
   assign drop_waits = report | decode_flush;
@@ -648,6 +703,9 @@ module iqe_scoreboard #(
           timeout_state <= TIMEOUT_CHECK;
         end
         TIMEOUT_CHECK: begin
+          timeout_state <= TIMEOUT_CONFIRM;
+        end
+        TIMEOUT_CONFIRM: begin
           // A completion in the take cycle wins, and the entry is not reported
           if (take_confirmed) begin
             payload_read_valid <= 1'b1;

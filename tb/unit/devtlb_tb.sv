@@ -636,6 +636,7 @@ module devtlb_tb;
     for (int round = 0; round < 6; round++) begin
       int sent = count_requests(base, 16'h0600);
       complete(0, 16'h0600, 32'h1 << (round % 2));
+      idle(1);
       inval(16'h0600, 2'd0, 52'h6100 + 52'(round));
       wait_desc(15'd51 + 15'(round), 1'b1, 1'b0, 1'b0, 32'h0000_0051 + 32'(round));
       idle(1);
