@@ -67,7 +67,7 @@ EV_FAULT, EV_PRQ, EV_COMPLETION = 0, 1, 2
 
 # Bench commands; tb/buxton_iqe_tb.sv decodes the same numbers
 OP = dict(
-    END=0x00, WAIT=0x01, QUIET=0x02, COUNT=0x03, MARK=0x04, CFG=0x05, HEADER=0x06, IF_SB=0x07, PREDICT=0x08,
+    END=0x00, WAIT=0x01, QUIET=0x02, COUNT=0x03, MARK=0x04, CFG=0x05, HEADER=0x06, IF_SB=0x07, PREDICT=0x08, TIMESTAMP=0x09,
     RW=0x10, RR=0x11, RPOLL=0x12, RW_ASYNC=0x13, LITE_SYNC=0x14, PROBE_WRITE=0x15,
     MEMW=0x20, AXI_CFG=0x22, AXI_ERR=0x23,
     EXP_ATS=0x30, EXP_IOTLB=0x31, EXP_PRS=0x32, EXP_STATUS=0x33, EXP_PRQREC=0x34,
@@ -79,7 +79,7 @@ OP = dict(
     RESET=0x60, RESET_ASSERT=0x61, RESET_RELEASE=0x62,
     MEASURE=0x70,
 )
-FORMAT_VERSION = 5
+FORMAT_VERSION = 6
 
 # COUNT counters
 CNT_ATS, CNT_PRQREC = 0, 3
@@ -1811,6 +1811,12 @@ def lite_reset(seed):
     model.may_drop = False
     for i in range(2, 8):
         s.cmd('PRQ', unit=0, a=devices[0] | (1 << 17), b=0x1E50 + i, c=0, d=0x150 + i)
+    model.write_flt_head(model.flt_tail)
+    model.may_drop = True
+    model.fault(3, 0x1E60, 0x1E60, 0x60, note='written or dropped: the interface does not say')
+    model.may_drop = False
+    for i in range(1, 8):
+        s.cmd('FLT', unit=3, a=(0x1E60 + i) | (0x60 << 24), b=0x1E60 + i, c=0)
     s.cmd('WAIT', a=200)
     s.cmd('RESET_ASSERT', unit=RESET_LITE)
     s.cmd('WAIT', a=40)
@@ -2572,7 +2578,51 @@ def protocol(seed):
     model.complete([base + 1])
     model.quiet()
     model.check_core()
+    late_answer(model, 1, 0x9D5, accept_before_timeout=False)
+    late_answer(model, 2, 0x9D6, accept_before_timeout=True)
     return finish(model)
+
+
+def late_answer(model, units, mark, accept_before_timeout):
+    """A request taken by its port late is answered two periods after it left, with a new request between.
+
+    The device may answer up to two periods after the port takes a request, so
+    the entry must stay reserved until then, whether the port took it after the
+    timeout or just before it.
+    """
+    s = model.s
+    period = units * 4096
+    s.cmd('MARK', a=mark, note='answered two periods after a late acceptance, ATS_TIMEOUT %d' % units)
+    model.config_write(ATS_TIMEOUT, units)
+    device = model.device(3, 20 + units)
+    model.set_root_port(3, RP_ATS_READY, 0)
+    old = model.seq
+    model.submit([desc_devtlb(device, mark)])
+    if accept_before_timeout:
+        s.cmd('WAIT', a=period - 300)
+        model.set_root_port(3, RP_ATS_READY, 256)
+        s.cmd('TIMESTAMP', note='the port takes the request')
+        s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    else:
+        s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+        s.cmd('WAIT', a=50)
+        model.set_root_port(3, RP_ATS_READY, 256)
+        s.cmd('TIMESTAMP', note='the port takes the request')
+    model.timeout([old])
+    model.check_core()
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(ITE)
+    s.cmd('WAIT', flags=1, a=2 * period - 400)
+    new = model.seq
+    model.submit([desc_devtlb(device, mark + 1), desc_wait(mark, model.status_address())],
+                 note='the reserved entry keeps its ITag from the new request')
+    s.cmd('WAIT', flags=1, a=2 * period)
+    model.complete([old], note='the late answer, two periods after the port took the request')
+    s.cmd('WAIT', a=500)
+    model.complete([new])
+    model.quiet()
+    model.check_core()
+    model.config_write(ATS_TIMEOUT, 1)
 
 
 SCENARIOS = {

@@ -453,6 +453,7 @@ module buxton_iqe_tb;
 
   // Register accesses through the AXI4-Lite master
   int lite_issued = 0;
+  longint timestamp = 0;
   int completion_issued = 0;
 
   task automatic lite_access(int kind, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, int resp,
@@ -713,7 +714,14 @@ module buxton_iqe_tb;
     case (op)
       OP_END: finished = 1;
       OP_HEADER: if (int'(a) != FORMAT_VERSION) fail($sformatf("case file format %0d, bench reads %0d", a, FORMAT_VERSION));
-      OP_WAIT: repeat (int'(a)) @(posedge clk);
+      OP_WAIT: begin
+        if (flags[0])
+          while (cycle < timestamp + longint'(a))
+            @(posedge clk);
+        else
+          repeat (int'(a)) @(posedge clk);
+      end
+      OP_TIMESTAMP: timestamp = cycle;
       OP_QUIET: quiet(longint'(a), flags[0]);
       OP_COUNT: begin
         if (flags & 1)

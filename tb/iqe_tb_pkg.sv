@@ -2,7 +2,7 @@
 package iqe_tb_pkg;
 
   // Commands of the case files, as model/iqe_ref.py writes them
-  localparam int FORMAT_VERSION = 5;
+  localparam int FORMAT_VERSION = 6;
 
   localparam byte OP_END          = 8'h00;
   localparam byte OP_WAIT         = 8'h01;
@@ -13,6 +13,7 @@ package iqe_tb_pkg;
   localparam byte OP_HEADER       = 8'h06;
   localparam byte OP_IF_SB        = 8'h07;
   localparam byte OP_PREDICT      = 8'h08;
+  localparam byte OP_TIMESTAMP    = 8'h09;
   localparam byte OP_RW           = 8'h10;
   localparam byte OP_RR           = 8'h11;
   localparam byte OP_RPOLL        = 8'h12;
