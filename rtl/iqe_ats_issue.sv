@@ -110,7 +110,8 @@ module iqe_ats_issue #(
   for (genvar p = 0; p < 4; p++) begin : g_queue
     assign push[p] = issue_push_valid & (issue_push_port == 2'(p));
     assign pop[p] = issue_take & (pick_port == 2'(p));
-    assign issue_space[p] = count[p] < 5'(DEPTH - 1);
+    // Two allocations can be on their way to the queue when this is seen.
+    assign issue_space[p] = count[p] < 5'(DEPTH - 2);
     assign ready_to_read[p] = (count[p] != 5'd0) & ~rp_ats_valid[p] & ~in_flight[p] & ~quarantine;
 
     always_ff @(posedge clk) begin

@@ -2,7 +2,7 @@
 // two-stage allocation pipeline: stage one ORs the ITags that the device holds, and stage
 // two takes the lowest free entry whose ITag (entry mod 32) is free, writing it a cycle
 // later, or hands a wait to the wait slots with the current pending vector. Completions are
-// registered at the edge and copied once per group of 32 entries, and clear matching
+// registered at the edge and copied once per block of 16 entries, and clear matching
 // entries in the cycle after the copy. An entry past its timeout is reported, then stays
 // reserved with its ITag until a late completion or a second period, and until its number
 // has left the issue queue.
@@ -92,8 +92,7 @@ module iqe_scoreboard #(
   input  logic [14:0]           abort_slot_index
 );
 
-  localparam int GROUPS = (SB_ENTRIES + 31) / 32;
-  localparam int QUARTERS = (SB_ENTRIES + 15) / 16;
+  localparam int BLOCKS = (SB_ENTRIES + 15) / 16;
   localparam int BODY_BITS = 97;
 
   // Body fields of an invalidation
@@ -109,8 +108,9 @@ module iqe_scoreboard #(
   localparam int BODY_STATUS_WRITE = 95;
   localparam int BODY_EVENT = 96;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     TIMEOUT_IDLE,
+    TIMEOUT_SELECT,
     TIMEOUT_TAKE,
     TIMEOUT_CHECK,
     TIMEOUT_CONFIRM,
@@ -129,6 +129,17 @@ module iqe_scoreboard #(
       end
     end
     return number;
+  endfunction
+
+  function automatic logic [3:0] lowest_index(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int b = 15; b >= 0; b--) begin
+      if (bits[b]) begin
+        index = 4'(b);
+      end
+    end
+    return index;
   endfunction
 
   // Entry state
@@ -151,10 +162,13 @@ module iqe_scoreboard #(
   logic [15:0]           write_devid;
   logic [1:0]            write_port;
   logic [31:0]           write_itag;
+  logic [BODY_BITS-1:0]  write_body;
   logic [SB_ENTRIES-1:0] reload;
-  logic [SB_ENTRIES-1:0] expired;
-  logic [SB_ENTRIES-1:0] expired_q;
-  logic [SB_ENTRIES-1:0] expired_grant;
+  logic [16*BLOCKS-1:0] expired;
+  logic [BLOCKS-1:0]     expired_block_q;
+  logic [3:0]            expired_low_q [BLOCKS];
+  logic [7:0]            expired_number;
+  logic [7:0]            take_number_q;
   logic [SB_ENTRIES-1:0] take_q;
   logic                  candidate_any;
   logic                  expired_any;
@@ -184,6 +198,10 @@ module iqe_scoreboard #(
   logic                  bypass_q;
   logic [31:0]           alloc_itag;
   logic [15:0]           compare_devid;
+  logic [15:0]           s1_devid_copy [BLOCKS];
+  logic [15:0]           s2_devid_copy [BLOCKS];
+  logic [BLOCKS-1:0]   refresh_copy;
+  logic [15:0]           block_devid [BLOCKS];
   logic [1:0]            s2_port;
   logic                  s2_inval;
   logic                  accept;
@@ -203,15 +221,18 @@ module iqe_scoreboard #(
   logic [6:0]            deadline_base_q;
   logic [6:0]            tick_count_next;
 
-  // Completion input registers, then one copy per group of 32 entries
+  // Completion input registers, then one copy per block of 16 entries
   logic [3:0]            cpl_edge_valid_q;
   logic [63:0]           cpl_edge_cid_q;
   logic [127:0]          cpl_edge_itags_q;
-  logic [3:0]            cpl_valid_q [GROUPS];
-  logic [63:0]           cpl_cid_q [GROUPS];
-  logic [127:0]          cpl_itags_q;
+  logic [3:0]            cpl_valid_q [BLOCKS];
+  logic [63:0]           cpl_cid_q [BLOCKS];
+  logic [63:0]           cpl_itags_q [BLOCKS];
   logic [3:0]            cpl_seen_q;
+  logic [3:0]            cpl_checked_q;
   logic [3:0]            cpl_miss_q;
+  logic [16*BLOCKS-1:0]  port_hits [4];
+  logic [3:0]            block_port_hit_q [BLOCKS];
   logic [3:0]            port_hit;
   logic [2:0]            miss_count;
   logic [16:0]           unmatched_sum;
@@ -224,8 +245,8 @@ module iqe_scoreboard #(
   timeout_state_t        timeout_state;
   logic                  take_now;
   logic                  take_confirmed;
-  logic [QUARTERS-1:0]   take_held_q;
-  logic [16*QUARTERS-1:0] take_held;
+  logic [BLOCKS-1:0]   take_held_q;
+  logic [16*BLOCKS-1:0] take_held;
   logic                  report;
   logic                  pipe_wait_any;
   logic [14:0]           pipe_wait_index;
@@ -341,11 +362,17 @@ module iqe_scoreboard #(
       s1_index <= skid_index;
       s1_devid <= skid_devid;
       s1_body <= skid_body;
+      for (int q = 0; q < BLOCKS; q++) begin
+        s1_devid_copy[q] <= skid_devid;
+      end
     end else begin
       s1_wait <= alloc_wait;
       s1_index <= alloc_index;
       s1_devid <= alloc_devid;
       s1_body <= alloc_body;
+      for (int q = 0; q < BLOCKS; q++) begin
+        s1_devid_copy[q] <= alloc_devid;
+      end
     end
   end
 
@@ -354,12 +381,20 @@ module iqe_scoreboard #(
     s2_index <= s1_index;
     s2_devid <= s1_devid;
     s2_body <= s1_body;
+    for (int q = 0; q < BLOCKS; q++) begin
+      s2_devid_copy[q] <= s1_devid;
+    end
   end
 
   // Stage one: ITags in use by the device
   // A stage-two request that failed to allocate takes the comparators for one cycle to
-  // refresh its vector, since completions may have freed ITags since it was built.
+  // refresh its vector, since completions may have freed ITags since it was built. Each
+  // block of 16 entries compares against its own copy of the device registers.
   assign compare_devid = refresh ? s2_devid : s1_devid;
+
+  for (genvar q = 0; q < BLOCKS; q++) begin : g_compare
+    assign block_devid[q] = refresh_copy[q] ? s2_devid_copy[q] : s1_devid_copy[q];
+  end
 
   // The entry being written is not yet valid, so its ITag is added by device.
   always_comb begin
@@ -379,6 +414,7 @@ module iqe_scoreboard #(
     if (!rst_n) begin
       s2_fresh <= 1'b0;
       refresh <= 1'b0;
+      refresh_copy <= '0;
     end else begin
       if (s1_advance | refresh) begin
         s2_fresh <= 1'b1;
@@ -386,6 +422,7 @@ module iqe_scoreboard #(
         s2_fresh <= 1'b0;
       end
       refresh <= s2_inval & ~fire & ~refresh;
+      refresh_copy <= {BLOCKS{s2_inval & ~fire & ~refresh}};
     end
   end
 
@@ -426,20 +463,30 @@ module iqe_scoreboard #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      write_devid <= s2_devid;
-      write_port <= s2_port;
-      write_itag <= alloc_itag;
-    end
+  logic write_clk;
+
+  iqe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_devid <= s2_devid;
+    write_port <= s2_port;
+    write_itag <= alloc_itag;
+    write_body <= s2_body;
   end
 
   // Request to the issue unit
+  // The request leaves from the entry write, so its number is encoded from the registered
+  // grant. The issue unit keeps room for the two allocations that this puts in flight.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_push_valid <= 1'b0;
     end else begin
-      issue_push_valid <= fire;
+      issue_push_valid <= write_any;
     end
   end
 
@@ -447,20 +494,20 @@ module iqe_scoreboard #(
 
   iqe_clock_gate u_push_gate (
     .clk         (clk),
-    .enable      (fire),
+    .enable      (write_any),
     .test_enable (test_enable),
     .gated_clk   (push_clk)
   );
 
   always_ff @(posedge push_clk) begin
-    issue_push_entry <= entry_number(alloc_grant);
-    issue_push_port <= s2_port;
-    issue_push_devid <= s2_devid;
-    issue_push_addr <= s2_body[51:0];
-    issue_push_size <= s2_body[BODY_SIZE];
-    issue_push_pasid <= s2_body[BODY_PASID +: 20];
-    issue_push_pasid_en <= s2_body[BODY_PASID_EN];
-    issue_push_global <= s2_body[BODY_GLOBAL];
+    issue_push_entry <= entry_number(write_entry);
+    issue_push_port <= write_port;
+    issue_push_devid <= write_devid;
+    issue_push_addr <= write_body[51:0];
+    issue_push_size <= write_body[BODY_SIZE];
+    issue_push_pasid <= write_body[BODY_PASID +: 20];
+    issue_push_pasid_en <= write_body[BODY_PASID_EN];
+    issue_push_global <= write_body[BODY_GLOBAL];
   end
 
   // Wait to its slot
@@ -493,18 +540,18 @@ module iqe_scoreboard #(
   end
 
   // Completion input registers
-  // The port registers stay at the east edge, and the group copies a cycle later sit with
+  // The port registers stay at the east edge, and the block copies a cycle later sit with
   // their entries, so that neither the input budget nor the match carries the wire across.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_edge_valid_q <= '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        cpl_valid_q[g] <= '0;
+      for (int b = 0; b < BLOCKS; b++) begin
+        cpl_valid_q[b] <= '0;
       end
     end else begin
       cpl_edge_valid_q <= rp_cpl_valid & {4{~quarantine}};
-      for (int g = 0; g < GROUPS; g++) begin
-        cpl_valid_q[g] <= cpl_edge_valid_q;
+      for (int b = 0; b < BLOCKS; b++) begin
+        cpl_valid_q[b] <= cpl_edge_valid_q;
       end
     end
   end
@@ -512,10 +559,12 @@ module iqe_scoreboard #(
   always_ff @(posedge clk) begin
     cpl_edge_cid_q <= rp_cpl_cid;
     cpl_edge_itags_q <= rp_cpl_itags;
-    for (int g = 0; g < GROUPS; g++) begin
-      cpl_cid_q[g] <= cpl_edge_cid_q;
+    for (int b = 0; b < BLOCKS; b++) begin
+      cpl_cid_q[b] <= cpl_edge_cid_q;
+      for (int p = 0; p < 4; p++) begin
+        cpl_itags_q[b][p*16 +: 16] <= cpl_edge_itags_q[p*32 + (b % 2) * 16 +: 16];
+      end
     end
-    cpl_itags_q <= cpl_edge_itags_q;
   end
 
   // Issue unit's sent and skipped entries
@@ -533,7 +582,7 @@ module iqe_scoreboard #(
   assign take_now = timeout_state == TIMEOUT_TAKE;
 
   for (genvar i = 0; i < SB_ENTRIES; i++) begin : g_entry
-    localparam int GROUP = i / 32;
+    localparam int BLOCK = i / 16;
     localparam int ITAG = i % 32;
 
     logic [15:0] devid;
@@ -548,6 +597,7 @@ module iqe_scoreboard #(
     logic        restart;
     logic        release_entry;
     logic        lapse;
+    logic        due_q;
 
     // Device, port and deadline, each loaded rarely behind its own clock gate
     iqe_clock_gate u_fields_gate (
@@ -577,23 +627,31 @@ module iqe_scoreboard #(
       assign entry_on_port[p][i] = port == 2'(p);
     end
 
-    assign device_match[i] = (entry_valid[i] | entry_reserved[i]) & (devid == compare_devid);
+    assign device_match[i] = (entry_valid[i] | entry_reserved[i]) & (devid == block_devid[BLOCK]);
 
     // Match: only entries whose request has left the issue unit can complete
-    assign cid = cpl_cid_q[GROUP][port*16 +: 16];
-    assign cpl_valid = cpl_valid_q[GROUP][port];
-    assign itag_set = cpl_itags_q[port*32 + ITAG];
+    assign cid = cpl_cid_q[BLOCK][port*16 +: 16];
+    assign cpl_valid = cpl_valid_q[BLOCK][port];
+    assign itag_set = cpl_itags_q[BLOCK][port*16 + ITAG % 16];
     assign hit[i] = cpl_valid & itag_set & (cid == devid)
                   & (entry_valid[i] | entry_reserved[i]) & ~entry_queued[i];
 
     // A late completion in the cycle of a release puts the release off by one cycle. The free
     // pulse is the registered match of an entry that is not reserved, so a reserved entry must
     // still be reserved in the cycle after its own match.
-    assign take = take_now & take_q[i];
+    // Only the entry that expired is taken: one that completed since the pick and was
+    // allocated again is valid but not lapsed.
+    assign take = take_now & take_q[i] & entry_valid[i] & entry_lapsed[i];
     assign restart = entry_reserved[i] & sent_hit[i];
     assign release_entry = entry_reserved[i] & ~entry_queued[i] & entry_lapsed[i] & ~hit[i];
     assign reload[i] = write_entry[i] | take | restart;
-    assign lapse = timeout_tick & (deadline == tick_count_plus1_q) & (entry_valid[i] | entry_reserved[i]);
+    // The deadline is compared a cycle ahead of the tick, and a reload clears the result, so
+    // the tick never sees a deadline that is being replaced.
+    always_ff @(posedge clk) begin
+      due_q <= ~reload[i] & (deadline == tick_count_plus1_q);
+    end
+
+    assign lapse = timeout_tick & due_q & (entry_valid[i] | entry_reserved[i]);
 
     assign valid_next[i] = (entry_valid[i] & ~hit[i] & ~take) | write_entry[i];
     assign reserved_next[i] = (entry_reserved[i] & ~release_entry) | (take & entry_valid[i] & ~hit[i]);
@@ -620,8 +678,24 @@ module iqe_scoreboard #(
   // Free pulses and unmatched completions
   assign entry_free = hit_q & ~entry_reserved;
 
-  for (genvar p = 0; p < 4; p++) begin : g_port_hit
-    assign port_hit[p] = |(hit_q & entry_on_port[p]);
+  // Matches are gathered by port in blocks of 16 entries over one cycle, then counted.
+  for (genvar p = 0; p < 4; p++) begin : g_port_hits
+    assign port_hits[p] = (16*BLOCKS)'(hit_q & entry_on_port[p]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BLOCKS; b++) begin
+      for (int p = 0; p < 4; p++) begin
+        block_port_hit_q[b][p] <= |port_hits[p][b*16 +: 16];
+      end
+    end
+  end
+
+  always_comb begin
+    port_hit = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      port_hit = port_hit | block_port_hit_q[b];
+    end
   end
 
   assign miss_count = {2'b00, cpl_miss_q[0]} + {2'b00, cpl_miss_q[1]} + {2'b00, cpl_miss_q[2]} + {2'b00, cpl_miss_q[3]};
@@ -630,10 +704,12 @@ module iqe_scoreboard #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_seen_q <= '0;
+      cpl_checked_q <= '0;
       cpl_miss_q <= '0;
     end else begin
       cpl_seen_q <= cpl_valid_q[0];
-      cpl_miss_q <= cpl_seen_q & ~port_hit;
+      cpl_checked_q <= cpl_seen_q;
+      cpl_miss_q <= cpl_checked_q & ~port_hit;
     end
   end
 
@@ -647,37 +723,50 @@ module iqe_scoreboard #(
   end
 
   // Timeouts, one at a time
-  // The pick works from a registered copy of the expired entries. An entry that completes
-  // meanwhile is no longer valid when it is taken, so the take leaves it alone.
-  assign expired = entry_valid & entry_lapsed;
+  // The pick takes two cycles: each block of 16 entries registers whether it holds an
+  // expired entry and the lowest one, and the first such block is chosen in the next cycle.
+  // An entry that completes meanwhile is no longer valid when it is taken, so the take
+  // leaves it alone.
+  assign expired = (16*BLOCKS)'(entry_valid & entry_lapsed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      expired_q <= '0;
+      expired_block_q <= '0;
     end else begin
-      expired_q <= expired;
+      for (int q = 0; q < BLOCKS; q++) begin
+        expired_block_q[q] <= |expired[q*16 +: 16];
+      end
     end
   end
 
-  iqe_first_set #(
-    .WIDTH (SB_ENTRIES)
-  ) u_expired_pick (
-    .request (expired_q),
-    .grant   (expired_grant),
-    .any     (expired_any)
-  );
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < BLOCKS; q++) begin
+      expired_low_q[q] <= lowest_index(expired[q*16 +: 16]);
+    end
+  end
 
-  // Whether the taken entry became reserved is gathered in groups of 16 over one cycle.
-  assign take_held = (16*QUARTERS)'(take_q & entry_reserved);
+  always_comb begin
+    expired_number = '0;
+    for (int q = BLOCKS - 1; q >= 0; q--) begin
+      if (expired_block_q[q]) begin
+        expired_number = 8'(q * 16) | {4'd0, expired_low_q[q]};
+      end
+    end
+  end
+
+  assign expired_any = |expired_block_q;
+
+  // Whether the taken entry became reserved is gathered in blocks of 16 over one cycle.
+  assign take_held = (16*BLOCKS)'(take_q & entry_reserved);
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < QUARTERS; q++) begin
+    for (int q = 0; q < BLOCKS; q++) begin
       take_held_q[q] <= |take_held[q*16 +: 16];
     end
   end
 
   assign take_confirmed = |take_held_q;
-  assign take_entry = entry_number(take_q);
+  assign take_entry = take_number_q;
   assign report = (timeout_state == TIMEOUT_ABORT) & abort_done;
   assign drop_waits = report | decode_flush;
   assign abort_entry = take_q;
@@ -696,8 +785,11 @@ module iqe_scoreboard #(
       case (timeout_state)
         TIMEOUT_IDLE: begin
           if (expired_any) begin
-            timeout_state <= TIMEOUT_TAKE;
+            timeout_state <= TIMEOUT_SELECT;
           end
+        end
+        TIMEOUT_SELECT: begin
+          timeout_state <= TIMEOUT_TAKE;
         end
         TIMEOUT_TAKE: begin
           timeout_state <= TIMEOUT_CHECK;
@@ -749,7 +841,23 @@ module iqe_scoreboard #(
   );
 
   always_ff @(posedge take_clk) begin
-    take_q <= expired_grant;
+    take_number_q <= expired_number;
+  end
+
+  // The number is decoded for the entries in the select cycle.
+  logic select_clk;
+
+  iqe_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (timeout_state == TIMEOUT_SELECT),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    for (int i = 0; i < SB_ENTRIES; i++) begin
+      take_q[i] <= take_number_q == 8'(i);
+    end
   end
 
   always_ff @(posedge clk) begin

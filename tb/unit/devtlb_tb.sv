@@ -678,17 +678,17 @@ module devtlb_tb;
 
     // a second copy, a stranger and two at once
     complete(2, 16'h0700, 32'h7);
-    idle(4);
+    idle(5);
     check(st_unmatched == 16'd1, "duplicate counts as unmatched");
     complete(1, 16'h0777, 32'h1);
-    idle(4);
+    idle(5);
     check(st_unmatched == 16'd2, "unknown completer counts as unmatched");
     rp_cpl_valid = 4'b1001;
     rp_cpl_cid = {16'h0801, 32'd0, 16'h0800};
     rp_cpl_itags = {32'h1, 64'd0, 32'h1};
     @(negedge clk);
     rp_cpl_valid = '0;
-    idle(4);
+    idle(5);
     check(st_unmatched == 16'd4, "two unmatched in one cycle");
 
     // a completion on another port leaves the entry
@@ -697,10 +697,10 @@ module devtlb_tb;
     wait_requests(base, 16'h0900, 1);
     idle(2);
     complete(0, 16'h0900, 32'h1);
-    idle(4);
+    idle(5);
     check(st_unmatched == 16'd5 && u_scoreboard.entry_valid[0], "completion on another port is unmatched");
     complete(1, 16'h0900, 32'h1);
-    idle(4);
+    idle(5);
     check(st_unmatched == 16'd5 && !u_scoreboard.entry_valid[0], "completion on its own port matches");
 
     // a completion for a request not yet sent is unmatched
@@ -709,13 +709,13 @@ module devtlb_tb;
     idle(8);
     check(rp_ats_valid[3], "request held at the stalled port");
     complete(3, 16'h0A00, 32'h1);
-    idle(4);
+    idle(5);
     check(st_unmatched == 16'd6 && u_scoreboard.entry_valid[0], "completion before the request is unmatched");
     rp_ats_ready[3] = 1'b1;
     idle(1);
     rp_ats_ready[3] = 1'b0;
     complete(3, 16'h0A00, 32'h1);
-    idle(4);
+    idle(5);
     check(st_unmatched == 16'd6 && !u_scoreboard.entry_valid[0], "completion right after the request matches");
     rp_ats_ready[3] = 1'b1;
 
@@ -905,7 +905,7 @@ module devtlb_tb;
     check(status_writes.size() == 1, "wait before the invalidation retires");
     check(count_requests(base, 16'h0F00) == 0 && allocations.size() == 0, "no allocation in quarantine");
     complete(0, 16'h0F00, 32'h1);
-    idle(4);
+    idle(5);
     check(st_unmatched == 16'd0, "completion in quarantine dropped uncounted");
     quarantine = 1'b0;
     idle(1);
@@ -1101,7 +1101,7 @@ module devtlb_tb;
     idle(2);
     wait_requests(base, 16'h0D00, 2);
     complete(1, 16'h0D77, 32'h1);
-    idle(4);
+    idle(5);
     check(st_unmatched == 16'd1 && u_wait.busy != '0, "unmatched completion and a waiting slot before the reset");
     valid_before = u_scoreboard.entry_valid;
     lite_reset_core_n = 1'b0;
@@ -1111,7 +1111,7 @@ module devtlb_tb;
       kept &= st_unmatched == 16'd0 && u_scoreboard.entry_valid == valid_before && u_wait.busy != '0;
     end
     complete(1, 16'h0D77, 32'h1);
-    idle(4);
+    idle(5);
     kept &= st_unmatched == 16'd0;
     lite_reset_core_n = 1'b1;
     check(kept, "UNMATCHED held at 0, entries and wait slot kept during the reset");
@@ -1120,7 +1120,7 @@ module devtlb_tb;
     check(u_scoreboard.entry_valid == '0 && status_writes.size() == 1 && status_writes[0].data == 32'h90 && events == 1,
           "wait decoded before the reset retires after it");
     complete(1, 16'h0D77, 32'h1);
-    idle(4);
+    idle(5);
     check(st_unmatched == 16'd1, "UNMATCHED counts again after the reset");
   endtask
 
