@@ -1,7 +1,8 @@
 // Memory write arbiter and the AW, W and B channels of the AXI4 master.
 // Writers are taken in fixed priority (wait status, event messages, fault
 // records, page request records) into the AW and W output registers, which are
-// loaded together once both are free and each held until its own handshake.
+// loaded together once both are free and each held until its own handshake. The
+// wait status enters through a register of its own, since the wait slots sit far away.
 // One write ID returns responses in order, so an in-order list of writers sends
 // each B response back to the writer that made it. The channel logic is cleared
 // by the joint reset alone, so that a core reset lets started handshakes and
@@ -96,6 +97,12 @@ module iqe_axi_wr (
   logic         idle_q;
   logic         wre_q;
 
+  logic         status_held_q;
+  logic [63:0]  status_addr_q;
+  logic [2:0]   status_size_q;
+  logic [31:0]  status_data_q;
+  logic         status_clk;
+
   logic         any_valid;
   logic         load;
   logic         take_status;
@@ -110,16 +117,43 @@ module iqe_axi_wr (
   logic         pop;
   logic         data_clk;
 
+  // status input register
+  // Its ready comes from registers alone, so the handshake does not cross the block in one
+  // cycle. An engine reset drops a status write that has not been loaded, as it does one
+  // that is still being presented.
+  assign status_wr_ready = engine_rst_n & ~status_held_q;
+
+  always_ff @(posedge clk) begin
+    if (!engine_rst_n) begin
+      status_held_q <= 1'b0;
+    end else if (status_wr_valid & ~status_held_q) begin
+      status_held_q <= 1'b1;
+    end else if (load & take_status) begin
+      status_held_q <= 1'b0;
+    end
+  end
+
+  iqe_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_wr_valid & status_wr_ready),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status_addr_q <= status_wr_addr;
+    status_size_q <= status_wr_size;
+    status_data_q <= status_wr_data;
+  end
+
   // fixed-priority choice
-  assign any_valid = status_wr_valid | event_wr_valid | fault_wr_valid | prq_wr_valid;
+  assign any_valid = status_held_q | event_wr_valid | fault_wr_valid | prq_wr_valid;
   assign load = engine_rst_n & ~awvalid_q & ~wvalid_q & (outstanding_q != 5'(DEPTH)) & any_valid;
 
-  assign take_status = status_wr_valid;
-  assign take_event = ~status_wr_valid & event_wr_valid;
-  assign take_fault = ~status_wr_valid & ~event_wr_valid & fault_wr_valid;
-  assign take_prq = ~status_wr_valid & ~event_wr_valid & ~fault_wr_valid;
-
-  assign status_wr_ready = load & take_status;
+  assign take_status = status_held_q;
+  assign take_event = ~status_held_q & event_wr_valid;
+  assign take_fault = ~status_held_q & ~event_wr_valid & fault_wr_valid;
+  assign take_prq = ~status_held_q & ~event_wr_valid & ~fault_wr_valid;
   assign event_wr_ready = load & take_event;
   assign fault_wr_ready = load & take_fault;
   assign prq_wr_ready = load & take_prq;
@@ -132,9 +166,9 @@ module iqe_axi_wr (
     data = prq_wr_data;
     if (take_status) begin
       writer = STATUS;
-      addr = status_wr_addr;
-      size = status_wr_size;
-      data = {8{status_wr_data}};
+      addr = status_addr_q;
+      size = status_size_q;
+      data = {8{status_data_q}};
     end else if (take_event) begin
       writer = EVENT;
       addr = event_wr_addr;

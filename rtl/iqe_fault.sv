@@ -74,6 +74,8 @@ module iqe_fault (
   logic [7:0]        credit_q;
   logic              drop_return_q;
   logic              read_return_q;
+  logic [7:0]        discard_q;
+  logic [7:0]        credit_return_q;
 
   logic              select_valid_q;
   logic [2:0]        select_slice_q;
@@ -196,16 +198,20 @@ module iqe_fault (
   end
 
   // A credit is a free record slot. The arbiter takes one for each fault and
-  // gets it back, a cycle late, when the fault is dropped or its record read.
+  // gets it back, two cycles late, when the fault is dropped or its record read.
+  // The returns are registered beside the macros and again beside the arbiter,
+  // so that the counter sits with the intake and only registers cross the die.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rr_mask_q <= '1;
       credit_q <= 8'(SLOTS);
+      credit_return_q <= '0;
     end else begin
       if (grant != '0) begin
         rr_mask_q <= ~((grant << 1) - 1'b1);
       end
-      credit_q <= credit_q - 8'(grant != '0) + 8'(drop_return_q) + 8'(read_return_q) + discard;
+      credit_return_q <= 8'(drop_return_q) + 8'(read_return_q) + discard_q;
+      credit_q <= credit_q - 8'(grant != '0) + credit_return_q;
     end
   end
 
@@ -349,6 +355,7 @@ module iqe_fault (
       read_wait_q <= 1'b0;
       drop_return_q <= 1'b0;
       read_return_q <= 1'b0;
+      discard_q <= '0;
     end else begin
       if (accept) begin
         write_ptr_q <= write_ptr_q + 8'd1;
@@ -361,6 +368,7 @@ module iqe_fault (
       read_wait_q <= read_fire;
       drop_return_q <= drop;
       read_return_q <= read_fire;
+      discard_q <= discard;
     end
   end
 

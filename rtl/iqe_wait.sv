@@ -74,6 +74,10 @@ module iqe_wait #(
   logic [3:0]            slot_load;
   logic [3:0]            slot_clk;
   logic [3:0]            pending_zero;
+  logic                  load_empty;
+  localparam int BLOCKS = (SB_ENTRIES + 15) / 16;
+
+  logic [3:0]            abort_match_q;
   logic [3:0]            iotlb_zero;
   logic [3:0]            ctx_open;
   logic [3:0]            pasid_open;
@@ -94,8 +98,8 @@ module iqe_wait #(
   logic                  abort_any;
   logic [1:0]            abort_first;
 
-  assign tail = head + count[1:0];
   assign wait_space = ~count[2];
+  assign load_empty = ~|wait_load_pending;
 
   // Counts at the load, less this cycle's acknowledgments
   for (genvar s = 0; s < 8; s++) begin : g_snapshot
@@ -104,6 +108,9 @@ module iqe_wait #(
 
   for (genvar w = 0; w < 4; w++) begin : g_slot
     logic [SB_ENTRIES-1:0] pending;
+    logic [SB_ENTRIES-1:0] pending_next;
+    logic                  keep_empty;
+    logic                  empty;
     logic [3:0]            ctx_ahead;
     logic [3:0]            pasid_ahead;
     logic                  fields_clk;
@@ -119,6 +126,9 @@ module iqe_wait #(
     assign slot_load[w] = wait_load & (tail == 2'(w));
 
     // Pending vector, on its own clock gate
+    // Its emptiness is registered from the next value, so the oldest slot still sees an
+    // entry's completion in the cycle after the entry clears, without the wide OR. The
+    // loaded vector's emptiness is formed once for all slots.
     iqe_clock_gate u_pending_gate (
       .clk         (clk),
       .enable      (slot_load[w] | busy[w]),
@@ -126,16 +136,32 @@ module iqe_wait #(
       .gated_clk   (slot_clk[w])
     );
 
+    assign pending_next = slot_load[w] ? wait_load_pending : pending & ~entry_free;
+    assign keep_empty = ~|(pending & ~entry_free);
+
     always_ff @(posedge slot_clk[w]) begin
-      if (slot_load[w]) begin
-        pending <= wait_load_pending;
-      end else begin
-        pending <= pending & ~entry_free;
-      end
+      pending <= pending_next;
+      empty <= slot_load[w] ? load_empty : keep_empty;
     end
 
-    assign pending_zero[w] = ~|pending;
-    assign held[w] = busy[w] & |(pending & abort_entry);
+    assign pending_zero[w] = empty;
+
+    // The timed-out entry is held from the take until the abort, and no wait takes a slot
+    // meanwhile, so the match is gathered over two registered steps, by blocks of 16
+    // entries and then for the slot.
+    logic [16*BLOCKS-1:0] abort_hits;
+    logic [BLOCKS-1:0]    abort_block_q;
+
+    assign abort_hits = (16*BLOCKS)'(pending & abort_entry);
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < BLOCKS; b++) begin
+        abort_block_q[b] <= |abort_hits[b*16 +: 16];
+      end
+      abort_match_q[w] <= |abort_block_q;
+    end
+
+    assign held[w] = busy[w] & abort_match_q[w];
 
     // Cache walks: open while the slot's number is 1 to 3 ahead of done
     assign ctx_ahead = ctx_seq[w] - ctx_done_seq;
@@ -143,10 +169,22 @@ module iqe_wait #(
     assign ctx_open[w] = (ctx_ahead[3:2] == 2'd0) & (ctx_ahead[1:0] != 2'd0);
     assign pasid_open[w] = (pasid_ahead[3:2] == 2'd0) & (pasid_ahead[1:0] != 2'd0);
 
+    // The drained counts are registered, a cycle behind the counts. A load clears the flag,
+    // and the cache flags below take as long to come up.
+    logic drained;
+
     always_comb begin
-      iotlb_zero[w] = 1'b1;
+      drained = 1'b1;
       for (int s = 0; s < 8; s++) begin
-        iotlb_zero[w] = iotlb_zero[w] & (iotlb_left[w][s] == 6'd0);
+        drained = drained & (iotlb_left[w][s] == 6'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        iotlb_zero[w] <= 1'b0;
+      end else begin
+        iotlb_zero[w] <= drained & ~slot_load[w];
       end
     end
 
@@ -287,6 +325,18 @@ module iqe_wait #(
   // Slot occupancy
   // Only a retiring fenced wait releases decode. An aborted one gives no pulse, because decode
   // drops its fence hold on the timeout report itself.
+  // The tail is kept in its own register, so that a load selects its slot straight from a
+  // register. An abort leaves it behind the last slot kept.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= '0;
+    end else if (abort_stage & abort_any) begin
+      tail <= head + abort_keep[1:0];
+    end else if (wait_load) begin
+      tail <= tail + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
