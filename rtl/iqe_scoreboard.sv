@@ -2,10 +2,11 @@
 // two-stage allocation pipeline: stage one ORs the ITags that the device holds, and stage
 // two takes the lowest free entry whose ITag (entry mod 32) is free, writing it a cycle
 // later, or hands a wait to the wait slots with the current pending vector. Completions are
-// registered at the edge and copied once per block of 16 entries, and clear matching
-// entries in the cycle after the copy. An entry past its timeout is reported, then stays
-// reserved with its ITag until a late completion or a second period, and until its number
-// has left the issue queue.
+// registered at the edge. In the next cycle each entry compares the completer ID while the
+// valid and ITag bits are copied for each block of 16 entries, and in the cycle after that
+// matching entries clear. An entry past its timeout is reported, then stays reserved with
+// its ITag until a late completion or a second period, and until its number has left the
+// issue queue.
 module iqe_scoreboard #(
   parameter int SB_ENTRIES = 128
 ) (
@@ -215,18 +216,18 @@ module iqe_scoreboard #(
   logic                  frozen;
 
   // Coarse age
-  logic [6:0]            period_q;
-  logic [6:0]            tick_count_q;
-  logic [6:0]            tick_count_plus1_q;
-  logic [6:0]            deadline_base_q;
-  logic [6:0]            tick_count_next;
+  logic [8:0]            period_q;
+  logic [8:0]            tick_count_q;
+  logic [8:0]            tick_count_plus1_q;
+  logic [8:0]            deadline_base_q;
+  logic [8:0]            deadline_long_q;
+  logic [8:0]            tick_count_next;
 
-  // Completion input registers, then one copy per block of 16 entries
+  // Completion input registers, then copies by block of 16 entries
   logic [3:0]            cpl_edge_valid_q;
   logic [63:0]           cpl_edge_cid_q;
   logic [127:0]          cpl_edge_itags_q;
   logic [3:0]            cpl_valid_q [BLOCKS];
-  logic [63:0]           cpl_cid_q [BLOCKS];
   logic [63:0]           cpl_itags_q [BLOCKS];
   logic [3:0]            cpl_seen_q;
   logic [3:0]            cpl_checked_q;
@@ -522,20 +523,25 @@ module iqe_scoreboard #(
 
   // Coarse age
   // Entries keep the tick count at which they expire, so an entry lapses on the (period + 1)th
-  // tick after its load, counting a tick in the cycle of the load.
-  assign tick_count_next = tick_count_q + 7'(timeout_tick);
+  // tick after its load, counting a tick in the cycle of the load. The age starts again when
+  // the port accepts the request. A reserved entry whose request the port accepts only after
+  // the timeout waits two periods from that acceptance, because the device may answer that
+  // late. Nine bits hold two periods of the longest timeout.
+  assign tick_count_next = tick_count_q + 9'(timeout_tick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      period_q <= 7'd2;
+      period_q <= 9'd2;
       tick_count_q <= '0;
-      tick_count_plus1_q <= 7'd1;
-      deadline_base_q <= 7'd2;
+      tick_count_plus1_q <= 9'd1;
+      deadline_base_q <= 9'd2;
+      deadline_long_q <= 9'd4;
     end else begin
-      period_q <= (cfg_ats_timeout == 7'd0 ? 7'd1 : cfg_ats_timeout) + 7'd1;
+      period_q <= 9'(cfg_ats_timeout == 7'd0 ? 7'd1 : cfg_ats_timeout) + 9'd1;
       tick_count_q <= tick_count_next;
-      tick_count_plus1_q <= tick_count_next + 7'd1;
+      tick_count_plus1_q <= tick_count_next + 9'd1;
       deadline_base_q <= tick_count_next + period_q;
+      deadline_long_q <= tick_count_next + {period_q[7:0], 1'b0};
     end
   end
 
@@ -560,7 +566,6 @@ module iqe_scoreboard #(
     cpl_edge_cid_q <= rp_cpl_cid;
     cpl_edge_itags_q <= rp_cpl_itags;
     for (int b = 0; b < BLOCKS; b++) begin
-      cpl_cid_q[b] <= cpl_edge_cid_q;
       for (int p = 0; p < 4; p++) begin
         cpl_itags_q[b][p*16 +: 16] <= cpl_edge_itags_q[p*32 + (b % 2) * 16 +: 16];
       end
@@ -587,10 +592,11 @@ module iqe_scoreboard #(
 
     logic [15:0] devid;
     logic [1:0]  port;
-    logic [6:0]  deadline;
+    logic [8:0]  deadline;
+    logic        long_reload;
     logic        fields_clk;
     logic        deadline_clk;
-    logic [15:0] cid;
+    logic        cid_match_q;
     logic        cpl_valid;
     logic        itag_set;
     logic        take;
@@ -620,7 +626,7 @@ module iqe_scoreboard #(
     end
 
     always_ff @(posedge deadline_clk) begin
-      deadline <= deadline_base_q;
+      deadline <= long_reload ? deadline_long_q : deadline_base_q;
     end
 
     for (genvar p = 0; p < 4; p++) begin : g_port
@@ -630,10 +636,16 @@ module iqe_scoreboard #(
     assign device_match[i] = (entry_valid[i] | entry_reserved[i]) & (devid == block_devid[BLOCK]);
 
     // Match: only entries whose request has left the issue unit can complete
-    assign cid = cpl_cid_q[BLOCK][port*16 +: 16];
+    // The completer ID is compared in the cycle of the block copy and the result registered
+    // beside the entry. The device can change only at an allocation, which is not sent
+    // before this register has followed it.
+    always_ff @(posedge clk) begin
+      cid_match_q <= cpl_edge_cid_q[port*16 +: 16] == devid;
+    end
+
     assign cpl_valid = cpl_valid_q[BLOCK][port];
     assign itag_set = cpl_itags_q[BLOCK][port*16 + ITAG % 16];
-    assign hit[i] = cpl_valid & itag_set & (cid == devid)
+    assign hit[i] = cpl_valid & itag_set & cid_match_q
                   & (entry_valid[i] | entry_reserved[i]) & ~entry_queued[i];
 
     // A late completion in the cycle of a release puts the release off by one cycle. The free
@@ -642,7 +654,8 @@ module iqe_scoreboard #(
     // Only the entry that expired is taken: one that completed since the pick and was
     // allocated again is valid but not lapsed.
     assign take = take_now & take_q[i] & entry_valid[i] & entry_lapsed[i];
-    assign restart = entry_reserved[i] & sent_hit[i];
+    assign restart = (entry_valid[i] | entry_reserved[i]) & sent_hit[i];
+    assign long_reload = (entry_reserved[i] | take) & sent_hit[i];
     assign release_entry = entry_reserved[i] & ~entry_queued[i] & entry_lapsed[i] & ~hit[i];
     assign reload[i] = write_entry[i] | take | restart;
     // The deadline is compared a cycle ahead of the tick, and a reload clears the result, so

@@ -884,8 +884,8 @@ module devtlb_tb;
     check(count_requests(base, 16'h0E00) == 1 && requests[requests.size()-1].itag == 5'd0, "only the request on the port is sent");
     check(u_scoreboard.entry_reserved[2:0] == 3'b001, "queued entries released, sent one reserved");
     while (u_scoreboard.entry_reserved[0] && cycle < start + 400) @(negedge clk);
-    check(!u_scoreboard.entry_reserved[0] && cycle - start >= 40 && cycle - start <= 85,
-          "sent entry released a period after it was accepted");
+    check(!u_scoreboard.entry_reserved[0] && cycle - start >= 120 && cycle - start <= 165,
+          "sent entry released two periods after it was accepted");
     check(free_seen[2:0] == 3'b000, "no free pulses");
     cfg_ats_timeout = 7'd127;
     tick_period = 1000000;
