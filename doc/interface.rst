@@ -453,9 +453,10 @@ full. A timeout:
 * discards the entry's ATS request if it has not been sent.
 
 The timed-out entry then stays reserved with its ITag for that device until its
-late completion arrives, or until its age reaches 2 x ATS_TIMEOUT + 1 ticks,
-counted from the acceptance of its request if it was sent (also where the port
-takes it after the timeout) and from its allocation if it was not. The entry is
+late completion arrives, or until its age reaches two periods
+(2 x ATS_TIMEOUT + 2 ticks), counted from the acceptance of its request if it
+was sent (also where the port takes it after the timeout) and from its
+allocation if it was not. The entry is
 never released while its number is still queued for the port. A reserved entry
 is never part of a later wait's pending set, and its release completes no wait.
 Software restarts the queue by writing IQ_HEAD if it wishes and clearing ITE, and

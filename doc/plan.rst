@@ -281,8 +281,9 @@ The models settled these points, which the interface specification states:
   the newer invalidation, so the root port merges a device's messages.
 * An entry's age starts again when its request is accepted. A timeout fires
   one period after that (or after allocation for a request never sent), and a
-  reserved entry is released when its age from the same point reaches
-  2 x ATS_TIMEOUT + 1 ticks.
+  reserved entry is released when its age from the same point reaches two
+  periods, one tick more than the 2 x ATS_TIMEOUT + 1 ticks that the model
+  needs.
   Counting the second period from the timeout, or a first period from
   allocation for a sent request, let a late completion clear a reused ITag.
 * An entry is never free while its number is in an issue queue.
