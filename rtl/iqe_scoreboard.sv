@@ -157,6 +157,13 @@ module iqe_scoreboard #(
   logic [SB_ENTRIES-1:0] hit_q;
   logic [SB_ENTRIES-1:0] device_match;
   logic [SB_ENTRIES-1:0] candidate;
+  logic [SB_ENTRIES-1:0] candidate_bypass;
+  logic [SB_ENTRIES-1:0] grant_plain;
+  logic [SB_ENTRIES-1:0] grant_bypass;
+  logic                  any_plain;
+  logic                  any_bypass;
+  logic                  bypass_now;
+  logic [SB_ENTRIES-1:0] occupied_q;
   logic [SB_ENTRIES-1:0] alloc_grant;
   logic [SB_ENTRIES-1:0] write_entry;
   logic                  write_any;
@@ -195,7 +202,6 @@ module iqe_scoreboard #(
   logic                  refresh;
   logic [31:0]           in_use_now;
   logic [31:0]           in_use_q;
-  logic [31:0]           in_use;
   logic                  bypass_q;
   logic [31:0]           alloc_itag;
   logic [15:0]           compare_devid;
@@ -428,20 +434,44 @@ module iqe_scoreboard #(
   end
 
   // Stage two: lowest free entry with a free ITag
-  // The allocation at the edge that loaded this request is not in in_use_q, so it is added here.
-  assign in_use = in_use_q | ((bypass_q & write_any) ? write_itag : '0);
+  // The allocation at the edge that loaded this request is not in in_use_q. When it was for
+  // the same device its ITag must be left out too, so a second pick without that ITag runs
+  // alongside and is chosen by registered signals at the end.
+  assign bypass_now = bypass_q & write_any;
+
+  // The pick reads its own copy of the entries' occupancy, which sits beside it, rather than
+  // starting from the entries' registers across the scoreboard.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied_q <= '0;
+    end else begin
+      occupied_q <= valid_next | reserved_next;
+    end
+  end
 
   for (genvar i = 0; i < SB_ENTRIES; i++) begin : g_candidate
-    assign candidate[i] = ~entry_valid[i] & ~entry_reserved[i] & ~write_entry[i] & ~in_use[i % 32];
+    assign candidate[i] = ~occupied_q[i] & ~write_entry[i] & ~in_use_q[i % 32];
+    assign candidate_bypass[i] = candidate[i] & ~write_itag[i % 32];
   end
 
   iqe_first_set #(
     .WIDTH (SB_ENTRIES)
   ) u_alloc_pick (
     .request (candidate),
-    .grant   (alloc_grant),
-    .any     (candidate_any)
+    .grant   (grant_plain),
+    .any     (any_plain)
   );
+
+  iqe_first_set #(
+    .WIDTH (SB_ENTRIES)
+  ) u_alloc_pick_bypass (
+    .request (candidate_bypass),
+    .grant   (grant_bypass),
+    .any     (any_bypass)
+  );
+
+  assign alloc_grant = bypass_now ? grant_bypass : grant_plain;
+  assign candidate_any = bypass_now ? any_bypass : any_plain;
 
   always_comb begin
     alloc_itag = '0;
