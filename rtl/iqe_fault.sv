@@ -76,6 +76,8 @@ module iqe_fault (
   logic              read_return_q;
   logic [7:0]        discard_q;
   logic [7:0]        credit_return_q;
+  logic [8:0]        credit_sum;
+  logic              credit_ok_q;
 
   logic              select_valid_q;
   logic [2:0]        select_slice_q;
@@ -180,7 +182,7 @@ module iqe_fault (
 
   // round-robin over slices while a credit is free
   always_comb begin
-    eligible = (credit_q != 8'd0) ? in_valid_q : '0;
+    eligible = credit_ok_q ? in_valid_q : '0;
     masked = eligible & rr_mask_q;
     pick = (masked != '0) ? masked : eligible;
     grant = pick & (~pick + 1'b1);
@@ -212,6 +214,18 @@ module iqe_fault (
       end
       credit_return_q <= 8'(drop_return_q) + 8'(read_return_q) + discard_q;
       credit_q <= credit_q - 8'(grant != '0) + credit_return_q;
+    end
+  end
+
+  // Whether a credit is free next cycle is registered beside the arbiter. The counter's
+  // side of it comes from registers, so only this cycle's grant is added late.
+  assign credit_sum = {1'b0, credit_q} + {1'b0, credit_return_q};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_ok_q <= 1'b1;
+    end else begin
+      credit_ok_q <= (credit_sum >= 9'd2) | ((credit_sum == 9'd1) & (grant == '0));
     end
   end
 

@@ -79,6 +79,9 @@ module iqe_wait #(
 
   logic [3:0]            abort_match_q;
   logic [3:0]            iotlb_zero;
+  logic [3:0]            iotlb_drained_q;
+  logic [3:0]            ctx_done_q;
+  logic [3:0]            pasid_done_q;
   logic [3:0]            ctx_open;
   logic [3:0]            pasid_open;
   logic [5:0]            iotlb_snapshot [8];
@@ -245,7 +248,21 @@ module iqe_wait #(
   end
 
   // Oldest slot
-  assign head_complete = busy[head] & pending_zero[head] & iotlb_zero[head] & ctx_finished[head] & pasid_finished[head];
+  // The IOTLB and cache flags are formed beside the IOTLB unit and the caches, and are
+  // registered again here before they meet the head, at the cost of a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      iotlb_drained_q <= '0;
+      ctx_done_q <= '0;
+      pasid_done_q <= '0;
+    end else begin
+      iotlb_drained_q <= iotlb_zero & ~slot_load;
+      ctx_done_q <= ctx_finished & ~slot_load;
+      pasid_done_q <= pasid_finished & ~slot_load;
+    end
+  end
+
+  assign head_complete = busy[head] & pending_zero[head] & iotlb_drained_q[head] & ctx_done_q[head] & pasid_done_q[head];
   assign finish = ((retire_state == RETIRE_CHECK) & head_complete & ~slot_status_write[head])
                 | ((retire_state == RETIRE_RESPONSE) & status_wr_done);
 
