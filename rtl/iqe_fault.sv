@@ -78,6 +78,7 @@ module iqe_fault (
   logic [7:0]        credit_return_q;
   logic [8:0]        credit_sum;
   logic              credit_ok_q;
+  logic              taken_q;
 
   logic              select_valid_q;
   logic [2:0]        select_slice_q;
@@ -201,25 +202,27 @@ module iqe_fault (
 
   // A credit is a free record slot. The arbiter takes one for each fault and
   // gets it back, two cycles late, when the fault is dropped or its record read.
-  // The returns are registered beside the macros and again beside the arbiter,
-  // so that the counter sits with the intake and only registers cross the die.
+  // The counter is updated from registered grants and returns alone, so it can sit
+  // anywhere between the intake and the macros; a grant is counted a cycle late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rr_mask_q <= '1;
+      taken_q <= 1'b0;
       credit_q <= 8'(SLOTS);
       credit_return_q <= '0;
     end else begin
       if (grant != '0) begin
         rr_mask_q <= ~((grant << 1) - 1'b1);
       end
+      taken_q <= grant != '0;
       credit_return_q <= 8'(drop_return_q) + 8'(read_return_q) + discard_q;
-      credit_q <= credit_q - 8'(grant != '0) + credit_return_q;
+      credit_q <= credit_q - 8'(taken_q) + credit_return_q;
     end
   end
 
   // Whether a credit is free next cycle is registered beside the arbiter. The counter's
   // side of it comes from registers, so only this cycle's grant is added late.
-  assign credit_sum = {1'b0, credit_q} + {1'b0, credit_return_q};
+  assign credit_sum = {1'b0, credit_q} + {1'b0, credit_return_q} - 9'(taken_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -250,7 +250,7 @@ module iqe_scoreboard #(
 
   // Timeout sequence
   timeout_state_t        timeout_state;
-  logic                  take_now;
+  logic [SB_ENTRIES-1:0] take_pulse_q;
   logic                  take_confirmed;
   logic [BLOCKS-1:0]   take_held_q;
   logic [16*BLOCKS-1:0] take_held;
@@ -614,7 +614,17 @@ module iqe_scoreboard #(
   end
 
   // Entries
-  assign take_now = timeout_state == TIMEOUT_TAKE;
+  // The take reaches each entry as its own register, set for the take cycle alone, rather
+  // than as the state decoded and sent to every entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_pulse_q <= '0;
+    end else begin
+      for (int i = 0; i < SB_ENTRIES; i++) begin
+        take_pulse_q[i] <= (timeout_state == TIMEOUT_SELECT) & (take_number_q == 8'(i));
+      end
+    end
+  end
 
   for (genvar i = 0; i < SB_ENTRIES; i++) begin : g_entry
     localparam int BLOCK = i / 16;
@@ -683,7 +693,7 @@ module iqe_scoreboard #(
     // still be reserved in the cycle after its own match.
     // Only the entry that expired is taken: one that completed since the pick and was
     // allocated again is valid but not lapsed.
-    assign take = take_now & take_q[i] & entry_valid[i] & entry_lapsed[i];
+    assign take = take_pulse_q[i] & entry_valid[i] & entry_lapsed[i];
     assign restart = (entry_valid[i] | entry_reserved[i]) & sent_hit[i];
     assign long_reload = (entry_reserved[i] | take) & sent_hit[i];
     assign release_entry = entry_reserved[i] & ~entry_queued[i] & entry_lapsed[i] & ~hit[i];

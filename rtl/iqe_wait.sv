@@ -58,6 +58,7 @@ module iqe_wait #(
   logic [3:0]            busy;
   logic [1:0]            head;
   logic [2:0]            count;
+  logic                  full;
   logic [1:0]            tail;
   logic [5:0]            iotlb_left [4][8];
   logic [3:0]            ctx_seq [4];
@@ -340,25 +341,32 @@ module iqe_wait #(
   end
 
   // Slot occupancy
-  // Only a retiring fenced wait releases decode. An aborted one gives no pulse, because decode
-  // drops its fence hold on the timeout report itself.
-  // The tail is kept in its own register, so that a load selects its slot straight from a
-  // register. An abort leaves it behind the last slot kept.
+  // The tail and a full flag are kept in registers and the count is formed from them, so a
+  // load selects its slot straight from a register and a retirement only clears the flag.
+  // An abort leaves the tail behind the last slot kept.
+  assign count = full ? 3'd4 : {1'b0, tail - head};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= '0;
+      full <= 1'b0;
     end else if (abort_stage & abort_any) begin
       tail <= head + abort_keep[1:0];
-    end else if (wait_load) begin
-      tail <= tail + 2'd1;
+      full <= 1'b0;
+    end else begin
+      if (wait_load) begin
+        tail <= tail + 2'd1;
+      end
+      full <= full ? ~finish : wait_load & ~finish & (tail - head == 2'd3);
     end
   end
 
+  // Only a retiring fenced wait releases decode. An aborted one gives no pulse, because decode
+  // drops its fence hold on the timeout report itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
       head <= '0;
-      count <= '0;
       wait_event <= 1'b0;
       fence_retired <= 1'b0;
       abort_done <= 1'b0;
@@ -367,11 +375,6 @@ module iqe_wait #(
       busy <= (busy | slot_load) & ~({3'd0, finish} << head) & ~(abort_stage ? aborted : 4'd0);
       if (finish) begin
         head <= head + 2'd1;
-      end
-      if (abort_stage & abort_any) begin
-        count <= abort_keep - 3'(finish);
-      end else begin
-        count <= count + 3'(wait_load) - 3'(finish);
       end
       wait_event <= finish & slot_event[head];
       fence_retired <= finish & slot_fence[head];
