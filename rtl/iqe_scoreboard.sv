@@ -94,6 +94,7 @@ module iqe_scoreboard #(
 );
 
   localparam int BLOCKS = (SB_ENTRIES + 15) / 16;
+  localparam int OCTETS = (SB_ENTRIES + 7) / 8;
   localparam int BODY_BITS = 97;
 
   // Body fields of an invalidation
@@ -169,6 +170,8 @@ module iqe_scoreboard #(
   logic                  write_any;
   logic [15:0]           write_devid;
   logic [1:0]            write_port;
+  logic [15:0]           block_write_devid [BLOCKS];
+  logic [1:0]            block_write_port [BLOCKS];
   logic [31:0]           write_itag;
   logic [BODY_BITS-1:0]  write_body;
   logic [SB_ENTRIES-1:0] reload;
@@ -205,10 +208,10 @@ module iqe_scoreboard #(
   logic                  bypass_q;
   logic [31:0]           alloc_itag;
   logic [15:0]           compare_devid;
-  logic [15:0]           s1_devid_copy [BLOCKS];
-  logic [15:0]           s2_devid_copy [BLOCKS];
-  logic [BLOCKS-1:0]   refresh_copy;
-  logic [15:0]           block_devid [BLOCKS];
+  logic [15:0]           s1_devid_copy [OCTETS];
+  logic [15:0]           s2_devid_copy [OCTETS];
+  logic [OCTETS-1:0]     refresh_copy;
+  logic [15:0]           octet_devid [OCTETS];
   logic [1:0]            s2_port;
   logic                  s2_inval;
   logic                  accept;
@@ -224,14 +227,14 @@ module iqe_scoreboard #(
   // Coarse age
   logic [8:0]            period_q;
   logic [8:0]            tick_count_q;
-  logic [8:0]            tick_count_plus1_q;
-  logic [8:0]            deadline_base_q;
-  logic [8:0]            deadline_long_q;
+  logic [8:0]            tick_count_plus1_q [BLOCKS];
+  logic [8:0]            deadline_base_q [BLOCKS];
+  logic [8:0]            deadline_long_q [BLOCKS];
   logic [8:0]            tick_count_next;
 
   // Completion input registers, then copies by block of 16 entries
   logic [3:0]            cpl_edge_valid_q;
-  logic [63:0]           cpl_edge_cid_q;
+  logic [63:0]           cpl_edge_cid_q [BLOCKS];
   logic [127:0]          cpl_edge_itags_q;
   logic [3:0]            cpl_valid_q [BLOCKS];
   logic [63:0]           cpl_itags_q [BLOCKS];
@@ -369,7 +372,7 @@ module iqe_scoreboard #(
       s1_index <= skid_index;
       s1_devid <= skid_devid;
       s1_body <= skid_body;
-      for (int q = 0; q < BLOCKS; q++) begin
+      for (int q = 0; q < OCTETS; q++) begin
         s1_devid_copy[q] <= skid_devid;
       end
     end else begin
@@ -377,7 +380,7 @@ module iqe_scoreboard #(
       s1_index <= alloc_index;
       s1_devid <= alloc_devid;
       s1_body <= alloc_body;
-      for (int q = 0; q < BLOCKS; q++) begin
+      for (int q = 0; q < OCTETS; q++) begin
         s1_devid_copy[q] <= alloc_devid;
       end
     end
@@ -388,7 +391,7 @@ module iqe_scoreboard #(
     s2_index <= s1_index;
     s2_devid <= s1_devid;
     s2_body <= s1_body;
-    for (int q = 0; q < BLOCKS; q++) begin
+    for (int q = 0; q < OCTETS; q++) begin
       s2_devid_copy[q] <= s1_devid;
     end
   end
@@ -396,11 +399,11 @@ module iqe_scoreboard #(
   // Stage one: ITags in use by the device
   // A stage-two request that failed to allocate takes the comparators for one cycle to
   // refresh its vector, since completions may have freed ITags since it was built. Each
-  // block of 16 entries compares against its own copy of the device registers.
+  // group of 8 entries compares against its own copy of the device registers.
   assign compare_devid = refresh ? s2_devid : s1_devid;
 
-  for (genvar q = 0; q < BLOCKS; q++) begin : g_compare
-    assign block_devid[q] = refresh_copy[q] ? s2_devid_copy[q] : s1_devid_copy[q];
+  for (genvar q = 0; q < OCTETS; q++) begin : g_compare
+    assign octet_devid[q] = refresh_copy[q] ? s2_devid_copy[q] : s1_devid_copy[q];
   end
 
   // The entry being written is not yet valid, so its ITag is added by device.
@@ -429,7 +432,7 @@ module iqe_scoreboard #(
         s2_fresh <= 1'b0;
       end
       refresh <= s2_inval & ~fire & ~refresh;
-      refresh_copy <= {BLOCKS{s2_inval & ~fire & ~refresh}};
+      refresh_copy <= {OCTETS{s2_inval & ~fire & ~refresh}};
     end
   end
 
@@ -503,9 +506,14 @@ module iqe_scoreboard #(
     .gated_clk   (write_clk)
   );
 
+  // Each block of 16 entries loads the device and port from its own copy.
   always_ff @(posedge write_clk) begin
     write_devid <= s2_devid;
     write_port <= s2_port;
+    for (int b = 0; b < BLOCKS; b++) begin
+      block_write_devid[b] <= s2_devid;
+      block_write_port[b] <= s2_port;
+    end
     write_itag <= alloc_itag;
     write_body <= s2_body;
   end
@@ -556,22 +564,31 @@ module iqe_scoreboard #(
   // tick after its load, counting a tick in the cycle of the load. The age starts again when
   // the port accepts the request. A reserved entry whose request the port accepts only after
   // the timeout waits two periods from that acceptance, because the device may answer that
-  // late. Nine bits hold two periods of the longest timeout.
+  // late. Nine bits hold two periods of the longest timeout. Each block of 16 entries has
+  // its own copies of the next tick count and of the deadlines that it loads.
   assign tick_count_next = tick_count_q + 9'(timeout_tick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period_q <= 9'd2;
       tick_count_q <= '0;
-      tick_count_plus1_q <= 9'd1;
-      deadline_base_q <= 9'd2;
-      deadline_long_q <= 9'd4;
+      for (int b = 0; b < BLOCKS; b++) begin
+        tick_count_plus1_q[b] <= 9'd1;
+      end
+      for (int b = 0; b < BLOCKS; b++) begin
+        deadline_base_q[b] <= 9'd2;
+        deadline_long_q[b] <= 9'd4;
+      end
     end else begin
       period_q <= 9'(cfg_ats_timeout == 7'd0 ? 7'd1 : cfg_ats_timeout) + 9'd1;
       tick_count_q <= tick_count_next;
-      tick_count_plus1_q <= tick_count_next + 9'd1;
-      deadline_base_q <= tick_count_next + period_q;
-      deadline_long_q <= tick_count_next + {period_q[7:0], 1'b0};
+      for (int b = 0; b < BLOCKS; b++) begin
+        tick_count_plus1_q[b] <= tick_count_next + 9'd1;
+      end
+      for (int b = 0; b < BLOCKS; b++) begin
+        deadline_base_q[b] <= tick_count_next + period_q;
+        deadline_long_q[b] <= tick_count_next + {period_q[7:0], 1'b0};
+      end
     end
   end
 
@@ -593,7 +610,11 @@ module iqe_scoreboard #(
   end
 
   always_ff @(posedge clk) begin
-    cpl_edge_cid_q <= rp_cpl_cid;
+    // The completer IDs go to every entry in the next cycle, so the port register has a
+    // copy for each block.
+    for (int b = 0; b < BLOCKS; b++) begin
+      cpl_edge_cid_q[b] <= rp_cpl_cid;
+    end
     cpl_edge_itags_q <= rp_cpl_itags;
     for (int b = 0; b < BLOCKS; b++) begin
       for (int p = 0; p < 4; p++) begin
@@ -661,26 +682,26 @@ module iqe_scoreboard #(
     );
 
     always_ff @(posedge fields_clk) begin
-      devid <= write_devid;
-      port <= write_port;
+      devid <= block_write_devid[BLOCK];
+      port <= block_write_port[BLOCK];
     end
 
     always_ff @(posedge deadline_clk) begin
-      deadline <= long_reload ? deadline_long_q : deadline_base_q;
+      deadline <= long_reload ? deadline_long_q[BLOCK] : deadline_base_q[BLOCK];
     end
 
     for (genvar p = 0; p < 4; p++) begin : g_port
       assign entry_on_port[p][i] = port == 2'(p);
     end
 
-    assign device_match[i] = (entry_valid[i] | entry_reserved[i]) & (devid == block_devid[BLOCK]);
+    assign device_match[i] = (entry_valid[i] | entry_reserved[i]) & (devid == octet_devid[i / 8]);
 
     // Match: only entries whose request has left the issue unit can complete
     // The completer ID is compared in the cycle of the block copy and the result registered
     // beside the entry. The device can change only at an allocation, which is not sent
     // before this register has followed it.
     always_ff @(posedge clk) begin
-      cid_match_q <= cpl_edge_cid_q[port*16 +: 16] == devid;
+      cid_match_q <= cpl_edge_cid_q[BLOCK][port*16 +: 16] == devid;
     end
 
     assign cpl_valid = cpl_valid_q[BLOCK][port];
@@ -701,7 +722,7 @@ module iqe_scoreboard #(
     // The deadline is compared a cycle ahead of the tick, and a reload clears the result, so
     // the tick never sees a deadline that is being replaced.
     always_ff @(posedge clk) begin
-      due_q <= ~reload[i] & (deadline == tick_count_plus1_q);
+      due_q <= ~reload[i] & (deadline == tick_count_plus1_q[BLOCK]);
     end
 
     assign lapse = timeout_tick & due_q & (entry_valid[i] | entry_reserved[i]);
