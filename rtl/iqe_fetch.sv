@@ -3,7 +3,7 @@
 // the ring's end, with at most four bursts in flight and a buffer slot reserved for every beat.
 // Beats go straight into the four-entry queue ahead of decode while the prefetch macro is empty
 // and into the macro otherwise, and a macro read that refills the queue takes the single port
-// ahead of a write. The AR and R channel registers are reset only by the joint reset, so that
+// ahead of a write. Words reach the queue through a register beside their sources. The AR and R channel registers are reset only by the joint reset, so that
 // through the engine's reset they finish a presented AR and sink every owed beat.
 module iqe_fetch (
   input  logic          clk,
@@ -105,6 +105,10 @@ module iqe_fetch (
   logic         write_taken;
   logic [255:0] macro_read_data;
   logic [2:0]   queue_count;
+  logic [2:0]   queue_held;
+  logic         entry_valid;
+  logic [128:0] entry_word;
+  logic         entry_clock;
   logic [1:0]   queue_write_pointer;
   logic [1:0]   queue_read_pointer;
   logic         queue_push;
@@ -278,17 +282,17 @@ module iqe_fetch (
   // behind that read's word, and goes to the macro only when the queue is full. The queue is
   // never full while a read is in flight, since a read is issued only into free space.
   assign macro_read = (macro_count != 7'd0)
-                   && (({1'b0, queue_count} + {3'd0, read_inflight}) < 4'd4)
+                   && (({1'b0, queue_held} + {3'd0, read_inflight}) < 4'd4)
                    && !fetch_flush;
   assign direct_write = source_valid
                      && (macro_count == 7'd0)
                      && !read_inflight
-                     && (queue_count != 3'd4)
+                     && (queue_held != 3'd4)
                      && !fetch_flush;
   assign macro_write = source_valid
                     && !macro_read
                     && (macro_count != 7'd64)
-                    && ((macro_count != 7'd0) || (queue_count == 3'd4))
+                    && ((macro_count != 7'd0) || (queue_held == 3'd4))
                     && !fetch_flush;
   assign write_taken = direct_write || macro_write;
 
@@ -358,9 +362,31 @@ module iqe_fetch (
   end
 
   // Queue ahead of decode
+  // A word for the queue is first registered beside the macro and the read channel, and
+  // written into its entry in the next cycle, so that the wide select and the wire to the
+  // queue do not share a cycle. The word in that register counts as held by the queue.
   assign queue_push = (read_inflight && !fetch_flush) || direct_write;
   assign queue_input = read_inflight ? macro_read_data[128:0] : source_word;
   assign queue_pop = (queue_count != 3'd0) && desc_ready && !fetch_flush;
+  assign queue_held = queue_count + {2'b00, entry_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fetch_flush)
+      entry_valid <= 1'b0;
+    else
+      entry_valid <= queue_push;
+  end
+
+  iqe_clock_gate u_entry_word_gate (
+    .clk         (clk),
+    .enable      (queue_push || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry_word <= queue_input;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || fetch_flush) begin
@@ -368,11 +394,11 @@ module iqe_fetch (
       queue_write_pointer <= 2'd0;
       queue_read_pointer <= 2'd0;
     end else begin
-      if (queue_push && !queue_pop)
+      if (entry_valid && !queue_pop)
         queue_count <= queue_count + 3'd1;
-      else if (queue_pop && !queue_push)
+      else if (queue_pop && !entry_valid)
         queue_count <= queue_count - 3'd1;
-      if (queue_push)
+      if (entry_valid)
         queue_write_pointer <= queue_write_pointer + 2'd1;
       if (queue_pop)
         queue_read_pointer <= queue_read_pointer + 2'd1;
@@ -382,7 +408,7 @@ module iqe_fetch (
   for (genvar entry = 0; entry < 4; entry++) begin : g_queue
     iqe_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((queue_push && (queue_write_pointer == 2'(entry))) || !rst_n),
+      .enable      ((entry_valid && (queue_write_pointer == 2'(entry))) || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (queue_clock[entry])
     );
@@ -390,7 +416,7 @@ module iqe_fetch (
     logic [128:0] word;
 
     always_ff @(posedge queue_clock[entry]) begin
-      word <= queue_input;
+      word <= entry_word;
     end
   end
 
@@ -437,6 +463,7 @@ module iqe_fetch (
                     && (stage_count == 2'd0)
                     && (macro_count == 7'd0)
                     && !read_inflight
+                    && !entry_valid
                     && (queue_count == 3'd0);
   end
 
