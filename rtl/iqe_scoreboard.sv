@@ -95,6 +95,7 @@ module iqe_scoreboard #(
 
   localparam int BLOCKS = (SB_ENTRIES + 15) / 16;
   localparam int OCTETS = (SB_ENTRIES + 7) / 8;
+  localparam int GROUPS = (SB_ENTRIES + 31) / 32;
   localparam int BODY_BITS = 97;
 
   // Body fields of an invalidation
@@ -225,16 +226,16 @@ module iqe_scoreboard #(
   logic                  frozen;
 
   // Coarse age
-  logic [8:0]            period_q;
-  logic [8:0]            tick_count_q;
+  logic [8:0]            period_q [BLOCKS];
+  logic [8:0]            tick_count_q [BLOCKS];
   logic [8:0]            tick_count_plus1_q [BLOCKS];
   logic [8:0]            deadline_base_q [BLOCKS];
   logic [8:0]            deadline_long_q [BLOCKS];
-  logic [8:0]            tick_count_next;
+  logic [8:0]            tick_count_next [BLOCKS];
 
   // Completion input registers, then copies by block of 16 entries
   logic [3:0]            cpl_edge_valid_q;
-  logic [63:0]           cpl_edge_cid_q [BLOCKS];
+  logic [63:0]           cpl_edge_cid_q [GROUPS];
   logic [127:0]          cpl_edge_itags_q;
   logic [3:0]            cpl_valid_q [BLOCKS];
   logic [63:0]           cpl_itags_q [BLOCKS];
@@ -564,30 +565,25 @@ module iqe_scoreboard #(
   // tick after its load, counting a tick in the cycle of the load. The age starts again when
   // the port accepts the request. A reserved entry whose request the port accepts only after
   // the timeout waits two periods from that acceptance, because the device may answer that
-  // late. Nine bits hold two periods of the longest timeout. Each block of 16 entries has
-  // its own copies of the next tick count and of the deadlines that it loads.
-  assign tick_count_next = tick_count_q + 9'(timeout_tick);
+  // late. Nine bits hold two periods of the longest timeout. Each block of 16 entries
+  // keeps its own tick count, period and deadlines, so the ages are formed beside the
+  // entries that load them.
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_age
+    assign tick_count_next[b] = tick_count_q[b] + 9'(timeout_tick);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      period_q <= 9'd2;
-      tick_count_q <= '0;
-      for (int b = 0; b < BLOCKS; b++) begin
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        period_q[b] <= 9'd2;
+        tick_count_q[b] <= '0;
         tick_count_plus1_q[b] <= 9'd1;
-      end
-      for (int b = 0; b < BLOCKS; b++) begin
         deadline_base_q[b] <= 9'd2;
         deadline_long_q[b] <= 9'd4;
-      end
-    end else begin
-      period_q <= 9'(cfg_ats_timeout == 7'd0 ? 7'd1 : cfg_ats_timeout) + 9'd1;
-      tick_count_q <= tick_count_next;
-      for (int b = 0; b < BLOCKS; b++) begin
-        tick_count_plus1_q[b] <= tick_count_next + 9'd1;
-      end
-      for (int b = 0; b < BLOCKS; b++) begin
-        deadline_base_q[b] <= tick_count_next + period_q;
-        deadline_long_q[b] <= tick_count_next + {period_q[7:0], 1'b0};
+      end else begin
+        period_q[b] <= 9'(cfg_ats_timeout == 7'd0 ? 7'd1 : cfg_ats_timeout) + 9'd1;
+        tick_count_q[b] <= tick_count_next[b];
+        tick_count_plus1_q[b] <= tick_count_q[b] + 9'd1 + 9'(timeout_tick);
+        deadline_base_q[b] <= tick_count_q[b] + period_q[b] + 9'(timeout_tick);
+        deadline_long_q[b] <= tick_count_q[b] + {period_q[b][7:0], 1'b0} + 9'(timeout_tick);
       end
     end
   end
@@ -611,9 +607,9 @@ module iqe_scoreboard #(
 
   always_ff @(posedge clk) begin
     // The completer IDs go to every entry in the next cycle, so the port register has a
-    // copy for each block.
-    for (int b = 0; b < BLOCKS; b++) begin
-      cpl_edge_cid_q[b] <= rp_cpl_cid;
+    // copy for each group of 32 entries.
+    for (int g = 0; g < GROUPS; g++) begin
+      cpl_edge_cid_q[g] <= rp_cpl_cid;
     end
     cpl_edge_itags_q <= rp_cpl_itags;
     for (int b = 0; b < BLOCKS; b++) begin
@@ -701,7 +697,7 @@ module iqe_scoreboard #(
     // beside the entry. The device can change only at an allocation, which is not sent
     // before this register has followed it.
     always_ff @(posedge clk) begin
-      cid_match_q <= cpl_edge_cid_q[BLOCK][port*16 +: 16] == devid;
+      cid_match_q <= cpl_edge_cid_q[i / 32][port*16 +: 16] == devid;
     end
 
     assign cpl_valid = cpl_valid_q[BLOCK][port];
