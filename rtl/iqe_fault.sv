@@ -76,8 +76,10 @@ module iqe_fault (
   logic              read_return_q;
   logic [7:0]        discard_q;
   logic [7:0]        credit_return_q;
-  logic [8:0]        credit_sum;
-  logic              credit_ok_q;
+  logic [7:0]        credit_next;
+  logic              credit_two_q;
+  logic              credit_one_q;
+  logic              credit_free;
   logic              taken_q;
 
   logic              select_valid_q;
@@ -183,7 +185,7 @@ module iqe_fault (
 
   // round-robin over slices while a credit is free
   always_comb begin
-    eligible = credit_ok_q ? in_valid_q : '0;
+    eligible = credit_free ? in_valid_q : '0;
     masked = eligible & rr_mask_q;
     pick = (masked != '0) ? masked : eligible;
     grant = pick & (~pick + 1'b1);
@@ -204,11 +206,19 @@ module iqe_fault (
   // gets it back, two cycles late, when the fault is dropped or its record read.
   // The counter is updated from registered grants and returns alone, so it can sit
   // anywhere between the intake and the macros; a grant is counted a cycle late.
+  // Whether the counter holds at least two credits, or exactly one, is registered
+  // with it, so a credit is free when two are left or one is left and no grant is
+  // still to be counted.
+  assign credit_next = credit_q - 8'(taken_q) + credit_return_q;
+  assign credit_free = credit_two_q | (credit_one_q & ~taken_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rr_mask_q <= '1;
       taken_q <= 1'b0;
       credit_q <= 8'(SLOTS);
+      credit_two_q <= 1'b1;
+      credit_one_q <= 1'b0;
       credit_return_q <= '0;
     end else begin
       if (grant != '0) begin
@@ -216,19 +226,9 @@ module iqe_fault (
       end
       taken_q <= grant != '0;
       credit_return_q <= 8'(drop_return_q) + 8'(read_return_q) + discard_q;
-      credit_q <= credit_q - 8'(taken_q) + credit_return_q;
-    end
-  end
-
-  // Whether a credit is free next cycle is registered beside the arbiter. The counter's
-  // side of it comes from registers, so only this cycle's grant is added late.
-  assign credit_sum = {1'b0, credit_q} + {1'b0, credit_return_q} - 9'(taken_q);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_ok_q <= 1'b1;
-    end else begin
-      credit_ok_q <= (credit_sum >= 9'd2) | ((credit_sum == 9'd1) & (grant == '0));
+      credit_q <= credit_next;
+      credit_two_q <= credit_next >= 8'd2;
+      credit_one_q <= credit_next == 8'd1;
     end
   end
 

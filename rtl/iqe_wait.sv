@@ -362,11 +362,17 @@ module iqe_wait #(
   end
 
   // Only a retiring fenced wait releases decode. An aborted one gives no pulse, because decode
-  // drops its fence hold on the timeout report itself.
+  // drops its fence hold on the timeout report itself. The event and fence pulses are
+  // registered here and again for their far ends, in the event unit and decode.
+  logic retired_event_q;
+  logic retired_fence_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
       head <= '0;
+      retired_event_q <= 1'b0;
+      retired_fence_q <= 1'b0;
       wait_event <= 1'b0;
       fence_retired <= 1'b0;
       abort_done <= 1'b0;
@@ -376,8 +382,10 @@ module iqe_wait #(
       if (finish) begin
         head <= head + 2'd1;
       end
-      wait_event <= finish & slot_event[head];
-      fence_retired <= finish & slot_fence[head];
+      retired_event_q <= finish & slot_event[head];
+      retired_fence_q <= finish & slot_fence[head];
+      wait_event <= retired_event_q;
+      fence_retired <= retired_fence_q;
       abort_done <= abort_stage;
       abort_slot_valid <= abort_stage & abort_any;
     end
