@@ -82,7 +82,7 @@ OP = dict(
 FORMAT_VERSION = 6
 
 # COUNT counters
-CNT_ATS, CNT_PRQREC = 0, 3
+CNT_ATS, CNT_PRQREC, CNT_FLTREC = 0, 3, 4
 COUNT_SNAP = 1
 
 # CFG keys
@@ -1758,9 +1758,13 @@ def lite_reset(seed):
     model.counter_snapshot()
     for i in range(8):
         model.page_request(i % 4, devices[i], 0x100 + i, i)
+    s.cmd('MARK', a=0x1E3, note='fault ring filled past its end, so the reset has a tail, drops and FLTO to clear')
+    for i in range(66):
+        model.fault(5, 0x0F00 + i, 0xF000 + i, i)
     model.submit(batch, note='decoded work that must complete across the reset')
     model.wait_count(CNT_ATS, 24)
     model.wait_count(CNT_PRQREC, 8)
+    model.wait_count(CNT_FLTREC, 63)
     s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=40, c=80)
     s.cmd('SLICE_CFG', unit=ALL, a=SL_READY, b=40)
     model.may_drop = True
@@ -1826,6 +1830,31 @@ def lite_reset(seed):
     s.cmd('AXI_CFG', a=AXI_AWREADY, b=256)
     s.cmd('WAIT', a=400)
     model.quiet()
+    model.lite_clear()
+    s.cmd('EV_ZERO')
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=128)
+    for k, delay in enumerate((50, 57, 50, 57)):
+        kind = 'page requests' if k < 2 else 'faults'
+        s.cmd('MARK', a=0x1E6 + k, note='a register-domain reset while %s stream to memory' % kind)
+        model.setup(prq_log2=7, flt_log2=7, enable=False)
+        model.set_ctrl(6)
+        model.may_drop = True
+        for i in range(40):
+            if k < 2:
+                model.page_request(i % 4, devices[2 * (i % 4)], 0x1E600 + i, i)
+            else:
+                model.fault(i % 8, 0x1E60 + i, 0x1E600 + i, i)
+        model.may_drop = False
+        s.cmd('WAIT', a=delay)
+        s.cmd('RESET_ASSERT', unit=RESET_LITE)
+        s.cmd('WAIT', a=40)
+        s.cmd('RESET_RELEASE', unit=RESET_LITE)
+        s.cmd('LITE_SYNC')
+        model.lite_clear()
+        model.quiet()
+        s.cmd('EV_ZERO')
+        model.check_core(skip=(PRQ_TAIL, FLT_TAIL))
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=256)
     s.cmd('END')
     return s
 
@@ -2081,15 +2110,17 @@ def overflow(seed):
         s.cmd('MARK', a=0x0F60 + port, note='a full scoreboard, every entry on port %d, all buses' % port)
         for other in range(4):
             model.config_write(RP_BUS[other], (1 << 31) | 0xFF00 if other == port else 0)
+        # With the complement each device's requests come together, so most picks follow one of the same device
+        order = [i // 32 if complement else i % 5 for i in range(160)]
         base = model.seq
         model.predict(True)
-        model.submit([desc_devtlb(crowd[i % 5], 0xF600 + i) for i in range(160)]
+        model.submit([desc_devtlb(crowd[order[i]], 0xF600 + i) for i in range(160)]
                      + [desc_wait(0xF600 + port, model.status_address())])
         model.predict(False)
         model.settle(note='every allocation that fits is made before any answer')
         for chunk in range(4):
             for k in range(5):
-                seqs = [base + k + 5 * j for j in range(32)]
+                seqs = [base + i for i in range(160) if order[i] == k]
                 model.complete(seqs[chunk * 8:chunk * 8 + 8])
         model.quiet()
     for port in range(4):
@@ -2580,7 +2611,34 @@ def protocol(seed):
     model.check_core()
     late_answer(model, 1, 0x9D5, accept_before_timeout=False)
     late_answer(model, 2, 0x9D6, accept_before_timeout=True)
+    held_then_answered(model)
     return finish(model)
+
+
+def held_then_answered(model):
+    """Sixty-four requests wait on their ports and are answered late, and none times out.
+
+    With ATS_TIMEOUT 3 a period lasts at least 3 and at most 5 ticks, however
+    the ticks are counted. Each request is held and then answered within 3 ticks,
+    but takes more than 5 ticks from allocation to answer, so only an age that
+    starts again at acceptance keeps every one of entries 0 to 63 in time.
+    """
+    s = model.s
+    hold = 11000
+    s.cmd('MARK', a=0x9D7, note='requests held by their ports and answered late, each within a period')
+    model.config_write(ATS_TIMEOUT, 3)
+    model.set_root_port(ALL, RP_ATS_READY, 0)
+    model.set_root_port(ALL, RP_AUTO, 1)
+    model.set_root_port(ALL, RP_DELAY, (hold << 16) | hold)
+    devices = [model.device(port, 32 + number) for number in range(16) for port in range(4)]
+    model.submit([desc_devtlb(device, 0x9D70 + i) for i, device in enumerate(devices)]
+                 + [desc_wait(0x9D7, model.status_address())], note='one request per device, entries 0 to 63')
+    s.cmd('WAIT', a=hold)
+    model.set_root_port(ALL, RP_ATS_READY, 256)
+    model.quiet()
+    model.check_core()
+    model.set_root_port(ALL, RP_AUTO, 0)
+    model.config_write(ATS_TIMEOUT, 1)
 
 
 def late_answer(model, units, mark, accept_before_timeout):

@@ -799,6 +799,13 @@ module buxton_iqe_tb;
         ring_log2[unit] = int'(a);
         ring_base[unit] = b;
         ring_next[unit] = int'(c);
+        // A ring set up again with nothing outstanding starts a new stream of records
+        for (int k = 0; k < 8; k++) begin
+          if (unit == 0 && k < 4 && prq_queue[k].size() == 0)
+            prq_truncated[k] = 0;
+          if (unit == 1 && flt_queue[k].size() == 0)
+            flt_truncated[k] = 0;
+        end
       end
       OP_EV_CFG: begin
         ev_addr[unit] = b;
