@@ -75,11 +75,13 @@ a random device mix, a free entry can carry an ITag that the next device already
 holds, and the rate falls a few percent below the ideal. With 16 devices in
 turn, as in the sustained workload, this does not happen.
 
-The four completions are registered at the east edge, with one copy of the
-registers for each group of 32 entries to divide the fanout. In the next cycle
-every entry selects its own root port's completion, compares the completer ID,
-tests its ITag bit and clears. This one-cycle match is the tightest path of the
-block (about 300 ps of logic before derating against 882 ps).
+The four completions are registered at the east edge, copied a cycle later
+into one register set for each group of 32 entries, and each entry then
+registers its own completer-ID compare against its root port's completion. In
+the cycle after that the entry tests its ITag bit and clears, so a completion
+clears its entry two cycles after it arrives. The wait slots see the clear one
+cycle later. Splitting the match this way keeps every stage next to its loads.
+The completer ID inputs to their copies are the tightest path of the block.
 
 The sustained rate is the number of entries over the round trip. At 128
 entries and a 2,048-cycle answer from the root port, one invalidation can be
@@ -227,9 +229,15 @@ project's own models do that.
 Size
 ----
 
-The scoreboard and the wait slots grow with ``SB_ENTRIES``, at about 180 cells
-an entry. The first synthesis sets ``SB_ENTRIES`` within 48 to 160 so that the
-count comes nearest 80,000 cells, and the count by unit is recorded in the runs.
+The scoreboard and the wait slots grow with ``SB_ENTRIES``. The first
+synthesis gave 68,424 cells at 128 entries and 76,176 at 160, so
+``SB_ENTRIES`` is 160, the accepted size nearest 80,000 cells. At 160 entries
+the sustained device-TLB rate is about one invalidation in 13 cycles. Later
+changes (clock gates on the scoreboard's rarely loaded fields, the caches'
+shorter pipeline, and register copies beside far loads for timing) leave the
+block at 73,466 cells, about 250 cells an entry in the scoreboard. The planned
+size of about 80,000 cells is corrected to this count, and nothing is added to
+reach it. The counts by unit are in the runs (synth-1 and synth-2).
 
 Floorplan
 ---------

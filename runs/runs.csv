@@ -1,3 +1,10 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 synth-1,9527752,synth,7,0,,,,30174.2,68424,SB_ENTRIES 128 with slack by the synthesis estimate
 synth-1-160,9527752,synth,3,0,,,,31217.7,76176,SB_ENTRIES 160 set by the synthesis option with slack by the synthesis estimate
+place-1,working tree after 9527752,place,-994,-241000,,0,,,68388,first placement; raw reset through the synchronizer bypass
+place-2,working tree after ddf3118,place,-643,-12980,,0,,,65363,registered engine reset; PASID cache way select; RVT cells
+place-3,working tree after ddf3118,place,-794,-26935,,0,,,65588,LVT and SLVT only; PASID cache alone fails
+place-4,4cce6e0,place,-50,-143,,0,,,62644,cache tags compared at the macros; scoreboard completion inputs fail
+place-5,90b76f8,place,-72,-507,,0,,,63254,full adders barred; global route -176 ps
+place-6,05a3944,place,36,0,,0,,35556,73466,registers beside far loads; global route +11.0 ps; 1702 slew misses
+synth-2,05a3944,synth,11,0,,,,31679.6,73466,SB_ENTRIES 160 final; slack by the synthesis estimate
