@@ -2393,7 +2393,48 @@ def many_entries_time_out(model):
             model.complete(seqs[chunk:chunk + 8])
     model.quiet()
     model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
+    queued_entries_time_out(model)
     every_entry_times_out(model)
+
+
+def queued_entries_time_out(model):
+    """Entries 64 to 127 time out with their numbers still in the ports' queues, then are released.
+
+    The four taken first stay on their ports and are answered once the ports take
+    them. The next case allocates every entry again, so each one left reserved shows.
+    """
+    s = model.s
+    period = 4096
+    s.cmd('MARK', a=0x7A, note='entries 64 to 127 time out in the ports\' queues, behind 64 sent ones')
+    sent = [model.device(k % 4, 90 + k // 4) for k in range(64)]
+    first = model.seq
+    model.submit([desc_devtlb(sent[k], 0x7A00 + k) for k in range(64)], note='entries 0 to 63 leave their ports')
+    model.quiet()
+    model.set_root_port(ALL, RP_ATS_READY, 0)
+    base = model.seq
+    held = []
+    for port in range(4):
+        devices = [model.device(port, 110 + k) for k in range(16)]
+        held.append(model.seq)
+        model.submit([desc_devtlb(devices[0], 0x7A40 + 16 * port)])
+        model.ghost_next = 15
+        model.submit([desc_devtlb(devices[k], 0x7A40 + 16 * port + k) for k in range(1, 16)])
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    s.cmd('WAIT', a=period + 500)
+    model.timeout(list(range(first, first + 64)) + list(range(base, base + 64)))
+    model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(ITE)
+    s.cmd('WAIT', a=2 * period + 500)
+    for seq in list(range(first, first + 64)) + list(range(base, base + 64)):
+        if seq not in held:
+            model.release(seq)
+    model.set_root_port(ALL, RP_ATS_READY, 256)
+    model.quiet()
+    for seq in held:
+        model.complete([seq], note='the requests held on the ports answer late' if seq == held[0] else None)
+    model.quiet()
+    model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
 
 
 def every_entry_times_out(model):
