@@ -46,6 +46,11 @@ The worst endpoints on the global route::
     u_wait/iotlb_left[3][7][4]$_DFFE_PP_/D         865.56  842.41   23.15 (MET)
     u_fault/reserve_ahead_q[12]$_SDFFE_PP0P_/D     873.17  837.18   35.98 (MET)
 
+Shift mode, timed with its own constraints on the same placement, meets with
+6.58 ns to spare. The congestion map (RUDY) is hottest where the data macros'
+pin channels open into the band between the macro rows, and the global route
+has no overflow.
+
 The completer ID inputs to their five copies are the tightest path, and moving
 the copies in either direction made it fail. Small RTL changes moved the worst
 slack by 50 to 90 ps from run to run, each time on another path, so the margin
