@@ -72,18 +72,10 @@ $(BUILD)/bench/passed: $(BUILD)/bench/inputs.sha
 	touch $@
 
 # Protocol models
-# Each Murphi model under model/ is compiled and must finish with no error within five minutes.
-MODEL_THREADS ?= 4
-MODELS := $(patsubst model/%.m,$(BUILD)/model/%.log,$(wildcard model/*.m))
-
-model: $(MODELS)
-
-$(BUILD)/model/%.log: model/%.m
-	@mkdir -p $(BUILD)/model
-	rumur --threads $(MODEL_THREADS) --output $(BUILD)/model/$*.c $<
-	cc -std=c11 -O2 -mcx16 -o $(BUILD)/model/$* $(BUILD)/model/$*.c -lpthread
-	timeout 300 $(BUILD)/model/$* > $@.part 2>&1 || (tail -n 30 $@.part; exit 1)
-	mv $@.part $@
+# The models' own make file runs every configuration and every counterexample, each within
+# its time limit.
+model:
+	$(MAKE) -C model model
 
 # Equivalence
 # The last netlist of the flow is proved equal to the RTL, with synthesis's inner stages as guides.
