@@ -9,9 +9,10 @@ BUILD ?= build
 PD ?= $(BUILD)/pd
 SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 OPENROAD ?= openroad
+PYTHON ?= python3
 LAYOUT_ENV ?= NETLIST=$(SYNTH_NETLIST) PD_DIR=$(PD)
 
-.PHONY: floorplan place picture check-floorplan
+.PHONY: floorplan place scan scan-flush picture check-floorplan
 .DELETE_ON_ERROR:
 
 # Steps
@@ -36,6 +37,33 @@ $(foreach step,$(PLACE_STEPS),\
 
 $(PLACED_DB): constraints/func.sdc constraints/grade.tcl
 $(PLACED_DEF): $(PLACED_DB)
+
+# Scan
+# Scan flops and chains go into the placed block as a stage of their own, which CI does not
+# run yet. The stage also writes the scan-inserted netlist and the chain list.
+SCAN_DB := $(PD)/7_scan.odb
+SCAN_NETLIST ?= $(PD)/7_scan.v
+SCAN_CHAINS ?= $(PD)/scan_chains.txt
+SCAN_SIM ?= $(BUILD)/scan
+
+scan: $(SCAN_DB)
+
+$(SCAN_DB): $(PLACED_DB) flow/scan.tcl flow/settings.tcl constraints/func.sdc constraints/grade.tcl
+	$(LAYOUT_ENV) $(call LAYOUT_RUN,flow/scan.tcl,$(PD)/7_scan.log) > /dev/null
+$(PD)/7_scan.def $(PD)/7_scan.v $(PD)/scan_chains.txt: $(SCAN_DB)
+
+# Scan flush
+# Every chain shifts a pattern longer than the longest chain on the scan-inserted netlist, with
+# the kit's cell models. A missing summary line fails like a failed chain.
+scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan/scan_flush_tb.sv tb/scan/cell_models.py
+	@mkdir -p $(SCAN_SIM)
+	$(PYTHON) tb/scan/cell_models.py $(SCAN_NETLIST) $(SCAN_SIM)/cells.v
+	awk '/^chain/ {printf "%x\n", $$4}' $(SCAN_CHAINS) > $(SCAN_SIM)/lengths.hex
+	ls $(SCAN_SIM)/cells.v tb/macros/*.sv $(SCAN_NETLIST) tb/scan/scan_flush_tb.sv > $(SCAN_SIM)/files.f
+	$(call SIM_RUN,$(SCAN_SIM)/files.f,scan_flush_tb,+lengths=$(SCAN_SIM)/lengths.hex) > $(SCAN_SIM)/flush.log 2>&1; \
+	  status=$$?; grep -E "^chain [0-9]+: .* failed|passed, " $(SCAN_SIM)/flush.log; \
+	  test $$status -eq 0 && grep -q "^16 passed, 0 failed$$" $(SCAN_SIM)/flush.log \
+	  || { echo "scan flush failed, see $(SCAN_SIM)/flush.log"; exit 1; }
 
 # Pictures
 # Drawn by OpenROAD from the DEF, since it can't read the router's database.
