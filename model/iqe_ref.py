@@ -2110,12 +2110,20 @@ def overflow(seed):
         s.cmd('MARK', a=0x0F60 + port, note='a full scoreboard, every entry on port %d, all buses' % port)
         for other in range(4):
             model.config_write(RP_BUS[other], (1 << 31) | 0xFF00 if other == port else 0)
-        # With the complement each device's requests come together, so most picks follow one of the same device
-        order = [i // 32 if complement else i % 5 for i in range(160)]
         base = model.seq
         model.predict(True)
-        model.submit([desc_devtlb(crowd[order[i]], 0xF600 + i) for i in range(160)]
-                     + [desc_wait(0xF600 + port, model.status_address())])
+        if complement:
+            # Bursts of 16 for one device, each taken by the port before the next, so that every pick
+            # but a burst's first comes in the cycle after one for the same device
+            order = [(i // 16) % 5 for i in range(160)]
+            for burst in range(10):
+                model.submit([desc_devtlb(crowd[order[i]], 0xF600 + i) for i in range(16 * burst, 16 * burst + 16)])
+                s.cmd('WAIT', a=120)
+            model.submit([desc_wait(0xF600 + port, model.status_address())])
+        else:
+            order = [i % 5 for i in range(160)]
+            model.submit([desc_devtlb(crowd[order[i]], 0xF600 + i) for i in range(160)]
+                         + [desc_wait(0xF600 + port, model.status_address())])
         model.predict(False)
         model.settle(note='every allocation that fits is made before any answer')
         for chunk in range(4):
