@@ -13,7 +13,7 @@ BENCH := $(shell $(PYTHON) scripts/design_files.py bench_files)
 MACROS := fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
 SDC := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
 
-.PHONY: all synth equiv handoff bench model signoff signoff-design signoff-early ci versions clean FORCE
+.PHONY: all synth equiv handoff bench model reset-check signoff signoff-design signoff-early ci versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -71,6 +71,16 @@ $(BUILD)/bench/passed: $(BUILD)/bench/inputs.sha
 	done
 	touch $@
 
+# Four-state reset check
+# Every register starts unknown, and no control output may stay unknown once the resets have
+# acted, with every input idle.
+reset-check:
+	@mkdir -p $(BUILD)/reset_x
+	ls $(RTL) tb/macros/*.sv tb/cells/*.sv tb/reset_x/reset_x_tb.sv > $(BUILD)/reset_x/files.f
+	$(call SIM_RUN,$(BUILD)/reset_x/files.f,reset_x_tb,) > $(BUILD)/reset_x/run.log 2>&1; status=$$?; \
+	  grep -E "passed, |unknown control" $(BUILD)/reset_x/run.log; \
+	  test $$status -eq 0 && grep -q "^1 passed, 0 failed" $(BUILD)/reset_x/run.log
+
 # Protocol models
 # The models' own make file runs every configuration and every counterexample, each within
 # its time limit.
@@ -103,7 +113,7 @@ signoff: all
 # now placement, and equivalence takes the last netlist of that flow.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 8
-CI_STEPS := bench mutants synthesis layout pending early equivalence floorplan
+CI_STEPS := bench mutants reset synthesis layout pending early equivalence floorplan
 CI_STEP = $(PYTHON) scripts/ci_step.py $(CI_DIR)
 
 ci:
@@ -112,6 +122,7 @@ ci:
 	@printf "%s\n" $(CI_STEPS) > $(CI_DIR)/steps.planned
 	@$(CI_STEP) bench --signoff -- signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_bench -j $(CI_JOBS)
 	@$(CI_STEP) mutants --signoff -- signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/ci_mutants -j $(CI_JOBS)
+	@$(CI_STEP) reset -- $(MAKE) --no-print-directory reset-check
 	@$(CI_STEP) synthesis -- $(MAKE) --no-print-directory synth
 	@$(CI_STEP) layout --report $(PD)/6_place.rpt -- $(MAKE) --no-print-directory place
 	@$(CI_STEP) pending -- $(PYTHON) scripts/check_pending.py $(PD)/6_place.rpt signoff/pending

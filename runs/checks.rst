@@ -21,6 +21,8 @@ check                          bad input                                        
                                test bypass)
 ``model/check_model.sh``       a model with a rule broken, an unknown           each run failed
                                constant, and a wrong expected property
+``make reset-check``           register file with the reset of the AXI4-Lite    0 passed, 1 failed, exit 1
+                               write response valid taken out
 unit benches (``tb/unit/``)    deliberately broken copies of the RTL of each    every copy caught
                                unit (13 for the caches, 16 for the scoreboard,
                                20 for the record units)
