@@ -1,0 +1,127 @@
+# Clock insertion delay and skew at the register clock pins of a database with its trees built
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set database $::env(CLOCK_DB)
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "[file rootname $database]_clocks.rpt"}]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+read_slow_libraries
+read_db $database
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics
+source $platform/setRC.tcl
+set_wire_rc -signal -layers {M3 M4}
+set_wire_rc -clock -layers $clock_layers
+if {$parasitics eq "extracted"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {$parasitics eq "global_routing"} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  global_route
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# Clock pins by kind
+# Registers are the tree's sinks. Macros, clock gates and the divider, whose outputs feed a
+# clock, are reported apart.
+set divider_cells {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $clock is_generated]} {
+      foreach cell [get_fanin -to $source -flat -only_cells] {
+        lappend divider_cells [get_full_name $cell]
+      }
+    }
+  }
+}
+
+proc clock_pins {clock} {
+  global macro_masters divider_cells
+  set pins [dict create register {} macro {} gate {}]
+  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+    set cell [$pin instance]
+    set master [get_property $cell ref_name]
+    if {$master in $macro_masters} {
+      dict lappend pins macro $pin
+    } elseif {[string match ICG* $master] || [get_full_name $cell] in $divider_cells} {
+      dict lappend pins gate $pin
+    } else {
+      dict lappend pins register $pin
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"] {
+    if {[get_name $clock] in [lmap other [get_property $pin clocks] {get_name $other}]} {
+      dict lappend pins gate $pin
+    }
+  }
+  return $pins
+}
+
+proc arrival_figures {pins} {
+  set late {}
+  set early {}
+  foreach pin $pins {
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    if {$max eq "" || $min eq ""} {
+      continue
+    }
+    lappend late $max
+    lappend early $min
+  }
+  if {![llength $late]} {
+    return {}
+  }
+  set count [llength $late]
+  set mean [expr {([tcl::mathop::+ {*}$late] + [tcl::mathop::+ {*}$early]) / (2.0 * $count)}]
+  list $count $mean [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]
+}
+
+proc report_clocks {channel label} {
+  puts $channel "$label"
+  puts $channel [format "%-9s %-9s %6s %9s %9s %9s %9s" clock pins count mean_ps late_min late_max spread_ps]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    dict for {kind pins} [clock_pins $clock] {
+      set figures [arrival_figures $pins]
+      if {![llength $figures]} {
+        continue
+      }
+      lassign $figures count mean late_min late_max early_min early_max
+      puts $channel [format "%-9s %-9s %6d %9.1f %9.1f %9.1f %9.1f" $name $kind $count $mean $late_min $late_max \
+        [expr {$late_max - $late_min}]]
+    }
+  }
+  puts $channel ""
+}
+
+set channel [open $report_file w]
+puts $channel "database [file tail $database], parasitics $parasitics, slow corner"
+puts $channel "mean is midway between early and late arrival, spread is the range of late arrivals"
+puts $channel ""
+report_clocks $channel "With the grade's derates"
+puts $channel "Timer skew between connected registers, derates, uncertainty and CRPR included"
+puts $channel [with_output_to_variable skew {report_clock_skew -setup}]
+puts $channel $skew
+
+# Without derates
+# The tree's own balance, as the builder sees it, shows once the grade's derates are taken off.
+unset_timing_derate
+report_clocks $channel "Without derates"
+close $channel
+
+set channel [open $report_file r]
+puts [read $channel]
+close $channel
