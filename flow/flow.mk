@@ -65,6 +65,46 @@ scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan/scan_flush_tb.sv tb/scan/cell
 	  test $$status -eq 0 && grep -q "^16 passed, 0 failed$$" $(SCAN_SIM)/flush.log \
 	  || { echo "scan flush failed, see $(SCAN_SIM)/flush.log"; exit 1; }
 
+# Clock tree and routing
+# The tree is built on CTS_INPUT, the placed block until scan stitching writes its own
+# database. Neither step is part of CI yet.
+CTS_INPUT ?= $(PLACED_DB)
+CTS_DB := $(PD)/8_cts.odb
+ROUTE_DB := $(PD)/9_route.odb
+STAGE_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+.PHONY: cts route clock-report clock-layers
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+
+$(CTS_DB): $(CTS_INPUT) flow/cts.tcl flow/settings.tcl constraints/func.sdc constraints/grade.tcl
+	$(STAGE_ENV) CTS_INPUT=$(CTS_INPUT) $(call LAYOUT_RUN,flow/cts.tcl,$(PD)/8_cts.log) > /dev/null
+$(PD)/8_cts.def: $(CTS_DB)
+
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl
+	$(STAGE_ENV) ROUTE_INPUT=$(CTS_DB) $(call LAYOUT_RUN,flow/route.tcl,$(PD)/9_route.log) > /dev/null
+$(PD)/9_route.def: $(ROUTE_DB)
+
+# Clock reports
+# Insertion delay and skew at the register clock pins, and the layers of every clock net above
+# the leaves: from the routes once the block is routed, else from the global router's guides.
+CLOCK_DB ?= $(CTS_DB)
+PARASITICS ?= placement
+clock-report: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) PARASITICS=$(PARASITICS) CLOCK_REPORT=$(PD)/clock_report.rpt \
+	  $(call LAYOUT_RUN,scripts/clock_report.tcl,$(PD)/clock_report.log) > /dev/null
+	cat $(PD)/clock_report.rpt
+
+KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(KIT_LEF_DIR)/$(macro).lef)
+clock-layers:
+	if [ -f $(PD)/9_route.def ]; then \
+	  $(PYTHON) scripts/clock_net_layers.py $(PD)/9_route.def $(CELL_LEFS) --report $(PD)/clock_layers.rpt; \
+	else \
+	  $(PYTHON) scripts/clock_net_layers.py $(PD)/8_cts.def $(CELL_LEFS) --guide $(PD)/9_route.guide --report $(PD)/clock_layers.rpt; \
+	fi
+
 # Pictures
 # Drawn by OpenROAD from the DEF, since it can't read the router's database.
 picture: $(PD)/placed.png

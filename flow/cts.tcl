@@ -1,0 +1,256 @@
+# Clock trees for clk and clk_lite, then timing repair on the propagated clocks
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : $threads}]
+
+set cts_input [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "$results_dir/6_place.odb"}]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+read_slow_libraries
+read_db $cts_input
+read_sdc $func_sdc
+set_dont_use $dont_use_cells
+
+# Wire estimates and layers
+source $platform/setRC.tcl
+set_wire_rc -signal -layers {M3 M4}
+set_wire_rc -clock -layers $clock_layers
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocks them well before the registers
+# that feed and read them. Their clock pins are taken off the clock net here and joined to the
+# nearest leaf buffer of the register tree once it is built.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend sram_clock_pins $pin
+  $pin disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# Clock tree
+# The skew bound leaves 10 ps of the 60 ps target for routing. The builder's own wide rule is
+# turned off, for the reason given at the trunk nets below.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew 50 -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Clock network
+# Walks the nets from a clock net through buffers, inverters, clock gates and the clock
+# select, and gives each net with its kind: leaf where it reaches a register or macro clock
+# pin, trunk where it feeds buffers of the tree, gate where it feeds only clock gates or the
+# select. With gated 0 the walk stops at clock gates and the select.
+proc is_clock_sink {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [string match {DFF*} [$master getName]] || [string match {SDF*} [$master getName]]}
+}
+proc is_repeater {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match BUF* $name] || [string match INV* $name] || [string match CKINV* $name]}
+}
+proc clock_network {root_net {gated 1}} {
+  set found {}
+  set queue [list $root_net]
+  set seen [dict create [$root_net getName] 1]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set kind gate
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_sink $inst]} {
+        set kind leaf
+        continue
+      }
+      if {$kind eq "gate" && [is_repeater $inst]} {
+        set kind trunk
+      }
+      if {!$gated && ![is_repeater $inst]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend queue $next
+        }
+      }
+    }
+    lappend found [list $net $kind]
+  }
+  return $found
+}
+
+# SRAM clock pins onto the register tree
+# Each macro gets a buffer of its own beside its clock pin, fed from the net that feeds the
+# nearest leaf buffer of the ungated tree. The macro then sees the latency of the registers
+# around it, and no leaf net is stretched to reach it.
+set leaf_drivers {}
+foreach entry [clock_network [$block findNet clk] 0] {
+  lassign $entry net kind
+  set driver [$net getFirstOutput]
+  if {$kind eq "leaf" && $driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    lappend leaf_drivers [$driver getInst]
+  }
+}
+puts "Ungated leaf buffers of clk: [llength $leaf_drivers]"
+set dbu [$block getDbUnitsPerMicron]
+# The SRAM clock pin loads 25 fF, and rows near some pins are taken, so the buffer is strong.
+set added_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_index 0
+foreach pin $sram_clock_pins {
+  set macro [$pin getInst]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 0
+  foreach driver $leaf_drivers {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  set feed_net [[$nearest findITerm A] getNet]
+  set macro_box [$macro getBBox]
+  set outside [expr {2 * $dbu}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - $outside}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $outside}]
+  }
+  set buffer [odb::dbInst_create $block $added_buffer_master "clkbuf_sram_$sram_index"]
+  set sram_net [odb::dbNet_create $block "clknet_sram_$sram_index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/clk from %s, beside %s at %.1f um" [$macro getName] [$feed_net getName] [$nearest getName] \
+    [expr {double($nearest_distance) / $dbu}]]
+  incr sram_index
+}
+global_connect
+detailed_placement
+
+# Clock gates off the trunk nets
+# The router counts a clock gate's clock pin as a register's, and routes a net that reaches
+# one on any layer. Where a trunk net also feeds clock gates, the gates get a copy of the
+# trunk's driver beside it, fed from the same net, so the trunk keeps to M6 and M7 and the
+# gates keep their latency.
+set gate_buffers 0
+foreach entry [clock_network [$block findNet clk]] {
+  lassign $entry net kind
+  if {$kind ne "trunk"} {
+    continue
+  }
+  set gate_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} {
+      lappend gate_pins $iterm
+    }
+  }
+  if {![llength $gate_pins]} {
+    continue
+  }
+  set feed_net $net
+  set gate_master $added_buffer_master
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    set feed_net [[[$driver getInst] findITerm A] getNet]
+    set gate_master [[$driver getInst] getMaster]
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    lassign [[[lindex $gate_pins 0] getInst] getLocation] x y
+  }
+  set buffer [odb::dbInst_create $block $gate_master "clkbuf_gates_$gate_buffers"]
+  set gate_net [odb::dbNet_create $block "clknet_gates_$gate_buffers"]
+  $gate_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $gate_net
+  foreach iterm $gate_pins {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr gate_buffers
+}
+puts "Clock gates moved off trunk nets behind $gate_buffers buffers"
+global_connect
+detailed_placement
+
+# Trunk nets
+# The trunk nets get no wider rule. With double width and spacing on M6 and M7 the global
+# router moved some of them below M6 where those layers ran short, the spine's first branches
+# among them, and the layer rule forbids that.
+set trunk_nets 0
+foreach entry [clock_network [$block findNet clk]] {
+  lassign $entry net kind
+  if {$kind eq "trunk"} {
+    incr trunk_nets
+  }
+}
+puts "Clock nets above the leaves: $trunk_nets"
+
+# Constraints on the built tree
+# Port budgets now count from the mean register arrival of the tree, so the SDC is read again.
+set ::clock_tree_built 1
+source $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Electrical and timing repair
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+estimate_parasitics -placement
+
+# Only the slow corner is read here, so hold repair keeps 10 ps in hand for the fast corner's
+# earlier data. The room made for hold cells moves others, so setup is repaired once more.
+repair_timing -hold -hold_margin 10
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+estimate_parasitics -placement
+
+detailed_placement
+estimate_parasitics -placement
+check_placement -verbose
+
+write_db $results_dir/8_cts.odb
+write_def $results_dir/8_cts.def
+
+# Report
+set report [open $results_dir/8_cts.rpt w]
+puts $report [format "worst_slack_ps %.1f" [sta::worst_slack -max]]
+puts $report [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
+puts $report [format "worst_hold_slack_ps %.1f" [sta::worst_slack -min]]
+puts $report [format "total_negative_hold_slack_ps %.1f" [sta::total_negative_slack -min]]
+puts $report "max_slew_violations [sta::max_slew_violation_count]"
+close $report
+report_checks -path_delay max -group_path_count 5 > $results_dir/8_cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $results_dir/8_cts_hold_paths.rpt
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $results_dir/8_cts_ends.rpt
+report_cts -out_file $results_dir/8_cts_tree.rpt
