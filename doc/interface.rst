@@ -421,7 +421,11 @@ Device-TLB invalidations, ITags and timeouts
 Scoreboard entry ``i`` always uses ITag ``i mod 32``. An invalidation takes the
 lowest free entry whose ITag the same device does not hold, so a device holds at
 most 32 invalidations, and an ITag is never held twice by one device. When no
-such entry is free, decode waits. A completion on root port ``p`` clears every
+such entry is free, the invalidation waits in the scoreboard's allocation
+pipeline, and decode goes on until that pipeline is full, up to three
+descriptors beyond it. Invalidations of other kinds among those are sent
+meanwhile, since order is kept only within a kind, and a wait among them stays
+behind the stalled invalidation. A completion on root port ``p`` clears every
 entry of port ``p`` whose device ID equals the completer ID and whose ITag bit is
 set in the vector, so one completion may answer several invalidations. A
 completion that clears no entry is counted in UNMATCHED and dropped. A second
@@ -558,7 +562,8 @@ UNMATCHED, DROPPED and the event sources' PENDING and IN_FLIGHT) are cleared
 through a synchronizer into the core domain, a few cycles after the register
 domain. Page requests and faults that are buffered and not yet being written
 are dropped without setting PRO or FLTO, and fetched descriptors that have not
-been decoded are discarded. The AXI4-Lite channels are not ready during the
+been decoded are discarded. A record already handed to the write channel is
+written to its old slot, and its response moves no tail. The AXI4-Lite channels are not ready during the
 reset, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. The engine finishes
 its AXI transactions in flight, stops fetching, and keeps its scoreboard and
 wait slots, so work already decoded completes. Because the registers that
