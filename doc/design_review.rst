@@ -73,14 +73,14 @@ D4      The asynchronously asserted reset reaches   serious  Two ordinary flops 
         so part of a request's registers clear on            resets, gate enables and the AXI drain.
         one edge and the AXI master sends a
         corrupted write.
-D5      A timed-out entry is released while its     serious  Unsent requests are discarded at the timeout. message model; bench run ``timeout``
-        number waits in a stalled port's issue               An entry is released only once its number     (timeout behind a stalled port)
-        queue, so the port later sends another               has left the issue queue, and the second
-        invalidation's payload, or the old                   period starts when a request already on the
-        completion clears the reused entry.                  port is accepted.
-D6      A joint reset stops clk_lite, so the        serious  The divider is held only for the first 8      bench run ``joint_reset`` (a write
-        AXI4-Lite slave keeps its ready outputs              cycles of a joint reset, which must last at   presented during the reset is not taken)
-        high, and a write presented during the               least 32 cycles.
+D5      A timed-out entry is released while its     serious  Unsent requests are discarded at the         message model; bench runs ``protocol``
+        number waits in a stalled port's issue               timeout. An entry is released only once its  and ``timeout`` (timeout behind a stalled
+        queue, so the port later sends another               number has left the issue queue, and a       port); scoreboard unit test
+        invalidation's payload, or the old                   request that the port accepts restarts the
+        completion clears the reused entry.                  entry's age, two periods once reserved.
+D6      A joint reset stops clk_lite, so the        serious  The divider is held only for the first 8     bench run ``joint_reset`` (a write
+        AXI4-Lite slave keeps its ready outputs              cycles of a joint reset, which must last at  presented during the reset is taken after
+        high, and a write presented during the               least 32 cycles.                             it, not lost)
         reset is taken as accepted and lost.
 ======= =========================================== ======== ============================================ ==========================================
 

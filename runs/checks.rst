@@ -4,29 +4,32 @@ Own checks and their failing inputs
 Each check that the project writes itself was run once on a deliberately bad
 input and failed. None of the bad inputs is committed.
 
-============================== ================================================ ==============================
-check                          bad input                                        result
-============================== ================================================ ==============================
-``scripts/check_floorplan.tcl`` placed DEF with ``rp_ats_valid[0]`` moved to    21 passed, 1 failed, exit 1
-                               the west edge
-``scripts/check_pending.py``   placement report with negative slack on the      2 passed, 3 failed, exit 1
-                               global route and slew misses, and a pending
-                               list naming only the placement slack
-``make equiv``                 synthesized netlist with one scoreboard AND2     no proof (exit 2) after 663 s,
-                               changed to OR2                                   target failed
-``tb/unit/run_wrappers.sh``    divider with ``lite_phase`` inverted, and six    28 passed, 2 failed, exit 1
-                               other single faults (OR-write memory model,
-                               no read hold, one retime stage, clock gate
-                               without latch, divider on the raw hold, no
-                               test bypass)
-``model/check_model.sh``       a model with a rule broken, an unknown           each run failed
-                               constant, and a wrong expected property
-``make reset-check``           register file with the reset of the AXI4-Lite    0 passed, 1 failed, exit 1
-                               write response valid taken out
-unit benches (``tb/unit/``)    deliberately broken copies of the RTL of each    every copy caught
-                               unit (13 for the caches, 16 for the scoreboard,
-                               20 for the record units)
-============================== ================================================ ==============================
+=============================== ================================================= ==============================
+check                           bad input                                         result
+=============================== ================================================= ==============================
+``scripts/check_floorplan.tcl`` placed DEF with ``rp_ats_valid[0]`` moved to    2 1 passed, 1 failed, exit 1
+                                the west edge
+``scripts/check_pending.py``    placement report with negative slack on the       2 passed, 3 failed, exit 1
+                                global route and slew misses, and a pending
+                                list naming only the placement slack
+``make equiv``                  synthesized netlist with one scoreboard AND2      no proof (exit 2) after 663 s,
+                                changed to OR2                                    target failed
+``tb/unit/run_wrappers.sh``     divider with ``lite_phase`` inverted, and six     28 passed, 2 failed, exit 1
+                                other single faults (OR-write memory model,
+                                no read hold, one retime stage, clock gate
+                                without latch, divider on the raw hold, no
+                                test bypass)
+``model/check_model.sh``        a model with a rule broken, an unknown            each run failed
+                                constant, and a wrong expected property
+``make reset-check``            register file with the reset of the AXI4-Lite     0 passed, 1 failed, exit 1
+                                write response valid taken out
+``make scan-flush``             scan-inserted netlist with two links of chain     15 passed, 1 failed, exit 1
+                                7 swapped
+``clock_net_layers.py``         a DEF with a clock trunk on M4                    flagged, exit 1
+unit benches (``tb/unit/``)     deliberately broken copies of the RTL of each     every copy caught
+                                unit (13 for the caches, 16 for the scoreboard,
+                                20 for the record units)
+=============================== ================================================= ==============================
 
 The sign-off command's own checks are not tested here: they are the project's
 sign-off as installed.
