@@ -7,7 +7,7 @@ input and failed. None of the bad inputs is committed.
 =============================== ================================================= ==============================
 check                           bad input                                         result
 =============================== ================================================= ==============================
-``scripts/check_floorplan.tcl`` placed DEF with ``rp_ats_valid[0]`` moved to    2 1 passed, 1 failed, exit 1
+``scripts/check_floorplan.tcl`` placed DEF with ``rp_ats_valid[0]`` moved to      21 passed, 1 failed, exit 1
                                 the west edge
 ``scripts/check_pending.py``    placement report with negative slack on the       2 passed, 3 failed, exit 1
                                 global route and slew misses, and a pending
