@@ -64,12 +64,10 @@ set_port_budget $core_edge 500 rp_*
 set_port_budget $core_edge 410 {scan_en scan_in* scan_out*}
 
 # Reset inputs, south edge
-set_port_budget $core_edge 410 rst_n
-set_port_budget $lite_edge 410 lite_rst_n
-
 # rst_n and lite_rst_n are asynchronous and reach only the set and clear pins of their two-stage
-# synchronizers. After the same outside budget as other inputs, they must arrive within one core
-# cycle wherever the clock tree stands.
+# synchronizers, so they get no budget against a clock edge. Their wire from the pin must stay
+# within one core cycle; an input delay from the mean clock arrival would add the tree's latency
+# to a bound that ignores it.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
 # Release is asynchronous to the clock and the synchronizers absorb it, so their set and clear
 # pins need no removal check.
