@@ -10,3 +10,4 @@ place-6,05a3944,place,36,0,,0,,35556,73466,registers beside far loads; global ro
 synth-2,05a3944,synth,11,0,,,,31679.6,73466,SB_ENTRIES 160 final; slack by the synthesis estimate
 scan-1,f14a5dc,scan,-358,-6200,,,,,,16 chains flushed; slew repair after the swap costs the setup
 route-1,c5c7a1b,route,-97,-1288,-12.1,0,39,,,first tree and detailed route; reset port constraint and clock gates early
+route-2,5ae2bf5,grt,-95,-942,-22.2,0,,,,reset pins by maximum delay alone; tree meets; clock-gate enables miss on the global route
