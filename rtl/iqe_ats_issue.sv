@@ -343,9 +343,11 @@ module iqe_ats_issue #(
     logic        out_global;
     logic        out_clk;
 
+    // The payload also loads when a reserved entry is skipped, while the port's valid is
+    // low, so that the gate's enable does not wait for the reserved lookup.
     iqe_clock_gate u_out_gate (
       .clk         (clk),
-      .enable      (load[p]),
+      .enable      (capture_valid & ~capture_timeout & (capture_port == 2'(p))),
       .test_enable (test_enable),
       .gated_clk   (out_clk)
     );
