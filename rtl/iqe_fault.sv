@@ -70,7 +70,6 @@ module iqe_fault (
   logic [SLICES-1:0] grant;
   logic [SLICES-1:0] rr_mask_q;
   logic [2:0]        grant_slice;
-  fault_t            grant_fault;
   logic [7:0]        credit_q;
   logic              drop_return_q;
   logic              read_return_q;
@@ -84,7 +83,8 @@ module iqe_fault (
 
   logic              select_valid_q;
   logic [2:0]        select_slice_q;
-  fault_t            select_fault_q;
+  logic [SLICES-1:0] select_grant_q;
+  fault_t            select_fault;
   logic              select_clk;
   logic              stage_valid_q;
   logic [2:0]        stage_slice_q;
@@ -193,11 +193,9 @@ module iqe_fault (
 
   always_comb begin
     grant_slice = '0;
-    grant_fault = '0;
     for (int s = 0; s < SLICES; s++) begin
       if (grant[s]) begin
         grant_slice = grant_slice | 3'(s);
-        grant_fault = grant_fault | in_fault[s];
       end
     end
   end
@@ -253,10 +251,21 @@ module iqe_fault (
   always_ff @(posedge select_clk) begin
     if (!rst_n) begin
       select_slice_q <= '0;
-      select_fault_q <= '0;
+      select_grant_q <= '0;
     end else begin
       select_slice_q <= grant_slice;
-      select_fault_q <= grant_fault;
+      select_grant_q <= grant;
+    end
+  end
+
+  // The granted slice's input register reloads no earlier than the end of the select cycle, so
+  // the fault is read from it then, behind the registered grant rather than the arbiter.
+  always_comb begin
+    select_fault = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (select_grant_q[s]) begin
+        select_fault = select_fault | in_fault[s];
+      end
     end
   end
 
@@ -273,7 +282,7 @@ module iqe_fault (
       stage_fault_q <= '0;
     end else begin
       stage_slice_q <= select_slice_q;
-      stage_fault_q <= select_fault_q;
+      stage_fault_q <= select_fault;
     end
   end
 
