@@ -72,3 +72,6 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
 # Release is asynchronous to the clock and the synchronizers absorb it, so their set and clear
 # pins need no removal check.
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]
+# The engine reset reaches the register domain through its own two-stage synchronizer, whose
+# set and clear pins take it asynchronously to clk_lite, so they need no removal check either.
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_core_reset_lite_sync/u_stage1/RESETN u_core_reset_lite_sync/u_stage2/SETN}]
