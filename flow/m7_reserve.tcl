@@ -17,8 +17,8 @@ set die [$block getDieArea]
 set m7 [[ord::get_db_tech] findLayer M7]
 
 # Stripes
-# Each obstruction covers the wires of its 16 tracks and no more, so the neighbouring free
-# tracks keep their spacing.
+# Each obstruction covers the wires of its 16 tracks and no more. Being a wide shape, it asks
+# the wide-metal spacing of 72 nm, so the free track on either side of it carries no wire or pin.
 set half_width [expr {[$m7 getWidth] / 2}]
 set reserved 0
 set total [expr {int(([$die xMax] - round($m7_offset * $dbu)) / round($m7_pitch * $dbu)) + 1}]

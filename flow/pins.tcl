@@ -83,11 +83,31 @@ proc track_slots {layer from to} {
 }
 
 # Free slots
-# M7 pins keep off the reserved stripes, and M5 pins off the tracks of the M5 straps.
+# A reserved stripe is one wide shape, so the technology asks 72 nm from it to any M7 wire
+# beside it, not the 32 nm of a track. M7 pins therefore keep off the track on either side of
+# a stripe as well as the stripe. M5 pins keep off the tracks of the M5 straps.
+set pin_length 0.24
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set m7_wire_width [expr {double([$m7_layer getWidth]) / $dbu}]
+set m7_stripe_width [expr {($m7_reserved_tracks - 1) * $m7_pitch + $m7_wire_width}]
+set m7_stripe_spacing [expr {double([$m7_layer getSpacing [expr {round($m7_stripe_width * $dbu)}] \
+  [expr {round($pin_length * $dbu)}]]) / $dbu}]
+
 proc m7_free {slot} {
-  global m7_offset m7_pitch m7_period_tracks m7_reserved_tracks
-  set track [expr {round(([lindex $slot 0] - $m7_offset) / $m7_pitch)}]
-  return [expr {$track % $m7_period_tracks < $m7_period_tracks - $m7_reserved_tracks}]
+  global m7_offset m7_pitch m7_period_tracks m7_reserved_tracks m7_wire_width m7_stripe_spacing
+  set x [lindex $slot 0]
+  set period [expr {$m7_period_tracks * $m7_pitch}]
+  set first [expr {int(floor(($x - $m7_offset) / $period)) - 1}]
+  foreach stripe [list $first [expr {$first + 1}]] {
+    set first_track [expr {($stripe + 1) * $m7_period_tracks - $m7_reserved_tracks}]
+    set stripe_x0 [expr {$m7_offset + $first_track * $m7_pitch - $m7_wire_width / 2}]
+    set stripe_x1 [expr {$stripe_x0 + ($m7_reserved_tracks - 1) * $m7_pitch + $m7_wire_width}]
+    set gap [expr {max($stripe_x0 - $x, $x - $stripe_x1) - $m7_wire_width / 2}]
+    if {$stripe_x1 > 0 && $gap < $m7_stripe_spacing - 1e-6} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc m5_free {slot} {
@@ -122,7 +142,6 @@ proc edge_slots {edge from to} {
 # share, as at a reserved M7 stripe. The slots within two tracks of a pin are then closed.
 set pin_order [open $results_dir/pin_order.txt w]
 puts $pin_order "# edge layer x_um y_um port"
-set pin_length 0.24
 set pin_widths {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 set pin_pitches {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 proc place_span {edge from to patterns} {
