@@ -39,12 +39,15 @@ proc macro_height {inst} {
 }
 
 # Lower-left corner snapped down to the site grid in x and to every eighth row in y, where a
-# row boundary is also a multiple of the M4 pitch and the macros' M4 pins fall on tracks
-proc place_on_grid {inst x y orient} {
+# row boundary is also a multiple of the M4 pitch and the macros' M4 pins fall on tracks. A
+# macro stacked on another takes the M4 pitch alone.
+proc place_on_grid {inst x y orient {macro_pitch_y ""}} {
   global core_x0 core_y0 site_width row_height
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set macro_pitch_y [expr {8 * $row_height}]
+  if {$macro_pitch_y eq ""} {
+    set macro_pitch_y [expr {8 * $row_height}]
+  }
   set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
   set y [expr {$core_y0 + floor(($y - $core_y0) / $macro_pitch_y + 1e-6) * $macro_pitch_y}]
   $inst setOrient $orient
@@ -61,10 +64,29 @@ proc macro_x0 {inst} {
   return [expr {double([[$inst getBBox] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Spacing between macros
+# The obstructions of two macros less than the wide-metal spacing apart (72 nm on M4) break
+# the router's spacing rule, and so does a pin within that distance of another macro. Backs
+# and stacked macros therefore stand the largest spacing of M1 to M4 apart, and the lowest
+# pins of an upper macro, 48 nm above its edge, keep it too.
+set tech [ord::get_db_tech]
+set narrowest [expr {round($core_x1 * $dbu)}]
+foreach macro $macro_masters {
+  set master [[ord::get_db] findMaster $macro]
+  set narrowest [expr {min($narrowest, [$master getWidth], [$master getHeight])}]
+}
+set macro_spacing 0.0
+foreach layer_name {M1 M2 M3 M4} {
+  set spacing [expr {double([[$tech findLayer $layer_name] getSpacing $narrowest 0]) / $dbu}]
+  set macro_spacing [expr {max($macro_spacing, $spacing)}]
+}
+set m4_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
+
 # Cache block
 # Data macros in a row along the south edge and tag macros in a row along the north edge,
 # from x = 30 um. Each cache's ways stand in facing pairs: the western way is mirrored so that
-# both pin edges face the shared channel. The backs of neighbouring pairs abut.
+# both pin edges face the shared channel. The backs of neighbouring pairs are one macro
+# spacing apart, rounded up to the site.
 set cache_west 30.0
 set pair_x $cache_west
 set channels {}
@@ -89,7 +111,7 @@ foreach cache {ctx_cache pasid_cache} {
     lappend channels [list [macro_x1 $tag_west] [expr {double([[$tag_east getBBox] yMin]) / $dbu}] \
       $channel_x1 [expr {double([[$tag_east getBBox] yMax]) / $dbu}]]
 
-    set pair_x [expr {[macro_x1 $data_east] + $site_width - 1e-6}]
+    set pair_x [expr {[macro_x1 $data_east] + $macro_spacing + $site_width - 1e-6}]
   }
 }
 set cache_east [macro_x1 $data_east]
@@ -97,8 +119,9 @@ set cache_east [macro_x1 $data_east]
 # East region
 # The fault macros stand back to back with the last tag macro, stacked, with their pins east
 # toward the prefetch macro, which shares their pin channel. The page request macro stands
-# back to back with the prefetch macro, with its pins toward the root ports. The row follows
-# the cache block, so it moves with the outline, and must stay clear of the east edge.
+# back to back with the prefetch macro, with its pins toward the root ports. Stacked and
+# back-to-back macros keep the macro spacing. The row follows the cache block, so it moves
+# with the outline, and must stay clear of the east edge.
 set east_margin 30.0
 set east_edge_clearance 20.0
 set prq [find_macros fakeram7_64x256 *prq*]
@@ -106,13 +129,15 @@ set prefetch [find_macros fakeram7_64x256 *fetch*]
 set faults [find_macros fakeram7_128x64 *]
 set north_x [expr {$cache_east + 2.0}]
 set north_y $core_y1
+set pitch_y ""
 foreach fault $faults {
-  place_on_grid $fault [expr {$north_x + $site_width - 1e-6}] [expr {$north_y - [macro_height $fault]}] MY
-  set north_y [expr {double([[$fault getBBox] yMin]) / $dbu}]
+  place_on_grid $fault [expr {$north_x + $site_width - 1e-6}] [expr {$north_y - [macro_height $fault]}] MY $pitch_y
+  set north_y [expr {double([[$fault getBBox] yMin]) / $dbu - $macro_spacing}]
+  set pitch_y $m4_pitch
 }
 set north_x [expr {[macro_x1 [lindex $faults 0]] + $pin_channel + $site_width - 1e-6}]
 place_on_grid $prefetch $north_x [expr {$core_y1 - [macro_height $prefetch]}] R0
-set north_x [expr {[macro_x1 $prefetch] + $site_width - 1e-6}]
+set north_x [expr {[macro_x1 $prefetch] + $macro_spacing + $site_width - 1e-6}]
 place_on_grid $prq $north_x [expr {$core_y1 - [macro_height $prq]}] MY
 if {[macro_x1 $prq] > $core_x1 - $east_edge_clearance} {
   error "the north row of the east region reaches within $east_edge_clearance um of the east edge"
