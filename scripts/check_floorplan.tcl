@@ -235,6 +235,59 @@ if {$fault_channel < 7.5 || $fault_channel > 9.0} {
 check "east region orientations" [expr {[llength $orient_errors] == 0}] \
   "payload R0, page request MY, faults MY facing prefetch R0: $orient_errors"
 
+# Spacing between macros
+# Two macros touch or stand apart by at least the largest spacing that M1 to M4 ask beside a
+# shape as wide as a macro's obstruction, and no signal pin of one lies closer than that to
+# another, where the router could not reach it.
+set narrowest [$die dx]
+foreach inst $macros {
+  set narrowest [expr {min($narrowest, [[$inst getMaster] getWidth], [[$inst getMaster] getHeight])}]
+}
+set macro_spacing 0
+foreach layer_name {M1 M2 M3 M4} {
+  set macro_spacing [expr {max($macro_spacing, [[[$db getTech] findLayer $layer_name] getSpacing $narrowest 0])}]
+}
+proc box_distance {a b} {
+  set dx [expr {max(0, [$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+  set dy [expr {max(0, [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+  return [expr {hypot($dx, $dy)}]
+}
+set close_pairs {}
+set close_pins {}
+set least_gap ""
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j 0} {$j < [llength $macros]} {incr j} {
+    set a [lindex $macros $i]
+    set b [lindex $macros $j]
+    if {$i == $j} {
+      continue
+    }
+    set distance [box_distance [$a getBBox] [$b getBBox]]
+    if {$distance >= $macro_spacing} {
+      continue
+    }
+    if {$i < $j && $distance > 0} {
+      lappend close_pairs [format "%s/%s %.3f um" [$a getName] [$b getName] [um $distance]]
+    }
+    if {$i < $j && $distance > 0 && ($least_gap eq "" || $distance < $least_gap)} {
+      set least_gap $distance
+    }
+    foreach iterm [$a getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin_distance [box_distance [$iterm getBBox] [$b getBBox]]
+      if {$pin_distance < $macro_spacing} {
+        lappend close_pins [format "%s/%s %.3f um from %s" [$a getName] [[$iterm getMTerm] getName] \
+          [um $pin_distance] [$b getName]]
+      }
+    }
+  }
+}
+check "macros touch or keep the wide spacing" [expr {[llength $close_pairs] == 0 && [llength $close_pins] == 0}] \
+  [format "spacing %.3f um; %d pairs and %d pins closer: %s" [um $macro_spacing] [llength $close_pairs] \
+    [llength $close_pins] [lrange [concat $close_pairs $close_pins] 0 2]]
+
 # Pins
 # Edges and layers by interface, from the plan's floorplan.
 proc port_edge {name} {
@@ -374,6 +427,32 @@ foreach net [$block getNets] {
   }
 }
 check "power grid off the reserved M7" [expr {$grid_on_stripes == 0}] "$grid_on_stripes grid shapes on the stripes"
+
+# M7 pins beside the stripes
+# A stripe is one wide shape, so an M7 pin that runs beside it needs the wide-metal spacing
+# from it, which rules out the free track next to each stripe.
+set close_m7 {}
+set m7_pins 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $m7} {
+        continue
+      }
+      incr m7_pins
+      foreach stripe $m7_stripes {
+        lassign $stripe x0 x1 y0 y1
+        set run [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+        set gap [expr {max($x0 - [$box xMax], [$box xMin] - $x1)}]
+        if {$run > 0 && $gap < [$m7 getSpacing [expr {$x1 - $x0}] $run]} {
+          lappend close_m7 [format "%s %.3f um" [$bterm getName] [um $gap]]
+        }
+      }
+    }
+  }
+}
+check "M7 pins clear of the stripes" [expr {$m7_pins > 0 && [llength $close_m7] == 0}] \
+  "$m7_pins M7 pins, [llength $close_m7] within spacing of a stripe: [lrange $close_m7 0 2]"
 
 # Routing layers in the layout settings
 # No set_routing_layers range and no layer list of the flow reaches above M7.
