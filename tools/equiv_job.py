@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Prepare an eqcheck run of a netlist against the RTL: the reference, the inputs and the job.
 
-Usage: equiv_job.py WORK NETLIST STAGES SB_ENTRIES THREADS WALL_SECONDS RTL_FILE...
+Usage: equiv_job.py [--scan] WORK NETLIST STAGES SB_ENTRIES THREADS WALL_SECONDS RTL_FILE...
 """
 import glob
+import gzip
 import os
 import re
 import shutil
@@ -30,6 +31,26 @@ def libraries():
     return files
 
 
+def library_cells(files):
+    cells = set()
+    for path in files:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            cells.update(re.findall(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', handle.read(), re.MULTILINE))
+    return cells
+
+
+def physical_cells(text, defined):
+    # Taps, fillers and decaps have no Liberty view. Each master that no library defines and
+    # whose every instance is unconnected is listed. eqcheck refuses any other such master.
+    connected = set()
+    unconnected = set()
+    pattern = r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\((\s*\)\s*;)?"
+    for match in re.finditer(pattern, text, re.MULTILINE):
+        (unconnected if match.group(2) else connected).add(match.group(1))
+    return sorted(unconnected - connected - defined)
+
+
 def has_scan(text):
     return re.search(r"^\s*SDF\w*_ASAP7_75t_\w+\s", text, re.MULTILINE) is not None
 
@@ -53,6 +74,8 @@ def quoted(items):
 
 
 def main(argv):
+    scan = "--scan" in argv[1:]
+    argv = [arg for arg in argv if arg != "--scan"]
     if len(argv) < 8:
         sys.exit(__doc__)
     work, netlist, stages, sb_entries, threads, wall_seconds = argv[1:7]
@@ -66,15 +89,17 @@ def main(argv):
 
     with open(netlist) as handle:
         text = handle.read()
-    scan = has_scan(text)
+    if scan != has_scan(text):
+        sys.exit(f"equiv_job.py: {netlist} " + ("holds no scan flops" if scan else "holds scan flops, which need --scan"))
     if scan:
         text = remove_outputs(text, SCAN_OUTPUTS)
+    library_files = libraries()
+    ignored = physical_cells(text, library_cells(library_files))
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(text)
     shutil.copytree(os.path.realpath(stages), os.path.join(inputs, "stages"))
 
     # Reference
-    library_files = libraries()
     command = ["gatesyn", "ref", "--top", TOP, "-G", f"SB_ENTRIES={sb_entries}",
                "--findings", os.path.join(inputs, "ref.findings"), "-o", os.path.join(inputs, "ref.v")]
     for library in library_files:
@@ -110,11 +135,22 @@ def main(argv):
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
+    if ignored:
+        lines.append(f"ignored_cells: {quoted(ignored)}")
+
+    # Scan
+    # scan_en is held low, which keeps the scan flops on D and the clock gates' test enables
+    # off. test_mode stays free. It only selects clk for the register clock and passes the raw
+    # resets around their synchronizers, through the RTL's own cells, which scan insertion
+    # leaves alone, so the proof covers both values.
     if scan:
         lines.append("constants: {scan_en: 0}")
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"{work}: netlist {netlist}" + (", scan outputs removed" if scan else ""))
+    notes = [", scan outputs removed"] if scan else []
+    if ignored:
+        notes.append(", cells without function: " + " ".join(ignored))
+    print(f"{work}: netlist {netlist}" + "".join(notes))
 
 
 if __name__ == "__main__":
