@@ -13,7 +13,7 @@ BENCH := $(shell $(PYTHON) scripts/design_files.py bench_files)
 MACROS := fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
 SDC := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
 
-.PHONY: all synth equiv handoff bench model reset-check signoff signoff-design signoff-early ci versions clean FORCE
+.PHONY: all synth equiv equiv-layout handoff bench model reset-check signoff signoff-design signoff-early ci versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -94,6 +94,16 @@ EQUIV_DIR ?= $(BUILD)/equiv
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@$(call EQUIV_CHECK,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(SB_ENTRIES),$(RTL))
+
+# Equivalence of the layout
+# The layout's netlist has scan chains, so the proof holds scan_en low and leaves the scan
+# outputs out. It takes the scan stage's netlist until the flow writes a final one, which
+# LAYOUT_NETLIST then names (build/pd/final.v).
+LAYOUT_NETLIST ?= $(SCAN_NETLIST)
+EQUIV_LAYOUT_DIR ?= $(BUILD)/equiv_layout
+
+equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
+	@$(call EQUIV_CHECK,$(EQUIV_LAYOUT_DIR),$(LAYOUT_NETLIST),$(SYNTH_DIR)/stages,$(SB_ENTRIES),$(RTL),scan)
 
 # Sign-off
 EARLY_DB ?= $(PLACED_DEF)
