@@ -14,6 +14,10 @@ check                           bad input                                       
                                 list naming only the placement slack
 ``make equiv``                  synthesized netlist with one scoreboard AND2      no proof (exit 2) after 663 s,
                                 changed to OR2                                    target failed
+``make equiv-layout``           scan-inserted netlist with one AND2 of the        a difference (exit 1) at
+                                page-request unit changed to OR2, and a copy      ``rp_prs_code[13]`` after 111 s
+                                with D and SI of one fault-unit scan flop         and at ``iotlb_flt_ready[0]``
+                                swapped                                           after 99 s, target failed
 ``tb/unit/run_wrappers.sh``     divider with ``lite_phase`` inverted, and six     28 passed, 2 failed, exit 1
                                 other single faults (OR-write memory model,
                                 no read hold, one retime stage, clock gate
