@@ -122,3 +122,42 @@ check-floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
 	  > $(PD)/check_floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)|passed, ' $(PD)/check_floorplan.log; \
 	  grep -q ' 0 failed$$' $(PD)/check_floorplan.log && exit $$status || exit 1
+
+# Final views
+# Filler and supply connections on the routed block, then its database, DEF and netlist, and
+# the GDS streamed from the DEF. Each step is redone only when the content of its inputs or
+# its command changes.
+FINAL_DB := $(PD)/10_final.odb
+FINAL_DEF := $(PD)/final.def
+FINAL_NETLIST := $(PD)/final.v
+FINAL_GDS := $(PD)/final.gds
+STAMP ?= $(PYTHON) scripts/stamp.py
+
+.PHONY: final gds FORCE
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+FORCE:
+
+FINAL_RUN = $(STAGE_ENV) FINAL_INPUT=$(ROUTE_DB) $(call LAYOUT_RUN,flow/final.tcl,$(PD)/10_final.log)
+
+$(PD)/final.sha: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ --text "$(FINAL_RUN)" $(ROUTE_DB) flow/final.tcl flow/settings.tcl
+
+$(FINAL_DB): $(PD)/final.sha
+	$(FINAL_RUN) > /dev/null
+$(FINAL_DEF) $(FINAL_NETLIST) $(PD)/10_final.rpt: $(FINAL_DB)
+
+# The kit ships the fakeram SRAMs as abstracts alone, so their cells stay empty in the GDS and
+# sign-off takes them as black boxes with their LEF pins.
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_GDS = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MERGE_GDS = $(PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+  --lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) --gds $(CELL_GDS) \
+  --top $(TOP) --abstract 'fakeram.*' -o $(FINAL_GDS)
+
+$(PD)/gds.sha: $(FINAL_DEF) FORCE
+	@$(STAMP) $@ --text "$(MERGE_GDS)" $(FINAL_DEF) scripts/merge_gds.py $(CELL_GDS)
+
+$(FINAL_GDS): $(PD)/gds.sha
+	$(MERGE_GDS) > $(PD)/merge_gds.log 2>&1 || (grep -v "^Warning" $(PD)/merge_gds.log | tail -n 20; exit 1)
+	@grep -v "^Warning" $(PD)/merge_gds.log
