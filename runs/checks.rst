@@ -30,6 +30,13 @@ check                           bad input                                       
 ``make scan-flush``             scan-inserted netlist with two links of chain     15 passed, 1 failed, exit 1
                                 7 swapped
 ``clock_net_layers.py``         a DEF with a clock trunk on M4                    flagged, exit 1
+``scripts/merge_gds.py``        final DEF with one ``BUFx2_ASAP7_75t_L`` changed  no GDS written, exit 1 in both
+                                to its SRAM flavour, which has a LEF but no
+                                layout, and final DEF with the definition of
+                                ``VIA23_1_3_36_36`` taken out
+``flow/final.tcl``              routed database with its supply connection        every filler's supply pins
+                                rules cleared                                     (216,712) reported, stage
+                                                                                  stopped before writing
 unit benches (``tb/unit/``)     deliberately broken copies of the RTL of each     every copy caught
                                 unit (13 for the caches, 16 for the scoreboard,
                                 20 for the record units)
