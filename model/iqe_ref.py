@@ -2317,9 +2317,55 @@ def timeout(seed):
         model.check_core()
     s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(8 << 16) | 1)
     model.sync()
+    completions_race_timeouts(model)
     s.sb_block(160, lambda: many_entries_time_out(model))
     s.cmd('END')
     return s
+
+
+def completions_race_timeouts(model):
+    """Completions arrive while their entries are being timed out, and two waits sit behind a stalled allocation.
+
+    The 64 entries of two devices lapse with the 32 of a third, whose next request
+    waits for an ITag in the allocation stage, with one wait in stage one and one in
+    the skid register. Once ITE is seen the 64 are answered one a cycle, faster than
+    timeouts are taken, so some entries complete between their pick and their take
+    and are not reported. Either way the entry ends free and no completion counts as
+    unmatched, so the registers do not depend on which entries won.
+    """
+    s = model.s
+    period = 4096
+    s.cmd('MARK', a=0x7B, note='completions race the timeouts of their entries')
+    answered = [model.device(1, 130), model.device(2, 130)]
+    crowded = model.device(0, 130)
+    for device in answered + [crowded]:
+        model.set_silent(device)
+    base = model.seq
+    model.predict(True)
+    model.submit([desc_devtlb(answered[i // 32], 0x7B00 + i) for i in range(64)]
+                 + [desc_devtlb(crowded, 0x7B40 + i) for i in range(33)]
+                 + [desc_wait(0x7B01, model.status_address()), desc_wait(0x7B02, model.status_address())],
+                 note='the last request to the third device waits for an ITag, and both waits wait behind it')
+    model.predict(False)
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    model.timeout(list(range(base, base + 96)))
+    for k in range(2):
+        seqs = list(range(base + 32 * k, base + 32 * k + 32))
+        for chunk in range(0, 32, 8):
+            model.complete(seqs[chunk:chunk + 8], separate=True,
+                           note='answered one a cycle while the timeouts are taken' if k == chunk == 0 else None)
+    # Requests taken on both sides of a tick lapse a tick apart, so ITE is cleared after the later one
+    s.cmd('WAIT', a=period + 200)
+    model.check_core()
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(ITE)
+    for chunk in range(64, 96, 8):
+        model.complete(list(range(base + chunk, base + chunk + 8)))
+    for device in answered + [crowded]:
+        model.set_silent(device, False)
+    model.complete([base + 96], note='the held request leaves once its device has an ITag free')
+    model.quiet()
+    model.check_core()
 
 
 def many_entries_time_out(model):
