@@ -55,3 +55,9 @@ scheme = "other"
 from = ["rst_n", "lite_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers, and the tester holds both resets while the chains shift"
+
+# coverage
+[[coverage.exclude]]
+module = "iqe_wait"
+text = ["if (status_wr_ready) begin"]
+reason = "the write channel holds a status write only from the wait's handshake until the write is loaded, and the wait asks again only after that write's response. Both units take the same engine reset copy, so ready is never low while the wait asks"
