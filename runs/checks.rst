@@ -9,6 +9,11 @@ check                           bad input                                       
 =============================== ================================================= ==============================
 ``scripts/check_floorplan.tcl`` placed DEF with ``rp_ats_valid[0]`` moved to      21 passed, 1 failed, exit 1
                                 the west edge
+floorplan check, macro spacing  placed DEF with the lower fault macro stacked     23 passed, 1 failed, exit 1,
+                                flush under the upper one, and one with a data    in each case
+                                macro 20 nm from the back of its neighbour
+floorplan check, M7 pins        placed DEF with ``lite_rst_n`` moved one track    23 passed, 1 failed, exit 1
+                                west, beside a reserved M7 stripe
 ``scripts/check_pending.py``    placement report with negative slack on the       2 passed, 3 failed, exit 1
                                 global route and slew misses, and a pending
                                 list naming only the placement slack
