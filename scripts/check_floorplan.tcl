@@ -236,9 +236,9 @@ check "east region orientations" [expr {[llength $orient_errors] == 0}] \
   "payload R0, page request MY, faults MY facing prefetch R0: $orient_errors"
 
 # Spacing between macros
-# Two macros touch or stand apart by at least the largest spacing that M1 to M4 ask beside a
-# shape as wide as a macro's obstruction, and no signal pin of one lies closer than that to
-# another, where the router could not reach it.
+# Two macros stand apart by at least the largest spacing that M1 to M4 ask beside a shape as
+# wide as a macro's obstruction. Touching is no better: the supply bars stop 48 nm short of a
+# macro's edge and the lowest pins sit 48 nm above it, both too near the other obstruction.
 set narrowest [$die dx]
 foreach inst $macros {
   set narrowest [expr {min($narrowest, [[$inst getMaster] getWidth], [[$inst getMaster] getHeight])}]
@@ -247,46 +247,22 @@ set macro_spacing 0
 foreach layer_name {M1 M2 M3 M4} {
   set macro_spacing [expr {max($macro_spacing, [[[$db getTech] findLayer $layer_name] getSpacing $narrowest 0])}]
 }
-proc box_distance {a b} {
-  set dx [expr {max(0, [$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
-  set dy [expr {max(0, [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
-  return [expr {hypot($dx, $dy)}]
-}
 set close_pairs {}
-set close_pins {}
-set least_gap ""
 for {set i 0} {$i < [llength $macros]} {incr i} {
-  for {set j 0} {$j < [llength $macros]} {incr j} {
-    set a [lindex $macros $i]
-    set b [lindex $macros $j]
-    if {$i == $j} {
-      continue
-    }
-    set distance [box_distance [$a getBBox] [$b getBBox]]
-    if {$distance >= $macro_spacing} {
-      continue
-    }
-    if {$i < $j && $distance > 0} {
-      lappend close_pairs [format "%s/%s %.3f um" [$a getName] [$b getName] [um $distance]]
-    }
-    if {$i < $j && $distance > 0 && ($least_gap eq "" || $distance < $least_gap)} {
-      set least_gap $distance
-    }
-    foreach iterm [$a getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set pin_distance [box_distance [$iterm getBBox] [$b getBBox]]
-      if {$pin_distance < $macro_spacing} {
-        lappend close_pins [format "%s/%s %.3f um from %s" [$a getName] [[$iterm getMTerm] getName] \
-          [um $pin_distance] [$b getName]]
-      }
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set a [[lindex $macros $i] getBBox]
+    set b [[lindex $macros $j] getBBox]
+    set dx [expr {max(0, [$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+    set dy [expr {max(0, [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$distance < $macro_spacing} {
+      lappend close_pairs [format "%s/%s %.3f um" [[lindex $macros $i] getName] [[lindex $macros $j] getName] \
+        [um $distance]]
     }
   }
 }
-check "macros touch or keep the wide spacing" [expr {[llength $close_pairs] == 0 && [llength $close_pins] == 0}] \
-  [format "spacing %.3f um; %d pairs and %d pins closer: %s" [um $macro_spacing] [llength $close_pairs] \
-    [llength $close_pins] [lrange [concat $close_pairs $close_pins] 0 2]]
+check "macros apart by the wide spacing" [expr {[llength $close_pairs] == 0}] \
+  [format "spacing %.3f um; %d pairs closer: %s" [um $macro_spacing] [llength $close_pairs] [lrange $close_pairs 0 2]]
 
 # Pins
 # Edges and layers by interface, from the plan's floorplan.
