@@ -65,10 +65,10 @@ proc macro_x0 {inst} {
 }
 
 # Spacing between macros
-# The obstructions of two macros less than the wide-metal spacing apart (72 nm on M4) break
-# the router's spacing rule, and so does a pin within that distance of another macro. Backs
-# and stacked macros therefore stand the largest spacing of M1 to M4 apart, and the lowest
-# pins of an upper macro, 48 nm above its edge, keep it too.
+# Macros closer than the wide-metal spacing (72 nm on M4) break the router's spacing rule
+# between their obstructions. Touching is no better, since the supply bars stop 48 nm short of
+# a macro's edge and the lowest pins sit 48 nm above it, too near the other obstruction. Backs
+# and stacked macros therefore stand the largest spacing of M1 to M4 apart.
 set tech [ord::get_db_tech]
 set narrowest [expr {round($core_x1 * $dbu)}]
 foreach macro $macro_masters {
