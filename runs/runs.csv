@@ -11,3 +11,4 @@ synth-2,05a3944,synth,11,0,,,,31679.6,73466,SB_ENTRIES 160 final; slack by the s
 scan-1,f14a5dc,scan,-358,-6200,,,,,,16 chains flushed; slew repair after the swap costs the setup
 route-1,c5c7a1b,route,-97,-1288,-12.1,0,39,,,first tree and detailed route; reset port constraint and clock gates early
 route-2,5ae2bf5,grt,-95,-942,-22.2,0,,,,reset pins by maximum delay alone; tree meets; clock-gate enables miss on the global route
+pins-1,a25d96f,route,-147,-4224,-31.8,0,0,,,M7 pins off the tracks beside the stripes and macros apart by the wide spacing; router violations 39 to 0
