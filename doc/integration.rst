@@ -63,8 +63,8 @@ for the top level's mesh in uniform stripes over the whole block. Each stripe is
 one wide obstruction in the LEF, and the block keeps its M7 wires and pins the
 wide-metal spacing of 72 nm from it, so the top may draw its mesh wide over the
 reserved tracks. The block's grid is on M8 and M9. Each port's budget counts
-from the mean clock arrival at the block's port registers. The clock insertion delay is 380 ps on ``clk`` and
-450 ps on ``clk_lite``.
+from the mean clock arrival at the block's port registers. The clock insertion
+delay is 380 ps on ``clk`` and 450 ps on ``clk_lite``.
 
 IR drop
 -------
