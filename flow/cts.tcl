@@ -14,12 +14,10 @@ foreach macro $macro_masters {
 read_slow_libraries
 read_db $cts_input
 read_sdc $func_sdc
+read_sdc $flow_sdc
 set_dont_use $dont_use_cells
 
-# Wire estimates and layers
-source $platform/setRC.tcl
-set_wire_rc -signal -layers {M3 M4}
-set_wire_rc -clock -layers $clock_layers
+set_wire_estimates
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # SRAM clock pins off the tree
@@ -51,54 +49,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew 50 -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Clock network
-# Walks the nets from a clock net through buffers, inverters, clock gates and the clock
-# select, and gives each net with its kind: leaf where it reaches a register or macro clock
-# pin, trunk where it feeds buffers of the tree, gate where it feeds only clock gates or the
-# select. With gated 0 the walk stops at clock gates and the select.
-proc is_clock_sink {inst} {
-  set master [$inst getMaster]
-  expr {[$master isBlock] || [string match {DFF*} [$master getName]] || [string match {SDF*} [$master getName]]}
-}
-proc is_repeater {inst} {
-  set name [[$inst getMaster] getName]
-  expr {[string match BUF* $name] || [string match INV* $name] || [string match CKINV* $name]}
-}
-proc clock_network {root_net {gated 1}} {
-  set found {}
-  set queue [list $root_net]
-  set seen [dict create [$root_net getName] 1]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set kind gate
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_clock_sink $inst]} {
-        set kind leaf
-        continue
-      }
-      if {$kind eq "gate" && [is_repeater $inst]} {
-        set kind trunk
-      }
-      if {!$gated && ![is_repeater $inst]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        set next [$output getNet]
-        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
-          dict set seen [$next getName] 1
-          lappend queue $next
-        }
-      }
-    }
-    lappend found [list $net $kind]
-  }
-  return $found
-}
+source [file join [file dirname [info script]] clock_network.tcl]
 
 # SRAM clock pins onto the register tree
 # Each macro gets a buffer of its own beside its clock pin, fed from the net that feeds the
@@ -216,10 +167,9 @@ foreach entry [clock_network [$block findNet clk]] {
 puts "Clock nets above the leaves: $trunk_nets"
 
 # Constraints on the built tree
-# Port budgets now count from the mean register arrival of the tree, so the SDC is read again.
+# Port budgets now count from the mean register arrival of the tree, so both modes are read again.
 set ::clock_tree_built 1
-source $func_sdc
-set_propagated_clock [all_clocks]
+read_timing_modes
 estimate_parasitics -placement
 
 # Electrical and timing repair
@@ -237,6 +187,16 @@ estimate_parasitics -placement
 
 detailed_placement
 estimate_parasitics -placement
+
+# Repair on the legal placement
+# Legalization moves the cells that repair placed in crowded spots, which cost up to 150 ps at
+# placement; a second round on the legal positions wins it back.
+repair_timing -setup -skip_pin_swap
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
 check_placement -verbose
 
 write_db $results_dir/8_cts.odb
@@ -244,13 +204,10 @@ write_def $results_dir/8_cts.def
 
 # Report
 set report [open $results_dir/8_cts.rpt w]
-puts $report [format "worst_slack_ps %.1f" [sta::worst_slack -max]]
-puts $report [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
-puts $report [format "worst_hold_slack_ps %.1f" [sta::worst_slack -min]]
-puts $report [format "total_negative_hold_slack_ps %.1f" [sta::total_negative_slack -min]]
+report_mode_slack $report ""
 puts $report "max_slew_violations [sta::max_slew_violation_count]"
 close $report
-report_checks -path_delay max -group_path_count 5 > $results_dir/8_cts_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} > $results_dir/8_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 > $results_dir/8_cts_hold_paths.rpt
 report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $results_dir/8_cts_ends.rpt
 report_cts -out_file $results_dir/8_cts_tree.rpt

@@ -12,7 +12,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 LAYOUT_ENV ?= NETLIST=$(SYNTH_NETLIST) PD_DIR=$(PD)
 
-.PHONY: floorplan place scan scan-flush picture check-floorplan
+.PHONY: floorplan place scan-flush picture check-floorplan
 .DELETE_ON_ERROR:
 
 # Steps
@@ -35,22 +35,16 @@ $(foreach step,$(PLACE_STEPS),\
   $(eval $(call place_step,$(step),$(place_previous),$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step))))\
   $(eval place_previous := $(PD)/$(step).odb))
 
-$(PLACED_DB): constraints/func.sdc constraints/grade.tcl
+$(PLACED_DB): constraints/func.sdc constraints/flow.sdc constraints/grade.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+$(PD)/6_place.v $(PD)/scan_chains.txt: $(PLACED_DB)
 $(PLACED_DEF): $(PLACED_DB)
 
 # Scan
-# Scan flops and chains go into the placed block as a stage of their own, which CI does not
-# run yet. The stage also writes the scan-inserted netlist and the chain list.
-SCAN_DB := $(PD)/7_scan.odb
-SCAN_NETLIST ?= $(PD)/7_scan.v
+# Flops become scan flops before placement and are stitched into chains by location after
+# global placement, so the placed block and its netlist carry the chains.
+SCAN_NETLIST ?= $(PD)/6_place.v
 SCAN_CHAINS ?= $(PD)/scan_chains.txt
 SCAN_SIM ?= $(BUILD)/scan
-
-scan: $(SCAN_DB)
-
-$(SCAN_DB): $(PLACED_DB) flow/scan.tcl flow/settings.tcl constraints/func.sdc constraints/grade.tcl
-	$(LAYOUT_ENV) $(call LAYOUT_RUN,flow/scan.tcl,$(PD)/7_scan.log) > /dev/null
-$(PD)/7_scan.def $(PD)/7_scan.v $(PD)/scan_chains.txt: $(SCAN_DB)
 
 # Scan flush
 # Every chain shifts a pattern longer than the longest chain on the scan-inserted netlist, with
@@ -66,8 +60,6 @@ scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan/scan_flush_tb.sv tb/scan/cell
 	  || { echo "scan flush failed, see $(SCAN_SIM)/flush.log"; exit 1; }
 
 # Clock tree and routing
-# The tree is built on CTS_INPUT, the placed block until scan stitching writes its own
-# database. Neither step is part of CI yet.
 CTS_INPUT ?= $(PLACED_DB)
 CTS_DB := $(PD)/8_cts.odb
 ROUTE_DB := $(PD)/9_route.odb
@@ -77,13 +69,22 @@ STAGE_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 
-$(CTS_DB): $(CTS_INPUT) flow/cts.tcl flow/settings.tcl constraints/func.sdc constraints/grade.tcl
+$(CTS_DB): $(CTS_INPUT) flow/cts.tcl flow/clock_network.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/grade.tcl
 	$(STAGE_ENV) CTS_INPUT=$(CTS_INPUT) $(call LAYOUT_RUN,flow/cts.tcl,$(PD)/8_cts.log) > /dev/null
 $(PD)/8_cts.def: $(CTS_DB)
 
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/grade.tcl
 	$(STAGE_ENV) ROUTE_INPUT=$(CTS_DB) $(call LAYOUT_RUN,flow/route.tcl,$(PD)/9_route.log) > /dev/null
 $(PD)/9_route.def: $(ROUTE_DB)
+
+# Repair on the routed block
+ECO_DB := $(PD)/10_eco.odb
+.PHONY: eco
+eco: $(ECO_DB)
+
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/grade.tcl
+	$(STAGE_ENV) ECO_INPUT=$(ROUTE_DB) $(call LAYOUT_RUN,flow/eco.tcl,$(PD)/10_eco.log) > /dev/null
+$(PD)/10_eco.def $(PD)/10_eco.rpt: $(ECO_DB)
 
 # Clock reports
 # Insertion delay and skew at the register clock pins, and the layers of every clock net above

@@ -12,14 +12,13 @@ foreach macro $macro_masters {
 read_slow_libraries
 read_db $results_dir/5_pdn.odb
 read_sdc $func_sdc
+read_sdc $flow_sdc
 set_dont_use $dont_use_cells
 
-# Wire estimates
-# Signal wires take the mean of M3 and M4. Clock wires above the leaves run on M6 and M7.
-source $platform/setRC.tcl
-set_wire_rc -signal -layers {M3 M4}
-set_wire_rc -clock -layers {M6 M7}
+set_wire_estimates
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+source [file join [file dirname [info script]] scan_swap.tcl]
 
 # Taps
 # Every row piece gets a tap cell at each end, so the 6 um rows of the pin channels are tapped
@@ -35,6 +34,7 @@ global_connect
 set placement_density 0.55
 tee -variable placement_log \
   [list global_placement -timing_driven -routability_driven -density $placement_density]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
 
 # Port buffers and electrical repair
@@ -58,10 +58,19 @@ estimate_parasitics -placement
 # Detailed placement
 detailed_placement
 estimate_parasitics -placement
+
+# Repair on the legal placement
+# Legalization moves the cells that repair placed in crowded spots: in one run the worst path
+# went from +57 to -93 ps, and a second round on the legal positions took it to +84 ps.
+repair_timing -setup -skip_pin_swap
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
 check_placement -verbose
 
 write_db $results_dir/6_place.odb
 write_def $results_dir/6_place.def
+write_verilog $results_dir/6_place.v
 
 # Report
 set report [open $results_dir/6_place.rpt w]

@@ -16,13 +16,10 @@ foreach macro $macro_masters {
 read_slow_libraries
 read_db $route_input
 set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_timing_modes
 set_dont_use $dont_use_cells
 
-source $platform/setRC.tcl
-set_wire_rc -signal -layers {M3 M4}
-set_wire_rc -clock -layers $clock_layers
+set_wire_estimates
 
 proc elapsed_since {start} {
   format "%.1f" [expr {([clock milliseconds] - $start) / 1000.0}]
@@ -44,11 +41,27 @@ puts $report "route_usage_pct $usage"
 puts $report "route_overflow $overflow"
 
 estimate_parasitics -global_routing
-puts $report [format "grt_worst_slack_ps %.1f" [sta::worst_slack -max]]
-puts $report [format "grt_total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
-puts $report [format "grt_worst_hold_slack_ps %.1f" [sta::worst_slack -min]]
+report_mode_slack $report "grt_"
+flush $report
+
+# Repair on the global route
+# Setup and hold are repaired together, since a setup repair alone was taken back for the hold
+# that it cost. Slew is left to the repair after detailed routing: repair_design here buffered
+# 4,000 nets for margin and cost 170 ps. The changed nets are routed again incrementally, and
+# clock nets are not touched.
+set start [clock milliseconds]
+global_route -start_incremental
+repair_timing -skip_pin_swap -hold_margin 10
+detailed_placement
+global_route -end_incremental -guide_file $results_dir/9_route.guide
+estimate_parasitics -global_routing
+puts $report "grt_repair_s [elapsed_since $start]"
+report_mode_slack $report "repaired_grt_"
+puts $report "repaired_grt_max_slew_violations [sta::max_slew_violation_count]"
 flush $report
 report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $results_dir/9_grt_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} > $results_dir/9_grt_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} > $results_dir/9_grt_hold_paths.rpt
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so this is expected to find nothing.
@@ -82,11 +95,8 @@ if {[file exists $results_dir/9_route_drc.rpt]} {
   close $channel
 }
 puts $report "router_violations $violations"
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-puts $report [format "routed_worst_slack_ps %.1f" [sta::worst_slack -max]]
-puts $report [format "routed_total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
-puts $report [format "routed_worst_hold_slack_ps %.1f" [sta::worst_slack -min]]
-puts $report [format "routed_total_negative_hold_slack_ps %.1f" [sta::total_negative_slack -min]]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_mode_slack $report "routed_"
 close $report
 report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $results_dir/9_route_ends.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $results_dir/9_route_hold_ends.rpt

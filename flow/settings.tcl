@@ -9,6 +9,8 @@ set repo [file normalize [file join [file dirname [info script]] ..]]
 set results_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "$repo/build/pd"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$repo/build/synth/buxton_iqe.v"}]
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$repo/constraints/func.sdc"}]
+set flow_sdc "$repo/constraints/flow.sdc"
+set shift_sdc "$repo/constraints/shift.sdc"
 file mkdir $results_dir
 
 # Kit
@@ -60,15 +62,62 @@ set min_row_piece 14.0
 
 # Libraries at the slow corner, and the cells that synthesis also leaves out
 proc read_slow_libraries {} {
-  global platform macro_masters
+  global platform macro_masters slow_libraries
+  set slow_libraries {}
   foreach vt {LVT SLVT} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+    lappend slow_libraries [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
     foreach group {INVBUF SIMPLE AO OA} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+      lappend slow_libraries [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
     }
   }
   foreach macro $macro_masters {
-    read_liberty $platform/lib/NLDM/$macro.lib
+    lappend slow_libraries $platform/lib/NLDM/$macro.lib
+  }
+  foreach library $slow_libraries {
+    read_liberty $library
   }
 }
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* FAx1* HAxp5*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL* FAx1* HAxp5*}
+
+# Timing modes
+# Functional mode, then shift mode, each with its own constraints, so that repair after the
+# clock tree also mends hold on the scan paths. Both are read on a built tree, and commands
+# then apply to functional mode.
+proc read_timing_modes {} {
+  global func_sdc flow_sdc shift_sdc slow_libraries
+  read_sdc -mode func $func_sdc
+  read_sdc -mode func $flow_sdc
+  define_scene func_slow -mode func -liberty $slow_libraries
+  read_sdc -mode shift $shift_sdc
+  define_scene shift_slow -mode shift -liberty $slow_libraries
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Slack by mode
+# Figures of each mode's scene, in ps
+proc report_mode_slack {channel prefix} {
+  foreach mode {func shift} {
+    set scene [get_scenes ${mode}_slow]
+    puts $channel [format "%s%s_worst_slack_ps %.1f" $prefix $mode [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+    puts $channel [format "%s%s_total_negative_slack_ps %.1f" $prefix $mode \
+      [expr {1e12 * [sta::total_negative_slack_scene $scene max]}]]
+    puts $channel [format "%s%s_worst_hold_slack_ps %.1f" $prefix $mode [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+    puts $channel [format "%s%s_total_negative_hold_slack_ps %.1f" $prefix $mode \
+      [expr {1e12 * [sta::total_negative_slack_scene $scene min]}]]
+  }
+}
+
+# Wire estimates
+# Signal wires take the mean of M3 and M4 and clock wires above the leaves M6 and M7; with the
+# kit's extraction rules loaded, estimates on placement and global routes foretell extraction.
+# Without them the placement figures were 110 ps better than the global route's.
+proc set_wire_estimates {} {
+  global platform clock_layers
+  source $platform/setRC.tcl
+  set_wire_rc -signal -layers {M3 M4}
+  set_wire_rc -clock -layers $clock_layers
+  set_extraction_rules_file $platform/rcx_patterns.rules
+}

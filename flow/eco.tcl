@@ -1,0 +1,53 @@
+# Timing repair on the routed block
+# The last setup, hold and slew misses are repaired on extracted parasitics, in rounds that
+# route and extract the changed nets again and are undone when they lose.
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : $threads}]
+
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$results_dir/9_route.odb"}]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+read_slow_libraries
+read_db $eco_input
+set ::clock_tree_built 1
+read_timing_modes
+set_dont_use $dont_use_cells
+set_wire_estimates
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+set report [open $results_dir/10_eco.rpt w]
+extract_parasitics -for_timing {*}$extraction
+report_mode_slack $report "routed_"
+puts $report "routed_max_slew_violations [sta::max_slew_violation_count]"
+flush $report
+
+# Repair rounds
+# Hold keeps 10 ps in hand for the fast corner, which this session does not read.
+set start [clock milliseconds]
+repair_routed_timing -extract_args $extraction -hold_margin 10
+puts $report [format "eco_s %.1f" [expr {([clock milliseconds] - $start) / 1000.0}]]
+
+# Wiring and router markers
+set wiring_faults [check_wiring]
+puts $report "wiring_faults $wiring_faults"
+set markers [finish_route]
+puts $report "router_violations $markers"
+
+write_db $results_dir/10_eco.odb
+write_def $results_dir/10_eco.def
+
+extract_parasitics -for_timing {*}$extraction
+report_mode_slack $report "eco_"
+puts $report "eco_max_slew_violations [sta::max_slew_violation_count]"
+puts $report "eco_max_capacitance_violations [sta::max_capacitance_violation_count]"
+close $report
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $results_dir/10_eco_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} > $results_dir/10_eco_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $results_dir/10_eco_hold_ends.rpt
