@@ -1,9 +1,36 @@
-# Clock insertion delay and skew at the register clock pins of a database with its trees built
+# Clock insertion delay and skew at the register clock pins of a database with its trees built,
+# at one corner a session, held against the specification's clock tree targets
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set database $::env(CLOCK_DB)
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
-set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "[file rootname $database]_clocks.rpt"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "[file rootname $database]_clocks_$corner.rpt"}]
+
+# Targets
+# Skew is the spread of late arrivals over a clock's register clock pins, and insertion delay
+# the latest of them, both with the grade's derates. The environment may set other limits.
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT_PS)] ? $::env(CLOCK_SKEW_LIMIT_PS) : 60}]
+set insertion_limits [expr {[info exists ::env(CLOCK_INSERTION_LIMITS_PS)] ? $::env(CLOCK_INSERTION_LIMITS_PS) : {clk 380 clk_lite 450}}]
+
+# Libraries at the fast corner
+# The same Vt groups as at the slow corner. The SRAMs have one view, read at both corners.
+proc read_fast_libraries {} {
+  global platform macro_masters fast_libraries
+  set fast_libraries {}
+  foreach vt {LVT SLVT} {
+    lappend fast_libraries [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_*.lib]
+    foreach group {INVBUF SIMPLE AO OA} {
+      lappend fast_libraries [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib.gz]
+    }
+  }
+  foreach macro $macro_masters {
+    lappend fast_libraries $platform/lib/NLDM/$macro.lib
+  }
+  foreach library $fast_libraries {
+    read_liberty $library
+  }
+}
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -12,10 +39,30 @@ foreach lef $cell_lefs {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-read_slow_libraries
+switch $corner {
+  slow {
+    read_slow_libraries
+    set libraries $slow_libraries
+  }
+  fast {
+    read_fast_libraries
+    set libraries $fast_libraries
+    # The grade adds its early derate on clock cells at the fast corner.
+    set ::SIGNOFF_CORNER FF
+  }
+  default {
+    puts "FAIL corner $corner is neither slow nor fast"
+    exit 1
+  }
+}
 read_db $database
+
+# Functional mode on the built tree
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc -mode func $func_sdc
+read_sdc -mode func $flow_sdc
+define_scene func_$corner -mode func -liberty $libraries
+set_mode func
 set_propagated_clock [all_clocks]
 
 # Parasitics
@@ -23,7 +70,7 @@ source $platform/setRC.tcl
 set_wire_rc -signal -layers {M3 M4}
 set_wire_rc -clock -layers $clock_layers
 if {$parasitics eq "extracted"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } elseif {$parasitics eq "global_routing"} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   global_route
@@ -107,11 +154,58 @@ proc report_clocks {channel label} {
   puts $channel ""
 }
 
+# Verdicts
+set verdicts {}
+set failed 0
+proc judge {name value limit} {
+  global verdicts failed
+  if {$value ne "" && $value <= $limit} {
+    set verdict PASS
+  } else {
+    set verdict FAIL
+    incr failed
+  }
+  set shown [expr {$value eq "" ? "no figure" : [format "%.1f ps" $value]}]
+  lappend verdicts [format "%s %-30s %12s  limit %s ps" $verdict $name $shown $limit]
+}
+dict for {name limit} $insertion_limits {
+  set clock [get_clocks -quiet $name]
+  set figures {}
+  if {[llength $clock]} {
+    set figures [arrival_figures [dict get [clock_pins $clock] register]]
+  }
+  if {[llength $figures]} {
+    lassign $figures count mean late_min late_max
+    judge "$corner $name insertion" $late_max $limit
+    judge "$corner $name skew" [expr {$late_max - $late_min}] $skew_limit
+  } else {
+    judge "$corner $name insertion" "" $limit
+    judge "$corner $name skew" "" $skew_limit
+  }
+}
+
 set channel [open $report_file w]
-puts $channel "database [file tail $database], parasitics $parasitics, slow corner"
+puts $channel "database [file tail $database], parasitics $parasitics, $corner corner"
 puts $channel "mean is midway between early and late arrival, spread is the range of late arrivals"
 puts $channel ""
+puts $channel [join $verdicts \n]
+puts $channel ""
 report_clocks $channel "With the grade's derates"
+puts $channel "Earliest and latest register clock pins, late arrival with the grade's derates"
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [dict get [clock_pins $clock] register] {
+    set max [get_property $pin arrival_max_rise]
+    if {$max ne ""} {
+      lappend arrivals [list $max [get_full_name $pin]]
+    }
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  foreach entry [concat [lrange $arrivals 0 2] [lrange $arrivals end-2 end]] {
+    puts $channel [format "%-9s %9.1f  %s" [get_name $clock] {*}$entry]
+  }
+}
+puts $channel ""
 puts $channel "Timer skew between connected registers, derates, uncertainty and CRPR included"
 puts $channel [with_output_to_variable skew {report_clock_skew -setup}]
 puts $channel $skew
@@ -125,3 +219,4 @@ close $channel
 set channel [open $report_file r]
 puts [read $channel]
 close $channel
+exit [expr {$failed > 0}]
