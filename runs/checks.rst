@@ -35,6 +35,22 @@ floorplan check, M7 pins        placed DEF with ``lite_rst_n`` moved one track  
 ``make scan-flush``             scan-inserted netlist with two links of chain     15 passed, 1 failed, exit 1
                                 7 swapped
 ``clock_net_layers.py``         a DEF with a clock trunk on M4                    flagged, exit 1
+``make clock-corners``          repaired routed block at the fast corner with the clk_lite insertion 276.8 ps
+                                divided clock's insertion limit tightened to      failed, exit 1, and no
+                                250 ps in the environment, and a database path    figures, exit 1
+                                that does not exist
+``scripts/check_layout.py``     routed DEF with every second logic cell made      5 passed, 7 failed, exit 1,
+                                SLVT, one cell given an unknown master, one M6    each altered item failed
+                                wire raised to M8, one M7 wire moved onto a
+                                reserved stripe, one stripe's blockage removed,
+                                one macro mirrored and ``rp_ats_valid[0]`` moved
+                                to the west edge
+layout check, scan chains       chain list without its last chain, and one with   11 passed, 1 failed, and 9
+                                a flop renamed, a register-domain flop added to   passed, 3 failed (flops,
+                                chain 3 and 200 flops moved from chain 0 to       domains, lengths), exit 1
+                                chain 1
+layout check, utilization       layout settings with a starting utilization of    11 passed, 1 failed, exit 1
+                                80 %
 ``scripts/merge_gds.py``        final DEF with one ``BUFx2_ASAP7_75t_L`` changed  no GDS written, exit 1 in both
                                 to its SRAM flavour, which has a LEF but no
                                 layout, and final DEF with the definition of
