@@ -44,10 +44,12 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
 
 # Vias
 # The M5 to M8 stacks pass M6 to M7, where the deck wants the cuts 45 nm apart, and M8 to M9
-# vias need a wider cut pitch than pdngen's default arrays to pass the layout deck.
+# vias need a wider cut pitch than pdngen's default arrays to pass the layout deck. Under the
+# 0.8 um M8 straps ten rows of cuts left M6 pads 0.756 um tall, over M6's greatest width of
+# 0.64 um, so the stacks keep to eight rows.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros
