@@ -26,6 +26,44 @@ proc elapsed_since {start} {
 }
 set report [open $results_dir/9_route.rpt w]
 
+# Long nets on the upper layers
+# A net that spans over 60 um keeps to M4 to M7, whose wires have a quarter to a half of the
+# resistance of M2 and M3. Over the macro rows no buffer can stand, and 200 um of lower metal
+# there gave slews of 220 ps on the routed block.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+  if {$span > 60.0} {
+    lappend long_nets [$net getName]
+  }
+}
+set_net_routing -layers M4-M7 [get_nets $long_nets]
+puts $report "upper_layer_nets [llength $long_nets]"
+
 # Global route
 # Signals stay on M2 to M7, and clock nets above the leaves on M6 and M7. The reserved M7
 # stripes are obstructions in the database, so the router counts them as used tracks.
