@@ -34,11 +34,12 @@ set start [clock milliseconds]
 repair_routed_timing -extract_args $extraction -hold_margin 10
 puts $report [format "eco_s %.1f" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
-# Wiring and router markers
-set wiring_faults [check_wiring]
-puts $report "wiring_faults $wiring_faults"
+# Router markers and wiring
+# finish_route also opens rings of wire, which check_wiring counts as faults.
 set markers [finish_route]
 puts $report "router_violations $markers"
+set wiring_faults [check_wiring]
+puts $report "wiring_faults $wiring_faults"
 
 write_db $results_dir/10_eco.odb
 write_def $results_dir/10_eco.def

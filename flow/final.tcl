@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : $threads}]
 
-set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "$results_dir/9_route.odb"}]
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "$results_dir/10_eco.odb"}]
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -56,7 +56,7 @@ if {[llength $unconnected] > 0} {
   error "[llength $unconnected] supply pins are not on a supply net of their kind, first [lrange $unconnected 0 9]"
 }
 
-write_db $results_dir/10_final.odb
+write_db $results_dir/11_final.odb
 write_def $results_dir/final.def
 
 # Netlist
@@ -100,7 +100,7 @@ foreach inst [$block getInsts] {
   set area($group) [expr {$area($group) + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-set report [open $results_dir/10_final.rpt w]
+set report [open $results_dir/11_final.rpt w]
 foreach group {cell tap fill macro} {
   puts $report "${group}_count $count($group)"
   puts $report [format "${group}_area_um2 %.1f" $area($group)]

@@ -128,7 +128,7 @@ check-floorplan: $(PLACED_DEF)
 # Filler and supply connections on the routed block, then its database, DEF and netlist, and
 # the GDS streamed from the DEF. Each step is redone only when the content of its inputs or
 # its command changes.
-FINAL_DB := $(PD)/10_final.odb
+FINAL_DB := $(PD)/11_final.odb
 FINAL_DEF := $(PD)/final.def
 FINAL_NETLIST := $(PD)/final.v
 FINAL_GDS := $(PD)/final.gds
@@ -139,14 +139,14 @@ final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 FORCE:
 
-FINAL_RUN = $(STAGE_ENV) FINAL_INPUT=$(ROUTE_DB) $(call LAYOUT_RUN,flow/final.tcl,$(PD)/10_final.log)
+FINAL_RUN = $(STAGE_ENV) FINAL_INPUT=$(ECO_DB) $(call LAYOUT_RUN,flow/final.tcl,$(PD)/11_final.log)
 
-$(PD)/final.sha: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ --text "$(FINAL_RUN)" $(ROUTE_DB) flow/final.tcl flow/settings.tcl
+$(PD)/final.sha: $(ECO_DB) FORCE
+	@$(STAMP) $@ --text "$(FINAL_RUN)" $(ECO_DB) flow/final.tcl flow/settings.tcl
 
 $(FINAL_DB): $(PD)/final.sha
 	$(FINAL_RUN) > /dev/null
-$(FINAL_DEF) $(FINAL_NETLIST) $(PD)/10_final.rpt: $(FINAL_DB)
+$(FINAL_DEF) $(FINAL_NETLIST) $(PD)/11_final.rpt: $(FINAL_DB)
 
 # The kit ships the fakeram SRAMs as abstracts alone, so their cells stay empty in the GDS and
 # sign-off takes them as black boxes with their LEF pins.
