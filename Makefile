@@ -13,10 +13,10 @@ BENCH := $(shell $(PYTHON) scripts/design_files.py bench_files)
 MACROS := fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
 SDC := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
 
-.PHONY: all synth equiv equiv-layout handoff bench model reset-check signoff signoff-design signoff-early ci versions clean FORCE
+.PHONY: all synth equiv equiv-layout handoff bench model reset-check signoff signoff-design signoff-early check-pending ci versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 # Synthesis
 SB_ENTRIES ?= 160
@@ -45,6 +45,7 @@ comma := ,
 PD := $(BUILD)/pd
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) PD_DIR=$(PD)
 include flow/flow.mk
+include flow/checks.mk
 
 handoff: $(PLACED_DB)
 	$(MAKE) -f flow/handoff.mk TOP=$(TOP) BUILD=$(BUILD)
@@ -106,39 +107,54 @@ equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
 	@$(call EQUIV_CHECK,$(EQUIV_LAYOUT_DIR),$(LAYOUT_NETLIST),$(SYNTH_DIR)/stages,$(SB_ENTRIES),$(RTL),scan)
 
 # Sign-off
+# make signoff rebuilds every result from a clean checkout to the GDS, runs the sign-off command
+# and then the project's own checks, each to its end, and fails if any of them failed.
 EARLY_DB ?= $(PLACED_DEF)
+OWN_CHECKS := reset-check check-floorplan check-layout check-pending scan-flush clock-corners clock-layers equiv-layout
+SIGNOFF_JOBS ?= 4
 
 signoff-design:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/design
+	signoff run $(CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/design
 
 signoff-early: $(EARLY_DB)
 	signoff run $(CONFIG) --early $(EARLY_DB) --out $(BUILD)/signoff/early
 
-signoff: all
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP)
+signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_JOBS); status=$$?; \
+	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) LAYOUT_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST); \
+	  own=$$?; echo "sign-off command exit $$status, own checks exit $$own"; test $$status -eq 0 -a $$own -eq 0
+
+# Pending misses
+# The routed block's figures are zero or met unless signoff/pending lists the miss.
+check-pending: $(PD)/9_route.rpt $(PD)/10_eco.rpt
+	$(PYTHON) scripts/check_pending.py signoff/pending $(PD)/9_route.rpt $(PD)/10_eco.rpt
 
 # Continuous integration
 # The steps run in order and stop at the first failure. Each prints its verdict and time, and
-# their logs and a table of results go to build/ci. The layout goes as far as the flow does,
-# now placement, and equivalence takes the last netlist of that flow.
+# their logs and a table of results go to build/ci. The layout runs at full size through
+# detailed routing, the repair on the routed block and the GDS; the sign-off command then checks
+# its constraints, placement, macros, supplies and routing, and equivalence takes its netlist.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 8
-CI_STEPS := bench mutants reset synthesis layout pending early equivalence floorplan
+CI_STEPS := bench mutants reset synthesis layout pending layout-checks equivalence floorplan scan clocks
 CI_STEP = $(PYTHON) scripts/ci_step.py $(CI_DIR)
+LAYOUT_CHECKS := constrained,exceptions,sdc,placement,macros,grid,routing
 
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@printf "%s\n" $(CI_STEPS) > $(CI_DIR)/steps.planned
-	@$(CI_STEP) bench --signoff -- signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_bench -j $(CI_JOBS)
+	@$(CI_STEP) bench --signoff -- signoff run $(CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_bench -j $(CI_JOBS)
 	@$(CI_STEP) mutants --signoff -- signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/ci_mutants -j $(CI_JOBS)
 	@$(CI_STEP) reset -- $(MAKE) --no-print-directory reset-check
 	@$(CI_STEP) synthesis -- $(MAKE) --no-print-directory synth
-	@$(CI_STEP) layout --report $(PD)/6_place.rpt -- $(MAKE) --no-print-directory place
-	@$(CI_STEP) pending -- $(PYTHON) scripts/check_pending.py $(PD)/6_place.rpt signoff/pending
-	@$(CI_STEP) early --signoff -- signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early -j $(CI_JOBS)
-	@$(CI_STEP) equivalence -- $(MAKE) --no-print-directory equiv
-	@$(CI_STEP) floorplan -- $(MAKE) --no-print-directory check-floorplan
+	@$(CI_STEP) layout --report $(PD)/10_eco.rpt -- $(MAKE) --no-print-directory gds
+	@$(CI_STEP) pending -- $(MAKE) --no-print-directory check-pending
+	@$(CI_STEP) layout-checks --signoff -- signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout -j $(CI_JOBS)
+	@$(CI_STEP) equivalence -- $(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(FINAL_NETLIST)
+	@$(CI_STEP) floorplan -- $(MAKE) --no-print-directory check-floorplan check-layout
+	@$(CI_STEP) scan -- $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST)
+	@$(CI_STEP) clocks -- $(MAKE) --no-print-directory clock-layers
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -1,18 +1,24 @@
 #!/usr/bin/env python3
-"""Hold the placed block's figures to zero unless signoff/pending lists the miss.
+"""Hold the layout's figures to zero unless signoff/pending lists the miss.
 
-Usage: check_pending.py PLACE_REPORT PENDING
+Usage: check_pending.py PENDING REPORT...
+
+Each figure that a rule names must stand in one of the reports.
 """
 import pathlib
 import sys
 
-# figure in the placement report, pending key, and the test of a pass
+# figure in a stage report, pending key, and the test of a pass
 RULES = [
-    ("worst_slack_ps", "place_setup_slack", lambda value: value >= 0.0),
-    ("grt_worst_slack_ps", "grt_setup_slack", lambda value: value >= 0.0),
-    ("route_overflow", "place_route_overflow", lambda value: value == 0),
-    ("max_slew_violations", "place_max_slew", lambda value: value == 0),
-    ("grt_max_slew_violations", "grt_max_slew", lambda value: value == 0),
+    ("route_overflow", "route_overflow", lambda value: value == 0),
+    ("eco_func_worst_slack_ps", "func_setup_slack", lambda value: value >= 0.0),
+    ("eco_func_worst_hold_slack_ps", "func_hold_slack", lambda value: value >= 0.0),
+    ("eco_shift_worst_slack_ps", "shift_setup_slack", lambda value: value >= 0.0),
+    ("eco_shift_worst_hold_slack_ps", "shift_hold_slack", lambda value: value >= 0.0),
+    ("eco_max_slew_violations", "routed_max_slew", lambda value: value == 0),
+    ("eco_max_capacitance_violations", "routed_max_capacitance", lambda value: value == 0),
+    ("router_violations", "router_violations", lambda value: value == 0),
+    ("wiring_faults", "wiring_faults", lambda value: value == 0),
 ]
 
 
@@ -41,10 +47,12 @@ def read_pending(path):
 
 
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) < 3:
         sys.exit(__doc__)
-    figures = read_report(pathlib.Path(argv[1]))
-    pending = read_pending(pathlib.Path(argv[2]))
+    pending = read_pending(pathlib.Path(argv[1]))
+    figures = {}
+    for report in argv[2:]:
+        figures.update(read_report(pathlib.Path(report)))
     passed = 0
     failed = 0
     for figure, key, meets in RULES:
