@@ -15,27 +15,34 @@ LAYOUT_ENV ?= NETLIST=$(SYNTH_NETLIST) PD_DIR=$(PD)
 .PHONY: floorplan place scan-flush picture check-floorplan
 .DELETE_ON_ERROR:
 
-# Steps
-# Each step runs flow/NAME.tcl on the database of the step before it (the first on the
-# netlist) and writes N_NAME.odb.
+# Stages
+# Each stage runs flow/NAME.tcl on the database of the stage before it (the first on the
+# netlist) and writes N_NAME.odb. A stage is redone when the content of its inputs or its
+# command changes, which its stamp file records, and not when only their dates do.
+STAMP ?= $(PYTHON) scripts/stamp.py
+FORCE:
 PLACE_STEPS := 1_floorplan 2_macros 3_pins 4_m7_reserve 5_pdn 6_place
 PLACED_DB := $(PD)/6_place.odb
 PLACED_DEF := $(PD)/6_place.def
+TIMING_INPUTS := constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/grade.tcl
 
 floorplan: $(PD)/5_pdn.odb
 place: $(PLACED_DB)
 
-define place_step
-$(PD)/$(1).odb: $(2) flow/$(3).tcl flow/settings.tcl
+# $(1) database, $(2) inputs, $(3) command
+define stage
+$(1:.odb=.sha): $(2) FORCE
+	@$$(STAMP) $$@ --text "$(3)" $(2)
+$(1): $(1:.odb=.sha)
 	@mkdir -p $(PD)
-	$$(LAYOUT_ENV) $$(call LAYOUT_RUN,flow/$(3).tcl,$(PD)/$(1).log) > /dev/null
+	$(3) > /dev/null
 endef
+PLACE_EXTRA_6_place := constraints/func.sdc constraints/flow.sdc constraints/grade.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 place_previous := $(SYNTH_NETLIST)
 $(foreach step,$(PLACE_STEPS),\
-  $(eval $(call place_step,$(step),$(place_previous),$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step))))\
+  $(eval $(call stage,$(PD)/$(step).odb,$(place_previous) flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl flow/settings.tcl $(PLACE_EXTRA_$(step)),$$(LAYOUT_ENV) $$(call LAYOUT_RUN,flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl,$(PD)/$(step).log)))\
   $(eval place_previous := $(PD)/$(step).odb))
 
-$(PLACED_DB): constraints/func.sdc constraints/flow.sdc constraints/grade.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 $(PD)/6_place.v $(PD)/scan_chains.txt: $(PLACED_DB)
 $(PLACED_DEF): $(PLACED_DB)
 
@@ -69,12 +76,10 @@ STAGE_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 
-$(CTS_DB): $(CTS_INPUT) flow/cts.tcl flow/clock_network.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/grade.tcl
-	$(STAGE_ENV) CTS_INPUT=$(CTS_INPUT) $(call LAYOUT_RUN,flow/cts.tcl,$(PD)/8_cts.log) > /dev/null
+$(eval $(call stage,$(CTS_DB),$(CTS_INPUT) flow/cts.tcl flow/clock_network.tcl flow/settings.tcl $(TIMING_INPUTS),$$(STAGE_ENV) CTS_INPUT=$(CTS_INPUT) $$(call LAYOUT_RUN,flow/cts.tcl,$(PD)/8_cts.log)))
 $(PD)/8_cts.def: $(CTS_DB)
 
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/grade.tcl
-	$(STAGE_ENV) ROUTE_INPUT=$(CTS_DB) $(call LAYOUT_RUN,flow/route.tcl,$(PD)/9_route.log) > /dev/null
+$(eval $(call stage,$(ROUTE_DB),$(CTS_DB) flow/route.tcl flow/settings.tcl $(TIMING_INPUTS),$$(STAGE_ENV) ROUTE_INPUT=$(CTS_DB) $$(call LAYOUT_RUN,flow/route.tcl,$(PD)/9_route.log)))
 $(PD)/9_route.def: $(ROUTE_DB)
 
 # Repair on the routed block
@@ -82,8 +87,7 @@ ECO_DB := $(PD)/10_eco.odb
 .PHONY: eco
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/grade.tcl
-	$(STAGE_ENV) ECO_INPUT=$(ROUTE_DB) $(call LAYOUT_RUN,flow/eco.tcl,$(PD)/10_eco.log) > /dev/null
+$(eval $(call stage,$(ECO_DB),$(ROUTE_DB) flow/eco.tcl flow/settings.tcl $(TIMING_INPUTS),$$(STAGE_ENV) ECO_INPUT=$(ROUTE_DB) $$(call LAYOUT_RUN,flow/eco.tcl,$(PD)/10_eco.log)))
 $(PD)/10_eco.def $(PD)/10_eco.rpt: $(ECO_DB)
 
 # Clock reports
@@ -132,12 +136,10 @@ FINAL_DB := $(PD)/11_final.odb
 FINAL_DEF := $(PD)/final.def
 FINAL_NETLIST := $(PD)/final.v
 FINAL_GDS := $(PD)/final.gds
-STAMP ?= $(PYTHON) scripts/stamp.py
 
 .PHONY: final gds FORCE
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
-FORCE:
 
 FINAL_RUN = $(STAGE_ENV) FINAL_INPUT=$(ECO_DB) $(call LAYOUT_RUN,flow/final.tcl,$(PD)/11_final.log)
 
