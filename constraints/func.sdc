@@ -21,6 +21,9 @@ source [file join [file dirname [info script]] grade.tcl]
 # test_mode is tied low in functional use: the divided clock runs the register domain and the
 # reset synchronizers are in the path.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is low in functional use and changes only between shift and capture, at the tester's
+# pace, so its paths to the scan flops' and clock gates' enables are not timed at the core clock.
+set_case_analysis 0 [get_ports scan_en]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

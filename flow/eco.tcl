@@ -16,7 +16,7 @@ foreach macro $macro_masters {
 read_slow_libraries
 read_db $eco_input
 set ::clock_tree_built 1
-read_timing_modes
+read_timing_modes {slow fast}
 set_dont_use $dont_use_cells
 set_wire_estimates
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -29,9 +29,10 @@ puts $report "routed_max_slew_violations [sta::max_slew_violation_count]"
 flush $report
 
 # Repair rounds
-# Hold keeps 10 ps in hand for the fast corner, which this session does not read.
+# Hold keeps 10 ps in hand for the fast corner's ageing derate on clock cells, which this
+# session does not apply.
 set start [clock milliseconds]
-repair_routed_timing -extract_args $extraction -hold_margin 10
+repair_routed_timing -extract_args $extraction -hold_margin 8
 puts $report [format "eco_s %.1f" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # Router markers and wiring

@@ -24,7 +24,7 @@ FORCE:
 PLACE_STEPS := 1_floorplan 2_macros 3_pins 4_m7_reserve 5_pdn 6_place
 PLACED_DB := $(PD)/6_place.odb
 PLACED_DEF := $(PD)/6_place.def
-TIMING_INPUTS := constraints/func.sdc constraints/flow.sdc constraints/shift.sdc constraints/grade.tcl
+TIMING_INPUTS := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
 
 floorplan: $(PD)/5_pdn.odb
 place: $(PLACED_DB)
@@ -37,7 +37,7 @@ $(1): $(1:.odb=.sha)
 	@mkdir -p $(PD)
 	$(3) > /dev/null
 endef
-PLACE_EXTRA_6_place := constraints/func.sdc constraints/flow.sdc constraints/grade.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+PLACE_EXTRA_6_place := constraints/func.sdc constraints/grade.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 place_previous := $(SYNTH_NETLIST)
 $(foreach step,$(PLACE_STEPS),\
   $(eval $(call stage,$(PD)/$(step).odb,$(place_previous) flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl flow/settings.tcl $(PLACE_EXTRA_$(step)),$$(LAYOUT_ENV) $$(call LAYOUT_RUN,flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl,$(PD)/$(step).log)))\

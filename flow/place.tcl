@@ -12,7 +12,6 @@ foreach macro $macro_masters {
 read_slow_libraries
 read_db $results_dir/5_pdn.odb
 read_sdc $func_sdc
-read_sdc $flow_sdc
 set_dont_use $dont_use_cells
 
 set_wire_estimates

@@ -16,7 +16,7 @@ foreach macro $macro_masters {
 read_slow_libraries
 read_db $route_input
 set ::clock_tree_built 1
-read_timing_modes
+read_timing_modes {slow fast}
 set_dont_use $dont_use_cells
 
 set_wire_estimates
@@ -89,7 +89,7 @@ flush $report
 # clock nets are not touched.
 set start [clock milliseconds]
 global_route -start_incremental
-repair_timing -skip_pin_swap -hold_margin 10
+repair_timing -skip_pin_swap -hold_margin 8
 detailed_placement
 global_route -end_incremental -guide_file $results_dir/9_route.guide
 estimate_parasitics -global_routing

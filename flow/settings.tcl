@@ -9,7 +9,6 @@ set repo [file normalize [file join [file dirname [info script]] ..]]
 set results_dir [expr {[info exists ::env(PD_DIR)] ? $::env(PD_DIR) : "$repo/build/pd"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$repo/build/synth/buxton_iqe.v"}]
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$repo/constraints/func.sdc"}]
-set flow_sdc "$repo/constraints/flow.sdc"
 set shift_sdc "$repo/constraints/shift.sdc"
 file mkdir $results_dir
 
@@ -77,19 +76,49 @@ proc read_slow_libraries {} {
     read_liberty $library
   }
 }
+# Libraries at the fast corner, for hold
+# The macros have only their typical view, which both corners read.
+proc read_fast_libraries {} {
+  global platform macro_masters fast_libraries
+  if {[info exists fast_libraries]} {
+    return
+  }
+  set fast_libraries {}
+  foreach vt {LVT SLVT} {
+    lappend fast_libraries [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_*.lib]
+    foreach group {INVBUF SIMPLE AO OA} {
+      lappend fast_libraries [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib.gz]
+    }
+  }
+  foreach library $fast_libraries {
+    read_liberty $library
+  }
+  foreach macro $macro_masters {
+    lappend fast_libraries $platform/lib/NLDM/$macro.lib
+  }
+}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL* FAx1* HAxp5*}
 
 # Timing modes
-# Functional mode, then shift mode, each with its own constraints, so that repair after the
-# clock tree also mends hold on the scan paths. Both are read on a built tree, and commands
-# then apply to functional mode.
-proc read_timing_modes {} {
-  global func_sdc flow_sdc shift_sdc slow_libraries
-  read_sdc -mode func $func_sdc
-  read_sdc -mode func $flow_sdc
-  define_scene func_slow -mode func -liberty $slow_libraries
-  read_sdc -mode shift $shift_sdc
-  define_scene shift_slow -mode shift -liberty $slow_libraries
+# Functional and shift mode at the slow corner, so that repair after the clock tree also mends
+# hold on the scan paths. With fast given, both modes are also timed at the fast corner, for the
+# hold misses that the sign-off command finds there, mostly at the SRAM inputs, whose typical
+# view holds at every corner. The tree stage leaves the fast corner out: with it, hold repair
+# took 13,000 buffers and setup fell to -200 ps. Both modes are read on a built tree, and
+# commands then apply to functional mode. The fast corner's extra ageing derate on early clock
+# cells is not applied here; the hold margin of the repairs stands in for it.
+proc read_timing_modes {{corners slow}} {
+  global func_sdc shift_sdc slow_libraries fast_libraries timing_corners
+  set timing_corners $corners
+  if {"fast" in $corners} {
+    read_fast_libraries
+  }
+  foreach mode {func shift} {
+    read_sdc -mode $mode [set ${mode}_sdc]
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libraries]
+    }
+  }
   foreach mode {shift func} {
     set_mode $mode
     set_propagated_clock [all_clocks]
@@ -97,16 +126,24 @@ proc read_timing_modes {} {
 }
 
 # Slack by mode
-# Figures of each mode's scene, in ps
+# Setup at the slow corner and hold at each corner read, in ps
 proc report_mode_slack {channel prefix} {
+  global timing_corners
   foreach mode {func shift} {
-    set scene [get_scenes ${mode}_slow]
-    puts $channel [format "%s%s_worst_slack_ps %.1f" $prefix $mode [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+    set slow [get_scenes ${mode}_slow]
+    puts $channel [format "%s%s_worst_slack_ps %.1f" $prefix $mode [expr {1e12 * [sta::worst_slack_scene $slow max]}]]
     puts $channel [format "%s%s_total_negative_slack_ps %.1f" $prefix $mode \
-      [expr {1e12 * [sta::total_negative_slack_scene $scene max]}]]
-    puts $channel [format "%s%s_worst_hold_slack_ps %.1f" $prefix $mode [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+      [expr {1e12 * [sta::total_negative_slack_scene $slow max]}]]
+    puts $channel [format "%s%s_worst_hold_slack_ps %.1f" $prefix $mode [expr {1e12 * [sta::worst_slack_scene $slow min]}]]
     puts $channel [format "%s%s_total_negative_hold_slack_ps %.1f" $prefix $mode \
-      [expr {1e12 * [sta::total_negative_slack_scene $scene min]}]]
+      [expr {1e12 * [sta::total_negative_slack_scene $slow min]}]]
+    if {"fast" in $timing_corners} {
+      set fast [get_scenes ${mode}_fast]
+      puts $channel [format "%s%s_fast_worst_hold_slack_ps %.1f" $prefix $mode \
+        [expr {1e12 * [sta::worst_slack_scene $fast min]}]]
+      puts $channel [format "%s%s_fast_total_negative_hold_slack_ps %.1f" $prefix $mode \
+        [expr {1e12 * [sta::total_negative_slack_scene $fast min]}]]
+    }
   }
 }
 

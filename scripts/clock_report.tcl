@@ -60,7 +60,6 @@ read_db $database
 # Functional mode on the built tree
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
-read_sdc -mode func $flow_sdc
 define_scene func_$corner -mode func -liberty $libraries
 set_mode func
 set_propagated_clock [all_clocks]
