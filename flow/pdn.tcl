@@ -33,12 +33,14 @@ set m5_offset [expr {fmod($m5_strap_centre - $core_x0 + 10 * $m5_strap_pitch, $m
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
   -spacing [expr {$m7_period - $m5_strap_width}] -offset $m5_offset
 
+# M8 and M9 carry no signals, so their straps stand twice as dense as a first grid that
+# dropped 3.0% on VDD and 3.6% on VSS at the SRAMs, over the 2% limit.
 set m8_width 0.8
-set m8_pitch [expr {4 * $m7_period}]
+set m8_pitch [expr {2 * $m7_period}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
   -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset 2.0
 set m9_width 1.6
-set m9_pitch [expr {8 * $m7_period}]
+set m9_pitch [expr {4 * $m7_period}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
   -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset 4.0
 
