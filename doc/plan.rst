@@ -239,6 +239,23 @@ block at 73,466 cells, about 250 cells an entry in the scoreboard. The planned
 size of about 80,000 cells is corrected to this count, and nothing is added to
 reach it. The counts by unit are in the runs (synth-1 and synth-2).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 1297ef7. The first routed runs called for two last
+changes, both in timing: the ATS port payload's clock gate opens on any
+captured request for its port, so that its enable no longer waits for the
+160-way lookup of reserved entries, and the fault intake registers the
+arbiter's grant and reads the granted slice's record in the next cycle, so that
+the grant no longer drives an 800-load multiplexer. The bench, the coverage
+and mutant checks and the equivalence proofs pass on this RTL. A later change
+needs a reason from a report, a review or a failing test.
+
+At 62% starting utilization the synthesized netlist of the frozen RTL (73,515
+cells and 11,336 um2 of standard cells, with 20,784 um2 of macros) gives a core
+of 322.38 x 161.19 um (61.8% used at the start) and a die of 331.02 x 165.51
+um, so the outline is 54,787 um2 (``die_area_um2``).
+
 Floorplan
 ---------
 
