@@ -12,7 +12,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 LAYOUT_ENV ?= NETLIST=$(SYNTH_NETLIST) PD_DIR=$(PD)
 
-.PHONY: floorplan place scan-flush picture check-floorplan
+.PHONY: floorplan place scan-flush picture routed-picture check-floorplan
 .DELETE_ON_ERROR:
 
 # Stages
@@ -117,6 +117,16 @@ picture: $(PD)/placed.png
 $(PD)/placed.png: $(PLACED_DEF) flow/picture.tcl
 	PD_DIR=$(PD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl > $(PD)/picture.log 2>&1 \
 	  || (tail -n 20 $(PD)/picture.log; exit 1)
+
+routed-picture: $(PD)/routed.png
+
+$(PD)/routed.png: $(FINAL_DEF) flow/picture_routed.tcl
+	PD_DIR=$(PD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture_routed.tcl > $(PD)/picture_routed.log 2>&1 \
+	  || (tail -n 20 $(PD)/picture_routed.log; exit 1)
+
+doc/images/routed.png: $(PD)/routed.png
+	@mkdir -p doc/images
+	cp $(PD)/routed_small.png $@
 
 doc/images/placed.png: $(PD)/placed.png
 	@mkdir -p doc/images
