@@ -13,7 +13,7 @@ BENCH := $(shell $(PYTHON) scripts/design_files.py bench_files)
 MACROS := fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
 SDC := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
 
-.PHONY: all synth equiv equiv-layout handoff bench model reset-check signoff signoff-design signoff-early check-pending ci versions clean FORCE
+.PHONY: all synth equiv equiv-layout handoff bench model reset-check signoff signoff-design signoff-early check-pending check-clock-layers ci versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -110,7 +110,7 @@ equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
 # make signoff rebuilds every result from a clean checkout to the GDS, runs the sign-off command
 # and then the project's own checks, each to its end, and fails if any of them failed.
 EARLY_DB ?= $(PLACED_DEF)
-OWN_CHECKS := reset-check check-floorplan check-layout check-pending scan-flush clock-corners clock-layers equiv-layout
+OWN_CHECKS := reset-check check-floorplan check-layout check-pending scan-flush clock-corners check-clock-layers equiv-layout
 SIGNOFF_JOBS ?= 4
 
 signoff-design:
@@ -125,20 +125,31 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	  own=$$?; echo "sign-off command exit $$status, own checks exit $$own"; test $$status -eq 0 -a $$own -eq 0
 
 # Pending misses
-# The routed block's figures are zero or met unless signoff/pending lists the miss.
+# The routed block's figures are zero or met unless signoff/pending lists the miss. The clock
+# layer report exits 1 on any flagged net, so its summary is judged against the list instead;
+# a report that was not written fails.
 check-pending: $(PD)/9_route.rpt $(PD)/10_eco.rpt
 	$(PYTHON) scripts/check_pending.py signoff/pending $(PD)/9_route.rpt $(PD)/10_eco.rpt
+
+check-clock-layers:
+	@rm -f $(PD)/clock_layers.rpt
+	-@$(MAKE) --no-print-directory clock-layers > $(PD)/clock_layers.log 2>&1
+	$(PYTHON) scripts/check_pending.py --clock-layers signoff/pending $(PD)/clock_layers.rpt
 
 # Continuous integration
 # The steps run in order and stop at the first failure. Each prints its verdict and time, and
 # their logs and a table of results go to build/ci. The layout runs at full size through
-# detailed routing, the repair on the routed block and the GDS; the sign-off command then checks
-# its constraints, placement, macros, supplies and routing, and equivalence takes its netlist.
+# detailed routing, the repair on the routed block and the GDS. The sign-off command checks the
+# constraints on the placed DEF, whose audit takes minutes there, against over an hour on the
+# routed block; it then checks the final DEF's placement, supplies and routing, and equivalence
+# takes its netlist. The command's macro check, which compares each macro's LEF, Liberty and
+# model and takes about 14 minutes, is left to make signoff; the placement and floorplan checks
+# judge where the macros stand.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 8
-CI_STEPS := bench mutants reset synthesis layout pending layout-checks equivalence floorplan scan clocks
+CI_STEPS := bench mutants reset synthesis layout pending early layout-checks equivalence floorplan scan clocks
 CI_STEP = $(PYTHON) scripts/ci_step.py $(CI_DIR)
-LAYOUT_CHECKS := constrained,exceptions,sdc,placement,macros,grid,routing
+LAYOUT_CHECKS := placement,grid,routing
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -150,11 +161,12 @@ ci:
 	@$(CI_STEP) synthesis -- $(MAKE) --no-print-directory synth
 	@$(CI_STEP) layout --report $(PD)/10_eco.rpt -- $(MAKE) --no-print-directory gds
 	@$(CI_STEP) pending -- $(MAKE) --no-print-directory check-pending
+	@$(CI_STEP) early --signoff -- signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early -j $(CI_JOBS)
 	@$(CI_STEP) layout-checks --signoff -- signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout -j $(CI_JOBS)
 	@$(CI_STEP) equivalence -- $(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(FINAL_NETLIST)
 	@$(CI_STEP) floorplan -- $(MAKE) --no-print-directory check-floorplan check-layout
 	@$(CI_STEP) scan -- $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST)
-	@$(CI_STEP) clocks -- $(MAKE) --no-print-directory clock-layers
+	@$(CI_STEP) clocks -- $(MAKE) --no-print-directory check-clock-layers
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -104,7 +104,9 @@ KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(KIT_LEF_DIR)/$(macro).lef)
 clock-layers:
-	if [ -f $(PD)/9_route.def ]; then \
+	if [ -f $(FINAL_DEF) ]; then \
+	  $(PYTHON) scripts/clock_net_layers.py $(FINAL_DEF) $(CELL_LEFS) --report $(PD)/clock_layers.rpt; \
+	elif [ -f $(PD)/9_route.def ]; then \
 	  $(PYTHON) scripts/clock_net_layers.py $(PD)/9_route.def $(CELL_LEFS) --report $(PD)/clock_layers.rpt; \
 	else \
 	  $(PYTHON) scripts/clock_net_layers.py $(PD)/8_cts.def $(CELL_LEFS) --guide $(PD)/9_route.guide --report $(PD)/clock_layers.rpt; \
