@@ -12,3 +12,5 @@ scan-1,f14a5dc,scan,-358,-6200,,,,,,16 chains flushed; slew repair after the swa
 route-1,c5c7a1b,route,-97,-1288,-12.1,0,39,,,first tree and detailed route; reset port constraint and clock gates early
 route-2,5ae2bf5,grt,-95,-942,-22.2,0,,,,reset pins by maximum delay alone; tree meets; clock-gate enables miss on the global route
 pins-1,a25d96f,route,-147,-4224,-31.8,0,0,,,M7 pins off the tracks beside the stripes and macros apart by the wide spacing; router violations 39 to 0
+route-3,749117c,eco,13.2,0,10.1,0,0,17259.0,117108,first routed block with scan; extracted slow corner after the repair stage; first whole sign-off run FAIL (structure slack electrical ir; constraint audit timed out)
+route-4,9b6df9c,eco,19.9,0,8.0,0,0,18098.2,127218,fast-corner hold (8.0 ps there; 15.2 ps slow) SLVT clock tree dense M8/M9; skew 70.3 ps insertion 331/414 ps
