@@ -234,8 +234,9 @@ synthesis gave 68,424 cells at 128 entries and 76,176 at 160, so
 ``SB_ENTRIES`` is 160, the accepted size nearest 80,000 cells. At 160 entries
 the sustained device-TLB rate is about one invalidation in 13 cycles. Later
 changes (clock gates on the scoreboard's rarely loaded fields, the caches'
-shorter pipeline, and register copies beside far loads for timing) leave the
-block at 73,466 cells, about 250 cells an entry in the scoreboard. The planned
+shorter pipeline, register copies beside far loads for timing, and the last
+two RTL changes) leave the block at 73,515 cells, about 250 cells an entry in
+the scoreboard. The planned
 size of about 80,000 cells is corrected to this count, and nothing is added to
 reach it. The counts by unit are in the runs (synth-1 and synth-2).
 
