@@ -103,11 +103,16 @@ Excerpts of the report::
     figures: synth_cells=73515 die_area_um2=54787 core_area_um2=51964 cell_area_um2=18098 wire_length_um=1.1601e+06 power_mw=173.31 period_ns=0.909 setup_slack_ns=0.022149 hold_slack_ns=-0.000406
 
 Of the 4,587 pins over the slew limit at the slow corner, 4,030 are SE pins of
-scan flops and clock gates on the scan_en tree, with slews up to 148 ps. The
-layout's repairs do not see them, since both modes hold scan_en constant, and
-route-3 had 412 pins over in all, so the cause in this run is still to be
-found. The other pins are the far ends of long wires, as the layout's own
-count (270) shows.
+scan flops and clock gates on the scan_en tree, with slews up to 148 ps. Both
+modes hold scan_en constant, so the repairs see no slew on the tree, and they
+had sized its buffers down to BUFx2 (the placement builds it of BUFx4), while
+the clock gates' SE pins hang on repair buffers with 85 um of wire. Timed with
+scan_en free, the routed block of this run has 6,746 SE pins over the limit. A
+trial that lets the first repairs buffer the port's nets under case analysis
+(``repair_design -case_ports``) and keeps the tree's buffers from the repairs
+(dont_touch) had 184 on its routed block, with +6.4 ps of setup and +5.0 ps of
+fast-corner hold; it is not yet in the flow. The other pins are the far ends
+of long wires, as the layout's own count (270) shows.
 
 The four checks that share the constraint audit ran apart, in a configuration
 that includes this one and sets ``patience = 10``; the audit covers about 24
