@@ -140,7 +140,7 @@ check-clock-layers:
 # The steps run in order and stop at the first failure. Each prints its verdict and time, and
 # their logs and a table of results go to build/ci. The layout runs at full size through
 # detailed routing, the repair on the routed block and the GDS. The sign-off command checks the
-# constraints on the placed DEF, whose audit takes minutes there, against over an hour on the
+# constraints on the placed DEF, whose audit takes minutes there, against two hours on the
 # routed block; it then checks the final DEF's placement, supplies and routing, and equivalence
 # takes its netlist. The command's macro check, which compares each macro's LEF, Liberty and
 # model and takes about 14 minutes, is left to make signoff; the placement and floorplan checks

@@ -115,8 +115,19 @@ fast-corner hold; it is not yet in the flow. The other pins are the far ends
 of long wires, as the layout's own count (270) shows.
 
 The four checks that share the constraint audit ran apart, in a configuration
-that includes this one and sets ``patience = 10``; the audit covers about 24
-ports a minute on this block and had not finished at the time of this record.
+that included this one and set ``patience = 10``, at two jobs. All four passed,
+after 2 hours 3 minutes, most of it the audit of each port in both modes::
+
+    PASS  exceptions   3 of 3 items passed, 7401 s
+    PASS  constrained  19 of 19 items passed, 7401 s
+            note: timed by set_max_delay alone, with no port budget: lite_rst_n, rst_n
+    PASS  clocks       13 of 13 items passed, 7402 s
+    PASS  sdc          22 of 22 items passed, 7405 s
+    figures: timed_endpoints=87597 exceptions=10 excepted_endpoints=2778 max_delays_ns=10.909
+
+The configuration now sets ``patience = 10`` itself. Over both runs the
+layout of route-4 passes 26 checks and fails two: slack on one hold endpoint
+at the fast corner and electrical.
 A trial that keeps every port buffer through the repairs
 (``set_opt_config -keep_port_buffers 1`` before ``buffer_ports``) routed with
 +3.5 ps of setup after the repair stage and is not yet judged by the sign-off

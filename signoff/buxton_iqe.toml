@@ -1,5 +1,8 @@
 include = "signoff/buxton_iqe.limits.toml"
 design = "design.json"
+# The constraint audit behind the sdc, exceptions, constrained and clocks checks takes about
+# two hours on this block, past the default time-outs.
+patience = 10
 
 [vars]
 pd = "build/pd"
