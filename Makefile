@@ -47,8 +47,12 @@ LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) PD_DIR=$(PD)
 include flow/flow.mk
 include flow/checks.mk
 
-handoff: $(PLACED_DB)
-	$(MAKE) -f flow/handoff.mk TOP=$(TOP) BUILD=$(BUILD)
+# Hand-off views
+# They are made from the final views of $(PD) as they stand, which make gds builds. The
+# hand-off never starts the flow, and a missing final view stops it.
+handoff:
+	$(MAKE) --no-print-directory -f flow/handoff.mk TOP=$(TOP) BUILD=$(BUILD) PD=$(PD) \
+	  FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_GDS=$(FINAL_GDS)
 
 # Simulation
 # The bench runs once for each entry of design.json's plusargs, with the macros' and the kit
