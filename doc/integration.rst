@@ -8,20 +8,91 @@ and the structure and floorplan in the plan.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff/``:
+``make handoff`` builds the views into ``build/handoff/`` (``HANDOFF_DIR``) from
+the final views of the layout folder (``PD``) as they stand. It never starts the
+flow, so ``make gds`` and ``make check-clock-layers`` come first. The hand-off
+stops when a final view is missing, when the clock-net report is older than the
+final DEF, or when a view does not read back as expected.
 
-=================== ==========================================================
-view                content
-=================== ==========================================================
-GDS                 the routed block with fill
-LEF                 abstract with pins, the M7 reservation and the M8/M9 grid
-Liberty             timing views of the block, one for each corner
-netlist             the scan-inserted netlist
-SPEF                parasitics at each corner
-SDC                 the constraints of both modes with the grade script
-pin order           the pins of each edge in order, with layers
-clock-net report    every clock net above the leaf level with its layers
-=================== ==========================================================
+========================= ============ ================================================
+file                      view         content
+========================= ============ ================================================
+buxton_iqe.gds            GDS          the routed block with its filler cells, in which
+                                       the SRAMs are empty cells
+buxton_iqe.lef            LEF          abstract with the pins, the M7 reservation left
+                                       open and the M8/M9 grid
+buxton_iqe_func_slow.lib  Liberty      functional mode at the slow corner (SS, 0.63 V,
+                                       100 C) with the end-of-life grade
+buxton_iqe_func_fast.lib  Liberty      functional mode at the fast corner (FF, 0.77 V,
+                                       0 C) with the end-of-life grade
+buxton_iqe.spef           SPEF         parasitics of the routed signal nets, one file
+                                       for both corners
+buxton_iqe.v              netlist      the scan-inserted netlist, without taps, decaps
+                                       and fillers
+func.sdc, shift.sdc,      SDC          the constraints of both modes and the grade
+grade.tcl                              script that they source
+pin_order.txt             pin order    the signal pins of each edge in order along it,
+                                       with layer and centre, then the M9 supply straps
+clock_layers.rpt          clock nets   every clock net above the leaf level with its
+                                       layers, from the final DEF
+manifest.txt                           size, hash and source of each file, with the
+                                       commit of the scripts that made it
+========================= ============ ================================================
+
+The LEF abstract has 3,346 signal pins at the edges, on M4 to M7, and VDD and
+VSS as pins on the M9 straps, which it also lists as obstructions. The M8 straps
+and the block's own shapes on M1 to M7 are obstructions. Inside the block each
+reserved M7 stripe was an obstruction that kept the router out. The abstract
+leaves the stripes open for the top's mesh, and its nearest M7 obstruction stands
+96 nm from a stripe, over the wide-metal spacing of 72 nm. It also carries
+obstructions on the threshold-implant layers, which a router can ignore. The pin
+order is read from the final DEF. West and east go from south to north, and
+north and south from west to east.
+
+The kit's extraction rules hold a single model, so the SPEF serves both
+corners. ``func.sdc`` and ``shift.sdc`` source the sign-off command's
+``sdc.tcl`` for the reference of their port budgets, so the top must provide
+that file too.
+
+Each Liberty view was written in a session of its own that read only its
+corner's libraries, on extracted parasitics of the routed block. The constraints
+were ``func.sdc`` without its driving cell on the inputs. The views model
+functional mode only. Scan shift has no view, so the top times it on the netlist
+with ``shift.sdc``. ``scan_en`` and ``test_mode`` have no arcs, and neither
+have the constant outputs and unread inputs that the sign-off configuration
+lists (158 pins in all). Every arc refers to ``clk``. The register port is timed
+inside against ``clk_lite``, so the top checks its setup against one ``clk``
+period where the block allows two, which is pessimistic. ``rst_n`` and
+``lite_rst_n`` carry only a setup check, which stands for the bound of one core
+cycle on their wire. The headers give a nominal 0.70 V and 25 C at both
+corners, so the file name tells the corner.
+
+The setup and hold checks at the inputs carry the grade and the 5% on-chip
+variation. The clock-to-output arcs and the clock tree latencies carry no
+derate, because the model writer leaves derates out of delay arcs. The top must
+therefore derate the block's cell itself:
+
+.. code-block:: tcl
+
+   set_timing_derate -late -cell_delay 1.113 [get_lib_cells buxton_iqe_func_slow/buxton_iqe]
+   set_timing_derate -early -cell_delay 0.95 [get_lib_cells buxton_iqe_func_slow/buxton_iqe]
+   set_timing_derate -early -cell_delay 0.9215 [get_lib_cells buxton_iqe_func_fast/buxton_iqe]
+
+The early factor at the fast corner is the clock cells' own, which is the
+tighter one. We compared the views with timing inside the block on
+``iotlb_inv_ih`` with a load of 10 fF:
+
+========================= ============== ===============
+arrival at the pin        derated view   inside the block
+========================= ============== ===============
+slow corner, late         661 ps         654 ps
+slow corner, early        537 ps         537 ps
+fast corner, early        326 ps         333 ps
+========================= ============== ===============
+
+The views' clock tree latencies, from ``clk`` to the earliest and the latest
+clock pin inside and without derate, are 108 and 382 ps at the slow corner and
+72 and 234 ps at the fast corner.
 
 Connections
 -----------
