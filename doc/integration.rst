@@ -130,10 +130,10 @@ The block is a 2:1 rectangle with its long edges north and south. The AXI4 and
 AXI4-Lite pins lie on the north edge above the east region, the lookup and IOTLB
 pins on the west edge, the root-port pins on the east edge, and the clock,
 resets and test pins on the south edge. A third of the M7 tracks is left free
-for the top level's mesh in uniform stripes over the whole block. Each stripe is
-one wide obstruction in the LEF, and the block keeps its M7 wires and pins the
-wide-metal spacing of 72 nm from it, so the top may draw its mesh wide over the
-reserved tracks. The block's grid is on M8 and M9. Each port's budget counts
+for the top level's mesh in uniform stripes over the whole block. The LEF leaves
+the stripes open, and the block keeps its M7 wires and pins at least the
+wide-metal spacing of 72 nm from them, so the top may draw its mesh wide over
+the reserved tracks. The block's grid is on M8 and M9. Each port's budget counts
 from the mean clock arrival at the block's port registers. The clock insertion
 delay is 380 ps on ``clk`` and 450 ps on ``clk_lite``.
 
