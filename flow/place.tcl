@@ -38,10 +38,80 @@ estimate_parasitics -placement
 
 # Port buffers and electrical repair
 # Every port that switches gets its own buffer at the pin, and slew, capacitance and fanout are
-# mended before timing is judged.
+# mended before timing is judged. The buffers are kept through the later repairs, which else
+# took out those of the lookup port's inputs where a gate could drive the logic alone.
+set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -outputs
 repair_design
 estimate_parasitics -placement
+
+# Test pins
+# Both modes hold scan_en and test_mode constant, so the timer gives their nets no slew, and the
+# repairs neither buffered them nor kept the scan-enable tree's sizes, yet the slew limits hold
+# there too. Their nets are repaired once with the case analysis lifted, and every buffer and
+# inverter that they pass through is then kept from resizing and removal.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+estimate_parasitics -placement
+
+set test_nets {}
+foreach port {scan_en test_mode} {
+  lappend test_nets [[$block findBTerm $port] getNet]
+}
+set test_cells 0
+while {[llength $test_nets] > 0} {
+  set net [lindex $test_nets 0]
+  set test_nets [lrange $test_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match {BUF*} [[$inst getMaster] getName]] && ![string match {INV*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr test_cells
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend test_nets [$output getNet]
+      }
+    }
+  }
+}
+puts "test pin cells kept: $test_cells"
+
+# Constant outputs
+# Outputs that the design ties low or high are constant nets as well, and the BUFx2 that
+# synthesis puts before them gave 125 ps at the port load. They get a larger buffer, kept.
+set constant_outputs 0
+set output_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [net_driver [$bterm getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input_net [pin_net $inst A]
+  if {$input_net eq "NULL"} {
+    continue
+  }
+  set source [net_driver $input_net]
+  if {$source ne "NULL" && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+    $inst swapMaster $output_master
+    $inst setDoNotTouch 1
+    incr constant_outputs
+  }
+}
+puts "constant outputs: $constant_outputs"
 
 # Setup repair
 # The clock is still ideal here, so this only removes what sizing and buffering can mend at
