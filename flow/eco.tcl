@@ -29,10 +29,10 @@ puts $report "routed_max_slew_violations [sta::max_slew_violation_count]"
 flush $report
 
 # Repair rounds
-# Hold keeps 10 ps in hand for the fast corner's ageing derate on clock cells, which this
-# session does not apply.
+# Hold keeps 12 ps in hand: the sign-off extraction put one short scan path's capture clock 8 ps
+# later at the fast corner than this session's extraction did (run route-4).
 set start [clock milliseconds]
-repair_routed_timing -extract_args $extraction -hold_margin 8
+repair_routed_timing -extract_args $extraction -hold_margin 12
 puts $report [format "eco_s %.1f" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # Router markers and wiring

@@ -79,7 +79,7 @@ route: $(ROUTE_DB)
 $(eval $(call stage,$(CTS_DB),$(CTS_INPUT) flow/cts.tcl flow/clock_network.tcl flow/settings.tcl $(TIMING_INPUTS),$$(STAGE_ENV) CTS_INPUT=$(CTS_INPUT) $$(call LAYOUT_RUN,flow/cts.tcl,$(PD)/8_cts.log)))
 $(PD)/8_cts.def: $(CTS_DB)
 
-$(eval $(call stage,$(ROUTE_DB),$(CTS_DB) flow/route.tcl flow/settings.tcl $(TIMING_INPUTS),$$(STAGE_ENV) ROUTE_INPUT=$(CTS_DB) $$(call LAYOUT_RUN,flow/route.tcl,$(PD)/9_route.log)))
+$(eval $(call stage,$(ROUTE_DB),$(CTS_DB) flow/route.tcl flow/channel_repeaters.tcl flow/clock_balance.tcl flow/settings.tcl $(TIMING_INPUTS),$$(STAGE_ENV) ROUTE_INPUT=$(CTS_DB) $$(call LAYOUT_RUN,flow/route.tcl,$(PD)/9_route.log)))
 $(PD)/9_route.def: $(ROUTE_DB)
 
 # Repair on the routed block

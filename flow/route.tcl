@@ -26,10 +26,14 @@ proc elapsed_since {start} {
 }
 set report [open $results_dir/9_route.rpt w]
 
+source [file join [file dirname [info script]] channel_repeaters.tcl]
+detailed_placement
+puts $report "channel_repeaters [llength $repeaters]"
+
 # Long nets on the upper layers
 # A net that spans over 60 um keeps to M4 to M7, whose wires have a quarter to a half of the
-# resistance of M2 and M3. Over the macro rows no buffer can stand, and 200 um of lower metal
-# there gave slews of 220 ps on the routed block.
+# resistance of M2 and M3. Over the macro rows buffers stand only in the channels, and 200 um
+# of lower metal there gave slews of 220 ps on the routed block.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set long_nets {}
@@ -64,6 +68,30 @@ foreach net [$block getNets] {
 set_net_routing -layers M4-M7 [get_nets $long_nets]
 puts $report "upper_layer_nets [llength $long_nets]"
 
+# Clock nets above the leaves
+# They keep to M6 and M7 by a rule of their own as well. The clock balance below routes the
+# nets that it changes again, and with the layer range of clock nets alone one such route took
+# a trunk net 52 um down to M4 and M5 (trial r12). The nets of the balance buffers take the rule
+# over from the nets that they split.
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isBlock] || [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [$master getName]])} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    lappend trunk_nets [$net getName]
+  }
+}
+set_net_routing -layers [join $clock_layers -] [get_nets $trunk_nets]
+puts $report "clock_layer_nets [llength $trunk_nets]"
+
 # Global route
 # Signals stay on M2 to M7, and clock nets above the leaves on M6 and M7. The reserved M7
 # stripes are obstructions in the database, so the router counts them as used tracks.
@@ -82,14 +110,19 @@ estimate_parasitics -global_routing
 report_mode_slack $report "grt_"
 flush $report
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+puts $report "clock_balance_buffers $balance_buffers"
+puts $report [format "clock_balance_spread_ps %.1f" [expr {$latest - $earliest}]]
+puts $report "clock_slew_resized $clock_resized"
+
 # Repair on the global route
 # Setup and hold are repaired together, since a setup repair alone was taken back for the hold
 # that it cost. Slew is left to the repair after detailed routing: repair_design here buffered
 # 4,000 nets for margin and cost 170 ps. The changed nets are routed again incrementally, and
-# clock nets are not touched.
+# clock nets are not touched. Hold keeps the margin of the repair on the routed block.
 set start [clock milliseconds]
 global_route -start_incremental
-repair_timing -skip_pin_swap -hold_margin 8
+repair_timing -skip_pin_swap -hold_margin 12
 detailed_placement
 global_route -end_incremental -guide_file $results_dir/9_route.guide
 estimate_parasitics -global_routing

@@ -103,23 +103,32 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL*
 # Functional and shift mode at the slow corner, so that repair after the clock tree also mends
 # hold on the scan paths. With fast given, both modes are also timed at the fast corner, for the
 # hold misses that the sign-off command finds there, mostly at the SRAM inputs, whose typical
-# view holds at every corner. The tree stage leaves the fast corner out: with it, hold repair
-# took 13,000 buffers and setup fell to -200 ps. Both modes are read on a built tree, and
-# commands then apply to functional mode. The fast corner's extra ageing derate on early clock
-# cells is not applied here; the hold margin of the repairs stands in for it.
+# view holds at every corner. The fast corner reads each mode's constraints again as the fast
+# role, so that its scenes carry the grade's extra ageing derate on early clock cells. The tree
+# stage leaves the fast corner out: with it, hold repair took 13,000 buffers and setup fell to
+# -200 ps. Both modes are read on a built tree, and commands then apply to functional mode.
 proc read_timing_modes {{corners slow}} {
   global func_sdc shift_sdc slow_libraries fast_libraries timing_corners
   set timing_corners $corners
   if {"fast" in $corners} {
     read_fast_libraries
   }
+  set modes {}
   foreach mode {func shift} {
     read_sdc -mode $mode [set ${mode}_sdc]
-    foreach corner $corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [set ${corner}_libraries]
+    lappend modes $mode
+    if {"slow" in $corners} {
+      define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+    }
+    if {"fast" in $corners} {
+      set ::SIGNOFF_ROLE fast
+      read_sdc -mode ${mode}_fast [set ${mode}_sdc]
+      unset ::SIGNOFF_ROLE
+      define_scene ${mode}_fast -mode ${mode}_fast -liberty $fast_libraries
+      lappend modes ${mode}_fast
     }
   }
-  foreach mode {shift func} {
+  foreach mode [lreverse $modes] {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }
