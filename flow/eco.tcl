@@ -30,9 +30,10 @@ flush $report
 
 # Repair rounds
 # Hold keeps 12 ps in hand: the sign-off extraction put one short scan path's capture clock 8 ps
-# later at the fast corner than this session's extraction did (run route-4).
+# later at the fast corner than this session's extraction did (run route-4). Setup keeps 10 ps,
+# since the slew repeaters of the rounds had taken a trial from +20 to +1 ps (r14).
 set start [clock milliseconds]
-repair_routed_timing -extract_args $extraction -hold_margin 12
+repair_routed_timing -extract_args $extraction -setup_margin 10 -hold_margin 12
 puts $report [format "eco_s %.1f" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # Router markers and wiring

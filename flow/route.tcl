@@ -92,6 +92,17 @@ foreach net [$block getNets] {
 set_net_routing -layers [join $clock_layers -] [get_nets $trunk_nets]
 puts $report "clock_layer_nets [llength $trunk_nets]"
 
+# Clock-net rule
+# The same nets keep twice the spacing on M6 and M7, which halves their coupling to the signals
+# beside them. With the layer rule above every one of them stayed on M6 and M7 (trial r14),
+# where a wide rule alone had pushed 110 to 200 trunk nets below M6 (run route-1). The short
+# nets of the balance buffers below come later and carry the layer rule alone.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+puts $report "clock_rule_nets [llength $trunk_nets]"
+
 # Global route
 # Signals stay on M2 to M7, and clock nets above the leaves on M6 and M7. The reserved M7
 # stripes are obstructions in the database, so the router counts them as used tracks.
