@@ -116,6 +116,7 @@ equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
 EARLY_DB ?= $(PLACED_DEF)
 OWN_CHECKS := reset-check check-floorplan check-layout check-pending scan-flush clock-corners check-clock-layers equiv-layout
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff-design:
 	signoff run $(CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/design
@@ -124,7 +125,7 @@ signoff-early: $(EARLY_DB)
 	signoff run $(CONFIG) --early $(EARLY_DB) --out $(BUILD)/signoff/early
 
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) LAYOUT_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST); \
 	  own=$$?; echo "sign-off command exit $$status, own checks exit $$own"; test $$status -eq 0 -a $$own -eq 0
 
