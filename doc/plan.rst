@@ -281,12 +281,16 @@ utilization (synthesized cell area plus macro area over the core area).
 Pins sit on M4 and M6 on the east and west edges and on M5 and M7 on the north
 and south edges. The clock, resets and test ports enter on the south edge east
 of the data row. A third of the M7 tracks is reserved in uniform stripes over
-the whole block for the top level's mesh, as routing obstructions that also
-appear in the LEF. M8 and M9 carry the power grid, with M1 and M2 rails and
-straps over each macro. The core clock runs on an M6 spine in the band between
-the macro rows and on M7 branches to the leaf buffers, with the divider at the
-spine's root. The targets are 60 ps of skew and insertion delays of 380 ps on
-clk and 450 ps on clk_lite.
+the whole block for the top level's mesh, as routing obstructions inside the
+block. The LEF abstract leaves them open for the top. M8 and M9 carry the power
+grid, with M1 and M2 rails and straps over each macro. The plan is a core clock
+on an M6 spine in the band between the macro rows and on M7 branches to the
+leaf buffers, with the divider at the spine's root. The tree builder's own
+trunk stands in for the spine so far. Its nets above the leaves keep to M6 and
+M7 by a layer rule of each net and carry double spacing there, and the route
+stage delays early leaves and sizes up drivers of slow clock nets on the global
+route. The targets are 60 ps of skew and insertion delays of 380 ps on clk and
+450 ps on clk_lite.
 
 Protocol models
 ---------------

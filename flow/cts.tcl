@@ -174,9 +174,10 @@ global_connect
 detailed_placement
 
 # Trunk nets
-# The trunk nets get no wider rule. With double width and spacing on M6 and M7 the global
+# The trunk nets get no wider rule here. With double width and spacing on M6 and M7 the global
 # router moved some of them below M6 where those layers ran short, the spine's first branches
-# among them, and the layer rule forbids that.
+# among them, and the layer rule forbids that. The route stage gives them double spacing
+# alone, together with a layer rule of each net's own.
 set trunk_nets 0
 foreach entry [clock_network [$block findNet clk]] {
   lassign $entry net kind
