@@ -14,3 +14,5 @@ route-2,5ae2bf5,grt,-95,-942,-22.2,0,,,,reset pins by maximum delay alone; tree 
 pins-1,a25d96f,route,-147,-4224,-31.8,0,0,,,M7 pins off the tracks beside the stripes and macros apart by the wide spacing; router violations 39 to 0
 route-3,749117c,eco,13.2,0,10.1,0,0,17259.0,117108,first routed block with scan; extracted slow corner after the repair stage; first whole sign-off run FAIL (structure slack electrical ir; constraint audit timed out)
 route-4,9b6df9c,eco,19.9,0,8.0,0,0,18098.2,127218,fast-corner hold (8.0 ps there; 15.2 ps slow) SLVT clock tree dense M8/M9; skew 70.3 ps insertion 331/414 ps
+route-5,b9f5605,eco,12.5,0,12.0,0,0,19009.1,139273,make signoff on a fresh clone; channel repeaters; clock slew sizing and balance; clock-net layer and spacing rules; SIGNOFF OPEN (slew); skew 36.1 ps
+r17,ef24966,eco,14.7,0,12.0,0,0,19011.6,139306,trial after route-5: test nets repaired alone on the global route; slew misses with test pins free 66 to 5
