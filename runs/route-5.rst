@@ -189,5 +189,12 @@ so detailed routing would not start. The larger tree of r16 left the clock
 gates' SE net of the scoreboard at 161 ps, and its repair stage in r16b left
 66 data and clock pins, which is not yet understood. r17 holds every cell and
 net but the test nets during their repair (dont_touch, lifted after it), and
-is the flow at commit ef24966. The sign-off command's electrical check on r17
-is given below.
+is the flow at commit ef24966. The sign-off command's electrical check alone
+on r17 (``signoff run ... -D pd=build/pd-r17 --only electrical``, after its
+final stage) found 3 pins over at the slow corner and none at the typical::
+
+    OPEN  electrical   11 of 13 items passed, 582 s
+            fail slew/func/SS: 3 pins over; worst rebuffer27646/A 0.08402 ns (at most 0.08), load_slew58217/Y 0.08091 ns (at most 0.08)
+            fail slew/shift/SS: 3 pins over; worst rebuffer27646/A 0.08402 ns (at most 0.08), load_slew58217/Y 0.08091 ns (at most 0.08)
+
+The rest of the sign-off command has not run on r17.
