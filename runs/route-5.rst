@@ -197,4 +197,7 @@ final stage) found 3 pins over at the slow corner and none at the typical::
             fail slew/func/SS: 3 pins over; worst rebuffer27646/A 0.08402 ns (at most 0.08), load_slew58217/Y 0.08091 ns (at most 0.08)
             fail slew/shift/SS: 3 pins over; worst rebuffer27646/A 0.08402 ns (at most 0.08), load_slew58217/Y 0.08091 ns (at most 0.08)
 
-The rest of the sign-off command has not run on r17.
+The rest of the sign-off command has not run on r17. A slew margin of 10%
+for the repair stage's electrical repair (trial r17b, repair stage alone on
+r17's routed block) left the same 5 pins by the layout's own count, at
++13.5 ps of setup, and is not in the flow.
