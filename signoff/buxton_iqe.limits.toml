@@ -100,11 +100,18 @@ macro_mw.fakeram7_64x256 = 2.5
 figure = "bench_devtlb_cycles_per_inv"
 max = 16.25
 
+# request to response on the lookup port, the worst case over the bench
 [[goal]]
-figure = "bench_max_lookup_latency_cycles"
+figure = "bench_lookup_latency_cycles"
 max = 5
 
 # one descriptor decoded per cycle, over a run that does not stall
 [[goal]]
 figure = "bench_decode_cycles_per_desc"
 max = 1.05
+
+# outline: a 2:1 rectangle at 62% starting utilization of the frozen RTL,
+# 331.02 x 165.51 um
+[[goal]]
+figure = "die_area_um2"
+max = 54788
