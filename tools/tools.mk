@@ -11,6 +11,9 @@ LAYOUT_THREADS ?= 4
 # synthesis: $(1) output folder, $(2) file list, $(3) SB_ENTRIES, $(4) SDC
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(SYNTH_THREADS) $(4)
 
+# the synthesis summary line: $(1) log
+SYNTH_SUMMARY = grep -h "\[FLOW-040\]" $(1)
+
 # a layout stage: $(1) stage script, $(2) log
 LAYOUT_RUN = $(LAYOUT_TOOL) -no_splash -exit -threads $(LAYOUT_THREADS) -log $(2) $(1)
 
