@@ -37,7 +37,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -n 20 $(SYNTH_DIR)/synth.log; exit 1)
 	$(PYTHON) scripts/cells_by_unit.py $@ $(SYNTH_DIR)/cells.txt --macros $(subst $() ,$(comma),$(MACROS)) \
 	  > $(SYNTH_DIR)/cells_by_unit.txt
-	@grep -h "\[FLOW-040\]" $(SYNTH_DIR)/synth.log
+	@$(call SYNTH_SUMMARY,$(SYNTH_DIR)/synth.log)
 
 comma := ,
 

@@ -10,10 +10,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 source [file join [file dirname [info script]] grade.tcl]
 
 # Test inputs
-# Shift holds test_mode and scan_en high: clk clocks both domains, the reset synchronizers are
-# bypassed, every clock gate is open and every scan flop takes its scan input.
+# test_mode is high through shift and capture: clk clocks both domains and the reset synchronizers
+# are bypassed. scan_en stays a timed input, so that its tree to every scan flop and clock gate is
+# checked, with the shift cycles (scan_en high) and the capture cycles (scan_en low) both at the
+# test clock's period.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -23,7 +24,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set test_edge [at_mean_arrival clk]
 
-set timed_inputs [get_ports -filter "direction == input && name != clk && name != test_mode && name != scan_en" *]
+set timed_inputs [get_ports -filter "direction == input && name != clk && name != test_mode" *]
 set_input_delay {*}$test_edge -max 2500 $timed_inputs
 set_input_delay {*}$test_edge -min 0 $timed_inputs
 set_output_delay {*}$test_edge -max 2500 [all_outputs]

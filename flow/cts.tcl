@@ -55,8 +55,7 @@ foreach inst [$block getInsts] {
 # for the reason given at the trunk nets below.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew 45 -apply_ndr none -clone_clock_gates
+build_clock_tree 45 -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] clock_network.tcl]

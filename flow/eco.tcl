@@ -23,7 +23,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 set report [open $results_dir/10_eco.rpt w]
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 report_mode_slack $report "routed_"
 puts $report "routed_max_slew_violations [sta::max_slew_violation_count]"
 flush $report
@@ -33,20 +33,24 @@ flush $report
 # later at the fast corner than this session's extraction did (run route-4). Setup keeps 10 ps,
 # since the slew repeaters of the rounds had taken a trial from +20 to +1 ps (r14).
 set start [clock milliseconds]
-repair_routed_timing -extract_args $extraction -setup_margin 10 -hold_margin 12
+repair_routed_block $extraction 10 12
 puts $report [format "eco_s %.1f" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
+source [file join [file dirname [info script]] clock_rules.tcl]
+lassign [mend_clock_layers $results_dir/10_eco_net_layers.rpt] mended left
+puts $report "clock_layer_nets_mended $mended"
+puts $report "clock_layer_nets_off $left"
+
 # Router markers and wiring
-# finish_route also opens rings of wire, which check_wiring counts as faults.
-set markers [finish_route]
+set markers [finish_routed_block]
 puts $report "router_violations $markers"
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 puts $report "wiring_faults $wiring_faults"
 
 write_db $results_dir/10_eco.odb
 write_def $results_dir/10_eco.def
 
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 report_mode_slack $report "eco_"
 puts $report "eco_max_slew_violations [sta::max_slew_violation_count]"
 puts $report "eco_max_capacitance_violations [sta::max_capacitance_violation_count]"

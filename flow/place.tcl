@@ -40,26 +40,24 @@ estimate_parasitics -placement
 # Every port that switches gets its own buffer at the pin, and slew, capacitance and fanout are
 # mended before timing is judged. The buffers are kept through the later repairs, which else
 # took out those of the lookup port's inputs where a gate could drive the logic alone.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -outputs
 repair_design
 estimate_parasitics -placement
 
-# Test pins
-# Both modes hold scan_en and test_mode constant, so the timer gives their nets no slew, and the
-# repairs neither buffered them nor kept the scan-enable tree's sizes, yet the slew limits hold
-# there too. Their nets are repaired once with the case analysis lifted, and every buffer and
-# inverter that they pass through is then kept from resizing and removal.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
+# Test mode
+# Both modes hold test_mode constant, so the timer gives its net no slew, and the repairs
+# neither buffer it nor keep its buffers' sizes, yet the slew limits hold there too. Its net is
+# repaired once with the case analysis lifted, and every buffer and inverter that it passes
+# through is then kept from resizing and removal. scan_en needs none of this, since shift mode
+# times it.
+set test_port [get_ports test_mode]
+unset_case_analysis $test_port
 repair_design
-set_case_analysis 0 $test_ports
+set_case_analysis 0 $test_port
 estimate_parasitics -placement
 
-set test_nets {}
-foreach port {scan_en test_mode} {
-  lappend test_nets [[$block findBTerm $port] getNet]
-}
+set test_nets [list [[$block findBTerm test_mode] getNet]]
 set test_cells 0
 while {[llength $test_nets] > 0} {
   set net [lindex $test_nets 0]

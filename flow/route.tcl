@@ -65,7 +65,7 @@ foreach net [$block getNets] {
     lappend long_nets [$net getName]
   }
 }
-set_net_routing -layers M4-M7 [get_nets $long_nets]
+keep_net_layers M4-M7 [get_nets $long_nets]
 puts $report "upper_layer_nets [llength $long_nets]"
 
 # Clock nets above the leaves
@@ -89,7 +89,7 @@ foreach net [$block getNets] {
     lappend trunk_nets [$net getName]
   }
 }
-set_net_routing -layers [join $clock_layers -] [get_nets $trunk_nets]
+keep_net_layers [join $clock_layers -] [get_nets $trunk_nets]
 puts $report "clock_layer_nets [llength $trunk_nets]"
 
 # Clock-net rule
@@ -141,95 +141,6 @@ puts $report "grt_repair_s [elapsed_since $start]"
 report_mode_slack $report "repaired_grt_"
 puts $report "repaired_grt_max_slew_violations [sta::max_slew_violation_count]"
 flush $report
-# Test pins on the global route
-# Both modes hold scan_en and test_mode constant, so no repair so far has seen the slew on their
-# nets, and on the routed block of run route-5 the clock gates' SE pins had up to 109 ps. Their
-# nets are repaired here on the global route with the case analysis lifted, and every other
-# cell and net is held for that repair alone, since a repair of all nets here cost 86 ps of
-# setup (trial r15). In trial r17 this took the routed block's misses with the test pins free
-# from 66 to 5, none of them on a test net, at no cost in setup.
-proc test_pin_cells {} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach port {scan_en test_mode} {
-    lappend nets [[$block findBTerm $port] getNet]
-  }
-  set cells {}
-  set test_nets {}
-  set seen [dict create]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend test_nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || (![string match BUF* $master] && ![string match INV* $master])} {
-        continue
-      }
-      if {[dict exists $seen [$inst getName]]} {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      lappend cells $inst
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return [list $cells $test_nets]
-}
-lassign [test_pin_cells] test_cells test_nets
-set test_names [dict create]
-foreach inst $test_cells {
-  dict set test_names [$inst getName] 1
-  $inst setDoNotTouch 0
-}
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && ![dict exists $test_names [$inst getName]]} {
-    lappend held_cells $inst
-  }
-}
-set test_net_names [dict create]
-foreach net $test_nets {
-  dict set test_net_names [$net getName] 1
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {![$net isDoNotTouch] && ![dict exists $test_net_names [$net getName]] && [$net getSigType] eq "SIGNAL"} {
-    lappend held_nets $net
-  }
-}
-foreach inst $held_cells {
-  $inst setDoNotTouch 1
-}
-foreach net $held_nets {
-  $net setDoNotTouch 1
-}
-set test_ports [get_ports {scan_en test_mode}]
-global_route -start_incremental
-unset_case_analysis $test_ports
-repair_design
-set_case_analysis 0 $test_ports
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-lassign [test_pin_cells] test_cells test_nets
-foreach inst $test_cells {
-  $inst setDoNotTouch 1
-}
-detailed_placement
-global_route -end_incremental -guide_file $results_dir/9_route.guide
-estimate_parasitics -global_routing
-puts $report "test_pin_cells [llength $test_cells]"
-report_mode_slack $report "test_grt_"
-flush $report
 
 report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $results_dir/9_grt_ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} > $results_dir/9_grt_paths.rpt
@@ -256,6 +167,12 @@ set start [clock milliseconds]
 detailed_route -output_drc $results_dir/9_route_drc.rpt -verbose 1
 puts $report "detailed_route_s [elapsed_since $start]"
 
+source [file join [file dirname [info script]] clock_rules.tcl]
+lassign [mend_clock_layers $results_dir/9_route_net_layers.rpt \
+  [list -output_drc $results_dir/9_route_drc.rpt -verbose 1]] mended left
+puts $report "clock_layer_nets_mended $mended"
+puts $report "clock_layer_nets_off $left"
+
 write_db $results_dir/9_route.odb
 write_def $results_dir/9_route.def
 
@@ -267,7 +184,7 @@ if {[file exists $results_dir/9_route_drc.rpt]} {
   close $channel
 }
 puts $report "router_violations $violations"
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 report_mode_slack $report "routed_"
 close $report
 report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -format end > $results_dir/9_route_ends.rpt

@@ -12,6 +12,9 @@ set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$repo/co
 set shift_sdc "$repo/constraints/shift.sdc"
 file mkdir $results_dir
 
+# Steps that only the layout tool's own commands do
+source $repo/tools/layout_hooks.tcl
+
 # Kit
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -165,5 +168,5 @@ proc set_wire_estimates {} {
   source $platform/setRC.tcl
   set_wire_rc -signal -layers {M3 M4}
   set_wire_rc -clock -layers $clock_layers
-  set_extraction_rules_file $platform/rcx_patterns.rules
+  use_extraction_rules $platform/rcx_patterns.rules
 }

@@ -69,7 +69,7 @@ source $platform/setRC.tcl
 set_wire_rc -signal -layers {M3 M4}
 set_wire_rc -clock -layers $clock_layers
 if {$parasitics eq "extracted"} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 } elseif {$parasitics eq "global_routing"} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
   global_route
