@@ -253,7 +253,7 @@ offset name              type reset meaning
 0x024  ``IQ_ERR``        RO   core  [14:0] descriptor of the first error,
                                     [18:16] cause: 1 unknown type, 2 malformed,
                                     3 device on no root port, 4 fetch error,
-                                    5 timeout
+                                    5 timeout, 6 reserved bit set
 0x028  ``ATS_TIMEOUT``   RW         [6:0] device-TLB timeout in units of 4,096
                                     cycles, 1 to 127 (0 reads as 1); reset 16
 0x030  ``RP_BUS0``..     RW         one per root port at 0x030, 0x034, 0x038,
@@ -298,8 +298,8 @@ Formats
 Descriptors
 ~~~~~~~~~~~
 
-A descriptor is 256 bits. Bits 3:0 give the type. Fields not listed are
-reserved and ignored. Bits 255:128 are reserved in every type.
+A descriptor is 256 bits. Bits 3:0 give the type, and the table lists the
+fields of each known type. Every other bit is reserved and must be 0.
 
 ======= ============================= =========================================
 type    descriptor                    fields
@@ -329,14 +329,59 @@ type    descriptor                    fields
                                       code; [72:64] group index
 ======= ============================= =========================================
 
-Types 0x0, 0x4 and 0xA to 0xF are unknown. A granularity that the table does
-not list, or an address mask above 52 on a page granularity, is malformed. The
-engine stops decode at an unknown or malformed descriptor, or at a device-TLB
-invalidation or page group response whose device bus (device ID bits 15:8)
-lies in no enabled root-port range, and reports it in STATUS.IQE and IQ_ERR.
-Where several enabled ranges hold a bus, the lowest root port takes it.
+The reserved bits of each type are the complement of its fields:
+
+======= ======================================================================
+type    reserved bits
+======= ======================================================================
+0x1     15:6, 255:48
+0x2     15:6, 63:32, 75:71, 255:128
+0x3     15:4, 63:32, 75:65, 255:128
+0x5     31:7, 65:64, 255:128
+0x6     15:6, 63:52, 75:71, 255:128
+0x7     15:6, 255:52
+0x8     15:5, 63:52, 75:65, 255:128
+0x9     15:4, 59:53, 255:73
+======= ======================================================================
+
+A field that the table lists is never reserved, even where its descriptor's
+granularity does not use it. The DID and SID of a global context-cache
+invalidation, for example, may hold any value and are ignored.
 Granularities 1 and 2 of an IOTLB invalidation send 0 in ``iotlb_inv_am`` and
-``iotlb_inv_addr``.
+``iotlb_inv_addr``. Where several enabled ranges hold a device's bus (device
+ID bits 15:8), the lowest root port takes it.
+
+Descriptor errors
+~~~~~~~~~~~~~~~~~
+
+Types 0x0, 0x4 and 0xA to 0xF are unknown, whatever their other bits hold. A
+descriptor of a known type with any of its reserved bits set is in error too,
+for example a device-TLB invalidation with bit 140 set or an IOTLB
+invalidation with a bit of 63:32 set. A granularity that the table does not
+list, or an address mask above 52 on a page granularity, is malformed. A
+device-TLB invalidation or page group response whose device bus lies in no
+enabled root-port range has its device on no root port.
+
+The engine stops decode at such a descriptor and reports it in STATUS.IQE and
+IQ_ERR. IQ_HEAD then holds the descriptor's index, nothing of it is sent to
+any target, and every descriptor before it is carried out as usual. A
+descriptor whose read beat came with SLVERR or DECERR stops decode in the same
+way, with STATUS.IFE in place of IQE, whatever its data holds. Where more than
+one error holds for a descriptor, IQ_ERR gives the first cause in this order:
+
+===== ============================ ==========================================
+cause error                        holds for
+===== ============================ ==========================================
+4     fetch error                  a descriptor read with SLVERR or DECERR
+1     unknown type                 types 0x0, 0x4 and 0xA to 0xF
+6     reserved bit set             a known type with a reserved bit set
+2     malformed                    granularity or address mask
+3     device on no root port       types 0x3, 0x8 and 0x9
+===== ============================ ==========================================
+
+A fenced wait with bit 64 set, for example, stops decode with cause 6 and
+takes no wait slot, and a context-cache invalidation with granularity 0 and
+bit 255 set reports cause 6, not 2.
 
 Page request record
 ~~~~~~~~~~~~~~~~~~~

@@ -17,7 +17,8 @@ Units and data flow
 ======================= =====================================================
 unit                    job
 ======================= =====================================================
-``iqe_fetch``           descriptor reads, prefetch buffer and flop queue
+``iqe_fetch``           descriptor reads, prefetch buffer, flop queue and the
+                        reserved-bit check
 ``iqe_decode``          one descriptor a cycle, errors, queue control
 ``iqe_ctx_cache``       context cache, lookups, fills and walks
 ``iqe_pasid_cache``     PASID cache, lookups, fills and walks
@@ -55,6 +56,17 @@ descriptors are buffered or arrive one beat a cycle. Four bursts of 16 beats
 fill the 64-entry macro exactly, so reads are issued only for space that is
 free, and a memory latency of up to 48 cycles is hidden at full rate. The goal
 is at most 1.05 cycles per descriptor over a run that does not stall.
+
+The macro keeps every descriptor whole, all 256 bits, because a descriptor
+with a reserved bit set must stop decode. The error flag of a beat does not
+fit in the macro word and is kept in flops beside the macro. A word on its way
+to the flop queue is first registered beside the macro and the read channel.
+In the next cycle, as it is written into its queue entry, its reserved bits
+are checked against the mask of its type, and the result is stored in the
+entry as one bit. The queue therefore keeps bits 127:0, the error flag and
+that bit. Decode reads the result from a register, so the wide check never
+shares a cycle with decode and adds no cycle to a descriptor's path, and the
+rate is unchanged.
 
 Device-TLB scoreboard
 ~~~~~~~~~~~~~~~~~~~~~

@@ -140,9 +140,12 @@ Descriptor path
 ---------------
 
 ``iqe_fetch`` to ``iqe_decode``: ``desc_valid``, ``desc_ready``,
-``desc_data[127:0]`` (bits 255:128 are reserved and not kept),
-``desc_index[14:0]``, ``desc_fetch_error`` (the beat came with an error
-response; its data is not used).
+``desc_data[127:0]``, ``desc_reserved``, ``desc_index[14:0]``,
+``desc_fetch_error`` (the beat came with an error response; its data is not
+used). ``desc_reserved`` is high when a reserved bit of the descriptor's type
+is set, bits 255:128 included. It may take any value for an unknown type,
+which decode reports by its type. It is held in the queue entry beside the
+descriptor, so it reaches decode from a register.
 
 ``iqe_decode`` to ``iqe_fetch``: ``fetch_run`` (fetch may issue reads),
 ``fetch_flush`` (one-cycle pulse: drop every buffered descriptor and every R
