@@ -60,7 +60,7 @@ ERROR_BITS = IQE | ITE | IFE
 IQ_STOPPED = 1 << 8
 
 # Causes in IQ_ERR
-CAUSE_UNKNOWN, CAUSE_MALFORMED, CAUSE_NO_PORT, CAUSE_FETCH, CAUSE_TIMEOUT = 1, 2, 3, 4, 5
+CAUSE_UNKNOWN, CAUSE_MALFORMED, CAUSE_NO_PORT, CAUSE_FETCH, CAUSE_TIMEOUT, CAUSE_RESERVED = 1, 2, 3, 4, 5, 6
 
 # Event sources
 EV_FAULT, EV_PRQ, EV_COMPLETION = 0, 1, 2
@@ -136,8 +136,9 @@ USED_FIELDS = {
 
 
 def reserved_mask(kind):
+    """Every bit that the descriptor table does not list for a known type."""
     used = 0
-    for low, width in USED_FIELDS.get(kind, [(0, 4)]):
+    for low, width in USED_FIELDS[kind]:
         used |= field(-1, low, width)
     return MASK256 & ~used
 
@@ -384,7 +385,6 @@ class Model:
     def __init__(self, script, rng):
         self.s = script
         self.rng = rng
-        self.junk = True
         self.sb_entries = 160
         self.seq = 0
         self.iotlb_seq = 0
@@ -647,15 +647,20 @@ class Model:
     def ring_size(self):
         return 1 << self.ring_log2(IQ_SIZE)
 
-    def submit(self, descs, junk=None, note=None):
-        """Write descriptors at the tail, run the model, then move the tail."""
-        junk = self.junk if junk is None else junk
+    def submit(self, descs, reserved_bits=False, note=None):
+        """Write descriptors at the tail, run the model, then move the tail.
+
+        With reserved_bits, every descriptor of a known type gets random reserved bits.
+        """
         if (self.tail - self.confirmed_head) % self.ring_size() + len(descs) > self.ring_size() - 2:
             self.quiet(note='room in the ring')
         assert len(descs) < self.ring_size() - 2
         for desc in descs:
-            if junk:
-                desc |= self.rng.getrandbits(256) & reserved_mask(desc & 0xF)
+            # Every descriptor takes its draw, so that setting reserved_bits in one call does not
+            # change the random stimulus of the rest of the case.
+            pattern = self.rng.getrandbits(256)
+            if reserved_bits and (desc & 0xF) in USED_FIELDS:
+                desc |= pattern & reserved_mask(desc & 0xF)
             self.store(self.tail, desc)
             self.tail = (self.tail + 1) % self.ring_size()
         self.run(lambda: self.write(IQ_TAIL, self.tail, note=note))
@@ -712,6 +717,12 @@ class Model:
 
     def decode_one(self, desc):
         kind = desc & 0xF
+        if kind not in USED_FIELDS:
+            self.error(IQE, CAUSE_UNKNOWN)
+            return False
+        if desc & reserved_mask(kind):
+            self.error(IQE, CAUSE_RESERVED)
+            return False
         gran = bits(desc, 4, 2)
         flags, deps = self.fence_fields()
         if kind in (0x1, 0x7):
@@ -773,19 +784,17 @@ class Model:
                 self.head = (self.head + 1) % self.ring_size()
                 return False
             return True
-        if kind == 0x9:
-            devid = bits(desc, 16, 16)
-            port = self.port_of(devid)
-            if port is None:
-                self.error(IQE, CAUSE_NO_PORT)
-                return False
-            pasid, pasid_en = bits(desc, 32, 20), bits(desc, 52, 1)
-            code, group = bits(desc, 60, 4), bits(desc, 64, 9)
-            self.s.cmd('EXP_PRS', unit=port, flags=flags, a=devid | (code << 16) | (pasid_en << 20),
-                       b=pasid if pasid_en else 0, c=group | ((1 if pasid_en else 0) << 16), d=deps)
-            return True
-        self.error(IQE, CAUSE_UNKNOWN)
-        return False
+        # Page group response, the last known type
+        devid = bits(desc, 16, 16)
+        port = self.port_of(devid)
+        if port is None:
+            self.error(IQE, CAUSE_NO_PORT)
+            return False
+        pasid, pasid_en = bits(desc, 32, 20), bits(desc, 52, 1)
+        code, group = bits(desc, 60, 4), bits(desc, 64, 9)
+        self.s.cmd('EXP_PRS', unit=port, flags=flags, a=devid | (code << 16) | (pasid_en << 20),
+                   b=pasid if pasid_en else 0, c=group | ((1 if pasid_en else 0) << 16), d=deps)
+        return True
 
     def allocate(self, desc, kind, port, devid, flags, deps):
         """Entry and ITag by the allocation rule while the model knows every entry, else left open.
