@@ -250,10 +250,11 @@ offset name              type reset meaning
                                     as 4 (the same for PRQ_SIZE and FLT_SIZE)
 0x01C  ``IQ_HEAD``       RW   core  [14:0] next descriptor to be carried out
 0x020  ``IQ_TAIL``       RW   core  [14:0] descriptor after the last valid one
-0x024  ``IQ_ERR``        RO   core  [14:0] descriptor of the first error,
-                                    [18:16] cause: 1 unknown type, 2 malformed,
-                                    3 device on no root port, 4 fetch error,
-                                    5 timeout, 6 reserved bit set
+0x024  ``IQ_ERR``        RO   core  [14:0] descriptor of the recorded error,
+                                    [18:16] its cause: with IQE 1 unknown type,
+                                    2 malformed, 3 device on no root port,
+                                    6 reserved bit set; with IFE 4 fetch error;
+                                    with ITE 5 timeout
 0x028  ``ATS_TIMEOUT``   RW         [6:0] device-TLB timeout in units of 4,096
                                     cycles, 1 to 127 (0 reads as 1); reset 16
 0x030  ``RP_BUS0``..     RW         one per root port at 0x030, 0x034, 0x038,
@@ -286,11 +287,23 @@ offset name              type reset meaning
 ====== ================= ==== ===== ============================================
 
 IQ_HEAD can be written only while IQ_EN is 0 or the queue is stopped by an
-error; at other times the write is ignored (OKAY). Writing 1 to an error bit of
+error; at other times the write is ignored (OKAY). A write while IQ_EN is 0
+but decode is still using up fetched descriptors (IQ_STOPPED still 0) takes
+effect at once. The descriptors decoded before it are carried out and the other
+fetched ones are discarded, and which are which depends on timing, so software
+must wait for IQ_STOPPED before it writes IQ_HEAD. Writing 1 to an error bit of
 STATUS clears it, and once IQE, ITE and IFE are all clear the queue restarts
 from IQ_HEAD. A hardware event that sets a STATUS bit in the same cycle as a
 software clear wins, and the bit stays set. PRO, FLTO and WRE do not stop the
 queue.
+
+IQ_ERR reads 0 until the first error after a reset. An error that sets IQE, IFE
+or ITE while all three are clear is recorded there, and the record stays after
+the bits are cleared, until the next such error replaces it. A timeout while one
+of the three is set is not recorded. IQ_ERR and IQ_HEAD change in the same core
+cycle as the STATUS bit that the error sets (at a timeout, TO_INFO and TO_ADDR
+as well), so software that has seen the bit set, or has received the fault
+event, reads them already updated.
 
 Formats
 -------
@@ -329,7 +342,8 @@ type    descriptor                    fields
                                       code; [72:64] group index
 ======= ============================= =========================================
 
-The reserved bits of each type are the complement of its fields:
+The reserved bits of each type, derived from the table above (which governs),
+are:
 
 ======= ======================================================================
 type    reserved bits
@@ -359,15 +373,15 @@ descriptor of a known type with any of its reserved bits set is in error too,
 for example a device-TLB invalidation with bit 140 set or an IOTLB
 invalidation with a bit of 63:32 set. A granularity that the table does not
 list, or an address mask above 52 on a page granularity, is malformed. A
-device-TLB invalidation or page group response whose device bus lies in no
-enabled root-port range has its device on no root port.
+device-TLB or PASID-device-TLB invalidation, or a page group response, whose
+device bus lies in no enabled root-port range has its device on no root port.
 
 The engine stops decode at such a descriptor and reports it in STATUS.IQE and
-IQ_ERR. IQ_HEAD then holds the descriptor's index, nothing of it is sent to
-any target, and every descriptor before it is carried out as usual. A
-descriptor whose read beat came with SLVERR or DECERR stops decode in the same
-way, with STATUS.IFE in place of IQE, whatever its data holds. Where more than
-one error holds for a descriptor, IQ_ERR gives the first cause in this order:
+IQ_ERR. IQ_HEAD then holds the descriptor's index, and every descriptor before
+it is carried out as usual. A descriptor whose read beat came with SLVERR or
+DECERR stops decode in the same way, with STATUS.IFE in place of IQE, whatever
+its data holds. Where more than one error holds for a descriptor, IQ_ERR gives
+the first cause in this order:
 
 ===== ============================ ==========================================
 cause error                        holds for
@@ -375,13 +389,36 @@ cause error                        holds for
 4     fetch error                  a descriptor read with SLVERR or DECERR
 1     unknown type                 types 0x0, 0x4 and 0xA to 0xF
 6     reserved bit set             a known type with a reserved bit set
-2     malformed                    granularity or address mask
+2     malformed                    granularity in types 0x1, 0x2, 0x6 and
+                                   0x7, address mask in types 0x2 and 0x6 at
+                                   granularity 3
 3     device on no root port       types 0x3, 0x8 and 0x9
 ===== ============================ ==========================================
 
 A fenced wait with bit 64 set, for example, stops decode with cause 6 and
 takes no wait slot, and a context-cache invalidation with granularity 0 and
 bit 255 set reports cause 6, not 2.
+
+A descriptor in error is not decoded, and the report is its only effect. Nothing
+of it reaches a port or memory: no cache epoch advances and ``lk_req_ready``
+does not fall, it takes no scoreboard entry, ITag or wait slot and joins no
+wait's pending set, and it writes no status and raises no event of its own. The
+report raises the fault event source.
+
+Decode checks a descriptor once the descriptor before it has been decoded, even
+while that one still waits for its target (during the quarantine, behind a full
+port queue or allocation pipeline, or while its cache is busy with earlier
+walks). A descriptor in error waits for no target, so it is reported at once,
+and older descriptors that are still waiting are carried out afterwards. A
+descriptor behind a fenced wait is checked only after the wait retires. A fetch
+error is likewise reported when decode reaches its descriptor, not when the
+beat arrives. A descriptor that is discarded before decode reaches it (after an
+earlier error, a timeout or a write to IQ_HEAD) is never reported.
+
+At a descriptor or fetch error, fetching stops. Reads already issued complete,
+and their beats are accepted and discarded along with every fetched descriptor
+that has not been decoded. When the queue restarts it reads the ring again from
+IQ_HEAD, so a descriptor that software has corrected in memory is read anew.
 
 Page request record
 ~~~~~~~~~~~~~~~~~~~
@@ -476,7 +513,7 @@ set in the vector, so one completion may answer several invalidations. A
 completion that clears no entry is counted in UNMATCHED and dropped. A second
 copy of a completion therefore counts as unmatched, and so does a completion
 that arrives before the port has accepted the request it answers. A late
-completion that releases a reserved entry counts as matched. Completions
+completion that releases a held entry counts as matched. Completions
 dropped during the quarantine after a core reset are not counted.
 
 An entry that has not completed after its timeout period times out. Periods
@@ -491,8 +528,8 @@ entry numbers, and decode also waits while the queue of the device's port is
 full. A timeout:
 
 * sets STATUS.ITE and, for the first timeout since ITE was last clear,
-  TO_INFO and TO_ADDR, and IQ_ERR if no error is recorded there (its index is
-  then the new IQ_HEAD);
+  TO_INFO and TO_ADDR, and IQ_ERR if IQE, ITE and IFE were all clear (its
+  index is then the new IQ_HEAD);
 * stops decode and discards every fetched descriptor that has not been decoded;
 * aborts every wait in the scoreboard's allocation pipeline, the slot whose
   pending set holds the entry, and every slot behind it, without status writes
@@ -501,15 +538,30 @@ full. A timeout:
   would have been decoded;
 * discards the entry's ATS request if it has not been sent.
 
-The timed-out entry then stays reserved with its ITag for that device until its
+A timeout does all of this also when decode is already stopped by a descriptor
+or fetch error. IQ_HEAD then moves back to the oldest aborted wait, if there is
+one, and IQ_ERR keeps the error.
+
+The timed-out entry then stays held, with its ITag, for that device until its
 late completion arrives, or until its age reaches two periods
 (2 x ATS_TIMEOUT + 2 ticks), counted from the acceptance of its request if it
 was sent (also where the port takes it after the timeout) and from its
 allocation if it was not. The entry is
-never released while its number is still queued for the port. A reserved entry
+never released while its number is still queued for the port. A held entry
 is never part of a later wait's pending set, and its release completes no wait.
 Software restarts the queue by writing IQ_HEAD if it wishes and clearing ITE, and
 must resubmit the invalidation that timed out.
+
+Descriptors from the new IQ_HEAD up to the point where decode stopped were
+carried out before the timeout, apart from the aborted waits, and they are
+carried out again after the restart. Invalidations repeat harmlessly, but a page
+group response is sent a second time, and the device can take it for the
+response to a newer group with the same index. To avoid this, software sets FN
+on the last wait ahead of each page group response, so that decode carries out
+nothing behind a wait that a timeout later aborts. When an error stopped decode
+first, the repeated descriptors are those from IQ_HEAD to the one before the
+index in IQ_ERR, and software may instead overwrite the page group responses
+among them with waits that have IF, SW and FN clear before it restarts.
 
 These rules rest on two properties of the system. A device answers an
 invalidation within two timeout periods of the root port accepting it, or never.
@@ -567,6 +619,12 @@ Where requests meet
 * A register write and a hardware update of the same STATUS bit: the hardware
   update wins. A register write to IQ_HEAD and a timeout in one cycle: the
   timeout's head wins.
+* A descriptor error and a timeout in one cycle: the timeout is taken, and the
+  descriptor is discarded unreported with the other fetched descriptors. It is
+  checked again when decode reaches it after the restart.
+* A register write to IQ_HEAD and a descriptor error in one cycle, which can
+  happen only while IQ_EN is 0 and IQ_STOPPED still reads 0: the write wins, and
+  the descriptor is discarded unreported.
 * Page requests and faults from several ports or slices in one cycle enter in
   round-robin order. Their order in memory across ports is otherwise free.
 
@@ -611,10 +669,11 @@ been decoded are discarded. A record already handed to the write channel is
 written to its old slot, and its response moves no tail. The AXI4-Lite channels are not ready during the
 reset, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. The engine finishes
 its AXI transactions in flight, stops fetching, and keeps its scoreboard and
-wait slots, so work already decoded completes. Because the registers that
-record it are held clear, a completion event or a timeout during the reset is
-not reported, and a buffered page request that is last in its group gets no
-automatic response. Software that resets the register domain alone therefore
+wait slots, so work already decoded completes. Decode is stopped during the
+reset, so no descriptor or fetch error is reported. Because the registers that
+record them are held clear, a completion event or a timeout during the reset is
+not reported either, and a buffered page request that is last in its group gets
+no automatic response. Software that resets the register domain alone therefore
 also restarts the devices' page request interfaces. The first access in the first
 ``clk_lite`` cycle after release is accepted normally.
 
