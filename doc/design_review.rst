@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each fault below was shown with a failing case and the plan was
 changed. The last column names the bench run (``+test=NAME``), model or layout
 run that shows the fix. Cases D1 to D6 came from a second reading of the plan
-after the first fixes.
+after the first fixes, and case L1 from a reading of the landed block, which
+changed the specification.
 
 ======= =========================================== ======== ============================================ ==========================================
 case    failing case                                severity fix                                          shown by
@@ -82,6 +83,13 @@ D6      A joint reset stops clk_lite, so the        serious  The divider is held
         AXI4-Lite slave keeps its ready outputs              cycles of a joint reset, which must last at  presented during the reset is taken after
         high, and a write presented during the               least 32 cycles.                             it, not lost)
         reset is taken as accepted and lost.
+L1      Reserved descriptor fields are ignored. A   serious  Every bit that the format table does not     bench run ``errors``
+        device-TLB invalidation with bit 140 set is          list for a known type is reserved and must
+        carried out as if the bit were 0, because            be 0. The whole descriptor is kept, and a
+        the prefetch macro keeps 129 bits of each            set reserved bit stops decode with
+        beat and ``m_axi_rdata[255:128]`` is never           STATUS.IQE and cause 6 in IQ_ERR, after
+        read.                                                unknown type and ahead of malformed and no
+                                                             root port.
 ======= =========================================== ======== ============================================ ==========================================
 
 Checked and found sound: the macro count (22) and area (20,784 um2), the outline
@@ -96,3 +104,65 @@ pin counts per edge, and the one-cycle completion match at about 300 ps against
 Not checked by the review: static IR drop, clock insertion and skew under the
 50 ps clock slew limit, hold buffering between clk and clk_lite, and the paths
 between clk and clk_lite. These are left to the layout runs.
+
+Reading of the reserved-bit change
+----------------------------------
+
+The specification as changed for L1 (reserved descriptor bits, cause 6) was
+then read against the requirements, working each case that the change touches.
+S1 to S6 are places where the text left the outcome open, and S7 to S12 are
+places where it was unclear. Each answer is what the RTL does, and the
+specification now states it. The reference model agrees in every case but the
+one that S2 names. The RTL is unchanged. S5 and S6 show weaknesses of the
+design, which the specification states together with the software rule that
+avoids each.
+
+===== ============================================ ======== ================================================ ====================================
+case  open case or fault                           severity answer                                           shown by
+===== ============================================ ======== ================================================ ====================================
+S1    A descriptor in error had no stated side     serious  It is not decoded. Nothing of it reaches a port  bench run ``errors`` (nothing is
+      effects. Does a context-cache invalidation            or memory, and the report with its fault event   sent at any error)
+      with bit 255 set drop ``lk_req_ready`` and            is its only effect.
+      advance the epoch, or join a later wait?
+S2    When an error is found against stalls, for   serious  Decode checks a descriptor once the one before   no bench case, since the reference
+      example a device-TLB invalidation with bit            it is decoded, so an error waits for no stall    model holds decode at a stalled
+      140 set during the quarantine or behind a             and older waiting work is carried out after it.  allocation where the RTL decodes on
+      full port queue.                                      An error behind a fenced wait is checked after
+                                                            the wait retires, and a fetch error when decode
+                                                            reaches its descriptor.
+S3    Fetching after the stop and at restart. Is   serious  Fetching stops, reads already issued complete    bench run ``errors`` (a corrected
+      the prefetched copy decoded again after               and are discarded with every descriptor not yet  descriptor at each restart, and
+      software corrects the ring?                           decoded, and the restart reads the ring again    restarts while reads are in flight)
+                                                            from IQ_HEAD.
+S4    IQ_ERR after IQE is cleared. A cause 2       serious  IQ_ERR reads 0 until the first error after a     bench run ``errors`` (IQ_ERR read at
+      error, IQE cleared, then a descriptor with a          reset. It records an error that sets IQE, IFE or each stop and restart)
+      reserved bit set.                                     ITE while all three are clear and keeps the
+                                                            record after they are cleared, until the next
+                                                            one (cause 6 in the case).
+S5    A timeout while decode is stopped by an      serious  A weakness of the design, unchanged. The         bench run ``timeout`` (a timeout
+      error moves IQ_HEAD back. Device-TLB                  specification states that IQ_HEAD moves to the   while the queue is stopped by an
+      invalidation at 9, wait at 10, page group             oldest aborted wait, IQ_ERR keeps the error and  unknown descriptor), a repeated
+      response at 11, reserved bit at 12. Entry 9           the work after that wait is carried out again.   response not run
+      times out, IQ_HEAD becomes 10, and the                Software sets FN on the last wait ahead of a
+      restart sends response 11 again.                      page group response, or after an error replaces
+                                                            the responses from IQ_HEAD up to IQ_ERR.
+S6    Requests that meet on IQ_HEAD and IQ_ERR. A  serious  The timeout is taken, and the descriptor is      not run (one-cycle races)
+      head write while IQ_EN is 0 and decode is             discarded unreported and checked again after the
+      still using up fetched descriptors, and a             restart. A head write wins over a descriptor
+      timeout in the cycle of a descriptor error.           error. Software must wait for IQ_STOPPED before
+                                                            it writes IQ_HEAD, since a write during the
+                                                            drain discards a timing-dependent part of the
+                                                            fetched work.
+S7    The IQ_ERR row did not say which causes go   minor    The row groups the causes under IQE, IFE and     specification only
+      with which STATUS bit.                                ITE.
+S8    Device on no root port named two of its      minor    Both list their types.                           specification only
+      three types, and malformed named no types.
+S9    The reserved bits stood in two tables with   minor    The second table is derived from the first,      specification only
+      no rule for a difference between them.                which governs.
+S10   The register-domain reset alone did not say  minor    Decode is stopped during that reset, so none is  specification only
+      what becomes of a descriptor or fetch error.          reported.
+S11   Whether IQ_ERR and IQ_HEAD are current once  minor    They change in the same core cycle as the STATUS specification only
+      IQE is seen.                                          bit, and TO_INFO and TO_ADDR too at a timeout.
+S12   Reserved named both must-be-0 descriptor     minor    A timed-out entry is now held with its ITag.     specification only
+      bits and timed-out scoreboard entries.
+===== ============================================ ======== ================================================ ====================================
