@@ -12,7 +12,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 LAYOUT_ENV ?= NETLIST=$(SYNTH_NETLIST) PD_DIR=$(PD)
 
-.PHONY: floorplan place scan-flush picture routed-picture check-floorplan
+.PHONY: floorplan place scan-flush picture routed-picture floorplan-picture check-floorplan
 .DELETE_ON_ERROR:
 
 # Stages
@@ -125,6 +125,18 @@ routed-picture: $(PD)/routed.png
 $(PD)/routed.png: $(FINAL_DEF) flow/picture_routed.tcl
 	PD_DIR=$(PD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture_routed.tcl > $(PD)/picture_routed.log 2>&1 \
 	  || (tail -n 20 $(PD)/picture_routed.log; exit 1)
+
+# The floorplan picture is drawn in KLayout's Python module, with labels and a legend.
+floorplan-picture: $(PD)/floorplan_picture.png
+
+$(PD)/floorplan_picture.png: $(PD)/final.def scripts/floorplan_picture.py scripts/clock_net_layers.py
+	$(PYTHON) scripts/floorplan_picture.py $(PD)/final.def $(CELL_LEFS) -o $@ > $(PD)/floorplan_picture.log 2>&1 \
+	  || (tail -n 20 $(PD)/floorplan_picture.log; exit 1)
+	@cat $(PD)/floorplan_picture.log
+
+doc/images/floorplan.png: $(PD)/floorplan_picture.png
+	@mkdir -p doc/images
+	cp $< $@
 
 doc/images/routed.png: $(PD)/routed.png
 	@mkdir -p doc/images
