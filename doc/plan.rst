@@ -312,8 +312,9 @@ protocol before and beside the RTL: one of the messages and one of the
 allocation pipeline, cycle by cycle, at the smallest size at which requests
 collide. ``make model`` runs them outside CI, together with one run for each
 rule with that rule taken out, each of which must find its counterexample. The
-models' own notes give the state counts and what each model leaves out. Each
-counterexample is a case of the bench.
+models' own notes give the state counts and what each model leaves out. The
+counterexamples and the bench cases that show their fixes are listed at the end
+of this section.
 
 The models settled these points, which the interface specification states:
 
@@ -342,3 +343,80 @@ The models settled these points, which the interface specification states:
   and advances for the walk after every reset. With 8 bits and walks of at least
   256 cycles, a slice must present or drop a fill within about 65,000 cycles of
   its miss.
+
+Counterexamples and bench cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model`` has 21 counterexample runs, one for each rule taken out. The
+table gives the bench run (``+test=NAME`` in ``design.json``) and the case,
+by the mark that the case file and the bench log carry, that builds the same
+situation in the RTL. In every run the bench checks each ATS request against
+the ITags that its device still holds, each status write against the work
+decoded before its wait and in decode order, and that nothing leaves a port
+during a quarantine, so a case shows a fix once it reaches the situation.
+Where a note says *checked*, the bench was also run on a copy of the RTL with
+that rule taken out, and it failed in the cases named and in no other run.
+
+==================================== ============================== ===============================================
+counterexample run                   bench case                     notes
+==================================== ============================== ===============================================
+``timeout_keeps_waits``              ``timeout`` 0x70,              a fenced wait behind a device that never
+                                     ``protocol`` 0x9D1             answers writes no status
+``timeout_frees_entry``              ``timeout`` 0x71 and 0x72      the device gets a new request after the
+                                                                    restart and answers the old one late
+``reset_without_quarantine``         ``late_completion`` 0x1A8,     completions held over a core reset arrive
+                                     ``core_reset`` (first reset,   during and after the quarantine, with new
+                                     no mark)                       work for the same device
+``quarantine_one_period``            ``late_completion`` 0x1A8      new work waits out the quarantine, which the
+                                                                    bench times as 2 x (ATS_TIMEOUT + 1) x 4,096
+                                                                    cycles from the release
+``reset_without_quarantine_iotlb``   ``late_completion`` 0x1A8,     acknowledgments delayed past the release
+                                     ``core_reset`` (first reset)
+``release_while_queued``             ``timeout`` 0x73 and 0x7A      requests time out in a stalled port's queue
+``late_acceptance_one_period``       ``protocol`` 0x9D5 and 0x9D3   the port takes the request after its timeout
+``second_period_from_timeout``       ``protocol`` 0x9D6             ATS_TIMEOUT of 2, the port takes the request
+                                                                    just before the timeout
+``pending_holds_reserved``           ``protocol`` 0x9D1,            a wait decoded after the restart while the
+                                     ``timeout`` 0x71               timed-out entry is still reserved
+``walk_keeps_ready``                 ``directed`` 0xCAD             a lookup every cycle as a global walk is
+                                                                    decoded, and ready must fall within 60
+                                                                    cycles and stay low for 256
+``walk_ignores_fills``               none                           see below
+``fill_without_epoch``               ``directed`` 0xCAC,            *checked*
+                                     ``protocol`` 0x9D2,
+                                     ``core_reset`` (first reset)
+``epoch_cleared_by_reset``           ``protocol`` 0x9D2,            *checked*
+                                     ``core_reset`` (first reset)
+``epoch_held_over_reset``            ``protocol`` 0x9D2,            *checked*
+                                     ``core_reset`` (first reset)
+``second_copy_after_reuse``          ``late_completion`` 0x1A7,     only a repeat before the ITag is reused (see
+                                     ``directed`` 0x17A6            below)
+``no_bypass``                        ``timeout`` 0x7B               reached once, in a case built for completions
+                                                                    that race timeouts (*checked*)
+``stale_itag_vector``                ``overflow`` 0x0F4,            *checked*
+                                     ``timeout`` 0x76
+``wait_skips_pipeline``              ``overflow`` 0x0F4             a fenced wait behind the 33rd invalidation
+                                                                    to one device
+``snapshot_and_valid``               ``workload`` 0x3D              without the rule, waits inside the stream
+                                                                    are held by reused entries and the
+                                                                    device-TLB figure rises to 15.4 cycles,
+                                                                    over the bench's bound of 13.0
+``load_ignores_free``                ``random +seed=1``             reached once by chance, with no directed
+                                                                    case (*checked*)
+``retire_any_slot``                  ``overflow`` 0x0F5,            two waits complete in one cycle, the younger
+                                     ``directed`` 0x5105            in the lower slot
+==================================== ============================== ===============================================
+
+Two counterexamples have no bench case. In ``walk_ignores_fills`` a fill is
+accepted just before a walk starts and written after it. Case 0xCAC of
+``directed`` presents a fill as a global walk is decoded, but in the RTL that
+fill is never in the cache pipeline when the walk is due to start, and the
+bench passes when the walk does not wait for fills. Only the cache unit bench
+(``tb/unit/cache_tb.sv``, "fill racing a walk") shows this fix. In
+``second_copy_after_reuse`` the device repeats a completion after its ITag has
+gone to a newer invalidation. That is outside the protocol, since the root
+port must merge a device's completions, so only a repeat before reuse is
+tested. Two more are reached by one case each and by no case written for
+them: ``no_bypass``, which the scoreboard unit bench (``tb/unit/devtlb_tb.sv``,
+"allocation") also tests directly, and ``load_ignores_free``.
+
