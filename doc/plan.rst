@@ -295,14 +295,56 @@ and south edges. The clock, resets and test ports enter on the south edge east
 of the data row. A third of the M7 tracks is reserved in uniform stripes over
 the whole block for the top level's mesh, as routing obstructions inside the
 block. The LEF abstract leaves them open for the top. M8 and M9 carry the power
-grid, with M1 and M2 rails and straps over each macro. The plan is a core clock
-on an M6 spine in the band between the macro rows and on M7 branches to the
-leaf buffers, with the divider at the spine's root. The tree builder's own
-trunk stands in for the spine so far. Its nets above the leaves keep to M6 and
-M7 by a layer rule of each net and carry double spacing there, and the route
-stage delays early leaves and sizes up drivers of slow clock nets on the global
-route. The targets are 60 ps of skew and insertion delays of 380 ps on clk and
-450 ps on clk_lite.
+grid, with M1 and M2 rails and straps over each macro.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters on the south edge (``clk`` at x = 221 um). The tree builder
+builds one tree from the port, and the registers of clk_lite hang on it behind
+the divider and its clock select. It uses SLVT buffers (BUFx4 to BUFx12f, with
+a BUFx16f at the root) under a skew bound of 45 ps, which leaves 15 ps of the
+60 ps target to routing, and copies clock gates whose branches spread far. The
+trunk is the builder's own. In run route-5 it inserted 1,389 buffers for
+20,026 sinks.
+
+Three things are added to the built tree. The 22 SRAM clock pins are taken off
+before the tree is built, and each macro then gets a buffer beside its clock
+pin, fed through a second buffer from the net of the nearest ungated leaf
+buffer, so that it sees the latency of the registers around it. Clock gates on
+a trunk net move behind a copy of that net's driver, so that the trunk nets
+feed buffers alone (82 copies). On the global route, the driver of each clock
+net with more than 40 ps of slew takes the next size (41 drivers), and each
+leaf buffer or clock gate whose registers see the clock more than 36 ps before
+the latest register gets a BUFx4 in front (809 buffers), in rounds with an
+incremental route.
+
+The route stage gives every clock net above the leaves (773 nets) a layer rule
+of its own, M6 to M7, and twice the spacing on M6 and M7. The rule adds no
+width, because with double width the global router pushed some trunk nets
+below M6 where those layers ran short. The nets of the balance buffers take
+over the layer rule of the nets they split. The clock-layer report counts
+1,354 clock nets above the leaves on the final block, one of them with 0.13 um
+of wire below M6, which stays listed as open.
+
+=================== ======== ============ ============
+figure              target   slow corner  fast corner
+=================== ======== ============ ============
+clk skew            60 ps    36.1 ps      32.9 ps
+clk insertion       380 ps   338.4 ps     225.9 ps
+clk_lite skew       60 ps    21.2 ps      13.2 ps
+clk_lite insertion  450 ps   422.2 ps     264.8 ps
+=================== ======== ============ ============
+
+The figures are those of run route-5 from ``make clock-corners``, on the routed
+block after its repair, with extracted parasitics and the grade's derates. Skew
+is the range of the registers' late arrivals.
+
+The plan had put the core clock on an M6 spine in the band between the macro
+rows, with M7 branches to the leaf buffers and the divider at the spine's
+root. The built tree replaces it. It meets the skew and insertion targets at
+both corners, with 24 ps of skew and 42 ps of insertion delay in hand on clk at
+the slow corner, so the spine is not needed for either.
 
 Protocol models
 ---------------
