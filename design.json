@@ -54,6 +54,7 @@
       "tb/iqe_tb_axi_memory.sv",
       "tb/iqe_tb_iotlb_slices.sv",
       "tb/iqe_tb_lite_master.sv",
+      "tb/iqe_tb_lite_phase.sv",
       "tb/iqe_tb_lookup.sv",
       "tb/iqe_tb_root_ports.sv",
       "tb/buxton_iqe_tb.sv"

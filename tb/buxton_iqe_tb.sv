@@ -289,6 +289,15 @@ module buxton_iqe_tb;
     .rresp      (s_axil_rresp)
   );
 
+  iqe_tb_lite_phase u_lite_phase (
+    .clk          (clk),
+    .lite_phase   (lite_phase),
+    .port_inputs  ({s_axil_awvalid, s_axil_awaddr, s_axil_wvalid, s_axil_wdata, s_axil_wstrb, s_axil_bready,
+                    s_axil_arvalid, s_axil_araddr, s_axil_rready}),
+    .port_outputs ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid,
+                    s_axil_rdata, s_axil_rresp})
+  );
+
   iqe_tb_lookup u_lookup (
     .clk             (clk),
     .req_valid       (lk_req_valid),

@@ -278,6 +278,15 @@ module iqe_tb_lite_master
 
   // Inputs change right after the clk_lite edge
   // Channels without valid carry random values, which the slave must not take
+  longint unsigned noise_state = 64'h3C6EF372FE94F82B;
+
+  function automatic logic [63:0] noise();
+    noise_state ^= noise_state >> 12;
+    noise_state ^= noise_state << 25;
+    noise_state ^= noise_state >> 27;
+    return noise_state * 64'h2545F4914F6CDD1D;
+  endfunction
+
   always @(negedge clk) begin
     awvalid <= aw_on;
     awaddr <= aw_on ? current.addr : idle_value[11:0];
@@ -288,6 +297,12 @@ module iqe_tb_lite_master
     arvalid <= ar_on;
     araddr <= ar_on ? current.addr : idle_value[59:48];
     rready <= r_on;
+    // The slave samples only at the clk_lite edges, so every input is random in a cycle with
+    // lite_phase low. These draws come from a stream of their own, so the bench's draws are unchanged.
+    if (lite_phase !== 1'b1) begin
+      {awvalid, awaddr, wvalid, wdata} <= 46'(noise());
+      {wstrb, bready, arvalid, araddr, rready} <= 19'(noise());
+    end
   end
 
 endmodule
