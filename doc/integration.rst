@@ -103,16 +103,84 @@ protection attributes as the system requires. Reads are bursts of up to 16
 beats of 32 bytes, and writes are single beats of 4, 16 or 32 bytes, so the
 fabric port needs no write interleaving.
 
-The AXI4-Lite slave runs on ``clk_lite``, which the block makes by dividing
-``clk`` by two. The fabric side of the register port must be clocked by
-``clk`` and qualified by ``lite_phase``: a transfer is taken only at the ``clk``
-edge that ends a cycle in which ``lite_phase`` is high. Alternatively the fabric
-takes ``clk_lite`` from a divider of its own that is kept in phase by
-``lite_phase``.
+The AXI4-Lite slave is described under Register port below.
 
 The IOTLB slices must acknowledge invalidations in the order in which they
 accepted them. Root ports must return completions with the completer ID equal
 to the device ID of the request.
+
+Register port
+-------------
+
+The AXI4-Lite slave runs on ``clk_lite``, which the block makes by dividing
+``clk`` by two, so each step of a transfer takes two ``clk`` cycles.
+``lite_phase`` is high in the ``clk`` cycle that ends on a ``clk_lite`` rising
+edge. The slave samples its ``s_axil_`` inputs and changes its ``s_axil_``
+outputs only at that edge. The fabric side of the port must therefore be
+clocked by ``clk`` and qualified by ``lite_phase``. Every fabric register that
+drives an ``s_axil_`` input or takes an ``s_axil_`` output loads only at the
+``clk`` edge that ends a cycle with ``lite_phase`` high, through an enable or a
+clock gate driven from ``lite_phase``.
+
+Inside the block the ``s_axil_`` ports are timed against ``clk_lite``. Their
+budget leaves 910 ps of each path to the top, counted from the mean
+``clk_lite`` arrival at the port registers, in a ``clk_lite`` period of
+1,818 ps. The Liberty views refer every arc to ``clk``, so a top timed with the
+views alone checks each ``s_axil_`` path in one ``clk`` period of 909 ps, which
+cannot hold the block's part and the 910 ps together. The top declares the
+register port as two-cycle paths, with the block's instance in ``iqe``:
+
+.. code-block:: tcl
+
+   # buxton_iqe register port, two clk cycles a step
+   set iqe u_buxton_iqe
+   set lite_inputs [get_pins -filter "direction == input" $iqe/s_axil_*]
+   set lite_outputs [get_pins -filter "direction == output" $iqe/s_axil_*]
+   set_multicycle_path -setup 2 -to $lite_inputs
+   set_multicycle_path -hold 1 -to $lite_inputs
+   set_multicycle_path -setup 2 -through $lite_outputs
+   set_multicycle_path -hold 1 -through $lite_outputs
+
+``-setup 2`` moves the capture to the second ``clk`` edge after the launch,
+which is the next ``clk_lite`` edge. ``-hold 1`` moves the hold check back to
+the launch edge, because the fabric and the slave launch and capture on the
+same edges. Without it the timer checks hold one cycle later and reports
+violations that cannot occur. The inputs are named as endpoints, since the
+views end those paths at the pins. The outputs are named as points passed
+through, since the views start those paths at ``clk``. A fabric path that runs
+from an ``s_axil_`` output to an ``s_axil_`` input without a register (a ready
+made from a valid, for example) also gets two cycles, which is right, since
+both ends are registers on ``clk_lite``. Address bits 1:0 of both channels have
+no arcs in the views, so the timer warns that those four pins are not valid
+endpoints of the input lines. ``lite_phase`` is an ordinary one-cycle output on
+``clk`` with a budget of 410 ps and takes no exception.
+
+The exception holds only while the fabric keeps to the qualification, which
+the timer cannot see. The fabric registers on the port must take their clock
+from the same ``clk`` tree as the block's ``clk`` pin, never from a divider of
+their own. A register that loads at every ``clk`` edge must not drive an
+``s_axil_`` input or take an ``s_axil_`` output, because its real path is one
+cycle and the exception would hide it. The top's verification should check, as
+the block's testbench does, that the port's results do not change when the
+``s_axil_`` inputs carry other values in the cycles with ``lite_phase`` low.
+
+The table gives what the views of run route-5 leave to the top at the worst
+pin, with the derates above, an ideal clock at the top and a kit register
+(DFFHQNx1) at each pin of the port. Times count from the ``clk`` edge at the
+block's ``clk`` pin.
+
+============================================================== ========= ==========
+check                                                          one cycle two cycles
+============================================================== ========= ==========
+required arrival at an input, slow corner (``s_axil_awvalid``) 757 ps    1,666 ps
+output to the capture edge, slow corner (``s_axil_rdata[30]``) 698 ps    1,607 ps
+hold slack at the inputs, fast corner                          81 ps     81 ps
+hold slack at the outputs, fast corner                         168 ps    168 ps
+============================================================== ========= ==========
+
+In one cycle both setup figures are below the 910 ps budget. With
+``-setup 2`` alone, hold would be checked one cycle late and show -828 ps at
+the inputs and -741 ps at the outputs at the fast corner.
 
 Resets
 ------
