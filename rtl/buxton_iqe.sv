@@ -207,6 +207,7 @@ module buxton_iqe #(
   logic          desc_valid;
   logic          desc_ready;
   logic [127:0]  desc_data;
+  logic          desc_reserved;
   logic [14:0]   desc_index;
   logic          desc_fetch_error;
 
@@ -527,6 +528,7 @@ module buxton_iqe #(
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
     .desc_data           (desc_data),
+    .desc_reserved       (desc_reserved),
     .desc_index          (desc_index),
     .desc_fetch_error    (desc_fetch_error),
     .m_axi_arvalid       (m_axi_arvalid),
@@ -565,6 +567,7 @@ module buxton_iqe #(
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
     .desc_data           (desc_data),
+    .desc_reserved       (desc_reserved),
     .desc_index          (desc_index),
     .desc_fetch_error    (desc_fetch_error),
     .fetch_empty         (fetch_empty),

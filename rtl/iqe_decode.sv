@@ -30,6 +30,7 @@ module iqe_decode (
   input  logic          desc_valid,
   output logic          desc_ready,
   input  logic [127:0]  desc_data,
+  input  logic          desc_reserved,
   input  logic [14:0]   desc_index,
   input  logic          desc_fetch_error,
   input  logic          fetch_empty,
@@ -102,6 +103,7 @@ module iqe_decode (
   localparam logic [2:0] CAUSE_NO_PORT = 3'd3;
   localparam logic [2:0] CAUSE_FETCH = 3'd4;
   localparam logic [2:0] CAUSE_TIMEOUT = 3'd5;
+  localparam logic [2:0] CAUSE_RESERVED = 3'd6;
 
   // Dispatch targets
   localparam int TARGET_CTX = 0;
@@ -248,13 +250,15 @@ module iqe_decode (
       in_cause = CAUSE_FETCH;
     else if (in_unknown)
       in_cause = CAUSE_UNKNOWN;
+    else if (desc_reserved)
+      in_cause = CAUSE_RESERVED;
     else if (in_malformed)
       in_cause = CAUSE_MALFORMED;
     else
       in_cause = CAUSE_NO_PORT;
   end
 
-  assign in_error = desc_fetch_error || in_unknown || in_malformed || in_no_port;
+  assign in_error = desc_fetch_error || in_unknown || desc_reserved || in_malformed || in_no_port;
 
   // The page fields of a non-page IOTLB invalidation are sent as 0.
   assign in_clear_page = in_target[TARGET_IOTLB] && (in_gran != 2'd3);

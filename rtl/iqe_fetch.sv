@@ -3,8 +3,10 @@
 // the ring's end, with at most four bursts in flight and a buffer slot reserved for every beat.
 // Beats go straight into the four-entry queue ahead of decode while the prefetch macro is empty
 // and into the macro otherwise, and a macro read that refills the queue takes the single port
-// ahead of a write. Words reach the queue through a register beside their sources. The AR and R channel registers are reset only by the joint reset, so that
-// through the engine's reset they finish a presented AR and sink every owed beat.
+// ahead of a write. The macro keeps whole descriptors, and a word reaches the queue through a
+// register beside its sources, from which its reserved bits are checked into its entry.
+// The AR and R channel registers are reset only by the joint reset, so that through the
+// engine's reset they finish a presented AR and sink every owed beat.
 module iqe_fetch (
   input  logic          clk,
   input  logic          rst_n,
@@ -24,6 +26,7 @@ module iqe_fetch (
   output logic          desc_valid,
   input  logic          desc_ready,
   output logic [127:0]  desc_data,
+  output logic          desc_reserved,
   output logic [14:0]   desc_index,
   output logic          desc_fetch_error,
   // AXI4 read address and data
@@ -41,6 +44,31 @@ module iqe_fetch (
 
   // Four queue entries and 64 macro words
   localparam logic [6:0] BUFFER_SLOTS = 7'd68;
+
+  // Reserved bits of each known type
+  function automatic logic [255:0] bit_range(input int high, input int low);
+    logic [255:0] mask;
+    for (int bit_index = 0; bit_index < 256; bit_index++)
+      mask[bit_index] = (bit_index >= low) && (bit_index <= high);
+    return mask;
+  endfunction
+
+  localparam logic [255:0] RESERVED_CONTEXT =
+      bit_range(15, 6) | bit_range(255, 48);
+  localparam logic [255:0] RESERVED_IOTLB =
+      bit_range(15, 6) | bit_range(63, 32) | bit_range(75, 71) | bit_range(255, 128);
+  localparam logic [255:0] RESERVED_DEVICE_TLB =
+      bit_range(15, 4) | bit_range(63, 32) | bit_range(75, 65) | bit_range(255, 128);
+  localparam logic [255:0] RESERVED_WAIT =
+      bit_range(31, 7) | bit_range(65, 64) | bit_range(255, 128);
+  localparam logic [255:0] RESERVED_PASID_IOTLB =
+      bit_range(15, 6) | bit_range(63, 52) | bit_range(75, 71) | bit_range(255, 128);
+  localparam logic [255:0] RESERVED_PASID_CACHE =
+      bit_range(15, 6) | bit_range(255, 52);
+  localparam logic [255:0] RESERVED_PASID_DEVICE_TLB =
+      bit_range(15, 5) | bit_range(63, 52) | bit_range(75, 65) | bit_range(255, 128);
+  localparam logic [255:0] RESERVED_PAGE_RESPONSE =
+      bit_range(15, 4) | bit_range(59, 53) | bit_range(255, 73);
 
   // Ring arithmetic
   logic [14:0]  ring_mask;
@@ -64,7 +92,7 @@ module iqe_fetch (
   logic [3:0]   arlen_q;
   logic         rready_q;
   logic         r_beat_q;
-  logic [127:0] r_data_q;
+  logic [255:0] r_data_q;
   logic         r_error_q;
   logic         r_last_q;
   logic [6:0]   owed_beats;
@@ -85,16 +113,16 @@ module iqe_fetch (
   logic         beat_keep;
   logic [1:0]   stage_count;
   logic [1:0]   stage_count_next;
-  logic [128:0] stage_word0;
-  logic [128:0] stage_word1;
+  logic [256:0] stage_word0;
+  logic [256:0] stage_word1;
   logic         source_valid;
-  logic [128:0] source_word;
+  logic [256:0] source_word;
   logic         source_from_stage;
   logic         stage_pop;
   logic         stage_push;
   logic         stage0_load;
   logic         stage1_load;
-  logic [128:0] stage0_input;
+  logic [256:0] stage0_input;
   logic [6:0]   macro_count;
   logic [5:0]   macro_write_pointer;
   logic [5:0]   macro_read_pointer;
@@ -104,21 +132,25 @@ module iqe_fetch (
   logic         direct_write;
   logic         write_taken;
   logic [255:0] macro_read_data;
+  logic [63:0]  macro_error;
+  logic         read_error;
   logic [2:0]   queue_count;
   logic [2:0]   queue_held;
   logic         entry_valid;
-  logic [128:0] entry_word;
+  logic [256:0] entry_word;
+  logic [255:0] entry_reserved_mask;
+  logic         entry_reserved;
   logic         entry_clock;
   logic [1:0]   queue_write_pointer;
   logic [1:0]   queue_read_pointer;
   logic         queue_push;
   logic         queue_pop;
-  logic [128:0] queue_input;
-  logic [128:0] queue_head;
+  logic [256:0] queue_input;
+  logic [129:0] queue_head;
   logic [3:0]   queue_clock;
   logic [1:0]   stage_clock;
   logic         fetch_empty_q;
-  logic         unused_read_high;
+  logic         unused_response_bit;
 
   // Ring mask, at least 16 descriptors
   always_comb begin
@@ -224,11 +256,11 @@ module iqe_fetch (
   end
 
   always_ff @(posedge clk) begin
-    r_data_q <= m_axi_rdata[127:0];
+    r_data_q <= m_axi_rdata;
     r_error_q <= m_axi_rresp[1];
   end
 
-  assign unused_read_high = ^{m_axi_rdata[255:128], m_axi_rresp[0], macro_read_data[255:129]};
+  assign unused_response_bit = m_axi_rresp[0];
 
   // Owed and sunk beats
   // Beats owed at a flush or during the engine's reset are sunk as they arrive. No burst is
@@ -301,9 +333,18 @@ module iqe_fetch (
     .enable     (macro_read || macro_write),
     .write      (macro_write),
     .address    (macro_write ? macro_write_pointer : macro_read_pointer),
-    .write_data ({127'd0, source_word}),
+    .write_data (source_word[255:0]),
     .read_data  (macro_read_data)
   );
+
+  // Error flags of the macro words
+  // The flag of a read is registered with the read, so that it arrives with the macro's data.
+  always_ff @(posedge clk) begin
+    if (macro_write)
+      macro_error[macro_write_pointer] <= source_word[256];
+    if (macro_read)
+      read_error <= macro_error[macro_read_pointer];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || fetch_flush) begin
@@ -366,7 +407,7 @@ module iqe_fetch (
   // written into its entry in the next cycle, so that the wide select and the wire to the
   // queue do not share a cycle. The word in that register counts as held by the queue.
   assign queue_push = (read_inflight && !fetch_flush) || direct_write;
-  assign queue_input = read_inflight ? macro_read_data[128:0] : source_word;
+  assign queue_input = read_inflight ? {read_error, macro_read_data} : source_word;
   assign queue_pop = (queue_count != 3'd0) && desc_ready && !fetch_flush;
   assign queue_held = queue_count + {2'b00, entry_valid};
 
@@ -387,6 +428,25 @@ module iqe_fetch (
   always_ff @(posedge entry_clock) begin
     entry_word <= queue_input;
   end
+
+  // Reserved-bit check
+  // The check runs from the register beside the sources into the queue entry, so decode reads
+  // its result from a flop. Decode reports an unknown type by the type alone.
+  always_comb begin
+    case (entry_word[3:0])
+      4'h1: entry_reserved_mask = RESERVED_CONTEXT;
+      4'h2: entry_reserved_mask = RESERVED_IOTLB;
+      4'h3: entry_reserved_mask = RESERVED_DEVICE_TLB;
+      4'h5: entry_reserved_mask = RESERVED_WAIT;
+      4'h6: entry_reserved_mask = RESERVED_PASID_IOTLB;
+      4'h7: entry_reserved_mask = RESERVED_PASID_CACHE;
+      4'h8: entry_reserved_mask = RESERVED_PASID_DEVICE_TLB;
+      4'h9: entry_reserved_mask = RESERVED_PAGE_RESPONSE;
+      default: entry_reserved_mask = '0;
+    endcase
+  end
+
+  assign entry_reserved = |(entry_word[255:0] & entry_reserved_mask);
 
   always_ff @(posedge clk) begin
     if (!rst_n || fetch_flush) begin
@@ -413,10 +473,10 @@ module iqe_fetch (
       .gated_clk   (queue_clock[entry])
     );
 
-    logic [128:0] word;
+    logic [129:0] word;
 
     always_ff @(posedge queue_clock[entry]) begin
-      word <= entry_word;
+      word <= {entry_reserved, entry_word[256], entry_word[127:0]};
     end
   end
 
@@ -432,6 +492,7 @@ module iqe_fetch (
   assign desc_valid = (queue_count != 3'd0);
   assign desc_data = queue_head[127:0];
   assign desc_fetch_error = queue_head[128];
+  assign desc_reserved = queue_head[129];
   assign desc_index = out_index;
 
   // Descriptor index and buffer credit
