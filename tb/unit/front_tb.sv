@@ -35,6 +35,7 @@ module front_tb;
   logic          desc_valid;
   logic          desc_ready;
   logic [127:0]  desc_data;
+  logic          desc_reserved;
   logic [14:0]   desc_index;
   logic          desc_fetch_error;
 
@@ -131,6 +132,7 @@ module front_tb;
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
     .desc_data           (desc_data),
+    .desc_reserved       (desc_reserved),
     .desc_index          (desc_index),
     .desc_fetch_error    (desc_fetch_error),
     .m_axi_arvalid       (m_axi_arvalid),
@@ -169,6 +171,7 @@ module front_tb;
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
     .desc_data           (desc_data),
+    .desc_reserved       (desc_reserved),
     .desc_index          (desc_index),
     .desc_fetch_error    (desc_fetch_error),
     .fetch_empty         (fetch_empty),
@@ -379,6 +382,61 @@ module front_tb;
     return -1;
   endfunction
 
+  // Bits that the descriptor table lists for each known type, with the type itself
+  function automatic logic [255:0] field_bits(input logic [3:0] kind);
+    logic [255:0] used;
+    used = '0;
+    used[3:0] = '1;
+    case (kind)
+      4'h1: begin
+        used[5:4] = '1;
+        used[47:16] = '1;
+      end
+      4'h2: begin
+        used[5:4] = '1;
+        used[31:16] = '1;
+        used[70:64] = '1;
+        used[127:76] = '1;
+      end
+      4'h3: begin
+        used[31:16] = '1;
+        used[64] = 1'b1;
+        used[127:76] = '1;
+      end
+      4'h5: begin
+        used[6:4] = '1;
+        used[63:32] = '1;
+        used[127:66] = '1;
+      end
+      4'h6: begin
+        used[5:4] = '1;
+        used[51:16] = '1;
+        used[70:64] = '1;
+        used[127:76] = '1;
+      end
+      4'h7: begin
+        used[5:4] = '1;
+        used[51:16] = '1;
+      end
+      4'h8: begin
+        used[4] = 1'b1;
+        used[51:16] = '1;
+        used[64] = 1'b1;
+        used[127:76] = '1;
+      end
+      4'h9: begin
+        used[52:16] = '1;
+        used[72:60] = '1;
+      end
+      default: used = '1;
+    endcase
+    return used;
+  endfunction
+
+  function automatic bit known_type(input logic [3:0] kind);
+    return kind inside {4'h1, 4'h2, 4'h3, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9};
+  endfunction
+
   // Returns the error cause, 0 when the descriptor is dispatched
   function automatic int reference_decode(input logic [255:0] d, input int index, input bit fetch_error,
                                           output dispatch_t dispatch);
@@ -392,6 +450,10 @@ module front_tb;
     dispatch.target = -1;
     if (fetch_error)
       return 4;
+    if (!known_type(kind))
+      return 1;
+    if ((d & ~field_bits(kind)) != '0)
+      return 6;
     port = reference_port(d[31:24]);
     case (kind)
       4'h1: begin
@@ -440,13 +502,13 @@ module front_tb;
         dispatch.target = 3;
         dispatch.record = {1'b1, 15'(index), d[4], d[5], d[6], d[63:32], d[127:66]};
       end
-      4'h9: begin
+      // page group response, the last known type
+      default: begin
         if (port < 0)
           return 3;
         dispatch.target = 4;
         dispatch.record = {2'(port), d[31:16], d[51:32], d[52], d[72:64], d[63:60]};
       end
-      default: return 1;
     endcase
     return 0;
   endfunction
@@ -532,42 +594,43 @@ module front_tb;
     return value;
   endfunction
 
-  // A random descriptor that dispatches, with device buses inside the configured ranges
-  function automatic logic [255:0] random_good_descriptor(input bit allow_fence);
+  // A random descriptor of one known type that dispatches, with its reserved bits clear and
+  // device buses inside the configured ranges
+  function automatic logic [255:0] random_descriptor_of(input logic [3:0] kind, input bit allow_fence);
     logic [255:0] d;
-    int           pick;
     d = random_bits();
-    pick = $urandom_range(8);
+    d[3:0] = kind;
     d[31:24] = 8'($urandom_range(16'h00, 16'h5f));
-    case (pick)
-      0: begin
-        d[3:0] = 4'h1;
-        d[5:4] = 2'($urandom_range(1, 3));
-      end
-      1: begin
-        d[3:0] = 4'h7;
-        d[5:4] = 2'($urandom_range(1, 3));
-      end
-      2, 3: begin
-        d[3:0] = 4'h2;
+    case (kind)
+      4'h1, 4'h7: d[5:4] = 2'($urandom_range(1, 3));
+      4'h2: begin
         d[5:4] = 2'($urandom_range(1, 3));
         d[69:64] = 6'($urandom_range(0, 52));
       end
-      4: begin
-        d[3:0] = 4'h6;
+      4'h6: begin
         d[5:4] = ($urandom_range(1) == 0) ? 2'd1 : 2'd3;
         d[69:64] = 6'($urandom_range(0, 52));
       end
-      5: d[3:0] = 4'h3;
-      6: d[3:0] = 4'h8;
-      7: begin
-        d[3:0] = 4'h5;
+      4'h5: begin
         if (!allow_fence)
           d[6] = 1'b0;
       end
-      default: d[3:0] = 4'h9;
+      default: ;
     endcase
-    return d;
+    return d & field_bits(kind);
+  endfunction
+
+  function automatic logic [255:0] random_good_descriptor(input bit allow_fence);
+    case ($urandom_range(8))
+      0: return random_descriptor_of(4'h1, allow_fence);
+      1: return random_descriptor_of(4'h7, allow_fence);
+      2, 3: return random_descriptor_of(4'h2, allow_fence);
+      4: return random_descriptor_of(4'h6, allow_fence);
+      5: return random_descriptor_of(4'h3, allow_fence);
+      6: return random_descriptor_of(4'h8, allow_fence);
+      7: return random_descriptor_of(4'h5, allow_fence);
+      default: return random_descriptor_of(4'h9, allow_fence);
+    endcase
   endfunction
 
   // Sequencing helpers
@@ -633,12 +696,23 @@ module front_tb;
       decode_flush_pulses++;
   end
 
+  int macro_writes;
+
+  always @(posedge clk) begin
+    if (u_fetch.macro_write)
+      macro_writes++;
+  end
+
   // Tests
   real cycles_per_desc;
   int  count;
   int  head_before;
   int  idle_seen;
   int  stale_found;
+  int  macro_writes_before;
+  int  wrong_stops;
+  int  waited;
+  logic [255:0] fields;
 
   initial begin
     passed = 0;
@@ -793,12 +867,12 @@ module front_tb;
     full_reset();
     for (int index = 0; index < 30; index++)
       ring[index] = random_good_descriptor(1'b0);
-    ring[5][3:0] = 4'h6;
+    ring[5] = random_descriptor_of(4'h6, 1'b0);
     ring[5][5:4] = 2'd2;
-    ring[12][3:0] = 4'h2;
+    ring[12] = random_descriptor_of(4'h2, 1'b0);
     ring[12][5:4] = 2'd3;
     ring[12][69:64] = 6'd53;
-    ring[18][3:0] = 4'h3;
+    ring[18] = random_descriptor_of(4'h3, 1'b0);
     ring[18][31:24] = 8'h70;
     expect_range(0, 30);
     cfg_iq_tail <= 15'd30;
@@ -839,6 +913,184 @@ module front_tb;
     clear_status(3'b100);
     wait_drained(5000);
     check("refetch after clearing IFE", (expected.size() == 0) && (st_iq_head == 15'd40));
+
+    // Reserved bits stop decode with IQE and cause 6, with nothing of the descriptor sent. Bit
+    // 140 is read back from the macro while the targets hold decode, and bits 40 and 200 go
+    // straight into the queue after a restart.
+    configure(52'h00000_58000, 4'd8);
+    full_reset();
+    for (int index = 0; index < 160; index++)
+      ring[index] = random_good_descriptor(1'b0);
+    ring[30] = random_descriptor_of(4'h3, 1'b0);
+    ring[30][140] = 1'b1;
+    expect_range(0, 160);
+    ready_percent = 0;
+    cfg_iq_tail <= 15'd160;
+    cfg_iq_en <= 1'b1;
+    step(400);
+    check("reserved bit 140: descriptor 30 waits in the macro", u_fetch.macro_count >= 7'd50);
+    ready_percent = 100;
+    wait_drained(5000);
+    check("reserved bit 140 from the macro: IQE and cause 6 at 30",
+          (st_status == 3'b001) && (st_iq_err == {3'd6, 1'b0, 15'd30}) && (st_iq_head == 15'd30));
+    check("reserved bit 140: only the descriptors before it dispatched", (expected.size() == 0) && (dispatch_count == 30));
+
+    macro_writes_before = macro_writes;
+    ring[30] = random_good_descriptor(1'b0);
+    ring[33] = random_descriptor_of(4'h2, 1'b0);
+    ring[33][40] = 1'b1;
+    dispatch_count = 0;
+    expect_range(30, 130);
+    clear_status(3'b001);
+    wait_drained(5000);
+    check("reserved bit 40 straight into the queue: cause 6 at 33",
+          (st_status == 3'b001) && (st_iq_err == {3'd6, 1'b0, 15'd33}) && (st_iq_head == 15'd33) && (dispatch_count == 3));
+    ring[33] = random_good_descriptor(1'b0);
+    ring[40] = random_descriptor_of(4'h9, 1'b0);
+    ring[40][200] = 1'b1;
+    expect_range(33, 127);
+    clear_status(3'b001);
+    wait_drained(5000);
+    check("reserved bit 200 straight into the queue: cause 6 at 40",
+          (st_status == 3'b001) && (st_iq_err == {3'd6, 1'b0, 15'd40}) && (st_iq_head == 15'd40) && (dispatch_count == 10));
+    check("bits 40 and 200 did not pass through the macro", macro_writes == macro_writes_before);
+
+    // A fetch error and then a fenced wait with bit 64 set, each read back from the macro. The
+    // wait takes no wait slot and sets no fence.
+    ring[40] = random_good_descriptor(1'b0);
+    ring_error[90] = 1'b1;
+    ring[115] = '0;
+    ring[115][3:0] = 4'h5;
+    ring[115][6] = 1'b1;
+    ring[115][64] = 1'b1;
+    dispatch_count = 0;
+    expect_range(40, 120);
+    ready_percent = 0;
+    clear_status(3'b001);
+    step(400);
+    check("fetch error 90 waits in the macro", u_fetch.macro_count >= 7'd50);
+    ready_percent = 100;
+    wait_drained(5000);
+    check("fetch error from the macro: IFE and cause 4 at 90",
+          (st_status == 3'b100) && (st_iq_err == {3'd4, 1'b0, 15'd90}) && (st_iq_head == 15'd90) && (dispatch_count == 50));
+    ring_error[90] = 1'b0;
+    dispatch_count = 0;
+    expect_range(90, 70);
+    ready_percent = 0;
+    clear_status(3'b100);
+    step(400);
+    check("fenced wait 115 waits in the macro", u_fetch.macro_count >= 7'd50);
+    ready_percent = 100;
+    wait_drained(5000);
+    check("fenced wait with bit 64 from the macro: cause 6 at 115, no fence held",
+          (st_status == 3'b001) && (st_iq_err == {3'd6, 1'b0, 15'd115}) && (st_iq_head == 15'd115) && !u_decode.fence_hold);
+    check("fenced wait with bit 64: only the descriptors before it dispatched", (expected.size() == 0) && (dispatch_count == 25));
+
+    // Precedence: a reserved bit comes after a fetch error and before malformed and no root port
+    ring[115] = random_good_descriptor(1'b0);
+    ring[120] = random_descriptor_of(4'h1, 1'b0);
+    ring[120][5:4] = 2'd0;
+    ring[120][255] = 1'b1;
+    expect_range(115, 45);
+    clear_status(3'b001);
+    wait_drained(5000);
+    check("granularity 0 and bit 255: cause 6, not 2", (st_status == 3'b001) && (st_iq_err == {3'd6, 1'b0, 15'd120}));
+    ring[120] = random_good_descriptor(1'b0);
+    ring[125] = random_descriptor_of(4'h8, 1'b0);
+    ring[125][31:24] = 8'h70;
+    ring[125][10] = 1'b1;
+    expect_range(120, 40);
+    clear_status(3'b001);
+    wait_drained(5000);
+    check("no root port and bit 10: cause 6, not 3", (st_status == 3'b001) && (st_iq_err == {3'd6, 1'b0, 15'd125}));
+    ring[125] = random_good_descriptor(1'b0);
+    ring[130] = random_descriptor_of(4'h7, 1'b0);
+    ring[130][60] = 1'b1;
+    ring_error[130] = 1'b1;
+    expect_range(125, 35);
+    clear_status(3'b001);
+    wait_drained(5000);
+    check("fetch error and bit 60: IFE and cause 4", (st_status == 3'b100) && (st_iq_err == {3'd4, 1'b0, 15'd130}));
+    ring_error[130] = 1'b0;
+    expect_range(130, 30);
+    clear_status(3'b100);
+    wait_drained(5000);
+    check("read again without the error: IQE and cause 6", (st_status == 3'b001) && (st_iq_err == {3'd6, 1'b0, 15'd130}));
+    ring[130] = random_good_descriptor(1'b0);
+    expect_range(130, 30);
+    clear_status(3'b001);
+    wait_drained(5000);
+    check("corrected ring drains", (expected.size() == 0) && (st_status == 3'd0) && (st_iq_head == 15'd160) && (mismatches == 0));
+
+    // Every reserved bit of every known type, one descriptor each. Decode stops at each one,
+    // and a head write moves past it.
+    configure(52'h00000_5C000, 4'd12);
+    full_reset();
+    count = 0;
+    for (int kind = 1; kind < 10; kind++) begin
+      if (known_type(4'(kind))) begin
+        fields = field_bits(4'(kind));
+        for (int position = 0; position < 256; position++) begin
+          if (!fields[position]) begin
+            ring[count] = random_descriptor_of(4'(kind), 1'b0);
+            ring[count][position] = 1'b1;
+            count++;
+          end
+        end
+      end
+    end
+    $display("reserved-bit sweep over %0d descriptors", count);
+    wrong_stops = 0;
+    cfg_iq_tail <= 15'(count);
+    cfg_iq_en <= 1'b1;
+    for (int index = 0; index < count; index++) begin
+      waited = 0;
+      while ((st_status == 3'd0) && (waited < 2000)) begin
+        step(1);
+        waited++;
+      end
+      if ((st_status != 3'b001) || (st_iq_err != {3'd6, 1'b0, 15'(index)}) || (st_iq_head != 15'(index))) begin
+        wrong_stops++;
+        if (wrong_stops <= 5)
+          $display("FAIL sweep: descriptor %0d (type %h) gave status %b IQ_ERR %h head %0d",
+                   index, ring[index][3:0], st_status, st_iq_err, st_iq_head);
+      end
+      write_head(index + 1);
+      clear_status(3'b001);
+      step(3);
+    end
+    wait_drained(5000);
+    check("every reserved bit of every type stops decode with cause 6", wrong_stops == 0);
+    check("no descriptor of the sweep dispatched", (dispatch_count == 0) && (mismatches == 0));
+
+    // Every field bit set: no field is reserved. Types 0x2 and 0x6 come twice, at page
+    // granularity with an address mask of 52 and at granularity 1 with the mask all ones.
+    configure(52'h00000_5E000, 4'd8);
+    full_reset();
+    cfg_rp_last[31:24] <= 8'hff;
+    cfg_rp_enable <= 4'b1111;
+    count = 0;
+    for (int kind = 1; kind < 10; kind++) begin
+      if (known_type(4'(kind))) begin
+        ring[count] = field_bits(4'(kind));
+        ring[count][3:0] = 4'(kind);
+        if ((kind == 2) || (kind == 6)) begin
+          ring[count][69:64] = 6'd52;
+          count++;
+          ring[count] = field_bits(4'(kind));
+          ring[count][3:0] = 4'(kind);
+          ring[count][5:4] = 2'd1;
+        end
+        count++;
+      end
+    end
+    step(1);
+    expect_range(0, count);
+    cfg_iq_tail <= 15'(count);
+    cfg_iq_en <= 1'b1;
+    wait_drained(5000);
+    check("descriptors with every field bit set dispatch",
+          (expected.size() == 0) && (dispatch_count == count) && (st_status == 3'd0) && (mismatches == 0));
 
     // Head write with reads in flight: owed beats are sunk
     configure(52'h00000_60000, 4'd10);
@@ -920,7 +1172,7 @@ module front_tb;
     for (int index = 0; index < 40; index++)
       ring[index] = random_good_descriptor(1'b0);
     for (int index = 0; index < 10; index++) begin
-      ring[index][3:0] = 4'h1;
+      ring[index] = random_descriptor_of(4'h1, 1'b0);
       ring[index][5:4] = 2'd2;
     end
     ring[10] = '0;
