@@ -2,6 +2,7 @@
 """Transaction-level reference model of buxton_iqe, and the generator of the bench's cases."""
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -2025,8 +2026,127 @@ def errors(seed):
     model.check_core()
     model.ev_ctrl(EV_FAULT, complete=True)
     model.ev_ctrl(EV_COMPLETION, complete=True)
+    reserved_bit_errors(model)
     model.sync()
     return finish(model)
+
+
+def reserved_bit_errors(model):
+    """One reserved bit in each half of each known type, and the causes ranked around cause 6."""
+    s, rng = model.s, model.rng
+    devices = [model.device(p, 5) for p in range(4)]
+    context_sid = 0x2A11
+    pasid_sid, pasid = 0x2B12, rng.getrandbits(20)
+    numbers = itertools.count()
+
+    def stop_and_check(note):
+        model.quiet(note=note)
+        model.check_core()
+
+    def restart(note):
+        model.ev_ctrl(EV_FAULT, complete=True)
+        model.clear_status(IQE, note=note)
+        model.sync()
+        model.check(STATUS)
+        model.check(IQ_HEAD)
+
+    def submit_around(desc, note):
+        number = next(numbers)
+        before = [desc_iotlb(2, 0xE900 + number), desc_devtlb(devices[number % 4], 0xE900 + number)]
+        after = [desc_iotlb(3, 0xE980 + number, 0, 0, number)]
+        model.submit(before + [desc] + after, note=note)
+
+    s.cmd('MARK', a=0xE9, note='reserved bits')
+    model.lookup(0, context_sid, learn=True, expect=0, note='learn the epochs before the cache descriptors')
+    model.lookup(1, pasid_sid, pasid=pasid, learn=True, expect=0)
+    cases = [
+        (desc_cc(1, 0x2A, context_sid), 48, 255),
+        (desc_iotlb(3, 0x2B, am=2, ih=1, addr=rng.getrandbits(52) & ~3), 71, 128),
+        (desc_devtlb(devices[1], rng.getrandbits(52), size=1), 65, 140),
+        (desc_wait(0xE95, model.status_address(), status_write=1, event=1), 7, 128),
+        (desc_piotlb(3, 0x2C, rng.getrandbits(20), am=1, ih=1, addr=rng.getrandbits(52) & ~1), 52, 200),
+        (desc_pc(3, 0x2D, pasid), 15, 128),
+        (desc_pdevtlb(devices[2], rng.getrandbits(20), rng.getrandbits(52), size=1, global_bit=1), 5, 255),
+        (desc_pgr(devices[3], 0x1A5, code=0xF, pasid=rng.getrandbits(20), pasid_present=1), 53, 191),
+    ]
+    for desc, low_bit, high_bit in cases:
+        kind = desc & 0xF
+        for bit, fix in ((low_bit, True), (high_bit, False)):
+            assert (reserved_mask(kind) >> bit) & 1 and (bit < 128) == fix
+            if kind == 0x1:
+                model.fill(0, context_sid, did=0x2A, data=rng.getrandbits(128))
+            if kind == 0x7:
+                model.fill(1, pasid_sid, did=0x2D, data=rng.getrandbits(128), pasid=pasid)
+            submit_around(desc | (1 << bit), note='type %x with reserved bit %d' % (kind, bit))
+            stop_and_check('stopped at the reserved bit, cause 6')
+            if kind == 0x1:
+                model.lookup(0, context_sid, expect=1, note='no walk')
+            if kind == 0x7:
+                model.lookup(1, pasid_sid, pasid=pasid, expect=1, note='no walk')
+            if fix:
+                model.store(model.head, desc)
+                restart('the bit is cleared in memory and the descriptor is carried out')
+            else:
+                model.write_head((model.head + 1) % model.ring_size())
+                model.check(IQ_HEAD)
+                restart('software skips the descriptor')
+            if kind == 0x1:
+                model.lookup(0, context_sid, expect=0 if fix else 1)
+            if kind == 0x7:
+                model.lookup(1, pasid_sid, pasid=pasid, expect=0 if fix else 1)
+            if kind == 0x5:
+                model.ev_ctrl(EV_COMPLETION, complete=True)
+
+    s.cmd('MARK', a=0xEA, note='a fenced wait with a reserved bit takes no wait slot')
+    model.set_root_port(1, RP_AUTO, 0)
+    held = model.seq
+    fenced = desc_wait(0xEA5, model.status_address(), status_write=1, event=1, fence=1)
+    model.submit([desc_devtlb(devices[1], 0xEA0), desc_devtlb(devices[1], 0xEA1), fenced | (1 << 64),
+                  desc_iotlb(2, 0xEA)], note='bit 64 set, older invalidations still outstanding')
+    stop_and_check('stopped at the fenced wait, cause 6')
+    model.complete([held])
+    model.complete([held + 1], note='a wait in a slot would retire now, and none does')
+    model.quiet()
+    model.check_core()
+    model.store(model.head, fenced)
+    restart('the bit is cleared in memory, and the wait retires at once')
+    model.check_events()
+    model.ev_ctrl(EV_COMPLETION, complete=True)
+    model.set_root_port(1, RP_AUTO, 1)
+
+    s.cmd('MARK', a=0xEB, note='causes ranked around a reserved bit')
+    ranked = [
+        (0x4 | (1 << 7) | (1 << 140), 'unknown type 4 with bits 7 and 140, cause 1'),
+        (0xF | (1 << 255), 'unknown type f with bit 255, cause 1'),
+        (desc_cc(0, 1) | (1 << 255), 'granularity 0 and bit 255, cause 6'),
+        (desc_pc(0, 1) | (1 << 52), 'granularity 0 and bit 52, cause 6'),
+        (desc_iotlb(0, 1) | (1 << 32), 'granularity 0 and bit 32, cause 6'),
+        (desc_iotlb(3, 1, am=60) | (1 << 200), 'address mask 60 and bit 200, cause 6'),
+        (desc_piotlb(2, 1, 2) | (1 << 75), 'granularity 2 and bit 75, cause 6'),
+        (desc_devtlb(0x0508, 1) | (1 << 140), 'device on no root port and bit 140, cause 6'),
+        (desc_pdevtlb(0xFF08, 1, 2) | (1 << 63), 'device on no root port and bit 63, cause 6'),
+        (desc_pgr(0x9001, 1) | (1 << 59), 'device on no root port and bit 59, cause 6'),
+    ]
+    for desc, note in ranked:
+        submit_around(desc, note=note)
+        stop_and_check(note)
+        model.store(model.head, desc_iotlb(1, 0))
+        restart('replaced by a global IOTLB invalidation')
+
+    s.cmd('MARK', a=0xEC, note='a fetch error ranks above a reserved bit')
+    bad = (model.tail + 2) % model.ring_size()
+    address = model.base(IQ_BASE_LO) + 32 * bad
+    s.cmd('AXI_ERR', unit=0, a=2, b=address, c=address + 32)
+    model.fetch_errors = {bad}
+    submit_around(desc_iotlb(2, 0xEC) | (1 << 33), note='bit 33 set, read with SLVERR')
+    stop_and_check('stopped at the fetch error, cause 4')
+    s.cmd('AXI_ERR', unit=0, a=0, b=0, c=0)
+    model.fetch_errors = set()
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(IFE, note='fetched again without the error, the reserved bit stops it')
+    stop_and_check('stopped at the reserved bit, cause 6')
+    model.store(model.head, desc_iotlb(2, 0xEC))
+    restart('the bit is cleared in memory')
 
 
 def overflow(seed):
