@@ -25,6 +25,7 @@ PLACE_STEPS := 1_floorplan 2_macros 3_pins 4_m7_reserve 5_pdn 6_place
 PLACED_DB := $(PD)/6_place.odb
 PLACED_DEF := $(PD)/6_place.def
 TIMING_INPUTS := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
+SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
 
 floorplan: $(PD)/5_pdn.odb
 place: $(PLACED_DB)
@@ -40,7 +41,7 @@ endef
 PLACE_EXTRA_6_place := constraints/func.sdc constraints/grade.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 place_previous := $(SYNTH_NETLIST)
 $(foreach step,$(PLACE_STEPS),\
-  $(eval $(call stage,$(PD)/$(step).odb,$(place_previous) flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl flow/settings.tcl $(PLACE_EXTRA_$(step)),$$(LAYOUT_ENV) $$(call LAYOUT_RUN,flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl,$(PD)/$(step).log)))\
+  $(eval $(call stage,$(PD)/$(step).odb,$(place_previous) flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl $(SETTINGS) $(PLACE_EXTRA_$(step)),$$(LAYOUT_ENV) $$(call LAYOUT_RUN,flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl,$(PD)/$(step).log)))\
   $(eval place_previous := $(PD)/$(step).odb))
 
 $(PD)/6_place.v $(PD)/scan_chains.txt: $(PLACED_DB)
@@ -70,16 +71,16 @@ scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan/scan_flush_tb.sv tb/scan/cell
 CTS_INPUT ?= $(PLACED_DB)
 CTS_DB := $(PD)/8_cts.odb
 ROUTE_DB := $(PD)/9_route.odb
-STAGE_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS)
+STAGE_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) OPENROAD=$(OPENROAD)
 
 .PHONY: cts route clock-report clock-layers
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 
-$(eval $(call stage,$(CTS_DB),$(CTS_INPUT) flow/cts.tcl flow/clock_network.tcl flow/settings.tcl $(TIMING_INPUTS),$$(STAGE_ENV) CTS_INPUT=$(CTS_INPUT) $$(call LAYOUT_RUN,flow/cts.tcl,$(PD)/8_cts.log)))
+$(eval $(call stage,$(CTS_DB),$(CTS_INPUT) flow/cts.tcl flow/clock_network.tcl $(SETTINGS) $(TIMING_INPUTS),$$(STAGE_ENV) CTS_INPUT=$(CTS_INPUT) $$(call LAYOUT_RUN,flow/cts.tcl,$(PD)/8_cts.log)))
 $(PD)/8_cts.def: $(CTS_DB)
 
-$(eval $(call stage,$(ROUTE_DB),$(CTS_DB) flow/route.tcl flow/channel_repeaters.tcl flow/clock_balance.tcl flow/settings.tcl $(TIMING_INPUTS),$$(STAGE_ENV) ROUTE_INPUT=$(CTS_DB) $$(call LAYOUT_RUN,flow/route.tcl,$(PD)/9_route.log)))
+$(eval $(call stage,$(ROUTE_DB),$(CTS_DB) flow/route.tcl flow/channel_repeaters.tcl flow/clock_balance.tcl flow/clock_rules.tcl $(SETTINGS) $(TIMING_INPUTS),$$(STAGE_ENV) ROUTE_INPUT=$(CTS_DB) $$(call LAYOUT_RUN,flow/route.tcl,$(PD)/9_route.log)))
 $(PD)/9_route.def: $(ROUTE_DB)
 
 # Repair on the routed block
@@ -87,7 +88,7 @@ ECO_DB := $(PD)/10_eco.odb
 .PHONY: eco
 eco: $(ECO_DB)
 
-$(eval $(call stage,$(ECO_DB),$(ROUTE_DB) flow/eco.tcl flow/settings.tcl $(TIMING_INPUTS),$$(STAGE_ENV) ECO_INPUT=$(ROUTE_DB) $$(call LAYOUT_RUN,flow/eco.tcl,$(PD)/10_eco.log)))
+$(eval $(call stage,$(ECO_DB),$(ROUTE_DB) flow/eco.tcl flow/clock_rules.tcl flow/rcx.tcl $(SETTINGS) $(TIMING_INPUTS),$$(STAGE_ENV) ECO_INPUT=$(ROUTE_DB) $$(call LAYOUT_RUN,flow/eco.tcl,$(PD)/10_eco.log)))
 $(PD)/10_eco.def $(PD)/10_eco.rpt: $(ECO_DB)
 
 # Clock reports
@@ -104,6 +105,12 @@ KIT_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(KIT_LEF_DIR)/$(macro).lef)
 clock-layers:
+	@for stage in 9_route 10_eco; do \
+	  if [ -f $(PD)/$$stage.def ]; then \
+	    $(PYTHON) scripts/clock_net_layers.py $(PD)/$$stage.def $(CELL_LEFS) --report $(PD)/clock_layers_$$stage.rpt \
+	      | tail -n 1 | sed "s/^/$$stage: /"; \
+	  fi; \
+	done
 	if [ -f $(FINAL_DEF) ]; then \
 	  $(PYTHON) scripts/clock_net_layers.py $(FINAL_DEF) $(CELL_LEFS) --report $(PD)/clock_layers.rpt; \
 	elif [ -f $(PD)/9_route.def ]; then \
@@ -168,7 +175,7 @@ gds: $(FINAL_GDS)
 FINAL_RUN = $(STAGE_ENV) FINAL_INPUT=$(ECO_DB) $(call LAYOUT_RUN,flow/final.tcl,$(PD)/11_final.log)
 
 $(PD)/final.sha: $(ECO_DB) FORCE
-	@$(STAMP) $@ --text "$(FINAL_RUN)" $(ECO_DB) flow/final.tcl flow/settings.tcl
+	@$(STAMP) $@ --text "$(FINAL_RUN)" $(ECO_DB) flow/final.tcl $(SETTINGS)
 
 $(FINAL_DB): $(PD)/final.sha
 	$(FINAL_RUN) > /dev/null
