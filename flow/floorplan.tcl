@@ -33,8 +33,7 @@ foreach inst [$block getInsts] {
 
 # Outline
 # The core is 2:1, so its width is ten sites for every row of height.
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
+set rows $core_rows
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {2.0 * $core_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]

@@ -28,7 +28,10 @@ set site_width 0.054
 set tap_master TAPCELL_ASAP7_75t_R
 
 # Outline
+# The outline was sized at 62% starting utilization and frozen with the RTL at 597 rows
+# (331.02 x 165.51 um). A later netlist keeps it and has its own starting utilization.
 set target_utilization 0.62
+set core_rows 597
 # The core keeps 8 rows to the die on north and south and twice that distance on east and west,
 # so that die and core are both 2:1. 2.16 um is also a multiple of the M4 pitch, which puts the
 # macros' M4 pins on tracks when a macro sits on a row.
