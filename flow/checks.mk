@@ -44,3 +44,33 @@ check-layout:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/check_layout.py $(FINAL_DEF) $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) \
 	  --placed $(PLACED_DEF) --chains $(SCAN_CHAINS) --report $(CHECKS_DIR)/check_layout.rpt
+
+# Cells by class
+# Every cell of the final layout by the step of the flow that made it, with its area, the stage
+# at which each class first appears and the paths that the hold buffers delay. The stage DEFs
+# must all be there, since a class is placed by the first stage that holds it. With HOLD_TABLE
+# from make hold-buffers the hold buffers are also counted by what their paths could spare.
+.PHONY: cell-classes hold-buffers
+CELL_STAGES ?= 6_place 8_cts 9_route 10_eco
+FINAL_NETLIST ?= $(PD)/final.v
+HOLD_TABLE ?=
+
+cell-classes:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/cell_classes.py --synth $(SYNTH_NETLIST) --netlist $(FINAL_NETLIST) --final $(FINAL_DEF) \
+	  $(foreach stage,$(CELL_STAGES),--stage $(stage)=$(PD)/$(stage).def) --lef $(CELL_LEFS) \
+	  $(if $(HOLD_TABLE),--hold-slack $(HOLD_TABLE)) --report $(CHECKS_DIR)/cell_classes.rpt
+
+# Hold buffers that their paths could spare
+# The slack and delay of each hold buffer on the repaired routed block, with extracted
+# parasitics in both modes at both corners, and the buffers that could go at no margin and at
+# the repair's 12 ps, checked by timing the block again without their delay.
+HOLD_DB ?= $(PD)/10_eco.odb
+HOLD_MARGIN_PS ?= 12
+
+hold-buffers:
+	@mkdir -p $(CHECKS_DIR)
+	HOLD_DB=$(HOLD_DB) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_TABLE=$(CHECKS_DIR)/hold_buffers.tsv \
+	  HOLD_REPORT=$(CHECKS_DIR)/hold_buffers.rpt LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  $(call LAYOUT_RUN,scripts/hold_buffers.tcl,$(CHECKS_DIR)/hold_buffers.log) > /dev/null
+	cat $(CHECKS_DIR)/hold_buffers.rpt
