@@ -5,8 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each fault below was shown with a failing case and the plan was
 changed. The last column names the bench run (``+test=NAME``), model or layout
 run that shows the fix. Cases D1 to D6 came from a second reading of the plan
-after the first fixes, and case L1 from a reading of the landed block, which
-changed the specification.
+after the first fixes, and cases L1 and L2 from a reading of the landed block.
+L1 changed the specification and L2 the shift constraints.
 
 ======= =========================================== ======== ============================================ ==========================================
 case    failing case                                severity fix                                          shown by
@@ -90,6 +90,16 @@ L1      Reserved descriptor fields are ignored. A   serious  Every bit that the 
         beat and ``m_axi_rdata[255:128]`` is never           STATUS.IQE and cause 6 in IQ_ERR, after
         read.                                                unknown type and ahead of malformed and no
                                                              root port.
+L2      scan_en is timed in no mode. Functional     serious  Shift mode leaves scan_en a timed input      sign-off ``slack`` in shift mode with the
+        mode holds it at 0 and shift mode at 1, so           with the shift budget, so the slack check    SE pins among its endpoints, and
+        no check reaches the SE pins of the scan             times it to every SE pin, and the capture    ``electrical`` with no slew miss on the
+        flops and clock gates, and the timer gives           paths too, at the shift period; functional   scan-enable tree (trial r18 and the
+        their nets no slew. The repairs left 56              mode keeps it at 0. The ordinary repairs     release run)
+        pins over the slew limit on the scan-enable          then see the scan-enable tree, and the
+        tree (run route-5).                                  special repair of the test nets on the
+                                                             global route is gone; test_mode, which
+                                                             both modes hold, keeps its one repair at
+                                                             placement.
 ======= =========================================== ======== ============================================ ==========================================
 
 Checked and found sound: the macro count (22) and area (20,784 um2), the outline

@@ -61,6 +61,14 @@ layout check, utilization       layout settings with a starting utilization of  
 unit benches (``tb/unit/``)     deliberately broken copies of the RTL of each     every copy caught
                                 unit (13 for the caches, 16 for the scoreboard,
                                 20 for the record units)
+``make cell-classes``           a missing stage DEF, a truncated DEF, and a cell  exit 2, or exit 1 with the
+                                with a name of no known class                     cell listed
+``make hold-buffers``           a missing database, and one with no hold buffers  exit 2
+register-port checker           the checker's output condition turned to          every run stopped (cycle 48,
+(``tb/iqe_tb_lite_phase.sv``)   lite_phase low; the master's random inputs moved  58 and 10)
+                                to the sampling edge; random inputs turned off
+``make clock-layers`` on the    trial r17's routed DEF, whose one trunk net jogs  1 flagged, exit 1
+routed stages                   0.48 um on M3 to M5
 =============================== ================================================= ==============================
 
 The sign-off command's own checks are not tested here: they are the project's
