@@ -247,8 +247,9 @@ synthesis gave 68,424 cells at 128 entries and 76,176 at 160, so
 the sustained device-TLB rate is about one invalidation in 13 cycles. Later
 changes (clock gates on the scoreboard's rarely loaded fields, the caches'
 shorter pipeline, register copies beside far loads for timing, and the last
-two RTL changes) leave the block at 73,515 cells, about 250 cells an entry in
-the scoreboard. The planned
+two RTL changes) left the block at 73,515 cells at the freeze, about 250
+cells an entry in the scoreboard, and the reserved-bit check after it brings it
+to 75,308. The planned
 size of about 80,000 cells is corrected to this count, and nothing is added to
 reach it. The counts by unit are in the runs (synth-1 and synth-2).
 
@@ -263,6 +264,13 @@ arbiter's grant and reads the granted slice's record in the next cycle, so that
 the grant no longer drives an 800-load multiplexer. The bench, the coverage
 and mutant checks and the equivalence proofs pass on this RTL. A later change
 needs a reason from a report, a review or a failing test.
+
+One such change followed, from the review case L1 (``doc/design_review.rst``):
+fetch keeps whole descriptors in the prefetch macro and decode stops at a
+descriptor with a reserved bit set (cause 6). It adds 1,793 cells and 590
+flip-flops, all in fetch, and 288 um2 of standard cells (75,308 cells and
+11,624 um2), and keeps the frozen outline, which it fills to 62.4% at the
+start.
 
 At 62% starting utilization the synthesized netlist of the frozen RTL (73,515
 cells and 11,336 um2 of standard cells, with 20,784 um2 of macros) gives a core
