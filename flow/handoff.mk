@@ -24,16 +24,30 @@ FINAL_NETLIST ?= $(PD)/final.v
 FINAL_GDS ?= $(PD)/final.gds
 CLOCK_LAYERS ?= $(PD)/clock_layers.rpt
 
-LIBERTY_VIEWS := $(foreach corner,slow fast,$(HANDOFF_DIR)/$(TOP)_func_$(corner).lib)
-SDC_VIEWS := $(foreach name,func.sdc shift.sdc grade.tcl,$(HANDOFF_DIR)/$(name))
-VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(LIBERTY_VIEWS) $(HANDOFF_DIR)/$(TOP).spef \
-  $(HANDOFF_DIR)/$(TOP).v $(SDC_VIEWS) $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/clock_layers.rpt
+TIMER ?= sta
+CORNERS := slow fast
+MODES := func shift
 
-handoff: $(VIEWS) $(HANDOFF_DIR)/manifest.txt
+LIBERTY_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_func_$(corner).lib)
+SDC_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
+VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(LIBERTY_VIEWS) $(HANDOFF_DIR)/$(TOP).spef \
+  $(HANDOFF_DIR)/$(TOP).v $(SDC_VIEWS) $(HANDOFF_DIR)/grade.tcl $(HANDOFF_DIR)/pin_order.txt \
+  $(HANDOFF_DIR)/clock_layers.rpt
+CHECKS := $(foreach name,$(notdir $(SDC_VIEWS:.sdc=)),$(HANDOFF_WORK)/$(name)_sdc.passed)
+
+handoff: $(VIEWS) $(HANDOFF_DIR)/checks.txt $(HANDOFF_DIR)/manifest.txt
 
 HANDOFF_ENV = PD_DIR=$(PD) LAYOUT_THREADS=$(LAYOUT_THREADS) HANDOFF_INPUT=$(FINAL_DB)
 # $(1) script, $(2) log, $(3) prefix of the script's summary lines
 HANDOFF_RUN = $(call LAYOUT_RUN,$(1),$(2)) > /dev/null 2>&1 || (tail -n 20 $(2); exit 1); grep "^$(3):" $(2)
+# The same in the open timer, which reads the hand-off's netlist and SPEF
+TIMER_ENV = PD_DIR=$(PD) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP).spef
+TIMER_RUN = $(TIMER) -no_splash -exit $(1) > $(2) 2>&1 || (tail -n 20 $(2); exit 1); grep "^$(3):" $(2)
+TIMER_INPUTS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef flow/handoff_timing.tcl flow/settings.tcl
+
+# stem MODE_CORNER
+stem_mode = $(word 1,$(subst _, ,$(1)))
+stem_corner = $(word 2,$(subst _, ,$(1)))
 
 # LEF abstract
 # A view is removed before its session, so that a failed session leaves none behind.
@@ -41,6 +55,31 @@ $(HANDOFF_DIR)/$(TOP).lef: $(FINAL_DB) flow/handoff_lef.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@rm -f $@
 	@$(HANDOFF_ENV) HANDOFF_LEF=$@ $(call HANDOFF_RUN,flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log,handoff_lef)
+
+# Constraints
+# Each mode at each corner as the timer holds it on the block, with the port budgets resolved
+# and the corner's grade. This runs in the open timer, as sign-off does, because the router's
+# timer counts the SRAMs among the registers whose mean clock arrival the budgets count from.
+# The session also records the block's slack under the project's own constraints.
+$(SDC_VIEWS): $(HANDOFF_DIR)/%.sdc: $(TIMER_INPUTS) constraints/func.sdc constraints/shift.sdc constraints/grade.tcl \
+  flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@rm -f $@
+	@$(TIMER_ENV) HANDOFF_MODE=$(call stem_mode,$*) HANDOFF_CORNER=$(call stem_corner,$*) \
+	  HANDOFF_MODE_SDC=constraints/$(call stem_mode,$*).sdc HANDOFF_SDC=$@ HANDOFF_SLACK=$(HANDOFF_WORK)/$*_block_slack.txt \
+	  $(call TIMER_RUN,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log,handoff_sdc)
+
+$(HANDOFF_DIR)/grade.tcl: constraints/grade.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Stand-alone check of the constraints
+# A fresh session reads the hand-off files alone and must find the block's slack.
+$(HANDOFF_WORK)/%_sdc.passed: $(HANDOFF_DIR)/%.sdc $(TIMER_INPUTS) flow/handoff_sdc_check.tcl
+	@rm -f $@
+	@$(TIMER_ENV) HANDOFF_MODE=$(call stem_mode,$*) HANDOFF_CORNER=$(call stem_corner,$*) HANDOFF_SDC=$< \
+	  HANDOFF_SLACK=$(HANDOFF_WORK)/$*_block_slack.txt HANDOFF_REPORT=$(HANDOFF_WORK)/$*_sdc_check.txt \
+	  $(call TIMER_RUN,flow/handoff_sdc_check.tcl,$(HANDOFF_WORK)/sdc_check_$*.log,handoff_sdc_check) > $@
 
 # Liberty views
 # Functional mode at each corner with the end-of-life grade, each in a session of its own. The
@@ -59,6 +98,12 @@ $(LIBERTY_VIEWS): $(HANDOFF_DIR)/$(TOP)_func_%.lib: $(FINAL_DB) $(MODEL_SDC) flo
 	@$(HANDOFF_ENV) HANDOFF_SDC=$(MODEL_SDC) HANDOFF_CORNER=$* HANDOFF_LIBERTY=$@ \
 	  $(call HANDOFF_RUN,flow/handoff_liberty.tcl,$(HANDOFF_WORK)/liberty_$*.log,handoff_liberty)
 
+# Checks
+# The summary line of every check that the hand-off passed.
+$(HANDOFF_DIR)/checks.txt: $(CHECKS)
+	cat $(CHECKS) > $@
+	@cat $@
+
 # SPEF
 $(HANDOFF_DIR)/$(TOP).spef: $(FINAL_DB) flow/handoff_spef.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF_WORK)
@@ -71,10 +116,6 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(SDC_VIEWS): $(HANDOFF_DIR)/%: constraints/%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -97,12 +138,13 @@ $(HANDOFF_DIR)/clock_layers.rpt: $(CLOCK_LAYERS) $(FINAL_DEF)
 # Each view with its size, the start of its SHA-256 and what it was made from, under the
 # commit of the scripts that made it.
 MANIFEST_SOURCES := $(TOP).gds=$(FINAL_GDS) $(TOP).lef=$(FINAL_DB):flow/handoff_lef.tcl \
-  $(foreach corner,slow fast,$(TOP)_func_$(corner).lib=$(FINAL_DB):flow/handoff_liberty.tcl) \
+  $(foreach corner,$(CORNERS),$(TOP)_func_$(corner).lib=$(FINAL_DB):flow/handoff_liberty.tcl) \
   $(TOP).spef=$(FINAL_DB):flow/handoff_spef.tcl $(TOP).v=$(FINAL_NETLIST) \
-  $(foreach name,func.sdc shift.sdc grade.tcl,$(name)=constraints/$(name)) \
-  pin_order.txt=$(FINAL_DEF):scripts/pin_order.py clock_layers.rpt=$(CLOCK_LAYERS)
+  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner).sdc=constraints/$(mode).sdc:flow/handoff_sdc.tcl)) \
+  grade.tcl=constraints/grade.tcl pin_order.txt=$(FINAL_DEF):scripts/pin_order.py clock_layers.rpt=$(CLOCK_LAYERS) \
+  checks.txt=flow/handoff_sdc_check.tcl
 
-$(HANDOFF_DIR)/manifest.txt: $(VIEWS)
+$(HANDOFF_DIR)/manifest.txt: $(VIEWS) $(HANDOFF_DIR)/checks.txt
 	@commit=$$(git rev-parse HEAD) || exit 1; \
 	if [ -n "$$(git status --porcelain -- flow constraints scripts tools)" ]; then commit="$$commit with local changes"; fi; \
 	{ echo "# commit $$commit, layout $(PD)"; \
