@@ -25,6 +25,7 @@ FINAL_GDS ?= $(PD)/final.gds
 CLOCK_LAYERS ?= $(PD)/clock_layers.rpt
 
 TIMER ?= sta
+KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CORNERS := slow fast
 MODES := func shift
 
@@ -33,7 +34,8 @@ SDC_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/
 VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(LIBERTY_VIEWS) $(HANDOFF_DIR)/$(TOP).spef \
   $(HANDOFF_DIR)/$(TOP).v $(SDC_VIEWS) $(HANDOFF_DIR)/grade.tcl $(HANDOFF_DIR)/pin_order.txt \
   $(HANDOFF_DIR)/clock_layers.rpt
-CHECKS := $(foreach name,$(notdir $(SDC_VIEWS:.sdc=)),$(HANDOFF_WORK)/$(name)_sdc.passed)
+CHECKS := $(foreach name,$(notdir $(SDC_VIEWS:.sdc=)),$(HANDOFF_WORK)/$(name)_sdc.passed) \
+  $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/liberty_$(corner).passed)
 
 handoff: $(VIEWS) $(HANDOFF_DIR)/checks.txt $(HANDOFF_DIR)/manifest.txt
 
@@ -44,6 +46,9 @@ HANDOFF_RUN = $(call LAYOUT_RUN,$(1),$(2)) > /dev/null 2>&1 || (tail -n 20 $(2);
 TIMER_ENV = PD_DIR=$(PD) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP).spef
 TIMER_RUN = $(TIMER) -no_splash -exit $(1) > $(2) 2>&1 || (tail -n 20 $(2); exit 1); grep "^$(3):" $(2)
 TIMER_INPUTS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef flow/handoff_timing.tcl flow/settings.tcl
+
+# The constraints of the models and the figures inside the block stay for inspection.
+.SECONDARY: $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/func_$(corner)_model.sdc $(HANDOFF_WORK)/inside_$(corner).txt)
 
 # stem MODE_CORNER
 stem_mode = $(word 1,$(subst _, ,$(1)))
@@ -82,21 +87,40 @@ $(HANDOFF_WORK)/%_sdc.passed: $(HANDOFF_DIR)/%.sdc $(TIMER_INPUTS) flow/handoff_
 	  $(call TIMER_RUN,flow/handoff_sdc_check.tcl,$(HANDOFF_WORK)/sdc_check_$*.log,handoff_sdc_check) > $@
 
 # Liberty views
-# Functional mode at each corner with the end-of-life grade, each in a session of its own. The
-# constraints lose the ports' driving cell, and grade.tcl is copied beside them, since func.sdc
-# sources it from its own folder.
-MODEL_SDC := $(HANDOFF_WORK)/func_model.sdc
-
-$(MODEL_SDC): constraints/func.sdc constraints/grade.tcl
-	@mkdir -p $(HANDOFF_WORK)
-	cp constraints/grade.tcl $(HANDOFF_WORK)/grade.tcl
-	grep -v '^[[:space:]]*set_driving_cell' constraints/func.sdc > $@
+# Functional mode at each corner, each in a session of its own, from that corner's hand-off
+# constraints without the ports' driving cell. The model writer's view gets the grade in its
+# delay arcs from the ratios that its session measured.
+$(HANDOFF_WORK)/func_%_model.sdc: $(HANDOFF_DIR)/func_%.sdc
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "$@ still sets a driving cell"; exit 1; fi
 
-$(LIBERTY_VIEWS): $(HANDOFF_DIR)/$(TOP)_func_%.lib: $(FINAL_DB) $(MODEL_SDC) flow/handoff_liberty.tcl flow/settings.tcl
+$(HANDOFF_WORK)/$(TOP)_func_%_model.lib: $(FINAL_DB) $(HANDOFF_WORK)/func_%_model.sdc flow/handoff_liberty.tcl \
+  flow/handoff_timing.tcl flow/settings.tcl
 	@rm -f $@
-	@$(HANDOFF_ENV) HANDOFF_SDC=$(MODEL_SDC) HANDOFF_CORNER=$* HANDOFF_LIBERTY=$@ \
+	@$(HANDOFF_ENV) HANDOFF_SDC=$(HANDOFF_WORK)/func_$*_model.sdc HANDOFF_CORNER=$* HANDOFF_LIBERTY=$@ \
+	  HANDOFF_GRADE_FACTORS=$(HANDOFF_WORK)/grade_factors_$*.txt \
 	  $(call HANDOFF_RUN,flow/handoff_liberty.tcl,$(HANDOFF_WORK)/liberty_$*.log,handoff_liberty)
+
+corner_library = $(firstword $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(if $(filter slow,$(1)),SS,FF)_nldm_*.lib))
+
+$(LIBERTY_VIEWS): $(HANDOFF_DIR)/$(TOP)_func_%.lib: $(HANDOFF_WORK)/$(TOP)_func_%_model.lib scripts/grade_liberty.py
+	@rm -f $@
+	$(PYTHON) scripts/grade_liberty.py $< $(HANDOFF_WORK)/grade_factors_$*.txt \
+	  --corner-library $(call corner_library,$*) -o $@
+
+# Check of the Liberty views
+# The ports' timing inside the block, then a top that reads the view alone, which must agree.
+$(HANDOFF_WORK)/inside_%.txt: $(HANDOFF_DIR)/func_%.sdc $(TIMER_INPUTS) flow/handoff_inside.tcl
+	@rm -f $@
+	@$(TIMER_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$< HANDOFF_FIGURES=$@ \
+	  $(call TIMER_RUN,flow/handoff_inside.tcl,$(HANDOFF_WORK)/inside_$*.log,handoff_inside)
+
+$(HANDOFF_WORK)/liberty_%.passed: $(HANDOFF_DIR)/$(TOP)_func_%.lib $(HANDOFF_WORK)/inside_%.txt \
+  flow/handoff_liberty_check.tcl flow/handoff_timing.tcl
+	@rm -f $@
+	@HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_CORNER=$* HANDOFF_LIBERTY=$< \
+	  HANDOFF_FIGURES=$(HANDOFF_WORK)/inside_$*.txt HANDOFF_REPORT=$(HANDOFF_WORK)/liberty_$*_check.txt \
+	  $(call TIMER_RUN,flow/handoff_liberty_check.tcl,$(HANDOFF_WORK)/liberty_check_$*.log,handoff_liberty_check) > $@
 
 # Checks
 # The summary line of every check that the hand-off passed.
@@ -138,11 +162,11 @@ $(HANDOFF_DIR)/clock_layers.rpt: $(CLOCK_LAYERS) $(FINAL_DEF)
 # Each view with its size, the start of its SHA-256 and what it was made from, under the
 # commit of the scripts that made it.
 MANIFEST_SOURCES := $(TOP).gds=$(FINAL_GDS) $(TOP).lef=$(FINAL_DB):flow/handoff_lef.tcl \
-  $(foreach corner,$(CORNERS),$(TOP)_func_$(corner).lib=$(FINAL_DB):flow/handoff_liberty.tcl) \
+  $(foreach corner,$(CORNERS),$(TOP)_func_$(corner).lib=$(FINAL_DB):flow/handoff_liberty.tcl:scripts/grade_liberty.py) \
   $(TOP).spef=$(FINAL_DB):flow/handoff_spef.tcl $(TOP).v=$(FINAL_NETLIST) \
   $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner).sdc=constraints/$(mode).sdc:flow/handoff_sdc.tcl)) \
   grade.tcl=constraints/grade.tcl pin_order.txt=$(FINAL_DEF):scripts/pin_order.py clock_layers.rpt=$(CLOCK_LAYERS) \
-  checks.txt=flow/handoff_sdc_check.tcl
+  checks.txt=flow/handoff_sdc_check.tcl:flow/handoff_liberty_check.tcl
 
 $(HANDOFF_DIR)/manifest.txt: $(VIEWS) $(HANDOFF_DIR)/checks.txt
 	@commit=$$(git rev-parse HEAD) || exit 1; \

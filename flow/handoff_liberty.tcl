@@ -1,12 +1,17 @@
-# Liberty timing view of the final block in functional mode at one corner
+# Liberty timing model of the final block in functional mode at one corner, and its grade
 # A session reads one corner's libraries only. With both corners loaded, the fast view took the
-# slow corner's clock-to-output delays, which hides hold misses at the top.
+# slow corner's clock-to-output delays, which hides hold misses at the top. The model writer
+# puts the grade into the setup and hold checks but leaves it out of the delay arcs, so the
+# session also writes, for every output and for the clock tree, the ratio of each delay with
+# the grade to that without it. scripts/grade_liberty.py scales the model's tables by them.
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] handoff_timing.tcl]
 set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : $threads}]
 
 set handoff_input $::env(HANDOFF_INPUT)
 set handoff_sdc $::env(HANDOFF_SDC)
 set handoff_liberty $::env(HANDOFF_LIBERTY)
+set grade_factors $::env(HANDOFF_GRADE_FACTORS)
 set corner $::env(HANDOFF_CORNER)
 
 read_lef $tech_lef
@@ -17,34 +22,14 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-# Libraries and grade of the corner
-# The fast list names the SRAMs' typical views without reading them, since the flow's sessions
-# read them with the slow corner. A fast session alone reads them here, unless they were read.
-switch $corner {
-  slow {
-    read_slow_libraries
-    set libraries $slow_libraries
-  }
-  fast {
-    read_fast_libraries
-    foreach macro $macro_masters {
-      if {[llength [get_libs -quiet $macro]] == 0} {
-        read_liberty $platform/lib/NLDM/$macro.lib
-      }
-    }
-    set libraries $fast_libraries
-  }
-  default {
-    error "corner $corner is neither slow nor fast"
-  }
-}
-set ::SIGNOFF_ROLE $corner
+# Libraries of the corner
+read_corner_libraries $corner
+set libraries [set ${corner}_libraries]
 read_db $handoff_input
 
 # Functional mode on the built tree
-# The constraints are the functional ones without the ports' driving cell, since a model
-# writer can count it into every arc from an input.
-set ::clock_tree_built 1
+# The constraints are the hand-off's functional ones at this corner, grade included, without
+# the ports' driving cell, since a model writer can count it into every arc from an input.
 read_sdc -mode func $handoff_sdc
 define_scene func_$corner -mode func -liberty $libraries
 set_mode func
@@ -57,8 +42,60 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set library_name ${design}_func_$corner
 write_timing_model -scene func_$corner -library_name $library_name -cell_name $design $handoff_liberty
 
+# Grade of the delay arcs
+# Arrivals at the outputs and the clock tree's extremes, from the clock port with no slew and at
+# the constraints' load, once with the grade and once without. A constant output has no arrival
+# and is left out.
+proc delay_extremes {} {
+  set found [dict create]
+  foreach port [all_outputs] {
+    set arrivals {}
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+      lappend arrivals [get_property $port $property]
+    }
+    set timed 0
+    foreach value $arrivals {
+      incr timed [finite $value]
+    }
+    if {$timed == 4} {
+      dict set found [list output [get_full_name $port]] $arrivals
+    }
+  }
+  dict set found [list clock clk] [clock_latency_extremes]
+  return $found
+}
+
+set graded [delay_extremes]
+unset_timing_derate
+set plain [delay_extremes]
+
+set factors [open $grade_factors w]
+puts $factors "# what, pin, then with the grade over without it: late rise, late fall, early rise, early fall"
+set clock_figures {}
+dict for {key with_grade} $graded {
+  set ratios {}
+  foreach value $with_grade without [dict get $plain $key] {
+    if {$without <= 0} {
+      close $factors
+      file delete $grade_factors
+      error "$key has a delay of $without without the grade"
+    }
+    lappend ratios [format %.6f [expr {$value / $without}]]
+  }
+  puts $factors "$key $ratios"
+  if {[lindex $key 0] eq "clock"} {
+    set clock_figures [list $with_grade [dict get $plain $key] $ratios]
+  }
+}
+close $factors
+lassign $clock_figures with_grade without ratios
+puts [format "handoff_liberty: clock tree %.1f to %.1f ps with the grade, %.1f to %.1f ps without (rise), %.1f to %.1f and %.1f to %.1f ps (fall)" \
+  [lindex $with_grade 2] [lindex $with_grade 0] [lindex $without 2] [lindex $without 0] \
+  [lindex $with_grade 3] [lindex $with_grade 1] [lindex $without 3] [lindex $without 1]]
+puts "handoff_liberty: grade factors of [expr {[dict size $graded] - 1}] outputs and the clock tree in $grade_factors"
+
 # Read-back
-# The view is read as a library and must hold the block as one cell with every signal port.
+# The model is read as a library and must hold the block as one cell with every signal port.
 read_liberty $handoff_liberty
 set cell [get_lib_cells -quiet $library_name/$design]
 if {[llength $cell] != 1} {
