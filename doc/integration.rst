@@ -12,7 +12,8 @@ Hand-off views
 the final views of the layout folder (``PD``) as they stand. It never starts the
 flow, so ``make gds`` and ``make check-clock-layers`` come first. The hand-off
 stops when a final view is missing, when the clock-net report is older than the
-final DEF, or when a view does not read back as expected.
+final DEF, when a view does not read back as expected, or when one of its
+checks fails. It takes about 15 minutes.
 
 ========================= ============ ================================================
 file                      view         content
@@ -22,19 +23,24 @@ buxton_iqe.gds            GDS          the routed block with its filler cells, i
 buxton_iqe.lef            LEF          abstract with the pins, the M7 reservation left
                                        open and the M8/M9 grid
 buxton_iqe_func_slow.lib  Liberty      functional mode at the slow corner (SS, 0.63 V,
-                                       100 C) with the end-of-life grade
+                                       100 C), end of life
 buxton_iqe_func_fast.lib  Liberty      functional mode at the fast corner (FF, 0.77 V,
-                                       0 C) with the end-of-life grade
+                                       0 C), end of life
 buxton_iqe.spef           SPEF         parasitics of the routed signal nets, one file
                                        for both corners
 buxton_iqe.v              netlist      the scan-inserted netlist, without taps, decaps
                                        and fillers
-func.sdc, shift.sdc,      SDC          the constraints of both modes and the grade
-grade.tcl                              script that they source
+func_slow.sdc,            SDC          the constraints of each mode at each corner,
+func_fast.sdc,                         with the grade, which need no other file
+shift_slow.sdc,
+shift_fast.sdc
+grade.tcl                 Tcl          the end-of-life grade that the constraints
+                                       were written with
 pin_order.txt             pin order    the signal pins of each edge in order along it,
                                        with layer and centre, then the M9 supply straps
 clock_layers.rpt          clock nets   every clock net above the leaf level with its
                                        layers, from the final DEF
+checks.txt                             the result of each check below
 manifest.txt                           size, hash and source of each file, with the
                                        commit of the scripts that made it
 ========================= ============ ================================================
@@ -47,52 +53,149 @@ leaves the stripes open for the top's mesh, and its nearest M7 obstruction stand
 96 nm from a stripe, over the wide-metal spacing of 72 nm. It also carries
 obstructions on the threshold-implant layers, which a router can ignore. The pin
 order is read from the final DEF. West and east go from south to north, and
-north and south from west to east.
+north and south from west to east. The kit's extraction rules hold a single
+model, so the SPEF serves both corners.
 
-The kit's extraction rules hold a single model, so the SPEF serves both
-corners. ``func.sdc`` and ``shift.sdc`` source the sign-off command's
-``sdc.tcl`` for the reference of their port budgets, so the top must provide
-that file too.
+Constraints
+~~~~~~~~~~~
 
-Each Liberty view was written in a session of its own that read only its
-corner's libraries, on extracted parasitics of the routed block. The constraints
-were ``func.sdc`` without its driving cell on the inputs. The views model
-functional mode only. Scan shift has no view, so the top times it on the netlist
-with ``shift.sdc``. ``scan_en`` and ``test_mode`` have no arcs, and neither
-have the constant outputs and unread inputs that the sign-off configuration
-lists (158 pins in all). Every arc refers to ``clk``. The register port is timed
-inside against ``clk_lite``, so the top checks its setup against one ``clk``
-period where the block allows two, which is pessimistic. ``rst_n`` and
-``lite_rst_n`` carry only a setup check, which stands for the bound of one core
-cycle on their wire. The headers give a nominal 0.70 V and 25 C at both
-corners, so the file name tells the corner.
+The project's constraints count each port budget from the mean clock arrival
+at the registers, which the sign-off command's helper finds on the built tree.
+The hand-off constraints are those constraints as OpenSTA holds them once it
+has read them on the hand-off netlist and SPEF, written out by ``write_sdc``.
+Each budget there is an input or output delay with a ``-reference_pin`` on the
+register clock pin nearest the mean, for example::
 
-The setup and hold checks at the inputs carry the grade and the 5% on-chip
-variation. The clock-to-output arcs and the clock tree latencies carry no
-derate, because the model writer leaves derates out of delay arcs. The top must
-therefore derate the block's cell itself:
+   set_input_delay 320.000000 -clock [get_clocks {clk}] -max -add_delay \
+     -reference_pin [get_pins {u_fault/gen_input[1].report_q[9]$_DFF_P_/CLK}] [get_ports {lk_req_valid}]
+
+That register differs by corner, so there is a file for each mode and corner.
+Each file also holds the clocks, the uncertainty, the case analysis and
+exceptions of its mode, the ports' driving cell and load, and the grade of its
+corner as derates and transition limits. A file is read with the kit's
+libraries of its corner, the netlist and the SPEF, and nothing else. In
+OpenSTA, for example:
 
 .. code-block:: tcl
 
-   set_timing_derate -late -cell_delay 1.113 [get_lib_cells buxton_iqe_func_slow/buxton_iqe]
-   set_timing_derate -early -cell_delay 0.95 [get_lib_cells buxton_iqe_func_slow/buxton_iqe]
-   set_timing_derate -early -cell_delay 0.9215 [get_lib_cells buxton_iqe_func_fast/buxton_iqe]
+   read_liberty asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
+   # the other FF libraries of the LVT and SLVT cells, and the SRAMs' views
+   read_verilog buxton_iqe.v
+   link_design buxton_iqe
+   read_spef buxton_iqe.spef
+   read_sdc func_fast.sdc
 
-The early factor at the fast corner is the clock cells' own, which is the
-tighter one. We compared the views with timing inside the block on
-``iotlb_inv_ih`` with a load of 10 fF:
+The clocks are propagated, since the block's tree is built. ``grade.tcl`` is
+the script that the derates come from. A top that times the block flat with
+its own constraints can source it after its clocks, with ``SIGNOFF_ROLE`` set
+to ``fast`` at the fast corner for the extra early derate on clock cells.
 
-========================= ============== ===============
-arrival at the pin        derated view   inside the block
-========================= ============== ===============
-slow corner, late         661 ps         654 ps
-slow corner, early        537 ps         537 ps
-fast corner, early        326 ps         333 ps
-========================= ============== ===============
+``flow/handoff_sdc.tcl`` writes each file. It evaluates every written command
+in an interpreter that knows only SDC commands, so a file that still named a
+procedure, a variable, another file or one corner's library would stop the
+hand-off. A fresh session (``flow/handoff_sdc_check.tcl``) then reads the
+hand-off files alone and must find the same worst setup and hold slack as the
+block under the project's constraints, and the same setup and hold slack at
+each of the 3,187 ports that start or end a timed path, within 0.5 ps. On the
+layout of run route-5 every figure agreed exactly:
 
-The views' clock tree latencies, from ``clk`` to the earliest and the latest
-clock pin inside and without derate, are 108 and 382 ps at the slow corner and
-72 and 234 ps at the fast corner.
+====== ====== =========== =========== =========== =========== ==========
+mode   corner setup slack setup slack hold slack  hold slack  largest
+              of block    stand-alone of block    stand-alone difference
+====== ====== =========== =========== =========== =========== ==========
+func   SS     19.368      19.368      31.431      31.431      0.000
+func   FF     185.052     185.052     12.051      12.051      0.000
+shift  SS     6,328.156   6,328.156   31.431      31.431      0.000
+shift  FF     6,809.988   6,809.988   12.056      12.056      0.000
+====== ====== =========== =========== =========== =========== ==========
+
+All figures are in ps, and the largest difference is over all 6,376 figures
+of the mode and corner. They come from the hand-off SPEF. The sign-off command
+extracts its own parasitics and gave 25.3 ps and 29.6 ps in functional mode at
+SS on the same layout. The check was seen to fail on a copy of ``func_slow.sdc`` in which
+the setup budget of ``lk_req_valid`` was raised from 320 to 330 ps. The worst
+slacks stayed the same, and the port's setup slack gave 26.547 ps against the
+block's 36.547 ps.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each Liberty view models functional mode at one corner, and was written in a
+session of its own that read only that corner's libraries, on extracted
+parasitics of the routed block. The constraints were that corner's
+``func_*.sdc`` without the driving cell on the inputs. Each header gives its
+corner's process, voltage and temperature from the kit's library. The views
+carry the grade in every arc, so a top reads them with no derate of its own
+and adds only its own clock uncertainty. The setup and hold checks at the
+inputs carry the grade as the model writer wrote them. The writer leaves
+derates out of delay arcs, so ``scripts/grade_liberty.py`` scales each
+output's clock-to-output tables, and the clock tree path tables of ``clk``, by
+the ratio of that delay with the grade to the delay without it, which the
+writing session measured. The late arcs get the late derates, and the early
+arcs the early ones, with the clock cells' extra early derate at the fast
+corner. The generated file says so in its first line.
+
+Scan shift has no view, so the top times it on the netlist with
+``shift_*.sdc``. ``scan_en`` and ``test_mode`` have no arcs, and neither have
+the constant outputs and unread inputs that the sign-off configuration lists
+(158 pins in all). Every arc refers to ``clk``. The register port is timed
+inside against ``clk_lite``, so the top checks its setup against one ``clk``
+period where the block allows two, which is pessimistic.
+
+``rst_n`` and ``lite_rst_n`` are bounded inside by a maximum delay of one core
+cycle that ignores the clock tree. The view gives them a setup check against
+``clk`` instead, which counts the tree, so it does not carry that bound and
+the top must keep its own on these wires. Inside the block their paths take
+94 ps and 157 ps at SS, and 52 ps and 86 ps at FF, with the grade.
+
+The check of the views times a top that holds only the block's cell, reading
+the view, against the block itself on its netlist, SPEF and hand-off
+constraints with the grade. In both, every data input arrives and every
+output is required at the edge of ``clk`` with no slew and no uncertainty, and
+every output drives 10 fF. The figure of an input is the time before the edge
+by which it must arrive (setup) and after which it must hold (hold), and that
+of an output its latest and earliest arrival. The table gives one input and
+one output of each interface on the layout of run route-5:
+
+======================= ======== ======== ======== ======== ========
+port                    figure   SS view  SS       FF view  FF
+                                          inside            inside
+======================= ======== ======== ======== ======== ========
+``m_axi_arready``       setup    -58.77   -59.11   -50.67   -50.87
+``m_axi_arready``       hold     191.79   186.56   132.98   130.71
+``m_axi_arvalid``       late     554.12   554.15   327.57   327.36
+``m_axi_arvalid``       early    446.12   446.59   266.74   266.88
+``s_axil_awvalid``      setup    25.71    25.32    -17.82   -17.94
+``s_axil_awvalid``      hold     254.60   255.03   179.88   179.98
+``s_axil_awready``      late     569.60   570.12   345.07   345.00
+``s_axil_awready``      early    459.81   460.05   277.54   277.63
+``lk_req_valid``        setup    207.97   207.52   79.18    79.08
+``lk_req_valid``        hold     149.73   145.13   124.94   124.96
+``lk_rsp_valid``        late     436.33   436.06   276.58   276.11
+``lk_rsp_valid``        early    358.17   358.30   225.51   225.55
+``iotlb_inv_ready[0]``  setup    161.94   161.98   87.84    87.85
+``iotlb_inv_ready[0]``  hold     144.61   144.65   126.53   126.56
+``iotlb_inv_ih``        late     713.74   712.86   429.76   429.23
+``iotlb_inv_ih``        early    576.21   576.65   349.15   349.36
+``rp_cpl_valid[0]``     setup    -35.33   -35.36   -45.31   -45.29
+``rp_cpl_valid[0]``     hold     146.15   146.17   119.62   119.60
+``rp_ats_valid[0]``     late     567.25   567.20   335.68   335.18
+``rp_ats_valid[0]``     early    462.75   462.86   273.47   273.66
+``clk`` tree, rise      latest   413.29   413.92   260.33   260.52
+``clk`` tree, rise      earliest 111.54   111.55   77.93    77.91
+======================= ======== ======== ======== ======== ========
+
+All figures are in ps. ``flow/handoff_liberty_check.tcl`` compares every such
+figure (6,374 at each corner, the two resets left out) and fails when a view is
+more than 1.5 ps optimistic or more than 8 ps pessimistic against the block.
+The larger margin on the pessimistic side is for the writer's own checks, which
+stand up to 6.8 ps above the timing inside on a few inputs (``lk_req_valid``
+hold above). On route-5 the views were at worst 0.67 ps optimistic and 6.80 ps
+pessimistic at SS, and 0.20 ps and 5.62 ps at FF. The check was seen to fail
+on the writer's views without the grade, with 2,670 figures outside at each
+corner. For example, ``iotlb_inv_ih`` arrived at 645.38 ps at the latest in
+that slow view, against 712.86 ps inside, and the latest clock latency was
+373.71 ps against 413.92 ps.
 
 Connections
 -----------
