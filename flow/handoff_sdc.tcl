@@ -99,6 +99,20 @@ foreach command $commands {
 }
 interp delete $checker
 
+# Derates on library cells come out in no fixed order. Each run of derates is sorted, so that the
+# file stays the same from one hand-off to the next.
+set ordered {}
+set run {}
+foreach command $kept {
+  if {[string match "set_timing_derate *" $command]} {
+    lappend run $command
+    continue
+  }
+  lappend ordered {*}[lsort $run] $command
+  set run {}
+}
+set kept [concat $ordered [lsort $run]]
+
 set sdc [open $handoff_sdc w]
 puts $sdc "# $mode mode of $design at the $corner corner, written by flow/handoff_sdc.tcl from [file tail $mode_sdc]"
 puts $sdc "# and grade.tcl on the final block, with the port budgets resolved to register clock pins"
