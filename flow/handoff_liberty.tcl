@@ -37,7 +37,7 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 set_wire_estimates
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set library_name ${design}_func_$corner
 write_timing_model -scene func_$corner -library_name $library_name -cell_name $design $handoff_liberty

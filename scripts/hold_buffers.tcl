@@ -21,7 +21,7 @@ read_db $database
 set ::clock_tree_built 1
 read_timing_modes {slow fast}
 set_wire_estimates
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Hold buffers
 set block [ord::get_db_block]
