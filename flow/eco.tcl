@@ -36,32 +36,16 @@ set start [clock milliseconds]
 repair_routed_block $extraction 10 12
 puts $report [format "eco_s %.1f" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
-# Slew on the sign-off's extraction
-# This session's extraction reads about 1.5% less resistance and capacitance on long nets than
-# OpenROAD's extractor, which the sign-off reads, so a net that the rounds had repaired to just
-# under the limit came out over it at sign-off (80.7 ps against 77.8 ps at a register's D pin
-# behind 67 um of wire, trial r18). The block is extracted that way too, and the nets over a
-# limit there are repaired once more.
-write_def $results_dir/10_eco_rcx.def
-exec env RCX_DEF=$results_dir/10_eco_rcx.def RCX_SPEF=$results_dir/10_eco_rcx.spef PD_DIR=$results_dir \
-  $::env(OPENROAD) -no_init -exit [file join [file dirname [info script]] rcx.tcl] > $results_dir/10_eco_rcx.log 2>@1
-read_spef $results_dir/10_eco_rcx.spef
-set rcx_slews [sta::max_slew_violation_count]
-puts $report "rcx_max_slew_violations $rcx_slews"
-puts $report "rcx_max_capacitance_violations [sta::max_capacitance_violation_count]"
-report_mode_slack $report "rcx_"
-if {$rcx_slews > 0 || [sta::max_capacitance_violation_count] > 0} {
-  global_route -start_incremental
-  repair_design
-  detailed_placement
-  global_route -end_incremental
-  detailed_route
-}
-
 source [file join [file dirname [info script]] clock_rules.tcl]
 lassign [mend_clock_layers $results_dir/10_eco_net_layers.rpt] mended left
 puts $report "clock_layer_nets_mended $mended"
 puts $report "clock_layer_nets_off $left"
+
+source [file join [file dirname [info script]] rcx_resize.tcl]
+puts $report "rcx_resized [resize_over_limits $report 4]"
+lassign [mend_clock_layers $results_dir/10_eco_net_layers.rpt] mended left
+puts $report "clock_layer_nets_mended_after_resize $mended"
+puts $report "clock_layer_nets_off_after_resize $left"
 
 # Router markers and wiring
 set markers [finish_routed_block]

@@ -88,7 +88,7 @@ ECO_DB := $(PD)/10_eco.odb
 .PHONY: eco
 eco: $(ECO_DB)
 
-$(eval $(call stage,$(ECO_DB),$(ROUTE_DB) flow/eco.tcl flow/clock_rules.tcl flow/rcx.tcl $(SETTINGS) $(TIMING_INPUTS),$$(STAGE_ENV) ECO_INPUT=$(ROUTE_DB) $$(call LAYOUT_RUN,flow/eco.tcl,$(PD)/10_eco.log)))
+$(eval $(call stage,$(ECO_DB),$(ROUTE_DB) flow/eco.tcl flow/clock_rules.tcl flow/rcx.tcl flow/rcx_resize.tcl $(SETTINGS) $(TIMING_INPUTS),$$(STAGE_ENV) ECO_INPUT=$(ROUTE_DB) $$(call LAYOUT_RUN,flow/eco.tcl,$(PD)/10_eco.log)))
 $(PD)/10_eco.def $(PD)/10_eco.rpt: $(ECO_DB)
 
 # Clock reports
