@@ -139,8 +139,9 @@ Scan shift has no view, so the top times it on the netlist with
 ``shift_*.sdc``. ``scan_en`` and ``test_mode`` have no arcs, and neither have
 the constant outputs and unread inputs that the sign-off configuration lists
 (158 pins in all). Every arc refers to ``clk``. The register port is timed
-inside against ``clk_lite``, so the top checks its setup against one ``clk``
-period where the block allows two, which is pessimistic.
+inside against ``clk_lite``, so a top that reads the views alone checks its
+setup against one ``clk`` period where the block allows two. The constraints
+under Register port give the top the two-cycle paths.
 
 ``rst_n`` and ``lite_rst_n`` are bounded inside by a maximum delay of one core
 cycle that ignores the clock tree. The view gives them a setup check against
