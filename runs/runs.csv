@@ -16,3 +16,10 @@ route-3,749117c,eco,13.2,0,10.1,0,0,17259.0,117108,first routed block with scan;
 route-4,9b6df9c,eco,19.9,0,8.0,0,0,18098.2,127218,fast-corner hold (8.0 ps there; 15.2 ps slow) SLVT clock tree dense M8/M9; skew 70.3 ps insertion 331/414 ps
 route-5,b9f5605,eco,12.5,0,12.0,0,0,19009.1,139273,make signoff on a fresh clone; channel repeaters; clock slew sizing and balance; clock-net layer and spacing rules; SIGNOFF OPEN (slew); skew 36.1 ps
 r17,ef24966,eco,14.7,0,12.0,0,0,19011.6,139306,trial after route-5: test nets repaired alone on the global route; slew misses with test pins free 66 to 5
+r18,974b0be,eco,21.0,0,12.0,0,0,18370.0,130986,scan_en timed in shift mode and the test-net repair on the global route dropped; clock nets off M6/M7 mended; sign-off slack passed and electrical 1 pin at 80.7 ps; skew 43.0 ps insertion 325/424 ps
+r18b,0cfa717,eco,21.0,0,12.0,0,0,18370.0,130986,r18 repaired again on OpenROAD's extraction (one driver resized); sign-off electrical passed every item
+r19,43bb919,eco,11.4,0,10.5,0,0,19363.9,141158,RTL with the reserved-bit check (75308 cells from synthesis; 62.37% at the start); repair_design on OpenROAD's extraction left 12 pins over (buffers without wire estimates)
+r19b,43bb919,eco,11.4,0,8.0,0,0,19364.1,141156,r19 with sizing alone on OpenROAD's extraction: 5 clock pins over 50 ps behind BUFx24 drivers of 120 to 200 um nets
+r19c,43bb919,eco,,,,0,,,,tree nets bounded to 80 um: 798 slew misses on the global route and 1016 on the routed block; stopped in the repair
+r19d,43bb919,route,,,,,,,,repeater halfway on clock nets at the largest driver: latest clk register at 384 ps on the global route against 380; stopped
+r19e,43bb919,eco,11.3,0,12.0,0,0,,,double width on trunk nets over 100 um: 6 clock pins and 1 data pin over on OpenROAD's extraction; stopped before the final stage
