@@ -306,12 +306,48 @@ for the top level's mesh in uniform stripes over the whole block. The LEF leaves
 the stripes open, and the block keeps its M7 wires and pins at least the
 wide-metal spacing of 72 nm from them, so the top may draw its mesh wide over
 the reserved tracks. The block's grid is on M8 and M9. Each port's budget counts
-from the mean clock arrival at the block's port registers. The clock insertion
-delay is 380 ps on ``clk`` and 450 ps on ``clk_lite``.
+from the mean clock arrival at the block's port registers.
 
-IR drop
--------
+Clock trees
+-----------
 
-The limit of 2% per rail is the block's own share. The top level's drop down to
-the block's M9 straps adds to it, and the top must keep its own share within
-the chip's budget.
+Both trees start at the ``clk`` port on the south edge. The targets are 60 ps
+of skew and an insertion delay of 380 ps on ``clk`` and 450 ps on
+``clk_lite``. Release 1.0 (run route-7) measures, with the grade's derates and
+extracted parasitics (``make clock-corners``):
+
+============ ========= ============== ========= ==============
+clock        SS skew   SS insertion   FF skew   FF insertion
+============ ========= ============== ========= ==============
+``clk``      48.0 ps   360.0 ps       41.3 ps   232.6 ps
+``clk_lite`` 13.2 ps   357.4 ps       9.1 ps    216.0 ps
+============ ========= ============== ========= ==============
+
+The top balances its tree to these insertion delays. The Liberty views carry
+the clock tree's latency at each corner.
+
+IR drop and power
+-----------------
+
+The limit of 2% per rail is the block's own share. In run route-7 the static
+drop from the block's M9 straps was 1.26% on VDD and 1.52% on VSS (the sign-off
+command's ``ir`` check, with ideal supplies on the 26 pin shapes of each rail).
+The top level's drop down to those straps adds to it, and the top must keep
+its own share within the chip's budget. The power at the workload was 175.2 mW
+at the typical corner. Both figures treat the SRAMs by their Liberty views
+alone, so they are estimates.
+
+Scan
+----
+
+The block has 16 scan chains. Chains 0 to 14 run on ``clk`` with 1,326 or
+1,327 flip-flops each, and chain 15 runs on ``clk_lite`` with 701. Chain ``n``
+enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Shift mode holds
+``test_mode`` at 1, which clocks both domains with ``clk``, and shifts with
+``scan_en`` at 1 at 100 MHz. The order file is ``scan_chains.txt`` of the
+layout (``build/pd/scan_chains.txt``, written by the placement stage), which
+lists each chain's flip-flops in shift order; the hand-off folder of release
+1.0 does not carry a copy. The scan flip-flops have only an inverted output, so
+the data inverts at every link, and the order file is the reference for
+that. ``make scan-flush`` shifts a pattern through
+every chain of the final netlist (16 passed in route-7).
