@@ -77,7 +77,7 @@ OP = dict(
     CPL=0x40, CPL_SEQS=0x41, RP_CFG=0x42, RP_SILENT=0x43, PRQ=0x44, PRS_CFG=0x45, FLT=0x46,
     SLICE_CFG=0x47, CPL_DUP=0x48, CPL_SAVE=0x49, CPL_SAVED=0x4A, CPL_BULK=0x4B, PRQ_BULK=0x4C, FLT_BULK=0x4D,
     LK=0x50, LK_READY_FALLS=0x51,
-    RESET=0x60, RESET_ASSERT=0x61, RESET_RELEASE=0x62,
+    RESET=0x60, RESET_ASSERT=0x61, RESET_RELEASE=0x62, TEST_MODE=0x63,
     MEASURE=0x70,
 )
 FORMAT_VERSION = 6
@@ -1454,16 +1454,40 @@ def queue_control(model):
 
 
 def slow_slices(model):
-    """Each wait slot waits for each slice as the last to acknowledge."""
+    """Each wait slot waits for each slice as the last to acknowledge.
+
+    The first wait behind each slow slice has 34 invalidations ahead of it, so
+    that slice's count passes 32 before its acknowledgments come.
+    """
     s = model.s
     s.cmd('MARK', a=0x5105, note='every wait slot waits for each slice in turn')
     for slow in range(8):
         for source in range(8):
             s.cmd('SLICE_CFG', unit=source, a=SL_ACK_DELAY, b=((300 << 16) | 280) if source == slow else ((3 << 16) | 1))
-        for _ in range(4):
-            model.submit([desc_iotlb(2, 0x5100 + slow), desc_wait(0x5100 + slow, model.status_address())])
+        for count in (34, 1, 1, 1):
+            model.submit([desc_iotlb(2, 0x5100 + slow)] * count + [desc_wait(0x5100 + slow, model.status_address())])
             model.quiet()
     s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(8 << 16) | 1)
+
+
+def events_slow_writes(model):
+    """Messages of all three event sources wait together for a slow write channel."""
+    s = model.s
+    s.cmd('MARK', a=0x9E2, note='events of every source wait for the write channel')
+    for source in range(3):
+        model.ev_ctrl(source, mask=0, complete=True)
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=8)
+    for i in range(3):
+        model.page_request(i, model.device(i, 9), addr=0x9E20 + i, group=0x20 + i)
+        model.fault(i + 4, 0x9E20 + i, addr=0x9E30 + i, reason=0x20 + i)
+        model.submit([desc_wait(0x9E20 + i, model.status_address(), 1, 1, 0)])
+        model.quiet()
+        model.check_events()
+        for source in range(3):
+            model.ev_ctrl(source, complete=True)
+    s.cmd('AXI_CFG', a=AXI_AWREADY, b=256)
+    model.quiet()
+    model.check_core()
 
 
 def directed(seed):
@@ -1478,6 +1502,7 @@ def directed(seed):
     manual_itags(model, devices)
     caches_directed(model)
     records_directed(model)
+    events_slow_writes(model)
     model.sync()
     return finish(model)
 
@@ -1682,6 +1707,9 @@ def core_reset(seed):
         model.fill(1, 0x0100 + i, 0x45, rng.getrandbits(128), pasid=i)
         model.lookup(1, 0x0100 + i, pasid=i)
     s.cmd('WAIT', a=250)
+    s.cmd('RW_ASYNC', a=EV_GROUP[1] + 0xC, b=1, flags=ANY_RESPONSE, c=12,
+          note='a write whose response waits while the reset reaches the register domain')
+    s.cmd('WAIT', a=2)
     quarantine = model.core_reset(hold=160, probes=lambda: core_reset_probes(model), settle=False)
     s.cmd('PROBE_WRITE', a=IQ_TAIL, b=0x10, note='first write after the release')
     model.set_root_port(0, RP_ATS_READY, 256)
@@ -1730,6 +1758,9 @@ def core_reset(seed):
     for k, delay in enumerate((20, 47, 71, 95)):
         s.cmd('MARK', a=0xC2 + k, note='a core reset during a burst of fetches, %d cycles in' % delay)
         s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=40, c=90)
+        for i in range(200):
+            model.lookup(i % 2, 0xC200 + 8 * k + i, pasid=i, ident=i % 16, expect=0, walks_ahead=1, background=True,
+                         note='lookups in flight when the reset comes, answered or dropped, never during it' if i == 0 else None)
         model.may_drop = True
         model.submit([desc_iotlb(3, i, 0, 0, i) for i in range(100)])
         model.may_drop = False
@@ -1921,7 +1952,73 @@ def joint_reset(seed):
     model.lookup(0, 0x0C0D, learn=True, expect=0)
     model.submit([desc_iotlb(2, 3)])
     model.sync()
+    test_mode_resets(model)
     return finish(model)
+
+
+def test_mode_resets(model):
+    """In test mode each raw reset acts at once, and the register domain runs on clk.
+
+    The registers are read in functional mode afterwards. A reset of one cycle
+    must act whatever the phase of the divided clock, so the register-domain
+    reset is given twice, one clk edge apart. The core reset comes with
+    ATS_TIMEOUT at 63, so its quarantine lasts 128 ticks, and an IOTLB
+    invalidation must not leave within the first tick.
+    """
+    s = model.s
+    s.cmd('MARK', a=0x7E0, note='test mode entered and left with both resets high')
+    model.set_root_port(ALL, RP_AUTO, 1)
+    model.submit([desc_iotlb(1, 0x7E), desc_wait(0x7E0, model.status_address())])
+    model.quiet()
+    s.cmd('TEST_MODE', unit=1)
+    s.cmd('WAIT', a=24)
+    s.cmd('TEST_MODE', unit=0)
+    model.check_config()
+    model.check_core()
+    s.cmd('MARK', a=0x7E1, note='a core reset of one cycle in test mode, with the longest quarantine but one')
+    model.config_write(ATS_TIMEOUT, 63)
+    s.cmd('TEST_MODE', unit=1)
+    s.cmd('RESET', unit=RESET_CORE, a=1, b=2 * (model.timeout_units() + 1) * 4096)
+    s.cmd('WAIT', a=24)
+    s.cmd('TEST_MODE', unit=0)
+    s.cmd('WAIT', a=40)
+    s.cmd('EV_ZERO')
+    model.core_clear()
+    for cache in model.caches:
+        cache.clear()
+        cache.epoch = (cache.epoch + 1) & 0xFF
+        cache.epoch_low = cache.epoch
+    model.ring_cfg()
+    model.check_core()
+    model.set_ctrl(7)
+    model.may_drop = True
+    model.submit([desc_iotlb(2, 0x7E1)], note='held by the quarantine of 128 ticks, and dropped by the resets below')
+    model.may_drop = False
+    s.cmd('WAIT', a=4400)
+    for offset in range(2):
+        s.cmd('MARK', a=0x7E2 + offset, note='a register-domain reset of one cycle in test mode')
+        model.config_write(IQ_BASE_LO, 0x7E00_0000 + (offset << 12))
+        model.config_write(EV_GROUP[2] + 0x8, 0x7E7E_0000 + offset)
+        model.config_write(ATS_TIMEOUT, 5 + offset)
+        s.cmd('TEST_MODE', unit=1)
+        s.cmd('WAIT', a=8 + offset)
+        s.cmd('RESET', unit=RESET_LITE, a=1)
+        s.cmd('WAIT', a=24)
+        s.cmd('TEST_MODE', unit=0)
+        s.cmd('WAIT', a=40)
+        model.lite_clear()
+        s.cmd('EV_ZERO')
+        model.ring_cfg()
+        s.cmd('CFG', unit=CFG_ATS_TIMEOUT, a=model.timeout_units())
+        model.check_config()
+        model.check_core()
+    s.cmd('MARK', a=0x7E4, note='joint reset back to functional work')
+    s.cmd('RESET', unit=RESET_JOINT, a=40)
+    model.power_on()
+    s.cmd('EV_ZERO')
+    model.setup()
+    model.submit([desc_iotlb(2, 0x7E4)])
+    model.sync()
 
 
 def errors(seed):
@@ -2405,31 +2502,23 @@ def timeout(seed):
     model.release(base)
     model.set_silent(silent, False)
     model.sync()
-    s.cmd('MARK', a=0x76, note='a fenced wait in the allocation pipeline behind a device holding every ITag')
-    crowded = model.device(0, 60)
-    model.set_silent(crowded)
-    base = model.seq
-    model.submit([desc_devtlb(crowded, 0x7600 + i) for i in range(33)]
-                 + [desc_wait(0x7676, model.status_address(), 1, 0, 1), desc_iotlb(2, 0x76)])
-    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
-    s.cmd('WAIT', a=period + 200)
-    model.timeout(list(range(base, base + 32)))
-    model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
-    model.ev_ctrl(EV_FAULT, complete=True)
-    model.set_silent(crowded, False)
-    model.clear_status(ITE)
-    model.release_all(list(range(base, base + 32)), note='the timed-out entries are released')
-    model.complete([base + 32], note='answered as soon as it leaves the port')
-    model.quiet()
-    model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
-    model.sync()
+    wait_behind_stalled_allocation(model, 0x76, 1, released=True)
+    wait_behind_stalled_allocation(model, 0x7D, 2, released=False)
     s.cmd('MARK', a=0x79, note='a timeout aborts the slot holding the entry and those behind it, wherever the slots start')
     for source in range(8):
         s.cmd('SLICE_CFG', unit=source, a=SL_ACK_DELAY, b=((10000 << 16) | 10000) if source == 0 else ((4 << 16) | 1))
-    for k in range(4):
-        stuck = model.device(1, 60 + k)
+    # Slot offsets 0 to 3 of the holding slot, and a lone timeout of the given entry on the given port;
+    # requests answered soon fill the entries below it.
+    for k, (port, entry) in enumerate(((2, 17), (1, 34), (3, 47), (0, 5))):
+        stuck = model.device(port, 60 + k)
+        fillers = [model.device((port + 1) % 4, 100 + i // 29) for i in range(entry)]
         model.set_silent(stuck)
-        model.submit([desc_wait(0, 0, 0, 0, 0)] * k + [desc_iotlb(1, 0), desc_wait(0x79A0 + k, model.status_address())])
+        model.set_root_port((port + 1) % 4, RP_AUTO, 1)
+        model.set_root_port((port + 1) % 4, RP_DELAY, (600 << 16) | 500)
+        model.submit([desc_wait(0, 0, 0, 0, 0)] * k + [desc_iotlb(1, 0)]
+                     + [desc_wait(0x79A0 + 4 * k + j, model.status_address()) for j in range(k)])
+        model.submit([desc_devtlb(device, 0x7980 + i) for i, device in enumerate(fillers)],
+                     note='entries below the one that times out, answered soon')
         base = model.seq
         model.submit([desc_devtlb(stuck, 0x7900 + k), desc_wait(0x79B0 + k, model.status_address()),
                       desc_wait(0x79C0 + k, model.status_address())])
@@ -2444,12 +2533,59 @@ def timeout(seed):
         model.complete([base], note='a late completion releases the entry at once')
         model.quiet()
         model.check_core()
+        model.set_root_port((port + 1) % 4, RP_AUTO, 0)
     s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(8 << 16) | 1)
     model.sync()
     completions_race_timeouts(model)
     s.sb_block(160, lambda: many_entries_time_out(model))
     s.cmd('END')
     return s
+
+
+def wait_behind_stalled_allocation(model, mark, between, released):
+    """A fenced wait behind a device holding every ITag, with requests of another device between.
+
+    The device's 33rd request waits in stage two. With one request between, the
+    wait sits in the skid register at the timeout, and with two, in decode's
+    output register. Either way it is aborted, and IQ_HEAD and IQ_ERR point at it.
+    The model stops decoding at the request that waits for an ITag, so it would
+    leave IQ_HEAD at the request behind it. The wait's index ends in 0101. The
+    timed-out entries are released by their second period or by late completions.
+    """
+    s = model.s
+    period = 4096
+    s.cmd('MARK', a=mark, note='a fenced wait behind a device holding every ITag, %d request(s) between' % between)
+    crowded = model.device(0, 60)
+    other = model.device(1, 61)
+    model.set_silent(crowded)
+    pad = (5 - (model.tail + 33 + between)) % 16
+    model.submit([desc_wait(0, 0, 0, 0, 0)] * pad)
+    base = model.seq
+    model.submit([desc_devtlb(crowded, 0x7600 + i) for i in range(33)]
+                 + [desc_devtlb(other, 0x7621 + i) for i in range(between)]
+                 + [desc_wait(0x7676, model.status_address(), 1, 0, 1), desc_iotlb(2, 0x76)])
+    wait_index = (model.tail - 2) % model.ring_size()
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    s.cmd('WAIT', a=period + 200)
+    recorded = not (model.status & ERROR_BITS)
+    model.timeout(list(range(base, base + 32)))
+    if recorded:
+        model.iq_err = wait_index | (CAUSE_TIMEOUT << 16)
+    model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI, IQ_HEAD))
+    model.read(IQ_HEAD, wait_index, note='the aborted wait')
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.set_silent(crowded, False)
+    model.clear_status(ITE)
+    if released:
+        model.release_all(list(range(base, base + 32)), note='the timed-out entries are released')
+    else:
+        for chunk in range(0, 32, 8):
+            model.complete(list(range(base + chunk, base + chunk + 8)), note='late completions' if chunk == 0 else None)
+    model.complete([base + 32], note='answered as soon as it leaves the port')
+    model.complete(list(range(base + 33, base + 33 + between)))
+    model.quiet()
+    model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
+    model.sync()
 
 
 def completions_race_timeouts(model):
@@ -2657,7 +2793,49 @@ def every_entry_times_out(model):
             model.complete(seqs[chunk:chunk + 8])
     model.quiet()
     model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
+    lone_high_timeouts(model)
     finish(model)
+
+
+def lone_high_timeouts(model):
+    """Entries 116 and 149 time out with every entry below them answered.
+
+    Entry 149 carries the last request sent on port 2. A wait behind both is
+    aborted by the first report, and when the queue restarts it is decoded again
+    and retires at once, because the timed-out entries are reserved and never
+    join a later wait. The two may lapse on one tick or on two, with the same
+    outcome, so the bench waits a full tick after ITE before it looks.
+    """
+    s = model.s
+    period = 4096
+    s.cmd('MARK', a=0x7C, note='entries 116 and 149 time out with the entries below them answered')
+    for port in (0, 1):
+        model.set_root_port(port, RP_AUTO, 1)
+        model.set_root_port(port, RP_DELAY, (1600 << 16) | 1500)
+    fillers = [model.device(i // 29 % 2, 110 + i // 29) for i in range(148)]
+    low = model.device(1, 121)
+    high = model.device(2, 120)
+    for device in (low, high):
+        model.set_silent(device)
+    descs = [desc_devtlb(device, 0x7C00 + i) for i, device in enumerate(fillers)]
+    base = model.seq
+    model.submit(descs[:116] + [desc_devtlb(low, 0x7C74)] + descs[116:] + [desc_devtlb(high, 0x7C95)]
+                 + [desc_wait(0x7C7C, model.status_address())], note='entry 116, 32 more answered, entry 149, a wait')
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=3 * period)
+    s.cmd('WAIT', a=period + 200)
+    model.timeout([base + 116, base + 149])
+    model.check_core()
+    model.ev_ctrl(EV_FAULT, complete=True)
+    model.clear_status(ITE)
+    model.quiet(note='the wait decoded again holds neither reserved entry')
+    for seq in (base + 116, base + 149):
+        model.complete([seq], note='late completions' if seq == base + 116 else None)
+    for device in (low, high):
+        model.set_silent(device, False)
+    for port in (0, 1):
+        model.set_root_port(port, RP_AUTO, 0)
+    model.quiet()
+    model.check_core()
 
 
 def late_completion(seed):
@@ -2713,7 +2891,54 @@ def late_completion(seed):
     model.quiet()
     model.check_core()
     model.sync()
+    s.sb_block(160, lambda: itag_holders(model))
     return finish(model)
+
+
+def itag_holders(model):
+    """Devices that hold all 32 ITags, once with each device-ID bit high and once low.
+
+    Each holder gives back one ITag and asks for two more at once. The first
+    takes that ITag and the second must wait for an ITag, although entries with
+    the same ITag are free higher up. In the first pass four devices hold entries
+    0 to 127, and in the second their complements hold entries 32 to 159, on a
+    port whose range is moved up to the buses with bit 7 set.
+    """
+    s = model.s
+    holders = [0x15A3, 0x3C69, 0x5A96, 0x1255]
+    spares = [13, 3, 22, 30]
+    model.set_root_port(ALL, RP_AUTO, 0)
+    model.config_write(RP_BUS[3], (1 << 31) | (0xFF << 8) | 0x80)
+    for complement in (0, 1):
+        s.cmd('MARK', a=0x17A0 + complement, note='devices holding every ITag' + (', complemented' if complement else ''))
+        devices = [device ^ (0xFFFF if complement else 0) for device in holders]
+        filler = [model.device(0, 70)] if complement else []
+        base = model.seq
+        model.predict(True)
+        model.submit([desc_devtlb(device, 0x17A00 + i) for device in filler + devices for i in range(32)])
+        model.predict(False)
+        model.quiet()
+        if complement:
+            for chunk in range(0, 32, 8):
+                model.complete(list(range(base + chunk, base + chunk + 8)))
+            base += 32
+        held = []
+        for k, device in enumerate(devices):
+            seqs = list(range(base + 32 * k, base + 32 * k + 32))
+            model.complete([seqs[spares[k]]], note='one ITag given back')
+            first = model.seq
+            model.submit([desc_devtlb(device, 0x17B00 + k), desc_devtlb(device, 0x17B10 + k)],
+                         note='two more at once: the second waits for an ITag')
+            s.cmd('WAIT', a=60)
+            model.complete([first])
+            model.quiet()
+            held.append([seq for seq in seqs if seq != seqs[spares[k]]] + [first + 1])
+        for seqs in held:
+            for chunk in range(0, 32, 8):
+                model.complete(seqs[chunk:chunk + 8])
+        model.quiet()
+    model.config_write(RP_BUS[3], (1 << 31) | (0x7F << 8) | 0x70)
+    model.check_core()
 
 
 def workload(seed):
@@ -2835,34 +3060,43 @@ def protocol(seed):
     model.check_core()
     late_answer(model, 1, 0x9D5, accept_before_timeout=False)
     late_answer(model, 2, 0x9D6, accept_before_timeout=True)
-    held_then_answered(model)
-    return finish(model)
+    held_then_answered(model, 0)
+    s.sb_block(160, lambda: (held_then_answered(model, 96), finish(model)))
+    return s
 
 
-def held_then_answered(model):
+def held_then_answered(model, below):
     """Sixty-four requests wait on their ports and are answered late, and none times out.
 
-    With ATS_TIMEOUT 3 a period lasts at least 3 and at most 5 ticks, however
-    the ticks are counted. Each request is held and then answered within 3 ticks,
-    but takes more than 5 ticks from allocation to answer, so only an age that
-    starts again at acceptance keeps every one of entries 0 to 63 in time.
+    With ATS_TIMEOUT 1 a period is two ticks from the first tick after its
+    start, so it ends 4,097 to 8,192 cycles later. Each request is held for 5,300
+    cycles and answered 3,400 cycles after the port takes it, more than 8,500
+    cycles after its allocation, so only an age that starts again at acceptance
+    keeps every one in time. Sixteen requests a port fill the issue queues. The
+    requests take the entries from below on, above that many others that the
+    ports take at once and answer within a period.
     """
     s = model.s
-    hold = 11000
-    s.cmd('MARK', a=0x9D7, note='requests held by their ports and answered late, each within a period')
-    model.config_write(ATS_TIMEOUT, 3)
-    model.set_root_port(ALL, RP_ATS_READY, 0)
+    hold = 5300
+    answer = 3400
+    s.cmd('MARK', a=0x9D7 + below, note='requests held by their ports and answered late, from entry %d' % below)
     model.set_root_port(ALL, RP_AUTO, 1)
-    model.set_root_port(ALL, RP_DELAY, (hold << 16) | hold)
+    if below:
+        model.set_root_port(ALL, RP_DELAY, (1500 << 16) | 1500)
+        model.counter_snapshot()
+        model.submit([desc_devtlb(model.device(i // 29 % 4, 48 + i // 29), 0x9DF0 + i) for i in range(below)],
+                     note='entries below, taken at once and answered within a period')
+        model.wait_count(CNT_ATS, below, timeout=2000)
+    model.set_root_port(ALL, RP_ATS_READY, 0)
+    model.set_root_port(ALL, RP_DELAY, (answer << 16) | answer)
     devices = [model.device(port, 32 + number) for number in range(16) for port in range(4)]
     model.submit([desc_devtlb(device, 0x9D70 + i) for i, device in enumerate(devices)]
-                 + [desc_wait(0x9D7, model.status_address())], note='one request per device, entries 0 to 63')
+                 + [desc_wait(0x9D7, model.status_address())], note='one request per device')
     s.cmd('WAIT', a=hold)
     model.set_root_port(ALL, RP_ATS_READY, 256)
     model.quiet()
     model.check_core()
     model.set_root_port(ALL, RP_AUTO, 0)
-    model.config_write(ATS_TIMEOUT, 1)
 
 
 def late_answer(model, units, mark, accept_before_timeout):

@@ -9,6 +9,7 @@ module buxton_iqe_tb;
   logic clk;
   logic rst_n;
   logic lite_rst_n;
+  logic test_mode;
   real period_ns;
   real high_ns;
   real low_ns;
@@ -127,7 +128,7 @@ module buxton_iqe_tb;
     .clk                (clk),
     .rst_n              (rst_n),
     .lite_rst_n         (lite_rst_n),
-    .test_mode          (1'b0),
+    .test_mode          (test_mode),
     .scan_en            (1'b0),
     .scan_in            (16'h0000),
     .scan_out           (scan_out),
@@ -460,6 +461,19 @@ module buxton_iqe_tb;
       joint_rise_cycle = cycle;
   endtask
 
+  // Test mode, entered after a falling clk edge. It is left in a cycle that ends on a clk_lite
+  // rising edge, where the divided clock is low, so the register clock returns without a pulse.
+  task automatic set_test_mode(bit on);
+    @(negedge clk);
+    if (!on)
+      while (lite_phase !== 1'b1)
+        @(negedge clk);
+    #0.001;
+    note($sformatf("test mode %s", on ? "entered" : "left"));
+    test_mode = on;
+    test_mode_on = on;
+  endtask
+
   // Register accesses through the AXI4-Lite master
   int lite_issued = 0;
   longint timestamp = 0;
@@ -762,7 +776,8 @@ module buxton_iqe_tb;
       OP_RW: lite_access(LITE_WRITE, a[11:0], b[31:0], 4'(unit), flags, '0, '0, 0, 1);
       OP_RR: lite_access(LITE_READ, a[11:0], '0, 4'hF, 0, b[31:0], c[31:0], 0, 1);
       OP_RPOLL: lite_access(LITE_POLL, a[11:0], '0, 4'hF, 0, b[31:0], c[31:0], longint'(d), 1);
-      OP_RW_ASYNC: lite_access(LITE_WRITE, a[11:0], b[31:0], 4'hF, flags, '0, '0, 0, 0);
+      // c holds the write's response for that many clk_lite cycles
+      OP_RW_ASYNC: lite_access(LITE_WRITE, a[11:0], b[31:0], 4'hF, flags, '0, '0, longint'(c), 0);
       OP_LITE_SYNC: wait_until_lite(200000);
       OP_PROBE_WRITE: lite_access(LITE_PROBE, a[11:0], b[31:0], 4'hF, 0, '0, '0, 0, 1);
       OP_MEMW: memory[longint'(b >> 5)] = data;
@@ -985,6 +1000,7 @@ module buxton_iqe_tb;
       end
       OP_RESET_ASSERT: reset_assert(unit);
       OP_RESET_RELEASE: reset_release(unit, longint'(b));
+      OP_TEST_MODE: set_test_mode(unit[0]);
       OP_MEASURE: measure(unit, int'(a), int'(b));
       default: fail($sformatf("unknown command %h", op));
     endcase
@@ -1021,6 +1037,7 @@ module buxton_iqe_tb;
     bit finished;
     rst_n = 0;
     lite_rst_n = 0;
+    test_mode = 0;
     core_in_reset = 1;
     lite_in_reset = 1;
     core_fall_cycle = 0;

@@ -144,6 +144,12 @@ module iqe_tb_iotlb_slices
     end
     if (armed && $isunknown({inv_valid, flt_ready}))
       fail("IOTLB slice control output unknown");
+    // With the AXI4 master drained before rst_n rises, the engine leaves reset five cycles
+    // later, and the fault buffer, which the reset emptied, is ready from then on
+    if (armed && !test_mode_on && !core_in_reset && core_rise_cycle > 0 && cycle == core_rise_cycle + ENGINE_LEAVES
+        && axi_last_active < core_rise_cycle && flt_ready !== 8'hFF)
+      fail($sformatf("iotlb_flt_ready %h, not all high, %0d cycles after the core reset's release", flt_ready,
+                     ENGINE_LEAVES));
 
     // Invalidations, one payload for all slices, held until each has taken it
     if (armed && !core_quiet_window()) begin

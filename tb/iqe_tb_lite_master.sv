@@ -46,10 +46,15 @@ module iqe_tb_lite_master
   bit            b_waiting;
   bit            r_waiting;
   logic [31:0]   r_held;
+  logic [1:0]    b_held;
   bit            lite_reset_before;
   bit            probe_reading;
   logic [31:0]   probe_value;
   logic [63:0]   idle_value;
+  bit            again_on;
+  bit            again_open;
+  logic [11:0]   again_addr;
+  int            reads_taken;
 
   initial begin
     state = IDLE;
@@ -63,6 +68,9 @@ module iqe_tb_lite_master
     lite_reset_before = 0;
     probe_reading = 0;
     idle_value = '0;
+    again_on = 0;
+    again_open = 0;
+    reads_taken = 0;
     awvalid = 0;
     awaddr = '0;
     wvalid = 0;
@@ -173,6 +181,8 @@ module iqe_tb_lite_master
                        lite_in_reset ? lite_edges - lite_fall_edge + 1 : lite_edges - lite_rise_edge + 1,
                        awready, wready, arready, bvalid, rvalid));
       if (lite_in_reset && !lite_reset_before) begin
+        again_on = 0;
+        again_open = 0;
         if (state == WRITE_RESPONSE || state == READ_RESPONSE)
           finish();
         else if (state == WRITE && (aw_done || w_done))
@@ -183,17 +193,30 @@ module iqe_tb_lite_master
       if (lite_armed && !lite_quiet_window()) begin
         if ($isunknown({awready, wready, arready, bvalid, rvalid}))
           fail("AXI4-Lite control output unknown");
-        if (b_waiting && !bvalid && !lite_in_reset)
-          fail("s_axil_bvalid fell before its handshake");
+        if (b_waiting && !lite_in_reset && (!bvalid || bresp != b_held))
+          fail("s_axil_bvalid fell or its response changed before the handshake");
         if (r_waiting && !lite_in_reset && (!rvalid || rdata != r_held))
           fail("s_axil_rvalid fell or its data changed before the handshake");
         if (bvalid && state != WRITE_RESPONSE)
           fail("s_axil_bvalid with no write accepted");
-        if (rvalid && state != READ_RESPONSE)
+        if (rvalid && state != READ_RESPONSE && !again_open)
           fail("s_axil_rvalid with no read accepted");
         b_waiting = bvalid && !b_on;
-        r_waiting = rvalid && !r_on;
+        r_waiting = rvalid && !r_on && !again_open;
+
+        // Every fourth read is asked for again as soon as it is taken, which AXI4-Lite allows.
+        // The slave takes one read at a time, so the repeat must wait for the first's response;
+        // its data is not checked.
+        if (again_open && rvalid)
+          again_open = 0;
+        if (again_on && arready) begin
+          if (state == READ_RESPONSE)
+            fail($sformatf("a second read of %03x taken before the first one's response", again_addr));
+          again_on = 0;
+          again_open = 1;
+        end
         r_held = rdata;
+        b_held = bresp;
 
         // Handshakes on this edge
         case (state)
@@ -213,7 +236,7 @@ module iqe_tb_lite_master
                 iq_tail = int'(write_value[14:0]);
               end
               state = WRITE_RESPONSE;
-              response_delay = between(0, 2);
+              response_delay = current.timeout > 0 ? int'(current.timeout) : between(0, 2);
             end
           end
           WRITE_RESPONSE: begin
@@ -226,6 +249,11 @@ module iqe_tb_lite_master
             if (ar_on && arready) begin
               ar_on = 0;
               state = READ_RESPONSE;
+              reads_taken++;
+              if (current.kind == LITE_READ && reads_taken % 4 == 0) begin
+                again_on = 1;
+                again_addr = current.addr;
+              end
               response_delay = between(0, 2);
             end
           end
@@ -240,7 +268,7 @@ module iqe_tb_lite_master
       end
 
       // Next access and its channel timing
-      if (state == IDLE && lite_queue.size() > 0) begin
+      if (state == IDLE && lite_queue.size() > 0 && !again_on && !again_open) begin
         current = lite_queue.pop_front();
         started = cycle;
         attempt = 0;
@@ -271,7 +299,7 @@ module iqe_tb_lite_master
           response_delay--;
       end
     end
-    lite_busy = state != IDLE || lite_queue.size() > 0;
+    lite_busy = state != IDLE || lite_queue.size() > 0 || again_on || again_open;
     if (lite_phase === 1'b1)
       idle_value = {rnd(), rnd()};
   end
@@ -294,12 +322,13 @@ module iqe_tb_lite_master
     wdata <= w_on ? write_value : idle_value[43:12];
     wstrb <= w_on ? current.strobe : idle_value[47:44];
     bready <= b_on;
-    arvalid <= ar_on;
-    araddr <= ar_on ? current.addr : idle_value[59:48];
-    rready <= r_on;
+    arvalid <= ar_on || again_on;
+    araddr <= ar_on ? current.addr : again_on ? again_addr : idle_value[59:48];
+    rready <= r_on || again_open;
     // The slave samples only at the clk_lite edges, so every input is random in a cycle with
     // lite_phase low. These draws come from a stream of their own, so the bench's draws are unchanged.
-    if (lite_phase !== 1'b1) begin
+    // Test mode clocks the slave with clk, so it takes every cycle.
+    if (lite_phase !== 1'b1 && !test_mode_on) begin
       {awvalid, awaddr, wvalid, wdata} <= 46'(noise());
       {wstrb, bready, arvalid, araddr, rready} <= 19'(noise());
     end

@@ -116,6 +116,8 @@ module iqe_tb_lookup
         fail($sformatf("lookup response ID %0d with no lookup accepted four edges before", rsp_id));
       if (core_quiet_window() && req_ready)
         fail("lk_req_ready high during a core reset");
+      if (core_quiet_window() && rsp_valid)
+        fail("lk_rsp_valid high during a core reset");
       if (cycle <= fill_block_until && req_ready)
         fail("lk_req_ready high in the three cycles after a fill was accepted");
       if (lookup_idle_until != 0) begin
@@ -143,7 +145,7 @@ module iqe_tb_lookup
         int slot;
         slot = int'((cycle + RESPONSE_EDGE + 1) % 8);
         slots[slot].pending = 1;
-        slots[slot].optional_response = 0;
+        slots[slot].optional_response = core_in_reset;
         slots[slot].due = cycle + RESPONSE_EDGE + 1;
         slots[slot].accepted = cycle;
         slots[slot].request = request;

@@ -53,6 +53,7 @@ package iqe_tb_pkg;
   localparam byte OP_RESET        = 8'h60;
   localparam byte OP_RESET_ASSERT = 8'h61;
   localparam byte OP_RESET_RELEASE = 8'h62;
+  localparam byte OP_TEST_MODE    = 8'h63;
   localparam byte OP_MEASURE      = 8'h70;
 
   // Expectation flags
@@ -107,6 +108,7 @@ package iqe_tb_pkg;
   longint lite_rise_edge = 0;
   longint quarantine_end = 0;
   int joint_reset_count = 0;
+  bit test_mode_on = 0;
 
   // Pseudo-random numbers of the bench's own, so that every simulator draws the same
   longint unsigned rng_state = 64'h9E3779B97F4A7C15;
@@ -153,8 +155,10 @@ package iqe_tb_pkg;
   endfunction
 
   // Reset windows, in which the contract fixes the outputs
+  // Their margins are the synchronizers' latencies, which test mode bypasses, so they are not
+  // applied there.
   function automatic bit core_quiet_window();
-    if (!armed)
+    if (!armed || test_mode_on)
       return 0;
     if (core_in_reset)
       return cycle >= core_fall_cycle + RESET_ACTS;
@@ -162,7 +166,7 @@ package iqe_tb_pkg;
   endfunction
 
   function automatic bit joint_quiet_window();
-    if (!armed)
+    if (!armed || test_mode_on)
       return 0;
     if (core_in_reset && lite_in_reset)
       return cycle >= joint_fall_cycle + RESET_ACTS;
@@ -177,7 +181,7 @@ package iqe_tb_pkg;
   endfunction
 
   function automatic bit lite_quiet_window();
-    if (!lite_armed)
+    if (!lite_armed || test_mode_on)
       return 0;
     if (lite_in_reset)
       return lite_edges >= lite_fall_edge + LITE_RESET_ACTS;
