@@ -2507,16 +2507,15 @@ def timeout(seed):
     s.cmd('MARK', a=0x79, note='a timeout aborts the slot holding the entry and those behind it, wherever the slots start')
     for source in range(8):
         s.cmd('SLICE_CFG', unit=source, a=SL_ACK_DELAY, b=((10000 << 16) | 10000) if source == 0 else ((4 << 16) | 1))
-    # Slot offsets 0 to 3 of the holding slot, and a lone timeout of the given entry on the given port;
-    # requests answered soon fill the entries below it.
+    # The holding slot stands 0 to 3 slots behind the oldest, and the entry that times out alone is the
+    # given one on the given port; requests answered soon fill the entries below it.
     for k, (port, entry) in enumerate(((2, 17), (1, 34), (3, 47), (0, 5))):
         stuck = model.device(port, 60 + k)
         fillers = [model.device((port + 1) % 4, 100 + i // 29) for i in range(entry)]
         model.set_silent(stuck)
         model.set_root_port((port + 1) % 4, RP_AUTO, 1)
         model.set_root_port((port + 1) % 4, RP_DELAY, (600 << 16) | 500)
-        model.submit([desc_wait(0, 0, 0, 0, 0)] * k + [desc_iotlb(1, 0)]
-                     + [desc_wait(0x79A0 + 4 * k + j, model.status_address()) for j in range(k)])
+        model.submit([desc_iotlb(1, 0)] + [desc_wait(0x79A0 + 4 * k + j, model.status_address()) for j in range(k)])
         model.submit([desc_devtlb(device, 0x7980 + i) for i, device in enumerate(fillers)],
                      note='entries below the one that times out, answered soon')
         base = model.seq
