@@ -2515,6 +2515,9 @@ def timeout(seed):
         model.set_silent(stuck)
         model.set_root_port((port + 1) % 4, RP_AUTO, 1)
         model.set_root_port((port + 1) % 4, RP_DELAY, (600 << 16) | 500)
+        if k:
+            model.submit([desc_wait(0, 0, 0, 0, 0)] * k, note='waits that retire at once move the oldest slot on')
+            model.quiet()
         model.submit([desc_iotlb(1, 0)] + [desc_wait(0x79A0 + 4 * k + j, model.status_address()) for j in range(k)])
         model.submit([desc_devtlb(device, 0x7980 + i) for i, device in enumerate(fillers)],
                      note='entries below the one that times out, answered soon')
