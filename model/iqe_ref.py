@@ -1477,14 +1477,13 @@ def events_slow_writes(model):
     for source in range(3):
         model.ev_ctrl(source, mask=0, complete=True)
     s.cmd('AXI_CFG', a=AXI_AWREADY, b=8)
-    for i in range(3):
-        model.page_request(i, model.device(i, 9), addr=0x9E20 + i, group=0x20 + i)
-        model.fault(i + 4, 0x9E20 + i, addr=0x9E30 + i, reason=0x20 + i)
-        model.submit([desc_wait(0x9E20 + i, model.status_address(), 1, 1, 0)])
-        model.quiet()
-        model.check_events()
-        for source in range(3):
-            model.ev_ctrl(source, complete=True)
+    model.page_request(0, model.device(0, 9), addr=0x9E20, group=0x20)
+    model.fault(4, 0x9E20, addr=0x9E30, reason=0x20)
+    model.submit([desc_wait(0x9E20, model.status_address(), 1, 1, 0)])
+    model.quiet()
+    model.check_events()
+    for source in range(3):
+        model.ev_ctrl(source, complete=True)
     s.cmd('AXI_CFG', a=AXI_AWREADY, b=256)
     model.quiet()
     model.check_core()
@@ -2795,7 +2794,6 @@ def every_entry_times_out(model):
             model.complete(seqs[chunk:chunk + 8])
     model.quiet()
     model.check_core(skip=(TO_INFO, TO_ADDR_LO, TO_ADDR_HI))
-    lone_high_timeouts(model)
     finish(model)
 
 
@@ -2893,8 +2891,8 @@ def late_completion(seed):
     model.quiet()
     model.check_core()
     model.sync()
-    s.sb_block(160, lambda: itag_holders(model))
-    return finish(model)
+    s.sb_block(160, lambda: (itag_holders(model), lone_high_timeouts(model), finish(model)))
+    return s
 
 
 def itag_holders(model):

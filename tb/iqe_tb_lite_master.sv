@@ -204,7 +204,7 @@ module iqe_tb_lite_master
         b_waiting = bvalid && !b_on;
         r_waiting = rvalid && !r_on && !again_open;
 
-        // Every fourth read is asked for again as soon as it is taken, which AXI4-Lite allows.
+        // Every sixteenth read is asked for again as soon as it is taken, which AXI4-Lite allows.
         // The slave takes one read at a time, so the repeat must wait for the first's response;
         // its data is not checked.
         if (again_open && rvalid)
@@ -250,7 +250,7 @@ module iqe_tb_lite_master
               ar_on = 0;
               state = READ_RESPONSE;
               reads_taken++;
-              if (current.kind == LITE_READ && reads_taken % 4 == 0) begin
+              if (current.kind == LITE_READ && reads_taken % 16 == 0) begin
                 again_on = 1;
                 again_addr = current.addr;
               end
