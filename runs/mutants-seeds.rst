@@ -1,0 +1,281 @@
+mutants-seeds: the mutant check at seeds 1 to 5
+===============================================
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic, and the bench must catch 26 and 14 of them. At the
+default seed it caught every one. We ran the other draws with ``signoff run
+signoff/buxton_iqe.toml --only mutants --seed N -j 4`` for N = 1 to 5, at
+commit 5c56533 and again with the new tests. Two draws failed the bar over all
+modules (seed 1 with 23 and seed 3 with 25 of 30), and every draw left
+survivors, 32 in all.
+
+==== ================ ================ ================ ================
+seed all, before      control, before  all, after       control, after
+==== ================ ================ ================ ================
+1    23 of 30         18 of 20         29 of 30         19 of 20
+2    29 of 30         19 of 20         29 of 30         19 of 20
+3    25 of 30         15 of 20         27 of 30         17 of 20
+4    27 of 30         16 of 20         29 of 30         18 of 20
+5    29 of 30         17 of 20         30 of 30         20 of 20
+==== ================ ================ ================ ================
+
+"Before" is commit 5c56533 and "after" commit dceec3d, the last of the tests.
+
+The draws stay the same, since the RTL did not change. A mutant that the
+command proves equivalent or sets aside is replaced by another, and is left out
+of the counts above.
+
+Cause and fix
+-------------
+
+Most survivors sat where the bench did not go: test mode, which the bench
+held at 0, a device holding all 32 ITags while entries with the same ITag
+are free higher up, lone timeouts of particular entries, and waits in the
+skid register or in decode's output register when a timeout is reported.
+Others slipped past checks that were too loose: a lookup response during a
+core reset was allowed, ``s_axil_bresp`` could change under a waiting
+response, and the master never asked for a read while another was open.
+
+Each new test and check was seen to fail on the mutants it answers, with the
+bench built against each draw's mutated netlist, and all twelve runs pass on
+the RTL in Verilator and under ``make bench``. The additions, by run:
+
+* joint_reset: test mode entered and left with both resets high, a one-cycle
+  core reset and two one-cycle register-domain resets an edge apart in test
+  mode, with the registers read in functional mode afterwards. The core reset
+  comes with ATS_TIMEOUT 63, and an IOTLB invalidation must not leave in the
+  first tick of the quarantine of 128 ticks. The bench drives ``test_mode``
+  through a new command.
+* core_reset: 200 lookups in flight at four core resets, with a new check
+  that ``lk_rsp_valid`` stays low in the reset window, and a write to a core
+  register whose response is held across the moment the reset reaches the
+  register domain, with a new check that ``s_axil_bresp`` stays until its
+  handshake.
+* Every run: ``iotlb_flt_ready`` must be high five cycles after ``rst_n``
+  rises when the AXI4 master had drained, and the register master asks for
+  every sixteenth read again as soon as the slave takes it. The slave may
+  take the repeat only after the first read's response.
+* directed: 34 IOTLB invalidations ahead of the first wait of each slow
+  slice, so that its count passes 32, and events of all three sources behind
+  a slow write channel.
+* late_completion: devices that hold all 32 ITags give one back and ask for
+  two at once, first over entries 0 to 127 and then, with the device IDs
+  complemented, over 32 to 159. Entries 116 and 149 time out above answered
+  fillers, entry 149 with the last request sent on port 2, and a wait that
+  both abort must hold neither when it is decoded again.
+* timeout: the four lone timeouts now put the holding slot 0 to 3 slots
+  behind the oldest, after moving the oldest slot on, and time out entries
+  17, 34, 47 and 5, entry 17 as the last request sent on port 2. A fenced
+  wait sits in the skid register, and in a second case in decode's output
+  register, when its timeout is reported. Both land on an index ending in
+  0101.
+* protocol: the pass of requests held on their ports and answered late runs
+  at ATS_TIMEOUT 1 over entries 0 to 63 and again over 96 to 159, in place of
+  one pass at ATS_TIMEOUT 3 over entries 0 to 63.
+
+The first version of the lone timeouts let a mutant that the timeout run had
+caught before survive the rerun of seed 4 (number 90), and the second version
+another (seed 3, number 6), which we found by running every mutant that the
+timeout run caught in the reruns against the new case file. Both are in the
+wait slots' abort search, which depends on how many slots stand ahead of the
+holding one and where the slots start. The first version had put silent waits
+ahead of the slow slice's IOTLB invalidation to move the slots on, but a wait
+takes the slices' counts in allocation stage two, a few cycles after decode, so
+it also counted the invalidation decoded right behind it and stayed. The third
+version retires those waits before it sends the invalidation, and catches
+both. After
+the changes for the bench's time (below), all five seeds were run again, and
+the counts and runs given here come from that rerun.
+
+Survivors
+---------
+
+A mutant is named by seed and number. The changes are shortened from the
+command's wording, with the instance read off the mutated netlist where the
+wording leaves it open. "Caught" names the first run that the command saw fail
+in the final rerun.
+
+========= ========================== ==================================================== ======================
+mutant    place                      change                                               verdict
+========= ========================== ==================================================== ======================
+1/1       iqe_iotlb_inv.sv:157       bit 5 of slice 1's count read as 0 when an           caught: directed
+                                     acknowledgment lowers it
+1/4       iqe_scoreboard.sv:693      bit 5 of entry 35's device ID stuck at 0 where       caught: late_completion
+                                     stage one forms the device's ITags
+1/17      iqe_reset_ctl.sv:85        lite_take held high once the divider runs            survives, see A
+1/18      iqe_reset_sync.sv:47       core reset bypass sees test_mode as 0                caught: joint_reset
+1/21      iqe_clk_div.sv:48          register clock select sees test_mode_n as 1          caught: joint_reset
+1/30      iqe_scoreboard.sv:483      entry 13's grant left out of the ITag being written  caught: late_completion
+1/31      iqe_scoreboard.sv:641      entry 116's take pulse decodes entry 100             caught: late_completion
+1/104     iqe_scoreboard.sv:713      entry 17 taken at its lapse, not by the sequence     survives, see B
+1/107     iqe_scoreboard.sv:627      port 2's sent flag stuck at 1 for entry 149          caught: late_completion
+2/18      iqe_reset_ctl.sv:85        lite_take held high once the divider runs            survives, see A
+2/98      iqe_reset_ctl.sv:90        prescaler starts at 1,024 after a joint reset        survives, see C
+3/0       iqe_scoreboard.sv:295      bit 2 of a skid-register wait's index stuck at 0     caught: timeout
+3/7       iqe_regs.sv:466            STATUS read without the core-up test                 survives, see D
+3/9       iqe_ctx_cache.sv:447       one tap of the victim LFSR stuck at 1                survives, see E
+3/16      iqe_clock_gate.sv:9        entry 69's field clock gate on the inverted clock    survives, see F
+3/17      iqe_reset_sync.sv:52       register-domain reset bypass sees test_mode as 0     caught: joint_reset
+3/90      iqe_scoreboard.sv:577      block 7's tick count not cleared by the reset        survives, see G
+3/92      iqe_decode.sv:408          a wait in decode's output register left out of the   caught: timeout
+                                     head after a timeout
+3/95      iqe_reset_ctl.sv:47        idle gate not loaded while the core reset is held    caught: lite_reset
+3/96      iqe_prq.sv:282             a page request read from the buffer at a             survives, see H
+                                     register-domain reset still written
+3/97      iqe_fetch.sv:382           fetch word register loads in every cycle             survives, see I
+4/6       iqe_regs.sv:245            fault source's COMPLETE strobe high during a         survives, see J
+                                     register-domain reset
+4/14      iqe_event.sv:50            event writer taken as free while its message waits   caught: directed
+4/15      buxton_iqe.sv:426          lookup port never reset                              caught: core_reset
+4/92      iqe_reset_ctl.sv:109       bit 6 of ATS_TIMEOUT + 1 stuck at 0 in the           caught: joint_reset
+                                     quarantine
+4/93      iqe_pasid_cache.sv:412     stage 3 left out of the PASID cache's idle test      survives, see K
+4/95      iqe_wait.sv:329            abort search skips the slot at offset 0              caught: timeout
+4/105     iqe_scoreboard.sv:941      TO_INFO's device loaded in every cycle but that of   survives, see L
+                                     the timeout's payload read
+5/33      iqe_regs.sv:549            arready rises again in the cycle after a read is     caught: lite_reset
+                                     taken
+5/97      iqe_regs.sv:235            s_axil_bresp reloaded in every cycle                 caught: core_reset
+5/105     iqe_scoreboard.sv:714      entry 108 does not restart its age at acceptance     caught: protocol
+5/109     iqe_scoreboard.sv:714      entry 143 does not restart its age at acceptance     caught: protocol
+========= ========================== ==================================================== ======================
+
+What still survives
+-------------------
+
+A. ``lite_take`` marks the second core cycle of each ``clk_lite`` cycle, in
+which the register domain's strobes act (the W1C clears of STATUS, IQ_HEAD
+writes, COMPLETE). Held high, a strobe acts in both core cycles: its effect
+comes one core cycle earlier, and acting again a cycle later changes nothing,
+because a hardware set in that cycle still wins. What differs at the ports is
+only that a restart, an event message or a new status value comes one core
+cycle earlier. The interface specification does not say in which core cycle of
+its ``clk_lite`` cycle a register write acts, so no test can tell the mutant
+from a correct design. It is not equivalent, so no proof was run.
+
+B. Entry 17 is reserved on the tick it lapses, rather than when the timeout
+sequence takes it. With the sequence idle, the sequence still takes and reports
+it a few cycles later. Only when another entry's timeout is being sequenced on
+that tick is entry 17 never reported. A report after the first changes only
+which waits are aborted, so a test needs a wait that holds entry 17 and none of
+the lower entries that lapse with it. Those entries must then be allocated
+after entry 17 and on the same tick. We did not add that test: it costs another
+timeout period, and the first report's IQ_ERR would depend on whether the two
+allocations share a tick.
+
+C. The prescaler starts at 1,024 instead of 0 after a joint reset, so every
+tick comes 1,024 cycles earlier. The specification gives a free-running
+prescaler and counts every period from the first tick after its event, without
+fixing the prescaler's phase.
+
+D. STATUS is read from the engine even while the register domain sees the
+engine in reset. The engine reset clears STATUS before the register domain sees
+it, and until the register domain sees the release CTRL reads 0 and no write to
+a core register is taken, so no bit can be set in that window and the read
+value is the same.
+
+E. The context cache's victim register runs another sequence. The
+specification leaves the victim a pseudo-random way, and the model keeps an
+entry that may have been evicted as "maybe present".
+
+F. The device and port registers of entry 69 load on the falling clock edge,
+half a cycle early, from values that are stable since the rising edge before.
+At the next rising edge the entry is not yet valid, so the ITag compare and the
+completion match, which read those registers, give the same result.
+
+G. Block 7's tick count keeps its value through an engine reset. Each block
+compares its entries' deadlines with its own count modulo 512, so the offset
+cancels, and the engine reset clears every entry.
+
+H. A page request whose buffer read is under way in the cycle the
+register-domain reset reaches the engine is still written to its slot, where
+the RTL drops it. The specification writes a record "already handed to the
+write channel" and drops those "not yet being written", and does not fix on
+which side the record in the read stage falls, so the bench accepts both for
+the records around the reset. It is not equivalent (one more memory write).
+
+I. The fetch's word register loads in every cycle, not only on a push. It is
+read only in the cycle after a push, when both load the same word: an enable
+that saves power and whose extra loads nothing uses.
+
+J. The fault source's COMPLETE strobe is high while the register domain is in
+reset. The engine-side copy of that reset has already cleared every event
+source, and the masks, which the reset sets, stop any message until the
+register domain leaves reset, so the strobe finds nothing in flight.
+
+K. The PASID cache's walk may start while the last fill or lookup is in stage
+3. Stage 3 writes the fill and loads the answer at the end of that cycle, so
+the walk's first access, a cycle later, already sees the fill, and the walk
+ends and ``lk_req_ready`` rises one cycle earlier. Both designs meet the rule
+that the walk starts once every accepted lookup has answered and every
+accepted fill has been written, and the specification does not fix the cycle.
+
+L. TO_INFO's device field is loaded in every cycle except the one that carries
+the timeout's payload read, so it holds the device of the last payload that
+the issue unit read before the report. That differs only if a port takes a
+queued request in the two to four cycles between the timeout's read and its
+report. The bench does not know the prescaler's phase, which is not specified,
+so it cannot place that traffic. It could learn the phase from an earlier
+report, which we did not do.
+
+No proof was obtained. ``tools/mutant_equiv.py`` synthesizes a mutated copy
+of the RTL and runs the project's equivalence job on it from a joint reset,
+with ``test_mode`` and ``scan_en`` held at 0, and proves the unmutated copy. On
+G and J it ran out of its 900 s budget without an answer, and on I it found a
+difference in the IOTLB payload outputs in the cycles after the reset, while
+``iotlb_inv_valid`` is low. So I is not equivalent in the command's sense,
+where an output counts in every cycle, valid or not. D and F were not tried.
+``tools/README.rst`` gives the runs. D, F, G and J therefore stay survivors,
+with the argument above and no proof.
+
+Bench time
+----------
+
+The command adds up the processor time of the twelve runs against a budget of
+40 s, about 37 s at 5c56533 on a loaded machine. Processor time moved by a
+third between repeats on this machine, so we counted instructions with
+callgrind instead, for each run of the bench built from Verilator, before
+(5c56533's bench and case files) and after (dceec3d):
+
+=================== ============= ============= =========
+run                 before (G)    after (G)     change
+=================== ============= ============= =========
+directed            6.25          6.56          +5.0%
+protocol            20.54         20.20         -1.7%
+random, seed 1      10.03         10.08         +0.5%
+random, seed 2      10.21         10.47         +2.5%
+core_reset          7.61          7.79          +2.4%
+lite_reset          1.22          1.34          +9.5%
+joint_reset         0.47          1.58          +237%
+errors              2.34          2.41          +3.2%
+overflow            15.31         15.56         +1.7%
+timeout             61.87         65.67         +6.1%
+late_completion     3.65          6.83          +87%
+workload            6.85          6.91          +0.9%
+all                 146.34        155.40        +6.2%
+=================== ============= ============= =========
+
+So the 37 s become about 39.3 s, under the budget with little to spare. The
+command's bench check notes the runs' total only above 40 s. Run back to back
+with the old tree, it noted 53 s for the new bench and 47 s for the old while a
+mutant run shared the machine, then 47 s for the new and no note for the old,
+and in two more pairs no note for either. On a loaded machine the new bench can
+therefore pass 40 s, as the old one did once.
+
+The simulated cycles grew by 4.6% (713,527 to 746,198). A cycle late in the
+timeout run costs more than one early in it, because the root ports keep the
+requests that were released without an answer in lists that they scan every
+cycle. The timeouts of entries 116 and 149 therefore run in late_completion,
+where they cost a third of what they cost at the end of the timeout run. Every
+sixteenth register read is repeated, not every fourth, and the events behind a
+slow write channel take one round, not three, which kept the same mutants
+caught. The repeated reads and the new checks cost 0.5% to 3% in the runs whose
+case files did not change, and 9.5% in lite_reset, which reads the registers
+many times.
+
+Not run
+-------
+
+The netlist simulations (gatesim) and the coverage check were not run with
+the new tests, nor the default seed's draw. The bench passes all twelve runs in
+Verilator, under ``make bench`` and in the command's bench check at dceec3d.
