@@ -194,9 +194,10 @@ write channel" and drops those "not yet being written", and does not fix on
 which side the record in the read stage falls, so the bench accepts both for
 the records around the reset. It is not equivalent (one more memory write).
 
-I. The fetch's word register loads in every cycle, not only on a push. It is
-read only in the cycle after a push, when both load the same word: an enable
-that saves power and whose extra loads nothing uses.
+I. The fetch's word register loads in every cycle, not only on a push. Once
+the reset is over it is read only in the cycle after a push, when both load the
+same word. The equivalence run below found a difference in the cycles right
+after the reset, which we did not trace to its cause.
 
 J. The fault source's COMPLETE strobe is high while the register domain is in
 reset. The engine-side copy of that reset has already cleared every event
