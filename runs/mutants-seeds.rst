@@ -19,9 +19,9 @@ seed all, before      control, before  all, after       control, after
 5    29 of 30         17 of 20         30 of 30         20 of 20
 ==== ================ ================ ================ ================
 
-"Before" is commit 5c56533 and "after" commit dceec3d, the last of the tests.
+"Before" is commit 5c56533, and "after" the tests of commit 201ccaa on that same RTL.
 
-The draws stay the same, since the RTL did not change. A mutant that the
+The draws stay the same between the two, since the RTL did not change there. Both ran on the RTL before the reserved-bit check; the tests were then carried onto it as commit 201ccaa, where all twelve bench runs pass, and the draws at seeds 1 to 5 were not run again. A mutant that the
 command proves equivalent or sets aside is replaced by another, and is left out
 of the counts above.
 
@@ -236,7 +236,7 @@ The command adds up the processor time of the twelve runs against a budget of
 40 s, about 37 s at 5c56533 on a loaded machine. Processor time moved by a
 third between repeats on this machine, so we counted instructions with
 callgrind instead, for each run of the bench built from Verilator, before
-(5c56533's bench and case files) and after (dceec3d):
+(5c56533's bench and case files) and after (201ccaa):
 
 =================== ============= ============= =========
 run                 before (G)    after (G)     change
@@ -279,4 +279,4 @@ Not run
 
 The netlist simulations (gatesim) and the coverage check were not run with
 the new tests, nor the default seed's draw. The bench passes all twelve runs in
-Verilator, under ``make bench`` and in the command's bench check at dceec3d.
+Verilator, under ``make bench`` and in the command's bench check with those tests on the RTL before the reserved-bit check.
