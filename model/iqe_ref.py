@@ -2838,6 +2838,59 @@ def lone_high_timeouts(model):
     model.check_core()
 
 
+def timeouts_on_one_tick(model):
+    """Entries 17 and 0 lapse on one tick, with a wait between their allocations.
+
+    Entry 0 is freed by an answer after entry 17 and the wait are allocated, so the
+    wait holds entry 17 and not entry 0. Both requests wait on stalled ports, which
+    take them in the same cycle, so their ages restart together. Entry 0 is reported
+    first, and only the report of entry 17 aborts the wait. An unknown descriptor has
+    already stopped decode, so IQ_ERR keeps that error and IQ_HEAD moves back to the
+    wait.
+    """
+    s = model.s
+    period = 4096
+    s.cmd('MARK', a=0x1A9, note='entries 17 and 0 time out on one tick, a wait holding only entry 17')
+    high = model.device(2, 62)
+    low = model.device(1, 62)
+    filler = model.device(3, 62)
+    for device in (high, low):
+        model.set_silent(device)
+    for port in (1, 2):
+        model.set_root_port(port, RP_ATS_READY, 0)
+    base = model.seq
+    model.submit([desc_devtlb(filler, 0x1A900 + i) for i in range(17)]
+                 + [desc_devtlb(high, 0x1A9A0), desc_wait(0x1A9, model.status_address())],
+                 note='entries 0 to 16 of a device that answers, entry 17, a wait')
+    wait_index = (model.tail - 1) % model.ring_size()
+    s.cmd('WAIT', a=300)
+    model.complete([base], note='entry 0 is free again')
+    s.cmd('WAIT', a=20)
+    model.submit([desc_devtlb(low, 0x1A9B0), 0xC], note='entry 0 for another device, then an unknown descriptor')
+    unknown_index = (model.tail - 1) % model.ring_size()
+    for chunk in range(1, 17, 8):
+        model.complete(list(range(base + chunk, base + chunk + 8)))
+    s.cmd('WAIT', a=100)
+    model.set_root_port(ALL, RP_ATS_READY, 256)
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=4 * period)
+    s.cmd('WAIT', a=100)
+    model.timeout([base + 18, base + 17])
+    model.check_core()
+    model.read(IQ_HEAD, wait_index, note='the wait that holds entry 17')
+    model.store(unknown_index, desc_wait(0, 0, 0, 0, 0))
+    for device in (high, low):
+        model.set_silent(device, False)
+    model.ev_ctrl(EV_FAULT, complete=True)
+    again = model.seq
+    model.clear_status(IQE | ITE)
+    model.quiet(note='the wait decoded again retires at once')
+    model.complete([base + 17], note='late completions')
+    model.complete([base + 18])
+    model.complete([again])
+    model.quiet()
+    model.check_core()
+
+
 def late_completion(seed):
     s, model = start('late_completion', seed)
     model.setup(timeout=1)
@@ -2891,7 +2944,8 @@ def late_completion(seed):
     model.quiet()
     model.check_core()
     model.sync()
-    s.sb_block(160, lambda: (itag_holders(model), lone_high_timeouts(model), finish(model)))
+    s.sb_block(160, lambda: (itag_holders(model), lone_high_timeouts(model), timeouts_on_one_tick(model),
+                             finish(model)))
     return s
 
 
