@@ -93,7 +93,8 @@ Survivors
 A mutant is named by seed and number. The changes are shortened from the
 command's wording, with the instance read off the mutated netlist where the
 wording leaves it open. "Caught" names the first run that the command saw fail
-in the final rerun.
+in the final rerun. "Test" names the run of a later case that fails on a copy
+of the RTL with the change made by hand, since the draws were not run again.
 
 ========= ========================== ==================================================== ======================
 mutant    place                      change                                               verdict
@@ -107,7 +108,7 @@ mutant    place                      change                                     
 1/21      iqe_clk_div.sv:48          register clock select sees test_mode_n as 1          caught: joint_reset
 1/30      iqe_scoreboard.sv:483      entry 13's grant left out of the ITag being written  caught: late_completion
 1/31      iqe_scoreboard.sv:641      entry 116's take pulse decodes entry 100             caught: late_completion
-1/104     iqe_scoreboard.sv:713      entry 17 taken at its lapse, not by the sequence     survives, see B
+1/104     iqe_scoreboard.sv:713      entry 17 taken at its lapse, not by the sequence     test: late_completion
 1/107     iqe_scoreboard.sv:627      port 2's sent flag stuck at 1 for entry 149          caught: late_completion
 2/18      iqe_reset_ctl.sv:85        lite_take held high once the divider runs            survives, see A
 2/98      iqe_reset_ctl.sv:90        prescaler starts at 1,024 after a joint reset        survives, see C
@@ -140,6 +141,36 @@ mutant    place                      change                                     
 5/109     iqe_scoreboard.sv:714      entry 143 does not restart its age at acceptance     caught: protocol
 ========= ========================== ==================================================== ======================
 
+Survivor B
+----------
+
+Entry 17 is reserved on the tick it lapses, rather than when the timeout
+sequence takes it. With the sequence idle, the sequence still takes and reports
+it a few cycles later, but when another entry's timeout is being sequenced on
+that tick, entry 17 is never reported. A later report changes only which waits
+are aborted, so the case needs a wait that holds entry 17 and not the lower
+entry that lapses with it.
+
+The new case at the end of late_completion fills entries 0 to 16 with requests
+of a device that answers, then gives entry 17 to a silent device on port 2,
+with a wait behind it. Entry 0 is then answered and taken by a second silent
+device on port 1, and an unknown descriptor stops decode. Ports 1 and 2 hold
+both requests and take them in the same cycle, so both ages restart together
+and the two entries lapse on one tick. Entry 0 is reported first, and only
+entry 17's report aborts the wait and moves IQ_HEAD back to it. Because decode
+was already stopped by an error, IQ_ERR keeps that error whichever report comes
+first, which was the obstacle we had seen before.
+
+We built the bench against a copy of the RTL in which entry 17's take pulse is
+stuck at 1 in its take term, which is how we read the command's wording of the
+mutant. The run fails at the new check of IQ_HEAD::
+
+  BENCH FAIL cycle 45250: register 01c reads 000000df, expected 000000dd under mask ffffffff
+
+All twelve runs pass on the RTL in Verilator. The case costs 8,100 simulated
+cycles, nearly all of them waiting for the lapse at ATS_TIMEOUT 1, and 1.44 G
+instructions (see Bench time).
+
 What still survives
 -------------------
 
@@ -153,16 +184,6 @@ cycle earlier. The interface specification does not say in which core cycle of
 its ``clk_lite`` cycle a register write acts, so no test can tell the mutant
 from a correct design. It is not equivalent, so no proof was run.
 
-B. Entry 17 is reserved on the tick it lapses, rather than when the timeout
-sequence takes it. With the sequence idle, the sequence still takes and reports
-it a few cycles later. Only when another entry's timeout is being sequenced on
-that tick is entry 17 never reported. A report after the first changes only
-which waits are aborted, so a test needs a wait that holds entry 17 and none of
-the lower entries that lapse with it. Those entries must then be allocated
-after entry 17 and on the same tick. We did not add that test: it costs another
-timeout period, and the first report's IQ_ERR would depend on whether the two
-allocations share a tick.
-
 C. The prescaler starts at 1,024 instead of 0 after a joint reset, so every
 tick comes 1,024 cycles earlier. The specification gives a free-running
 prescaler and counts every period from the first tick after its event, without
@@ -172,7 +193,7 @@ D. STATUS is read from the engine even while the register domain sees the
 engine in reset. The engine reset clears STATUS before the register domain sees
 it, and until the register domain sees the release CTRL reads 0 and no write to
 a core register is taken, so no bit can be set in that window and the read
-value is the same.
+value is the same. The equivalence run gave no answer (below).
 
 E. The context cache's victim register runs another sequence. The
 specification leaves the victim a pseudo-random way, and the model keeps an
@@ -180,8 +201,12 @@ entry that may have been evicted as "maybe present".
 
 F. The device and port registers of entry 69 load on the falling clock edge,
 half a cycle early, from values that are stable since the rising edge before.
-At the next rising edge the entry is not yet valid, so the ITag compare and the
-completion match, which read those registers, give the same result.
+At the next rising edge the entry is not yet valid and its request is still
+queued, so the ITag compare and the completion match, which read those
+registers, give the same result. An entry is written two cycles after its last
+match at the earliest, so the registered match that the per-port hit count
+reads with the port is low in the write cycle as well. The equivalence run gave
+no answer.
 
 G. Block 7's tick count keeps its value through an engine reset. Each block
 compares its entries' deadlines with its own count modulo 512, so the offset
@@ -202,7 +227,9 @@ after the reset, which we did not trace to its cause.
 J. The fault source's COMPLETE strobe is high while the register domain is in
 reset. The engine-side copy of that reset has already cleared every event
 source, and the masks, which the reset sets, stop any message until the
-register domain leaves reset, so the strobe finds nothing in flight.
+register domain leaves reset, so the strobe finds nothing in flight. The
+equivalence run on a cone of the design found a difference that we have not
+traced (below).
 
 K. The PASID cache's walk may start while the last fill or lookup is in stage
 3. Stage 3 writes the fill and loads the answer at the end of that cycle, so
@@ -211,23 +238,72 @@ ends and ``lk_req_ready`` rises one cycle earlier. Both designs meet the rule
 that the walk starts once every accepted lookup has answered and every
 accepted fill has been written, and the specification does not fix the cycle.
 
-L. TO_INFO's device field is loaded in every cycle except the one that carries
-the timeout's payload read, so it holds the device of the last payload that
-the issue unit read before the report. That differs only if a port takes a
-queued request in the two to four cycles between the timeout's read and its
-report. The bench does not know the prescaler's phase, which is not specified,
-so it cannot place that traffic. It could learn the phase from an earlier
-report, which we did not do.
+L. TO_INFO's device field is loaded in every cycle except the one in which the
+issue unit answers the timeout's payload read, so it takes that answer one cycle
+late. The answer register beside the payload macros loads only when a timeout's
+read is captured, behind its own clock gate, so it holds the timed-out device
+until the next timeout. Decode copies the field into TO_INFO while
+``sb_timeout`` is high, two cycles after the answer at the earliest, when both
+designs hold the same value. We had written before that the mutant shows when a
+port takes a queued request just before the report, but that read never reaches
+the answer register. With ``scan_en`` high the gate is open and the register
+follows every read, but ``scan_en`` is the scan shift enable, and the
+specification gives the engine no function while it is high. So no bench case
+can catch L. The equivalence run gave no answer.
 
-No proof was obtained. ``tools/mutant_equiv.py`` synthesizes a mutated copy
-of the RTL and runs the project's equivalence job on it from a joint reset,
-with ``test_mode`` and ``scan_en`` held at 0, and proves the unmutated copy. On
-G and J it ran out of its 900 s budget without an answer, and on I it found a
-difference in the IOTLB payload outputs in the cycles after the reset, while
-``iotlb_inv_valid`` is low. So I is not equivalent in the command's sense,
-where an output counts in every cycle, valid or not. D and F were not tried.
-``tools/README.rst`` gives the runs. D, F, G and J therefore stay survivors,
-with the argument above and no proof.
+Proofs
+------
+
+``tools/mutant_equiv.py`` synthesizes a mutated copy of the RTL and runs the
+project's equivalence job on it from a joint reset, with ``test_mode`` and
+``scan_en`` held at 0, and proves the unmutated copy. On G and J it first ran
+out of its 900 s budget without an answer, and on I it found a difference in
+the IOTLB payload outputs in the cycles after the reset, while
+``iotlb_inv_valid`` is low. So I is not equivalent in the command's sense, where
+an output counts in every cycle, valid or not.
+
+We then ran it once on each of D, F and L, and its variant for a cone of the
+design once on J, with the change made on one line of the copy, on four threads
+with the same budget:
+
+========= ==================================================== ================
+mutant    change in the copy                                   result
+========= ==================================================== ================
+D, 3/7    ``iqe_regs.sv`` line 466: ``view_status`` is         no answer,
+          ``st_status`` alone                                  731 s, 4.6 GB
+F, 3/16   ``iqe_scoreboard.sv`` line 667: entry 69's fields    no answer,
+          gate takes ``~clk``                                  738 s, 2.3 GB
+L, 4/105  ``iqe_scoreboard.sv`` line 942: ``sb_timeout_devid`` no answer,
+          loads only outside the answer's cycle                737 s, 3.6 GB
+J, 4/6    ``iqe_regs.sv`` line 248: ``wr_ev_complete`` resets  difference at
+          to 1, proved on a cone of the design                 ``s_axil_rdata[2]``,
+                                                               513 s, 1.9 GB
+========= ==================================================== ================
+
+Each time the checker's search for a relation between the registers of the
+two designs used up its share after about 735 s and found none, and in D and L
+it reported 11,071 of the RTL's registers still unknown. It found no run in
+which the designs part either. A run without an answer is no proof, so D, F and
+L stay survivors, with the arguments above.
+
+For J we tried once a smaller cone, since the argument needs only the register
+file, the event sources, the reset synchronizers, the reset control and the
+divider. ``tools/mutant_cone.sh`` proves such a cone with the other units'
+signals as free ports, so that a proof on it would hold for the whole design.
+The unmutated cone is proved in 7 s. With the mutant the checker found a
+difference at ``s_axil_rdata[2]``, the IN_FLIGHT bit of EV_CTRL, and blamed the
+mutated flop. Its witness is marked incomplete. In its last frames the
+engine's copy of the register-domain reset has released while the register
+domain's own copy is still low, and ``clk_lite`` and the divider's state stand
+at 1 although the divider is released, which the divider never does: its state
+toggles on every ``clk`` edge while it runs. So the witness is probably not a
+run of the cone, and we did not follow it into a run of the whole design. It
+neither shows J caught nor disproves the argument, and J stays a survivor.
+
+G was not run again. Its argument is an offset between block 7's count and the
+RTL's that every deadline in the block carries, not a pairing of registers, and
+we saw no way to pose that better with a longer budget or a smaller cone. The
+checker's log lines are in the Tools README, section Mutants.
 
 Bench time
 ----------
@@ -274,9 +350,43 @@ caught. The repeated reads and the new checks cost 0.5% to 3% in the runs whose
 case files did not change, and 9.5% in lite_reset, which reads the registers
 many times.
 
+We counted the bench again at 8358d2a, whose bench and case files are those of
+201ccaa, in the same way. The twelve runs take 159.70 G, not 155.40 G. The
+errors run takes 4.95 G instead of 2.41 G, since it carries the reserved-bit
+cases, and every other run 0.3% to 1.7% more, in line with the larger fetch of
+the reserved-bit check. So the "after" column above was counted before the
+tests were carried onto that RTL, and the 39.3 s was too low. By the same scale
+(37 s for 146.34 G) 8358d2a takes about 40.4 s, already over the 40 s budget.
+The case for survivor B then adds 0.9%:
+
+=================== ============= ============= =========
+run                 8358d2a (G)   3c14fc6 (G)   change
+=================== ============= ============= =========
+late_completion     6.92          8.36          +20.8%
+the other eleven    152.79        152.79        0
+all                 159.70        161.14        +0.9%
+=================== ============= ============= =========
+
+That is about 40.7 s. Verilator's own figures for the twelve runs with the case
+added up to 44.6 s of processor time, on a machine shared with two layout runs
+and two callgrind runs. We kept the case, because it is the only test that
+catches B, and the bench has to lose about 2.9 G elsewhere to come back under
+40 s by this scale.
+
 Not run
 -------
 
 The netlist simulations (gatesim) and the coverage check were not run with
 the new tests, nor the default seed's draw. The bench passes all twelve runs in
-Verilator, under ``make bench`` and in the command's bench check with those tests on the RTL before the reserved-bit check.
+Verilator, under ``make bench`` and in the command's bench check with those
+tests on the RTL before the reserved-bit check.
+
+The case for B was not run through the command. The draws at seeds 1 to 5 were
+not run again, so the mutant that the command drew has not been seen caught,
+only our copy of it. The case comes last in its run, so it cannot change what
+the run caught before. It runs only at 160 entries, like the rest of the end of
+late_completion. Its two entries lapse on one tick because both requests wait
+in their ports' registers when the two ports become ready in one cycle. Should a
+later change of the bench's timing leave one of them behind, the RTL would
+still pass but B could go uncaught. The bench time is over the 40 s budget by
+our count, as given above, and the cone's difference for J has not been traced.
