@@ -167,7 +167,9 @@ mutant. The run fails at the new check of IQ_HEAD::
 
   BENCH FAIL cycle 45250: register 01c reads 000000df, expected 000000dd under mask ffffffff
 
-All twelve runs pass on the RTL in Verilator. The case costs 8,100 simulated
+The other eleven runs pass on that copy. All twelve runs pass on the RTL in
+Verilator and under ``make bench``, where the copy fails at the same check in
+cycle 45257. The case costs 8,100 simulated
 cycles, nearly all of them waiting for the lapse at ATS_TIMEOUT 1, and 1.44 G
 instructions (see Bench time).
 
@@ -249,7 +251,8 @@ port takes a queued request just before the report, but that read never reaches
 the answer register. With ``scan_en`` high the gate is open and the register
 follows every read, but ``scan_en`` is the scan shift enable, and the
 specification gives the engine no function while it is high. So no bench case
-can catch L. The equivalence run gave no answer.
+can catch L, and our copy of it passes all twelve runs, the new case for B
+included. The equivalence run gave no answer.
 
 Proofs
 ------
