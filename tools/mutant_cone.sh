@@ -1,7 +1,7 @@
 #!/bin/sh
 # Mutant proof on a cone: tools/mutant_cone.sh WORK CONE FILE LINE OLD NEW [WALL_SECONDS]
-# CONE is a top of tools/cones/, whose units are the design files it instantiates. The job is
-# that of mutant_equiv.py, with the cone's ports free.
+# CONE is a top of tools/cones/ or one unit of the design, and the cone takes the design files
+# that it instantiates. The job is that of mutant_equiv.py, with the cone's ports free.
 set -eu
 cd "$(dirname "$0")/.."
 work=$(realpath -m "$1")
@@ -50,15 +50,31 @@ print(f"{path}:{number}: {lines[number - 1].strip()}")
 PY
 
 # Synthesis and job as for the whole design, with the cone's top
-sed "s/read_rtl -top buxton_iqe -parameter SB_ENTRIES=\$sb_entries/read_rtl -top $top/; s|\$out_dir/buxton_iqe.v|\$out_dir/$top.v|" \
-  tools/synth.tcl > "$work/synth.tcl"
-sed "s/^TOP = \"buxton_iqe\"/TOP = \"$top\"/; s/\"-G\", f\"SB_ENTRIES={sb_entries}\",//" tools/equiv_job.py > "$work/equiv_job.py"
+# A unit of the design may serve as its own cone, at the design's SB_ENTRIES.
+if grep -q "parameter int SB_ENTRIES" "$cone"; then
+  sed "s/-top buxton_iqe /-top $top /; s|\$out_dir/buxton_iqe.v|\$out_dir/$top.v|" tools/synth.tcl > "$work/synth.tcl"
+  sed "s/^TOP = \"buxton_iqe\"/TOP = \"$top\"/" tools/equiv_job.py > "$work/equiv_job.py"
+else
+  sed "s/read_rtl -top buxton_iqe -parameter SB_ENTRIES=\$sb_entries/read_rtl -top $top/; s|\$out_dir/buxton_iqe.v|\$out_dir/$top.v|" \
+    tools/synth.tcl > "$work/synth.tcl"
+  sed "s/^TOP = \"buxton_iqe\"/TOP = \"$top\"/; s/\"-G\", f\"SB_ENTRIES={sb_entries}\",//" tools/equiv_job.py > "$work/equiv_job.py"
+fi
 printf '%s\n' $copies > "$work/synth/files.f"
 gatesyn "$work/synth.tcl" "$work/synth" "$work/synth/files.f" 160 4 constraints/func.sdc > "$work/synth/synth.log" 2>&1
 python3 "$work/equiv_job.py" "$work/eq" "$work/synth/$top.v" "$work/synth/stages" 160 4 "$wall" $golden
+# Test inputs held and resets asserted at the start, among the cone's inputs
+python3 - "$cone" "$work/eq/job.yaml" <<'PY'
+import re
+import sys
+cone, job = sys.argv[1], sys.argv[2]
+inputs = re.findall(r"^\s*input\s+logic\s*(?:\[[^]]*\]\s*)?(\w+)", open(cone).read(), re.MULTILINE)
+held = ", ".join(f"{name}: 0" for name in ("scan_en", "test_mode", "test_enable") if name in inputs)
+resets = ", ".join(f"{name}: 0" for name in ("rst_n", "lite_rst_n", "lite_reset_core_n") if name in inputs)
+lines = [line for line in open(job).read().split("\n") if line and not line.startswith("constants:")]
+lines += [f"constants: {{{held}}}", f"reset: {{{resets}}}", "reset_cycles: 40", "unset_registers: chosen_after_reset"]
+open(job, "w").write("\n".join(lines) + "\n")
+PY
 cd "$work/eq"
-sed -i '/^constants:/d' job.yaml
-printf 'constants: {scan_en: 0, test_mode: 0}\nreset: {rst_n: 0, lite_rst_n: 0}\nreset_cycles: 40\nunset_registers: chosen_after_reset\n' >> job.yaml
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 echo "equivalence: $(grep 'Verdict: ' eqcheck.out | tail -n 1 | sed 's/.*Verdict: //' | cut -c1-400)"
