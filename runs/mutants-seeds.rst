@@ -266,8 +266,8 @@ the IOTLB payload outputs in the cycles after the reset, while
 an output counts in every cycle, valid or not.
 
 We then ran it once on each of D, F and L, and its variant for a cone of the
-design once on J, with the change made on one line of the copy, on four threads
-with the same budget:
+design once on J and once on F, with the change made on one line of the copy,
+on four threads with the same budget:
 
 ========= ==================================================== ================
 mutant    change in the copy                                   result
@@ -276,6 +276,8 @@ D, 3/7    ``iqe_regs.sv`` line 466: ``view_status`` is         no answer,
           ``st_status`` alone                                  731 s, 4.6 GB
 F, 3/16   ``iqe_scoreboard.sv`` line 667: entry 69's fields    no answer,
           gate takes ``~clk``                                  738 s, 2.3 GB
+F, 3/16   the same, on the scoreboard alone                    no answer,
+                                                               663 s, 1.9 GB
 L, 4/105  ``iqe_scoreboard.sv`` line 942: ``sb_timeout_devid`` no answer,
           loads only outside the answer's cycle                737 s, 3.6 GB
 J, 4/6    ``iqe_regs.sv`` line 248: ``wr_ev_complete`` resets  difference at
@@ -287,7 +289,11 @@ Each time the checker's search for a relation between the registers of the
 two designs used up its share after about 735 s and found none, and in D and L
 it reported 11,071 of the RTL's registers still unknown. It found no run in
 which the designs part either. A run without an answer is no proof, so D, F and
-L stay survivors, with the arguments above.
+L stay survivors, with the arguments above. F on the scoreboard alone, whose
+ports are free, came no nearer. The checker found 19 registers that differ in
+their clock, with the blame on the inverter before entry 69's gate, and runs in
+which they differ while no port shows it, which is our argument, but it found
+no relation that proves it.
 
 For J we tried once a smaller cone, since the argument needs only the register
 file, the event sources, the reset synchronizers, the reset control and the
