@@ -461,13 +461,14 @@ module buxton_iqe_tb;
       joint_rise_cycle = cycle;
   endtask
 
-  // Test mode, entered after a falling clk edge. It is left in a cycle that ends on a clk_lite
-  // rising edge, where the divided clock is low, so the register clock returns without a pulse.
+  // Test mode, entered and left after the falling clk edge of a cycle that ends on a clk_lite
+  // rising edge. The divided clock is low there, so the register clock changes without a pulse,
+  // and the register master drives its real inputs in that cycle rather than noise, which the
+  // slave would take at the first edge of test mode.
   task automatic set_test_mode(bit on);
     @(negedge clk);
-    if (!on)
-      while (lite_phase !== 1'b1)
-        @(negedge clk);
+    while (lite_phase !== 1'b1)
+      @(negedge clk);
     #0.001;
     note($sformatf("test mode %s", on ? "entered" : "left"));
     test_mode = on;
