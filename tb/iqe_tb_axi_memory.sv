@@ -52,6 +52,7 @@ module iqe_tb_axi_memory
   logic [255:0]  rdata_next;
   logic [1:0]    rresp_next;
   logic          rlast_next;
+  logic          read_error_shown;
   logic          awready_next;
   logic          wready_next;
   logic          bvalid_next;
@@ -96,6 +97,7 @@ module iqe_tb_axi_memory
     rdata_next = '0;
     rresp_next = '0;
     rlast_next = 0;
+    read_error_shown = 0;
     awready_next = 0;
     wready_next = 0;
     bvalid_next = 0;
@@ -467,11 +469,14 @@ module iqe_tb_axi_memory
       rdata_next = beats[0].data;
       rresp_next = beats[0].resp;
       rlast_next = beats[0].last;
+      read_error_shown = beats[0].resp[1];
     end else begin
+      // Between beats rresp shows the other class than the last beat's, so that a response
+      // flag taken without rvalid turns a good descriptor into a fetch error or hides one.
       rvalid_next = 0;
       rdata_next = {8{rnd()}};
       rlast_next = 0;
-      rresp_next = 2'(rnd());
+      rresp_next = {!read_error_shown, 1'(rnd())};
     end
     if (bvalid && !bready && !joint_now) begin
       bvalid_next = 1;
