@@ -1453,6 +1453,32 @@ def queue_control(model):
     model.set_ctrl(7)
 
 
+def full_prefetch_behind_fence(model):
+    """Fetching fills the prefetch buffer while decode waits at a fenced wait.
+
+    The buffer holds 68 descriptors, four in the queue and 64 in the macro, and a burst
+    needs 16 free slots, so it fills only when a 16-beat burst meets exactly 16. That
+    happens when the descriptors that leave the buffer before the last burst, plus 68,
+    end on a multiple of 16. They are the silent waits ahead, the held invalidation, the
+    fence in decode's dispatch register and the descriptor behind it in the decode
+    register.
+    """
+    s = model.s
+    s.cmd('MARK', a=0x9F, note='a full prefetch buffer behind a fenced wait')
+    silent = desc_wait(0, 0, 0, 0, 0)
+    ahead = (9 - model.head) % 16
+    auto = model.port_auto[1]
+    model.set_root_port(1, RP_AUTO, 0)
+    held = model.seq
+    model.submit([silent] * ahead + [desc_devtlb(model.device(1, 34), 0x9F), desc_wait(0x9F9F, 0, 0, 0, 1)]
+                 + [silent] * 69, note='decode held at the fence')
+    s.cmd('WAIT', a=250)
+    model.complete([held])
+    model.set_root_port(1, RP_AUTO, int(auto))
+    model.quiet()
+    model.check_core()
+
+
 def slow_slices(model):
     """Each wait slot waits for each slice as the last to acknowledge.
 
@@ -1502,6 +1528,7 @@ def directed(seed):
     caches_directed(model)
     records_directed(model)
     events_slow_writes(model)
+    full_prefetch_behind_fence(model)
     model.sync()
     return finish(model)
 
