@@ -382,6 +382,145 @@ and two callgrind runs. We kept the case, because it is the only test that
 catches B, and the bench has to lose about 2.9 G elsewhere to come back under
 40 s by this scale.
 
+Rerun on the current RTL
+------------------------
+
+We ran the five draws again on commit 192ea7f, which has the reserved-bit check
+and every test above, the case for B included. They ran one after another from
+a clone of that commit, each with::
+
+  signoff run signoff/buxton_iqe.toml --only mutants --seed N --out BUILD/seedN -j 4
+
+where BUILD is a folder outside the clone. A draw took 641 to 803 s. Every draw
+passes both bars, 26 of 30 over all modules and 14 of 20 in control logic, with
+the counts of the "after" column above:
+
+==== ============ ============
+seed all          control
+==== ============ ============
+1    29 of 30     19 of 20
+2    29 of 30     19 of 20
+3    27 of 30     17 of 20
+4    29 of 30     18 of 20
+5    30 of 30     20 of 20
+==== ============ ============
+
+========= ========================== ======================================================
+mutant    place                      verdict
+========= ========================== ======================================================
+1/17      iqe_reset_ctl.sv:85        survives, see A
+1/105     iqe_fetch.sv:344           new, test: directed and workload (below)
+2/18      iqe_reset_ctl.sv:85        survives, see A
+2/99      iqe_reset_ctl.sv:90        survives, see C
+3/7       iqe_regs.sv:466            survives, see D
+3/9       iqe_ctx_cache.sv:447       survives, see E
+3/16      iqe_clock_gate.sv:9        survives, see F
+3/90      iqe_scoreboard.sv:577      survives, see G
+3/96      iqe_prq.sv:282             survives, see H
+3/97      iqe_fetch.sv:423           survives, see I
+4/6       iqe_regs.sv:245            survives, see J
+4/93      iqe_pasid_cache.sv:412     survives, see K
+4/105     iqe_scoreboard.sv:941      survives, see L
+========= ========================== ======================================================
+
+Because the RTL changed, a few numbers now draw other mutants. At seed 1,
+number 105 is new, and number 107 is now the event sources' reset copy
+inverted, which lite_reset catches. At seed 2 the prescaler mutant C is number
+99, and number 98 is now entry 18's reload stuck at 0, which timeout catches.
+The reserved-bit check moved survivor I to line 423 of ``iqe_fetch.sv`` and
+3/92 to line 412 of ``iqe_decode.sv``. The command now catches B (1/104) in
+late_completion, where we had seen only our copy fail, and sees 3/95 fail first
+in joint_reset rather than lite_reset. Every other mutant of the table above
+keeps its verdict.
+
+The arguments for A and C to L stand. Survivor I's word register now also feeds
+the reserved-bit check, but a queue entry loads from it only in the cycle after
+a push, when both designs hold the same word.
+
+Survivor 1/105
+~~~~~~~~~~~~~~
+
+The command reports it as::
+
+  survivor 105 (control): rtl/iqe_fetch.sv:344: u_fetch.u_prefetch.write stuck at 1 as the condition of 'macro_error[macro_write_pointer] <= source_word[256];', in the logic of u_fetch.macro_error
+
+The fetch error flag of each macro word sits in a register array beside the
+prefetch macro and is written at the write pointer with the word. The mutant
+writes the flag at the write pointer in every cycle, from bit 256 of the write
+source. That slot holds a live descriptor only when all 64 macro words are in
+use, so that the write pointer has come round to the oldest word. The buffer,
+four queue entries and the macro, fills up only while decode stalls, and only
+if the last burst went into exactly 16 free slots, since a burst needs 16. No
+beat is owed then, so the write source is the read capture register, which
+loads ``m_axi_rresp`` in every cycle and so holds a response shown without
+``rvalid``.
+
+The bench's memory drew that response at random. Workload fills the buffer
+once, for 1,616 cycles, so whether the oldest word came out as a fetch error
+was a coin toss. Our copy of the mutant failed workload at zero initial values
+and passed it at all-ones and at random seed 1. The command runs its mutants at
+all-ones (``+verilator+rand+reset+1``), where the mutant survived.
+
+Two changes catch it, commits c5abef8 and e019637. Between beats the memory now
+shows the other class of response than the last beat's, an error after OKAY and
+OKAY after an error. AXI4 gives ``rresp`` no meaning without ``rvalid``, and the
+random draws stay as they were. A new case at the end of directed fills the
+buffer behind a fenced wait, which waits for a device-TLB invalidation on a port
+that does not answer by itself. Silent waits ahead of it put the head where the
+last burst meets exactly 16 free slots, counting the invalidation, the fence in
+decode's dispatch register and the descriptor in the decode register as gone
+from the buffer. The invalidation is answered 250 cycles later, and all 68 slots
+are in use for about 170 cycles before that. With the mutant, the oldest macro
+word arrives as a fetch error and decode stops at it::
+
+  BENCH FAIL cycle 37712: register 00c reads 00000104, expected 00000000 under mask ffffffff
+
+The copy is ``iqe_fetch.sv`` with ``if (macro_write)`` on line 343 made
+``if (1'b1)``. We also built the bench against the command's own mutated
+netlist of seed 1 and ran it as the command does, with
+``+signoff_mutant=105`` at all-ones. The case alone is not enough, because the
+old memory still tossed the coin:
+
+================================ ======================= ===================== =====================
+design                           bench                   initial values        result
+================================ ======================= ===================== =====================
+copy of 1/105                    192ea7f                 zero; all-ones,       workload fails;
+                                                         random 1              workload passes
+copy of 1/105                    192ea7f with the case   zero, all-ones,       directed passes;
+                                                         random 3; random 2    directed fails
+copy of 1/105                    e019637                 zero, all-ones,       directed (cycle
+                                                         random 1 to 3         37,604 to 37,713) and
+                                                                               workload fail, the
+                                                                               other ten pass
+command's netlist, mutant 105    e019637                 all-ones              directed (cycle
+                                                                               37,701) and workload
+                                                                               fail
+command's netlist, no mutant     e019637                 all-ones              all twelve pass
+RTL                              e019637                 zero, all-ones,       all twelve pass
+                                                         random 1 to 3
+================================ ======================= ===================== =====================
+
+Under ``make bench`` all twelve runs pass on the RTL, and the copy fails
+directed at the same check in cycle 37,885. Workload, run on its own in the same
+simulator, fails at its barrier. It fails only when that barrier gives up after
+100,000 cycles, near cycle 116,600.
+
+Counted with callgrind as above, on the bench as the command builds it, the
+case adds 0.06% to the twelve runs. The memory's new response costs less than
+0.01% in each run:
+
+=================== ============= ============= =========
+run                 192ea7f (G)   e019637 (G)   change
+=================== ============= ============= =========
+directed            6.462         6.547         +1.3%
+the other eleven    142.587       142.591       +0.003%
+all                 149.049       149.138       +0.06%
+=================== ============= ============= =========
+
+The command's build runs fewer instructions than the bench script's build,
+which the tables above used. On that build directed goes from
+6.61 G to 6.70 G, so the bench stays at about 40.7 s by the scale above.
+
 Not run
 -------
 
@@ -390,12 +529,21 @@ the new tests, nor the default seed's draw. The bench passes all twelve runs in
 Verilator, under ``make bench`` and in the command's bench check with those
 tests on the RTL before the reserved-bit check.
 
-The case for B was not run through the command. The draws at seeds 1 to 5 were
-not run again, so the mutant that the command drew has not been seen caught,
-only our copy of it. The case comes last in its run, so it cannot change what
+The case for B was first seen to catch only our copy of B. The rerun on
+192ea7f shows the command's own B caught in late_completion. The case comes last in its run, so it cannot change what
 the run caught before. It runs only at 160 entries, like the rest of the end of
 late_completion. Its two entries lapse on one tick because both requests wait
 in their ports' registers when the two ports become ready in one cycle. Should a
 later change of the bench's timing leave one of them behind, the RTL would
 still pass but B could go uncaught. The bench time is over the 40 s budget by
 our count, as given above, and the cone's difference for J has not been traced.
+
+After the rerun on 192ea7f, the draws were not run again with the new memory
+response and the case for 1/105. Only mutant 105 of seed 1 was run, on the
+command's own mutated netlist, as given above. The netlist simulations and the
+coverage check were not run with them either. The case for 1/105 has the same
+weakness as the case for B. The buffer fills only because exactly 12
+descriptors leave it before the last burst, three of them into decode's
+registers, so a change of decode's depth or of the burst rule would leave the
+buffer one slot short. The RTL would still pass, and 1/105 would then rest on
+the full buffer that workload reaches by chance.
