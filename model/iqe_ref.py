@@ -1458,10 +1458,10 @@ def full_prefetch_behind_fence(model):
 
     The buffer holds 68 descriptors, four in the queue and 64 in the macro, and a burst
     needs 16 free slots, so it fills only when a 16-beat burst meets exactly 16. That
-    happens when the descriptors that leave the buffer before the last burst, plus 68,
-    end on a multiple of 16. They are the silent waits ahead, the held invalidation, the
-    fence in decode's dispatch register and the descriptor behind it in the decode
-    register.
+    happens when the head, the descriptors that leave the buffer before the last burst
+    and 68 add up to a multiple of 16. Those descriptors are the silent waits ahead, the
+    held invalidation, the fence in decode's dispatch register and the descriptor behind
+    it in the decode register.
     """
     s = model.s
     s.cmd('MARK', a=0x9F, note='a full prefetch buffer behind a fenced wait')
