@@ -409,7 +409,7 @@ seed all          control
 mutant    place                      verdict
 ========= ========================== ======================================================
 1/17      iqe_reset_ctl.sv:85        survives, see A
-1/105     iqe_fetch.sv:344           new, test: directed and workload (below)
+1/105     iqe_fetch.sv:344           new, caught: workload at e019637 (below)
 2/18      iqe_reset_ctl.sv:85        survives, see A
 2/99      iqe_reset_ctl.sv:90        survives, see C
 3/7       iqe_regs.sv:466            survives, see D
@@ -500,6 +500,17 @@ RTL                              e019637                 zero, all-ones,       a
                                                          random 1 to 3
 ================================ ======================= ===================== =====================
 
+We then drew seed 1 again with the command on commit e019637, whose RTL is that
+of 192ea7f, with ``--seed 1`` and an output folder of its own. It caught 29 of
+30 over all modules and 20 of 20 in control logic, and number 105 fell in
+workload::
+
+  105,control,caught,test=workload,"rtl/iqe_fetch.sv:344: u_fetch.u_prefetch.write stuck at 1 ...
+  BENCH FAIL cycle 116653: barrier not reached after 100000 cycles
+
+Every other mutant of that draw kept the verdict and run of the draw on
+192ea7f, and 1/17 (A) still survives.
+
 Under ``make bench`` all twelve runs pass on the RTL, and the copy fails
 directed at the same check in cycle 37,885. Workload, run on its own in the same
 simulator, fails at its barrier. It fails only when that barrier gives up after
@@ -538,12 +549,13 @@ later change of the bench's timing leave one of them behind, the RTL would
 still pass but B could go uncaught. The bench time is over the 40 s budget by
 our count, as given above, and the cone's difference for J has not been traced.
 
-After the rerun on 192ea7f, the draws were not run again with the new memory
-response and the case for 1/105. Only mutant 105 of seed 1 was run, on the
-command's own mutated netlist, as given above. The netlist simulations and the
-coverage check were not run with them either. The case for 1/105 has the same
-weakness as the case for B. The buffer fills only because exactly 12
-descriptors leave it before the last burst, three of them into decode's
-registers, so a change of decode's depth or of the burst rule would leave the
-buffer one slot short. The RTL would still pass, and 1/105 would then rest on
-the full buffer that workload reaches by chance.
+After the rerun on 192ea7f, only seed 1 was drawn again with the new memory
+response and the case for 1/105. Seeds 2 to 5 were not, nor the default seed,
+and the netlist simulations and the coverage check were not run with them
+either. The command saw 1/105 fail in workload, which fails only when a barrier
+gives up after 100,000 cycles, so that mutant run costs more than one that fails
+in directed. The case for 1/105 has the same weakness as the case for B. The
+buffer fills only because exactly 12 descriptors leave it before the last burst,
+three of them into decode's registers, so a change of decode's depth or of the
+burst rule would leave the buffer one slot short. The RTL would still pass, and
+1/105 would then rest on the full buffer that workload reaches by chance.
