@@ -554,8 +554,8 @@ response and the case for 1/105. Seeds 2 to 5 were not, nor the default seed,
 and the netlist simulations and the coverage check were not run with them
 either. The command saw 1/105 fail in workload, which fails only when a barrier
 gives up after 100,000 cycles, so that mutant run costs more than one that fails
-in directed. The case for 1/105 has the same weakness as the case for B. The
-buffer fills only because exactly 12 descriptors leave it before the last burst,
-three of them into decode's registers, so a change of decode's depth or of the
-burst rule would leave the buffer one slot short. The RTL would still pass, and
-1/105 would then rest on the full buffer that workload reaches by chance.
+in directed. The case for 1/105 has the same weakness as the case for B. Its
+count of silent waits assumes that three descriptors leave the buffer into
+decode's registers before the last burst, so a change of decode's depth or of
+the burst rule would leave the buffer a slot short. The RTL would still pass,
+and 1/105 would then rest on the full buffer that workload reaches by chance.
