@@ -1,66 +1,79 @@
-release-1.0: route-7, SIGNOFF PASS
+release-1.0: route-9, SIGNOFF PASS
 ==================================
 
-Release 1.0 is commit d58c7e1 (tag ``v1.0``). ``make signoff
+Release 1.0 is commit 192ea7f (tag ``v1.0``). ``make signoff
 SIGNOFF_FLAGS=--record`` ran on a fresh clone of it with ``build/`` empty:
 synthesis of the RTL with the reserved-bit check, the layout at four threads to
 the GDS, the sign-off command at four jobs and the project's own checks. It
 gave ``SIGNOFF PASS buxton_iqe`` with 28 checks passed, and every own check
-passed, in 1 hour 18 minutes for the second call (see below). ``make handoff``
-then wrote and read back the hand-off views from that layout.
+passed (see below for how they ran). The layout took 33 minutes and the
+sign-off command 1 hour 47 minutes, on a machine that also ran the mutant
+draws of ``runs/mutants-seeds.rst``. ``make handoff`` then wrote and read back
+the hand-off views from that layout (the last section).
 
-The first call of ``make signoff`` in that clone built the whole layout from
-the empty ``build/`` and was stopped by mistake once the sign-off command had
-begun (its lock check had passed). The second call found every layout stage
-current by its content stamps, ran none of them again, and ran the sign-off
-command and the own checks from the start. Run route-6, the same at commit
-74e0ca9, made a final DEF identical byte for byte to route-7's; its sign-off
-command failed only on the pending row of the slew check, which passed (the
-next section), and was stopped during DRC once that was clear.
+Three runs led there. Run route-7, ``make signoff`` on a fresh clone of commit
+d58c7e1, passed in the same way, but its build folder was lost with the
+machine before ``make handoff`` was recorded. Run route-8, the same on commit
+8358d2a, which adds bench cases for the mutant draws at seeds 1 to 5 on the
+same RTL and flow, made the same layout (the same stage figures, the same
+clock, slack, power and area figures as route-7) and failed only the netlist
+simulations::
 
-The sign-off command's lines (the ``--record`` figures are in
+    FAIL  gatesim      22 of 24 items passed, 4339 s
+            fail synth/test=joint_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL cycle 2578: s_axil_rvalid with no read accepted, after: [2575] test mode entered
+            fail final/test=joint_reset: fails from seed2, seed3: BENCH FAIL cycle 2943: s_axil_bvalid with no write accepted, after: [2936] mark 000007e1
+    SIGNOFF FAIL buxton_iqe (not signed off): 27 passed; failed: gatesim
+
+The cause was in the testbench. The new ``joint_reset`` cases enter test mode,
+which clocks the register domain with ``clk``, at any falling ``clk`` edge.
+When that edge began a cycle with ``lite_phase`` low, the register master had
+already put noise on the AXI4-Lite inputs for that cycle, as it does in every
+such cycle, and the slave took it at the first edge in test mode as a read or
+a write. Whether the edge fell there depended on the initial values of
+registers without a reset, so the RTL passed at zero initial values and failed
+at random ones (seeds 1 and 2), as the netlists did. Commit 192ea7f enters test
+mode, as it already left it, in a cycle with ``lite_phase`` high. All twelve
+runs then passed on the RTL at zero, all-ones and random initial values (seeds
+1 to 3), and ``joint_reset`` and ``late_completion`` on both route-8 netlists
+at all four settings that the command uses.
+
+The sign-off command's lines in route-9 (the ``--record`` figures are in
 ``runs/signoff.csv``)::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 54 s
-    PASS  placement    4 of 4 items passed, 67 s
-    PASS  structure    7 of 7 items passed, 88 s
-    PASS  grid         7 of 7 items passed, 99 s
-    PASS  design       14 of 14 items passed, 117 s
-    PASS  crossings    6 of 6 items passed, 227 s
+    PASS  size         2 of 2 items passed, 71 s
+    PASS  design       14 of 14 items passed, 84 s
+    PASS  placement    4 of 4 items passed, 86 s
+    PASS  structure    7 of 7 items passed, 118 s
+    PASS  grid         7 of 7 items passed, 157 s
     PASS  equiv        6 of 6 items passed, 270 s
-    PASS  lvs          7 of 7 items passed, 456 s
-    PASS  parasitics   3 of 3 items passed, 793 s
-    PASS  electrical   13 of 13 items passed, 793 s
-    PASS  slack        45 of 45 items passed, 797 s
-    PASS  corners      11 of 11 items passed, 797 s
-    PASS  coverage     4 of 4 items passed, 1628 s
-    PASS  rtl          6 of 6 items passed, 1903 s
-    PASS  power        3 of 3 items passed, 2108 s
-    PASS  bench        15 of 15 items passed, 2382 s
-    PASS  ir           2 of 2 items passed, 2407 s
-    PASS  macros       23 of 23 items passed, 2674 s
-    PASS  routing      6 of 6 items passed, 2768 s
-    PASS  gatesim      24 of 24 items passed, 3831 s
-    PASS  drc          3 of 3 items passed, 4491 s
-    PASS  exceptions   3 of 3 items passed, 4524 s
-    PASS  clocks       13 of 13 items passed, 4524 s
-    PASS  constrained  19 of 19 items passed, 4524 s
-    PASS  sdc          22 of 22 items passed, 4526 s
-    PASS  mutants      2 of 2 items passed, 4566 s
+    PASS  lvs          7 of 7 items passed, 489 s
+    PASS  crossings    6 of 6 items passed, 740 s
+    PASS  coverage     4 of 4 items passed, 1524 s
+    PASS  electrical   13 of 13 items passed, 1743 s
+    PASS  parasitics   3 of 3 items passed, 1751 s
+    PASS  corners      11 of 11 items passed, 1757 s
+    PASS  slack        45 of 45 items passed, 1759 s
+    PASS  power        3 of 3 items passed, 1831 s
+    PASS  ir           2 of 2 items passed, 2299 s
+    PASS  rtl          6 of 6 items passed, 2344 s
+    PASS  bench        15 of 15 items passed, 2347 s
+    PASS  routing      6 of 6 items passed, 3319 s
+    PASS  macros       23 of 23 items passed, 3872 s
+    PASS  gatesim      24 of 24 items passed, 4188 s
+    PASS  drc          3 of 3 items passed, 5743 s
+    PASS  mutants      2 of 2 items passed, 6129 s
+    PASS  exceptions   3 of 3 items passed, 6412 s
+    PASS  clocks       13 of 13 items passed, 6414 s
+    PASS  constrained  19 of 19 items passed, 6414 s
+    PASS  sdc          22 of 22 items passed, 6419 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       16 figures were written to runs/signoff.csv, not compared
-    PASS outline 2:1, long edges N and S            die 331.02 x 165.51 um, core 322
-    PASS starting utilization 62 +- 1 %             62.37 % (75330 cells and macros,
-    PASS 22 macros by master and unit               ctx data, tag, PASID data, tag, 
-    PASS macros inside the core                     outside: 0 
-    PASS macros fixed                               not fixed: 0 
-    PASS macro pins on M4 tracks                    off track: 0 
     SIGNOFF PASS buxton_iqe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Slack by mode and corner, by the sign-off command, in ps:
@@ -109,7 +122,7 @@ extraction, holds clock pins to 50 ps and counts five clock buffer inputs over
 it (up to 58.5 ps); ``signoff/pending`` lists that as ``routed_max_slew``
 (below).
 
-Own checks (``make signoff``): the four-state reset check (3,000 cycles), the
+Own checks: the four-state reset check (3,000 cycles), the
 floorplan (24 passed) and final layout (12 passed: 77.3% utilization against
 62% at the start, SLVT 2.8%, 16 chains of 1,326 to 1,327 flops on clk and 701
 on clk_lite), the routed figures against ``signoff/pending`` (11 passed, the
@@ -126,8 +139,24 @@ target       60 ps          380 / 450 ps   60 ps          380 / 450 ps
 ============ ============== ============== ============== ==============
 
 IR drop 1.26% on VDD and 1.52% on VSS (2% per rail), power 175.2 mW at the
-workload. The bench note says its runs took 42 s together, against the 40 s
-that keeps gate simulation and mutants quick; the command passed both.
+workload. The bench note says its runs took 56 s together on the shared
+machine, against the 40 s that keeps gate simulation and mutants quick; the
+command passed both.
+
+The own checks of that ``make signoff`` call did not run to their end there.
+While the sign-off command ran, a second make in the same clone, for the
+floorplan picture, was started with the layout folder named by its absolute
+path. The stages' stamps hold their command lines, so that make took every
+stage as changed and laid the block out again in the same folder, and the own
+checks, which began once the sign-off command had passed, found the stamps
+changed in turn. Both were stopped at 17:36, after the reset, floorplan and
+final layout checks had passed. Every database and view of the layout then
+still equalled route-8's byte for byte (and so the files that the sign-off
+command had read), except the repair stage's report, which the second make had
+begun to write. The own checks were then run again alone in that clone with the
+command line of ``make signoff``; make redid the routed stages from their
+stamps, to the same files again, and every check passed (the figures above)
+in 30 minutes.
 
 Causes and fixes
 ----------------
@@ -223,3 +252,77 @@ Not run or not checked
 The trials r19c to r19e were stopped once their result was clear; they ran with
 uncommitted variants of the route and tree scripts on top of commit 43bb919,
 and the scripts went back to the committed ones.
+
+Hand-off
+--------
+
+``make handoff`` then ran in the same clone on the route-9 layout in 18 minutes.
+It wrote these files into ``build/handoff``, listed with their sizes in
+``manifest.txt`` beside the start of each file's SHA-256:
+
+======================== =========== ================ ==========================================
+file                     bytes       SHA-256 (start)  read back by
+======================== =========== ================ ==========================================
+``buxton_iqe.gds``       184,704,632 9a3bdb6f44598006 a copy of the final GDS, which the sign-off
+                                                      command's DRC and LVS read
+``buxton_iqe.lef``       3,605,149   8caca6bebf753d14 read as a library cell in its session and
+                                                      held against the block: outline 331.020 x
+                                                      165.510 um, 3,348 pins with their
+                                                      directions, supply pins on M9, 108
+                                                      reserved M7 stripes left open
+``buxton_iqe_func_slow`` 8,884,951   5923657e7f2a24ac read as a library in its session (one cell,
+``.lib``                                              3,346 pins for 3,346 signal ports), then
+                                                      timed alone at the top against the block:
+                                                      6,630 figures, at worst 0.44 ps optimistic
+                                                      and 5.03 ps pessimistic (limits 1.5, 8 ps)
+``buxton_iqe_func_fast`` 8,678,984   22a6580bb6e5b1e9 the same: 0.25 ps optimistic and 5.36 ps
+``.lib``                                              pessimistic
+``buxton_iqe.spef``      186,012,680 c22b9855c7b27fe7 counted against the routed nets (145,041
+                                                      nets with parasitics for 145,035 routed
+                                                      signal nets), and read by every
+                                                      constraint and view check
+``buxton_iqe.v``         19,596,288  d183d1b73600bf2c a copy of the final netlist, which the
+                                                      sign-off command's equivalence and LVS
+                                                      read; read by every constraint and view
+                                                      check
+``func_slow.sdc``        1,511,436   154d559529756b2e read alone with the netlist and SPEF:
+                                                      worst setup 11.303 ps and hold 27.438 ps,
+                                                      as the block's; 6,632 port figures, 0.000
+                                                      ps apart at most
+``func_fast.sdc``        1,548,264   583f68c68b84c22a the same: 170.928 and 8.676 ps
+``shift_slow.sdc``       1,538,600   a5a9166e68873bdc the same: 6,346.760 and 27.438 ps (6,634
+                                                      figures)
+``shift_fast.sdc``       1,538,716   53b076f692611397 the same: 6,839.263 and 8.676 ps
+``grade.tcl``            1,507       2b3f09fc2b8e78a5 a copy of the constraints' grade script,
+                                                      which the written constraints already
+                                                      resolve
+``pin_order.txt``        171,239     b61b00199b61e9ae written from the final DEF, whose PINS
+                                                      section it must read whole: 3,346 signal
+                                                      pins on one edge each (west 1,276, north
+                                                      817, east 1,216, south 37), 52 supply
+                                                      shapes
+``clock_layers.rpt``     70,976      dd4d31db1994e8bb a copy of the clock-layer report on the
+                                                      final DEF: 0 of 822 nets flagged
+``checks.txt``           1,134       82320a2fe33423e3 the summary lines of the six checks above
+======================== =========== ================ ==========================================
+
+The summary lines of its checks (``checks.txt``)::
+
+    handoff_sdc_check: func slow worst setup slack 11.303 ps (block 11.303), worst hold slack 27.438 ps (block 27.438)
+    handoff_sdc_check: func slow 6632 figures compared, largest difference 0.000 ps, 0 over 0.5 ps
+    handoff_sdc_check: func fast worst setup slack 170.928 ps (block 170.928), worst hold slack 8.676 ps (block 8.676)
+    handoff_sdc_check: func fast 6632 figures compared, largest difference 0.000 ps, 0 over 0.5 ps
+    handoff_sdc_check: shift slow worst setup slack 6346.760 ps (block 6346.760), worst hold slack 27.438 ps (block 27.438)
+    handoff_sdc_check: shift slow 6634 figures compared, largest difference 0.000 ps, 0 over 0.5 ps
+    handoff_sdc_check: shift fast worst setup slack 6839.263 ps (block 6839.263), worst hold slack 8.676 ps (block 8.676)
+    handoff_sdc_check: shift fast 6634 figures compared, largest difference 0.000 ps, 0 over 0.5 ps
+    handoff_liberty_check: slow, 6630 figures compared, 4 left out; at worst 0.44 ps optimistic and 5.03 ps pessimistic; 0 outside 1.5 and 8.0 ps
+    handoff_liberty_check: fast, 6630 figures compared, 4 left out; at worst 0.25 ps optimistic and 5.36 ps pessimistic; 0 outside 1.5 and 8.0 ps
+
+The same target on the route-8 layout, whose files are the same byte for byte,
+wrote every view with the same size and hash, at commit 8358d2a, whose
+hand-off scripts are those of 192ea7f.
+
+
+The hand-off folder does not carry the scan order file. The integration notes
+name it in the layout folder (``build/pd/scan_chains.txt``).

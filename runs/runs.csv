@@ -23,4 +23,6 @@ r19b,43bb919,eco,11.4,0,8.0,0,0,19364.1,141156,r19 with sizing alone on OpenROAD
 r19c,43bb919,eco,,,,0,,,,tree nets bounded to 80 um: 798 slew misses on the global route and 1016 on the routed block; stopped in the repair
 r19d,43bb919,route,,,,,,,,repeater halfway on clock nets at the largest driver: latest clk register at 384 ps on the global route against 380; stopped
 r19e,43bb919,eco,11.3,0,12.0,0,0,,,double width on trunk nets over 100 um: 6 clock pins and 1 data pin over on OpenROAD's extraction; stopped before the final stage
-route-7,d58c7e1,eco,11.4,0,8.0,0,0,19364.1,141156,release 1.0: make signoff on a fresh clone; SIGNOFF PASS (setup +15.5 ps hold +6.0 ps by the command); clock skew 48.0 ps insertion 360/357 ps; 5 clock buffer inputs over 50 ps by the layout's own count (listed)
+route-7,d58c7e1,eco,11.4,0,8.0,0,0,19364.1,141156,make signoff on a fresh clone (its layout was lost before the hand-off was recorded); SIGNOFF PASS (setup +15.5 ps hold +6.0 ps by the command); clock skew 48.0 ps insertion 360/357 ps; 5 clock buffer inputs over 50 ps by the layout's own count (listed)
+route-8,8358d2a,eco,11.4,0,8.0,0,0,19364.1,141156,make signoff on a fresh clone; same layout and figures as route-7; SIGNOFF FAIL on gatesim alone (joint_reset: the bench entered test mode with noise on the register port)
+route-9,192ea7f,eco,11.4,0,8.0,0,0,19364.1,141156,release 1.0: make signoff on a fresh clone then make handoff; SIGNOFF PASS (setup +15.5 ps hold +6.0 ps by the command); every hand-off view read back

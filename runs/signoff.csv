@@ -10,7 +10,7 @@ buxton_iqe,exceptions,9
 buxton_iqe,hold_slack_ns,0.005961
 buxton_iqe,max_delays_ns,10.909
 buxton_iqe,period_ns,0.909
-buxton_iqe,power_mw,175.231
+buxton_iqe,power_mw,175.23
 buxton_iqe,setup_slack_ns,0.015516
 buxton_iqe,synth_cells,75308
 buxton_iqe,timed_endpoints,111278
