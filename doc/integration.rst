@@ -96,23 +96,25 @@ procedure, a variable, another file or one corner's library would stop the
 hand-off. A fresh session (``flow/handoff_sdc_check.tcl``) then reads the
 hand-off files alone and must find the same worst setup and hold slack as the
 block under the project's constraints, and the same setup and hold slack at
-each of the 3,187 ports that start or end a timed path, within 0.5 ps. On the
-layout of run route-5 every figure agreed exactly:
+each port that starts or ends a timed path, within 0.5 ps (6,632 figures in
+functional mode and 6,634 in shift mode at each corner). On the layout of
+release 1.0 (run route-9) every figure agreed exactly:
 
 ====== ====== =========== =========== =========== =========== ==========
 mode   corner setup slack setup slack hold slack  hold slack  largest
               of block    stand-alone of block    stand-alone difference
 ====== ====== =========== =========== =========== =========== ==========
-func   SS     19.368      19.368      31.431      31.431      0.000
-func   FF     185.052     185.052     12.051      12.051      0.000
-shift  SS     6,328.156   6,328.156   31.431      31.431      0.000
-shift  FF     6,809.988   6,809.988   12.056      12.056      0.000
+func   SS     11.303      11.303      27.438      27.438      0.000
+func   FF     170.928     170.928     8.676       8.676       0.000
+shift  SS     6,346.760   6,346.760   27.438      27.438      0.000
+shift  FF     6,839.263   6,839.263   8.676       8.676       0.000
 ====== ====== =========== =========== =========== =========== ==========
 
-All figures are in ps, and the largest difference is over all 6,376 figures
-of the mode and corner. They come from the hand-off SPEF. The sign-off command
-extracts its own parasitics and gave 25.3 ps and 29.6 ps in functional mode at
-SS on the same layout. The check was seen to fail on a copy of ``func_slow.sdc`` in which
+All figures are in ps, and the largest difference is over all figures of the
+mode and corner. They come from the hand-off SPEF. The sign-off command
+extracts its own parasitics and gave 15.5 ps and 23.2 ps in functional mode at
+SS on the same layout. The check was seen to fail (on the layout of run
+route-5) on a copy of ``func_slow.sdc`` in which
 the setup budget of ``lk_req_valid`` was raised from 320 to 330 ps. The worst
 slacks stayed the same, and the port's setup slack gave 26.547 ps against the
 block's 36.547 ps.
@@ -147,7 +149,7 @@ under Register port give the top the two-cycle paths.
 cycle that ignores the clock tree. The view gives them a setup check against
 ``clk`` instead, which counts the tree, so it does not carry that bound and
 the top must keep its own on these wires. Inside the block their paths take
-94 ps and 157 ps at SS, and 52 ps and 86 ps at FF, with the grade.
+91 ps and 133 ps at SS, and 51 ps and 73 ps at FF, with the grade.
 
 The check of the views times a top that holds only the block's cell, reading
 the view, against the block itself on its netlist, SPEF and hand-off
@@ -156,45 +158,45 @@ output is required at the edge of ``clk`` with no slew and no uncertainty, and
 every output drives 10 fF. The figure of an input is the time before the edge
 by which it must arrive (setup) and after which it must hold (hold), and that
 of an output its latest and earliest arrival. The table gives one input and
-one output of each interface on the layout of run route-5:
+one output of each interface on the layout of release 1.0 (run route-9):
 
 ======================= ======== ======== ======== ======== ========
 port                    figure   SS view  SS       FF view  FF
                                           inside            inside
 ======================= ======== ======== ======== ======== ========
-``m_axi_arready``       setup    -58.77   -59.11   -50.67   -50.87
-``m_axi_arready``       hold     191.79   186.56   132.98   130.71
-``m_axi_arvalid``       late     554.12   554.15   327.57   327.36
-``m_axi_arvalid``       early    446.12   446.59   266.74   266.88
-``s_axil_awvalid``      setup    25.71    25.32    -17.82   -17.94
-``s_axil_awvalid``      hold     254.60   255.03   179.88   179.98
-``s_axil_awready``      late     569.60   570.12   345.07   345.00
-``s_axil_awready``      early    459.81   460.05   277.54   277.63
-``lk_req_valid``        setup    207.97   207.52   79.18    79.08
-``lk_req_valid``        hold     149.73   145.13   124.94   124.96
-``lk_rsp_valid``        late     436.33   436.06   276.58   276.11
-``lk_rsp_valid``        early    358.17   358.30   225.51   225.55
-``iotlb_inv_ready[0]``  setup    161.94   161.98   87.84    87.85
-``iotlb_inv_ready[0]``  hold     144.61   144.65   126.53   126.56
-``iotlb_inv_ih``        late     713.74   712.86   429.76   429.23
-``iotlb_inv_ih``        early    576.21   576.65   349.15   349.36
-``rp_cpl_valid[0]``     setup    -35.33   -35.36   -45.31   -45.29
-``rp_cpl_valid[0]``     hold     146.15   146.17   119.62   119.60
-``rp_ats_valid[0]``     late     567.25   567.20   335.68   335.18
-``rp_ats_valid[0]``     early    462.75   462.86   273.47   273.66
-``clk`` tree, rise      latest   413.29   413.92   260.33   260.52
-``clk`` tree, rise      earliest 111.54   111.55   77.93    77.91
+``m_axi_arready``       setup    -23.70   -23.77   -34.90   -34.94
+``m_axi_arready``       hold     138.96   139.06   107.91   107.93
+``m_axi_arvalid``       late     564.19   564.01   337.85   337.67
+``m_axi_arvalid``       early    463.71   464.20   276.41   276.49
+``s_axil_awvalid``      setup    49.53    49.18    10.20    9.98
+``s_axil_awvalid``      hold     198.63   199.05   134.15   134.27
+``s_axil_awready``      late     480.12   480.07   278.95   278.88
+``s_axil_awready``      early    384.52   384.58   224.03   224.18
+``lk_req_valid``        setup    224.21   223.86   92.65    92.48
+``lk_req_valid``        hold     163.05   158.02   129.12   129.14
+``lk_rsp_valid``        late     491.36   491.03   303.28   302.78
+``lk_rsp_valid``        early    400.12   400.14   247.74   247.75
+``iotlb_inv_ready[0]``  setup    116.10   116.10   64.31    64.14
+``iotlb_inv_ready[0]``  hold     173.83   168.92   132.25   130.70
+``iotlb_inv_ih``        late     714.30   713.96   417.36   416.89
+``iotlb_inv_ih``        early    581.52   581.52   339.34   339.65
+``rp_cpl_valid[0]``     setup    -58.14   -58.23   -58.66   -58.68
+``rp_cpl_valid[0]``     hold     173.54   173.64   131.73   131.71
+``rp_ats_valid[0]``     late     531.29   530.95   317.42   316.95
+``rp_ats_valid[0]``     early    433.82   433.87   257.67   257.88
+``clk`` tree, rise      latest   359.92   359.90   236.86   236.88
+``clk`` tree, rise      earliest 46.83    46.86    33.16    33.16
 ======================= ======== ======== ======== ======== ========
 
 All figures are in ps. ``flow/handoff_liberty_check.tcl`` compares every such
-figure (6,374 at each corner, the two resets left out) and fails when a view is
+figure (6,630 at each corner, the two resets left out) and fails when a view is
 more than 1.5 ps optimistic or more than 8 ps pessimistic against the block.
 The larger margin on the pessimistic side is for the writer's own checks, which
 stand up to 6.8 ps above the timing inside on a few inputs (``lk_req_valid``
-hold above). On route-5 the views were at worst 0.67 ps optimistic and 6.80 ps
-pessimistic at SS, and 0.20 ps and 5.62 ps at FF. The check was seen to fail
-on the writer's views without the grade, with 2,670 figures outside at each
-corner. For example, ``iotlb_inv_ih`` arrived at 645.38 ps at the latest in
+hold above). On route-9 the views were at worst 0.44 ps optimistic and 5.03 ps
+pessimistic at SS, and 0.25 ps and 5.36 ps at FF (route-5: 0.67 and 6.80 ps,
+0.20 and 5.62 ps). The check was seen to fail on route-5's writer views without
+the grade, with 2,670 figures outside at each corner. For example, ``iotlb_inv_ih`` arrived at 645.38 ps at the latest in
 that slow view, against 712.86 ps inside, and the latest clock latency was
 373.71 ps against 413.92 ps.
 
@@ -313,7 +315,7 @@ Clock trees
 
 Both trees start at the ``clk`` port on the south edge. The targets are 60 ps
 of skew and an insertion delay of 380 ps on ``clk`` and 450 ps on
-``clk_lite``. Release 1.0 (run route-7) measures, with the grade's derates and
+``clk_lite``. Release 1.0 (run route-9) measures, with the grade's derates and
 extracted parasitics (``make clock-corners``):
 
 ============ ========= ============== ========= ==============
@@ -329,7 +331,7 @@ the clock tree's latency at each corner.
 IR drop and power
 -----------------
 
-The limit of 2% per rail is the block's own share. In run route-7 the static
+The limit of 2% per rail is the block's own share. In run route-9 the static
 drop from the block's M9 straps was 1.26% on VDD and 1.52% on VSS (the sign-off
 command's ``ir`` check, with ideal supplies on the 26 pin shapes of each rail).
 The top level's drop down to those straps adds to it, and the top must keep
@@ -350,4 +352,4 @@ lists each chain's flip-flops in shift order; the hand-off folder of release
 1.0 does not carry a copy. The scan flip-flops have only an inverted output, so
 the data inverts at every link, and the order file is the reference for
 that. ``make scan-flush`` shifts a pattern through
-every chain of the final netlist (16 passed in route-7).
+every chain of the final netlist (16 passed in route-9).
