@@ -52,7 +52,8 @@ include flow/checks.mk
 # hand-off never starts the flow, and a missing final view stops it.
 handoff:
 	$(MAKE) --no-print-directory -f flow/handoff.mk TOP=$(TOP) BUILD=$(BUILD) PD=$(PD) \
-	  FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_GDS=$(FINAL_GDS)
+	  FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_GDS=$(FINAL_GDS) \
+	  SCAN_CHAINS=$(SCAN_CHAINS)
 
 # Simulation
 # The bench runs once for each entry of design.json's plusargs, with the macros' and the kit

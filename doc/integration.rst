@@ -40,6 +40,10 @@ pin_order.txt             pin order    the signal pins of each edge in order alo
                                        with layer and centre, then the M9 supply straps
 clock_layers.rpt          clock nets   every clock net above the leaf level with its
                                        layers, from the final DEF
+scan_chains.txt           scan order   the layout's order file: each chain's
+                                       flip-flops in shift order
+buxton_iqe_scan.def       scan DEF     the same chains as the SCANCHAINS section of a
+                                       DEF of the final block
 checks.txt                             the result of each check below
 manifest.txt                           size, hash and source of each file, with the
                                        commit of the scripts that made it
@@ -351,10 +355,37 @@ The block has 16 scan chains. Chains 0 to 14 run on ``clk`` with 1,326 or
 1,327 flip-flops each, and chain 15 runs on ``clk_lite`` with 701. Chain ``n``
 enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Shift mode holds
 ``test_mode`` at 1, which clocks both domains with ``clk``, and shifts with
-``scan_en`` at 1 at 100 MHz. The order file is ``scan_chains.txt`` of the
-layout (``build/pd/scan_chains.txt``, written by the placement stage), which
-lists each chain's flip-flops in shift order; the hand-off folder of release
-1.0 does not carry a copy. The scan flip-flops have only an inverted output, so
-the data inverts at every link, and the order file is the reference for
-that. ``make scan-flush`` shifts a pattern through
-every chain of the final netlist (16 passed in route-9).
+``scan_en`` at 1 at 100 MHz.
+
+The hand-off carries the chains twice. ``scan_chains.txt`` is the order file
+that the layout writes (``SCAN_CHAINS``, ``build/pd/scan_chains.txt`` by
+default). It gives a line ``chain n domain count`` for each chain, then the
+chain's flip-flops one to a line in shift order from ``scan_in[n]``.
+``buxton_iqe_scan.def`` holds the same chains as the SCANCHAINS section of a
+DEF of the final block. Each chain starts at ``PIN scan_in[n]``, lists its
+flip-flops in order, each entered at SI and left at QN, and stops at
+``PIN scan_out[n]``, with its clock domain as its partition. Beside that
+section the file has only the header lines that a DEF reader needs, so it is
+read onto the block's own DEF (in OpenROAD with ``read_def -incremental``,
+which built the 16 chains from it on route-9). ``scripts/scan_def.py`` writes
+it from the order file and the final DEF, and its first line says so.
+
+The scan flip-flops have only an inverted output, so the data inverts at every
+flip-flop. ``scan_in[n]`` reaches the first flip-flop through an input buffer,
+and ``scan_out[n]`` is driven by a buffer from the last. The links between
+flip-flops also carry hold buffers, and some carry inverters in pairs. In run
+route-9 the links held 16,859 buffers and 976 inverters, and no link inverted,
+so a bit shifted in at ``scan_in[n]`` is inverted once for each flip-flop that
+it passes.
+
+The hand-off checks both files against the netlist. ``scripts/check_scan_order.py``
+traces every chain in the hand-off netlist, from each ``scan_out`` port back
+through the buffers and inverters of each link to the QN pin of a flip-flop,
+then from its SI pin to the flip-flop before, until it reaches a ``scan_in``
+port. Every scan flip-flop must lie on one chain, and every chain must list the
+same flip-flops in the same order, between the same ports, in the order file
+and the scan DEF. On route-9 it traced all 20,605 flip-flops, and it was seen
+to fail on a copy of each file with two neighbouring flip-flops swapped (run
+handoff-1).
+``make scan-flush`` shifts a pattern through every chain of the final netlist
+(16 passed in route-9).

@@ -23,9 +23,13 @@ FINAL_DEF ?= $(PD)/final.def
 FINAL_NETLIST ?= $(PD)/final.v
 FINAL_GDS ?= $(PD)/final.gds
 CLOCK_LAYERS ?= $(PD)/clock_layers.rpt
+SCAN_CHAINS ?= $(PD)/scan_chains.txt
 
 TIMER ?= sta
 KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS ?= $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(KIT_LEF_DIR)/$(macro).lef)
 CORNERS := slow fast
 MODES := func shift
 
@@ -33,9 +37,9 @@ LIBERTY_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_func_$(corner
 SDC_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(LIBERTY_VIEWS) $(HANDOFF_DIR)/$(TOP).spef \
   $(HANDOFF_DIR)/$(TOP).v $(SDC_VIEWS) $(HANDOFF_DIR)/grade.tcl $(HANDOFF_DIR)/pin_order.txt \
-  $(HANDOFF_DIR)/clock_layers.rpt
+  $(HANDOFF_DIR)/clock_layers.rpt $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan.def
 CHECKS := $(foreach name,$(notdir $(SDC_VIEWS:.sdc=)),$(HANDOFF_WORK)/$(name)_sdc.passed) \
-  $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/liberty_$(corner).passed)
+  $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/liberty_$(corner).passed) $(HANDOFF_WORK)/scan_order.passed
 
 handoff: $(VIEWS) $(HANDOFF_DIR)/checks.txt $(HANDOFF_DIR)/manifest.txt
 
@@ -158,6 +162,30 @@ $(HANDOFF_DIR)/clock_layers.rpt: $(CLOCK_LAYERS) $(FINAL_DEF)
 	cp $(CLOCK_LAYERS) $@
 	@tail -n 1 $@
 
+# Scan order
+# The order file as the layout wrote it, and its chains as a scan DEF of the final block.
+$(HANDOFF_DIR)/scan_chains.txt: $(SCAN_CHAINS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_scan.def: $(SCAN_CHAINS) $(FINAL_DEF) scripts/scan_def.py
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $@
+	$(PYTHON) scripts/scan_def.py $(SCAN_CHAINS) $(FINAL_DEF) -o $@
+
+# Check of the scan order
+# The chains are traced in the hand-off netlist from each scan_out port back to a scan_in port,
+# through the flops' SI pins and the buffers and inverters on the links, and every chain must
+# list the same flops in the same order in the order file and the scan DEF.
+$(HANDOFF_WORK)/scan_order.passed: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan.def \
+  scripts/check_scan_order.py scripts/clock_net_layers.py
+	@mkdir -p $(HANDOFF_WORK)
+	@rm -f $@
+	@$(PYTHON) scripts/check_scan_order.py $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/scan_chains.txt \
+	  $(HANDOFF_DIR)/$(TOP)_scan.def $(CELL_LEFS) --report $(HANDOFF_WORK)/scan_order.txt > $(HANDOFF_WORK)/scan_order.log 2>&1 \
+	  || (cat $(HANDOFF_WORK)/scan_order.log; exit 1)
+	@grep "^check_scan_order:" $(HANDOFF_WORK)/scan_order.log > $@
+
 # Manifest
 # Each view with its size, the start of its SHA-256 and what it was made from, under the
 # commit of the scripts that made it.
@@ -166,7 +194,8 @@ MANIFEST_SOURCES := $(TOP).gds=$(FINAL_GDS) $(TOP).lef=$(FINAL_DB):flow/handoff_
   $(TOP).spef=$(FINAL_DB):flow/handoff_spef.tcl $(TOP).v=$(FINAL_NETLIST) \
   $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner).sdc=constraints/$(mode).sdc:flow/handoff_sdc.tcl)) \
   grade.tcl=constraints/grade.tcl pin_order.txt=$(FINAL_DEF):scripts/pin_order.py clock_layers.rpt=$(CLOCK_LAYERS) \
-  checks.txt=flow/handoff_sdc_check.tcl:flow/handoff_liberty_check.tcl
+  scan_chains.txt=$(SCAN_CHAINS) $(TOP)_scan.def=$(SCAN_CHAINS):$(FINAL_DEF):scripts/scan_def.py \
+  checks.txt=flow/handoff_sdc_check.tcl:flow/handoff_liberty_check.tcl:scripts/check_scan_order.py
 
 $(HANDOFF_DIR)/manifest.txt: $(VIEWS) $(HANDOFF_DIR)/checks.txt
 	@commit=$$(git rev-parse HEAD) || exit 1; \
