@@ -13,7 +13,7 @@ BENCH := $(shell $(PYTHON) scripts/design_files.py bench_files)
 MACROS := fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256
 SDC := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
 
-.PHONY: all synth equiv equiv-layout handoff bench model reset-check signoff signoff-design signoff-early check-pending check-clock-layers ci versions clean FORCE
+.PHONY: all synth equiv equiv-layout handoff port-table bench model reset-check signoff signoff-design signoff-early check-pending check-clock-layers ci versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -54,6 +54,9 @@ handoff:
 	$(MAKE) --no-print-directory -f flow/handoff.mk TOP=$(TOP) BUILD=$(BUILD) PD=$(PD) \
 	  FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST) FINAL_GDS=$(FINAL_GDS) \
 	  SCAN_CHAINS=$(SCAN_CHAINS)
+
+port-table:
+	@$(MAKE) --no-print-directory -f flow/handoff.mk port-table TOP=$(TOP) BUILD=$(BUILD)
 
 # Simulation
 # The bench runs once for each entry of design.json's plusargs, with the macros' and the kit

@@ -11,7 +11,7 @@ PYTHON ?= python3
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 
-.PHONY: handoff
+.PHONY: handoff port-table
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
@@ -185,6 +185,15 @@ $(HANDOFF_WORK)/scan_order.passed: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/scan_c
 	  $(HANDOFF_DIR)/$(TOP)_scan.def $(CELL_LEFS) --report $(HANDOFF_WORK)/scan_order.txt > $(HANDOFF_WORK)/scan_order.log 2>&1 \
 	  || (cat $(HANDOFF_WORK)/scan_order.log; exit 1)
 	@grep "^check_scan_order:" $(HANDOFF_WORK)/scan_order.log > $@
+
+# Register-port table
+# What the views leave to the top at the worst s_axil_ pin, printed in reStructuredText from the
+# Liberty views and the functional constraints of both corners as they stand in the hand-off
+# folder. PORT_TABLE_DOC names a document whose generated table is replaced as well.
+PORT_TABLE_DOC ?=
+
+port-table:
+	@$(PYTHON) scripts/port_table.py $(HANDOFF_DIR) --top $(TOP) $(if $(PORT_TABLE_DOC),--update $(PORT_TABLE_DOC))
 
 # Manifest
 # Each view with its size, the start of its SHA-256 and what it was made from, under the
