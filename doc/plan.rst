@@ -354,6 +354,44 @@ root. The built tree replaces it. It meets the skew and insertion targets at
 both corners, with 24 ps of skew and 42 ps of insertion delay in hand on clk at
 the slow corner, so the spine is not needed for either.
 
+Routed block
+~~~~~~~~~~~~
+
+The pictures are of release 1.0 (run route-9, commit 192ea7f). ``make
+wiring-pictures PD=folder`` draws them again from another layout folder.
+
+.. figure:: images/clock_m6_m7.png
+   :width: 100%
+
+   M6 and M7 of the final block (``make clock-picture``). Signal wires are
+   blue on M6 and green on M7. The 822 clock nets above the leaves are orange
+   on M6 and red on M7, drawn 0.3 um wide so that they show. The reserved M7
+   stripes are beige and the macros grey. The M6 buses fill the band between
+   the cache macro rows and run over the data macros. The clock trunks run
+   east and west through the same band on M6 and north and south on M7, most
+   densely along the west and east edges.
+
+.. figure:: images/congestion.png
+   :width: 100%
+
+   Usage of the route stage's global route (``make congestion-picture``), by
+   gcell of 0.57 um: the tracks that its guides cross over the tracks of M2 to
+   M7 in each gcell, less those that the macros, the reserved M7 stripes and
+   the supply wires take. The supply grid's vias are not counted. Over the
+   block the guides take 24.2% of the tracks (the router reported 24.8% after
+   its first pass), and on M4 the most, 33.5%. The busiest gcells lie in the
+   band between the cache macro rows above the context cache's data macros, up
+   to 104% at (78.9, 85.8) um, near the router's own most crowded point of
+   (76.4, 87.8) um, and beside the fault macros.
+
+.. figure:: images/wiring.png
+   :width: 100%
+
+   Routed wiring of the final block in a window of 6 x 3 um at (255, 60) um in
+   the east region (``make wiring-picture``, ``WIRING_AREA`` for another
+   window), each signal layer in its own colour, with the vias in black and the
+   cell outlines in grey.
+
 Protocol models
 ---------------
 

@@ -153,6 +153,37 @@ doc/images/placed.png: $(PD)/placed.png
 	@mkdir -p doc/images
 	cp $(PD)/placed_small.png $@
 
+# Pictures of the wiring
+# M6 and M7 with the clock nets above the leaves, the usage of the route stage's global route
+# from its guides, and a close-up of the routed wiring (WIRING_AREA, x0 y0 x1 y1 in um). They
+# are drawn from the views of $(PD) as they stand and never start the flow, so a missing view
+# fails them. make wiring-pictures draws all three and copies them into doc/images.
+TECH_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+WIRING_AREA ?=
+WIRING_PICTURES := clock_m6_m7 congestion wiring
+.PHONY: clock-picture congestion-picture wiring-picture wiring-pictures
+
+# $(1) picture name, $(2) command
+define draw_picture
+	$(2) -o $(PD)/$(1).png > $(PD)/$(1)_picture.log 2>&1 || (tail -n 20 $(PD)/$(1)_picture.log; exit 1)
+	@cat $(PD)/$(1)_picture.log
+endef
+
+clock-picture:
+	$(call draw_picture,clock_m6_m7,$(PYTHON) scripts/clock_layers_picture.py $(FINAL_DEF) $(CELL_LEFS))
+
+congestion-picture:
+	$(call draw_picture,congestion,$(PYTHON) scripts/congestion_picture.py $(PD)/9_route.def $(PD)/9_route.guide \
+	  $(TECH_LEF) $(CELL_LEFS))
+
+wiring-picture:
+	$(call draw_picture,wiring,$(PYTHON) scripts/wiring_picture.py $(FINAL_DEF) $(TECH_LEF) $(CELL_LEFS) \
+	  $(if $(WIRING_AREA),--area "$(WIRING_AREA)"))
+
+wiring-pictures: clock-picture congestion-picture wiring-picture
+	@mkdir -p doc/images
+	for name in $(WIRING_PICTURES); do cp $(PD)/$$name.png doc/images/$$name.png || exit 1; done
+
 # Floorplan check
 check-floorplan: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
