@@ -26,3 +26,4 @@ r19e,43bb919,eco,11.3,0,12.0,0,0,,,double width on trunk nets over 100 um: 6 clo
 route-7,d58c7e1,eco,11.4,0,8.0,0,0,19364.1,141156,make signoff on a fresh clone (its layout was lost before the hand-off was recorded); SIGNOFF PASS (setup +15.5 ps hold +6.0 ps by the command); clock skew 48.0 ps insertion 360/357 ps; 5 clock buffer inputs over 50 ps by the layout's own count (listed)
 route-8,8358d2a,eco,11.4,0,8.0,0,0,19364.1,141156,make signoff on a fresh clone; same layout and figures as route-7; SIGNOFF FAIL on gatesim alone (joint_reset: the bench entered test mode with noise on the register port)
 route-9,192ea7f,eco,11.4,0,8.0,0,0,19364.1,141156,release 1.0: make signoff on a fresh clone then make handoff; SIGNOFF PASS (setup +15.5 ps hold +6.0 ps by the command); every hand-off view read back
+handoff-1,380337e,handoff,,,,,,,,route-9's final views through the hand-off alone: every view as release 1.0's; scan order file and scan DEF added with a check that traces the netlist's chains (seen to fail on swapped copies); register-port table and wiring pictures from route-9
