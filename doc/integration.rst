@@ -309,12 +309,12 @@ so an input would need more than a cycle of delay and every output would fail
 hold, as the last column shows.
 
 The table of run route-5 also placed a kit register (DFFHQNx1) at each pin,
-under an ideal clock at the top, and gave the hold slack of those registers
-(81 ps at the inputs and 168 ps at the outputs at the fast corner) and the
-time to the capture edge after that register's setup. The register's delay,
-setup and hold are not in the block's views, so those figures are not derived
-here. The table stops at the block's pins, and the top's own registers and
-wires come out of its figures.
+under an ideal clock at the top. It gave the hold slack of those registers
+(81 ps at the inputs and 168 ps at the outputs at the fast corner) and counted
+its output figure (698 ps for ``s_axil_rdata[30]``) with the register too. The
+register's delay, setup and hold are not in the block's views, so those
+figures are not derived here. The table stops at the block's pins, and the
+top's own registers and wires come out of its figures.
 
 Resets
 ------
@@ -397,14 +397,13 @@ route-9 the links held 16,859 buffers and 976 inverters, and no link inverted,
 so a bit shifted in at ``scan_in[n]`` is inverted once for each flip-flop that
 it passes.
 
-The hand-off checks both files against the netlist. ``scripts/check_scan_order.py``
-traces every chain in the hand-off netlist, from each ``scan_out`` port back
+The hand-off checks both files against the netlist.
+``scripts/check_scan_order.py`` traces every chain in the hand-off netlist, from each ``scan_out`` port back
 through the buffers and inverters of each link to the QN pin of a flip-flop,
 then from its SI pin to the flip-flop before, until it reaches a ``scan_in``
 port. Every scan flip-flop must lie on one chain, and every chain must list the
 same flip-flops in the same order, between the same ports, in the order file
 and the scan DEF. On route-9 it traced all 20,605 flip-flops, and it was seen
 to fail on a copy of each file with two neighbouring flip-flops swapped (run
-handoff-1).
-``make scan-flush`` shifts a pattern through every chain of the final netlist
+handoff-1). ``make scan-flush`` shifts a pattern through every chain of the final netlist
 (16 passed in route-9).
