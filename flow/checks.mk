@@ -50,7 +50,7 @@ check-layout:
 # at which each class first appears and the paths that the hold buffers delay. The stage DEFs
 # must all be there, since a class is placed by the first stage that holds it. With HOLD_TABLE
 # from make hold-buffers the hold buffers are also counted by what their paths could spare.
-.PHONY: cell-classes hold-buffers
+.PHONY: cell-classes hold-buffers repair-causes repair-removal
 CELL_STAGES ?= 6_place 8_cts 9_route 10_eco
 FINAL_NETLIST ?= $(PD)/final.v
 HOLD_TABLE ?=
@@ -74,3 +74,41 @@ hold-buffers:
 	  HOLD_REPORT=$(CHECKS_DIR)/hold_buffers.rpt LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	  $(call LAYOUT_RUN,scripts/hold_buffers.tcl,$(CHECKS_DIR)/hold_buffers.log) > /dev/null
 	cat $(CHECKS_DIR)/hold_buffers.rpt
+
+# Repair buffers by cause
+# The repair and slew buffers of a layout by the command that made them, the stage that added
+# them, and the load and slew that each net that they split would have without them, against the
+# constraints' limits. The buffers of each group are listed for make repair-removal. The
+# placement stage's own netlist and DEF go in as REPAIR_NETLIST and REPAIR_DEF, with CELL_STAGES
+# cut to match.
+REPAIR_NETLIST ?= $(FINAL_NETLIST)
+REPAIR_DEF ?= $(FINAL_DEF)
+KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBERTY = $(foreach vt,LVT SLVT,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib) \
+  $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(KIT_LIB_DIR)/$(macro).lib)
+
+repair-causes:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/repair_causes.py --synth $(SYNTH_NETLIST) --netlist $(REPAIR_NETLIST) --def $(REPAIR_DEF) \
+	  $(foreach stage,$(CELL_STAGES),--stage $(stage)=$(PD)/$(stage).def) --lef $(CELL_LEFS) --liberty $(SLOW_LIBERTY) \
+	  --constraints constraints/func.sdc constraints/grade.tcl --wire-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  --wire-layers M3 M4 --lists $(CHECKS_DIR)/repair_lists --report $(CHECKS_DIR)/repair_causes.rpt
+
+# Timing without a group of buffers
+# A copy of the repaired routed block in memory loses the buffers of REMOVAL_LIST, one of the lists
+# of make repair-causes, and is timed before and after on placement estimates in both modes at
+# both corners. With REMOVAL_SLACK_ONLY=1 the list may hold inverters too, and only the setup
+# slack through its cells is read.
+REMOVAL_DB ?= $(PD)/10_eco.odb
+REMOVAL_LIST ?=
+REMOVAL_SLACK_ONLY ?=
+REMOVAL_NAME = removal_$(basename $(notdir $(REMOVAL_LIST)))
+
+repair-removal:
+	@test -n "$(REMOVAL_LIST)" || { echo "REMOVAL_LIST names no list of buffers"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	REMOVAL_DB=$(REMOVAL_DB) REMOVAL_LIST=$(REMOVAL_LIST) REMOVAL_REPORT=$(CHECKS_DIR)/$(REMOVAL_NAME).rpt \
+	  REMOVAL_SLACK_ONLY=$(REMOVAL_SLACK_ONLY) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  $(call LAYOUT_RUN,scripts/repair_removal.tcl,$(CHECKS_DIR)/$(REMOVAL_NAME).log) > /dev/null
+	cat $(CHECKS_DIR)/$(REMOVAL_NAME).rpt

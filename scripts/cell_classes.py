@@ -69,7 +69,7 @@ def read_lefs(paths):
                 word = fields[0]
                 if word == "MACRO" and len(fields) > 1:
                     name = fields[1]
-                    cells[name] = {"class": "", "area": 0.0, "pins": {}}
+                    cells[name] = {"class": "", "area": 0.0, "size": (0.0, 0.0), "pins": {}}
                 elif name is None:
                     continue
                 elif word == "END" and len(fields) > 1 and fields[1] == name:
@@ -80,6 +80,7 @@ def read_lefs(paths):
                 elif word == "CLASS" and pin is None:
                     cells[name]["class"] = " ".join(fields[1:fields.index(";")])
                 elif word == "SIZE":
+                    cells[name]["size"] = (float(fields[1]), float(fields[3]))
                     cells[name]["area"] = float(fields[1]) * float(fields[3])
                 elif word == "PIN":
                     pin = fields[1]
