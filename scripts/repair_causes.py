@@ -26,6 +26,7 @@ NAMED_CAUSES = {
     "fanout": "fanout (fanout)",
 }
 TEST_PORTS = ("scan_en", "test_mode")
+INVERTERS = ("INV", "CKINV")
 NUMBERED = re.compile(r"([A-Za-z_]*[A-Za-z])(\d+)")
 # Prim's tree is quadratic in the pins, so larger nets take the half perimeter, which can only
 # understate their load.
@@ -344,7 +345,7 @@ def repair_trees(repairs, instances, drivers, loads):
             for load, pin in loads.get(current, []):
                 if load in repairs and pin == "A":
                     members.append(load)
-                    stack.append((instances[load][1]["Y"], odd != instances[load][0].startswith("INV")))
+                    stack.append((instances[load][1]["Y"], odd != instances[load][0].startswith(INVERTERS)))
                 else:
                     ends.append((load, pin))
                     inverted = inverted or odd
@@ -359,7 +360,7 @@ def test_source(net, instances, drivers):
         if driver is None:
             return net if net in TEST_PORTS else None
         master, pins = instances[driver[0]]
-        if not master.startswith(("BUF", "INV")) or "A" not in pins:
+        if not master.startswith(("BUF",) + INVERTERS) or "A" not in pins:
             return None
         net = pins["A"]
 
@@ -410,9 +411,7 @@ def tree_figures(net, tree, instances, drivers, ports, centres, pin_places, libe
             "slew": driver_slew + wire_slew, "max_cap": drive["max_capacitance"]}
 
 
-def verdict(figures, max_transition, max_fanout, test):
-    if test:
-        return "test net"
+def verdict(figures, max_transition, max_fanout):
     if max_fanout is not None and figures["fanout"] > max_fanout:
         return "over fanout"
     if figures["slew"] > max_transition or (figures["max_cap"] and figures["load"] > figures["max_cap"]):
@@ -505,7 +504,8 @@ def main():
         figures = tree_figures(net, tree, instances, drivers, ports, centres, pin_places, liberty, wire, input_slew,
                                port_models)
         tree["figures"] = figures
-        tree["verdict"] = verdict(figures, max_transition, max_fanout, test_source(net, instances, drivers))
+        tree["verdict"] = verdict(figures, max_transition, max_fanout)
+        tree["test"] = test_source(net, instances, drivers) is not None
         for name in tree["members"]:
             tree_of[name] = net
             groups[(step[name], first_stage[name], tree["verdict"])].append(name)
@@ -525,35 +525,36 @@ def main():
     stage_names = list(stages)
     out("By cause, stage that added them, and the net without them")
     out("")
-    out(f"{'cause':<28} {'stage':<9} {'net without them':<16} {'cells':>7} {'inverters':>9} {'area_um2':>9} "
-        f"{'trees':>6} {'inverting':>9} {'fanout':>7} {'length_um':>9} {'slew_ps':>8}")
+    out(f"{'cause':<28} {'stage':<9} {'net without them':<16} {'cells':>7} {'inverters':>9} {'test':>5} "
+        f"{'area_um2':>9} {'trees':>6} {'inverting':>9} {'fanout':>7} {'length_um':>9} {'slew_ps':>8}")
     order = [NAMED_CAUSES[prefix] for prefix in NAMED_CAUSES]
     for cause in ["placement repair (rebuffer)"] + order:
         for stage in stage_names:
-            for state in ("over fanout", "over limit", "near limit", "within", "test net"):
+            for state in ("over fanout", "over limit", "near limit", "within"):
                 members = groups.get((cause, stage, state))
                 if not members:
                     continue
-                inverters = sum(1 for name in members if instances[name][0].startswith("INV"))
+                inverters = sum(1 for name in members if instances[name][0].startswith(INVERTERS))
                 area = sum(cells[instances[name][0]]["area"] for name in members)
                 nets = {tree_of[name] for name in members}
                 figures = [trees[net]["figures"] for net in nets]
                 slews = [value["slew"] for value in figures]
-                out(f"{cause:<28} {stage:<9} {state:<16} {len(members):>7} {inverters:>9} {area:>9.1f} "
+                test = sum(1 for name in members if trees[tree_of[name]]["test"])
+                out(f"{cause:<28} {stage:<9} {state:<16} {len(members):>7} {inverters:>9} {test:>5} {area:>9.1f} "
                     f"{len(nets):>6} {sum(1 for net in nets if trees[net]['inverted']):>9} "
                     f"{median([value['fanout'] for value in figures]):>7.0f} "
                     f"{median([value['length'] for value in figures]):>9.1f} {median(slews):>8.1f}")
     out("")
-    out("Medians are over the trees of each row. A tree whose buffers came from several causes or")
-    out("stages is counted in each of their rows.")
+    out("Test: cells on the scan_en and test_mode nets. Medians are over the trees of each row. A")
+    out("tree whose buffers came from several causes or stages is counted in each of their rows.")
     out("")
 
     # Totals
-    states = ("over fanout", "over limit", "near limit", "within", "test net")
+    states = ("over fanout", "over limit", "near limit", "within")
     out("Totals by cause and by the net without them")
     out("")
     out(f"{'cause':<28} {'cells':>7} {'area_um2':>9} " + " ".join(f"{state:>11}" for state in states)
-        + f" {'could go':>9}")
+        + f" {'could go':>9} {'test nets':>9}")
     for cause in ["placement repair (rebuffer)"] + order:
         members = [name for name in repairs if step[name] == cause]
         if not members:
@@ -562,7 +563,8 @@ def main():
         inverting = {tree_of[name] for name in members
                      if trees[tree_of[name]]["verdict"] == "within" and trees[tree_of[name]]["inverted"]}
         out(f"{cause:<28} {len(members):>7} {sum(cells[instances[name][0]]['area'] for name in members):>9.1f} "
-            + " ".join(f"{counts[state]:>11}" for state in states) + f" {counts['within'] - len(inverting):>9}")
+            + " ".join(f"{counts[state]:>11}" for state in states) + f" {counts['within'] - len(inverting):>9}"
+            + f" {sum(1 for name in members if trees[tree_of[name]]['test']):>9}")
     out("")
 
     # Trees within the limits
@@ -588,7 +590,7 @@ def main():
     for net, tree in sorted(tree_rows, key=lambda row: -len(row[1]["members"]))[:12]:
         figures = tree["figures"]
         out(f"{net[:48]:<48} {len(tree['members']):>6} {figures['fanout']:>7} {figures['length']:>9.1f} "
-            f"{figures['load']:>8.1f} {figures['slew']:>8.1f}  {tree['verdict']}")
+            f"{figures['load']:>8.1f} {figures['slew']:>8.1f}  {tree['verdict']}{', test net' if tree['test'] else ''}")
 
     # Lists for the timer
     # The timer's removal takes no inverter, and a tree that keeps some of its cells is no longer

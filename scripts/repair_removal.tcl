@@ -38,7 +38,7 @@ foreach name $names {
     error "$name of $list_file is not in $database"
   }
   set master [[$inst getMaster] getName]
-  if {![string match BUF* $master] && !($slack_only && [string match INV* $master])} {
+  if {![string match BUF* $master] && !($slack_only && [regexp {^(CK)?INV} $master])} {
     error "$name of $list_file is a $master, not a buffer"
   }
 }
