@@ -10,6 +10,12 @@ proc extract_for_timing {args} {
   extract_parasitics -for_timing {*}$args
 }
 
+# Extraction as the repair rounds on the routed block price it
+# The rounds price exactly only the nets that can decide timing, and the rest quickly.
+proc extract_as_repair {args} {
+  extract_parasitics -for_timing -selective {*}$args
+}
+
 # Port buffers kept through the later repairs
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
