@@ -74,3 +74,23 @@ hold-buffers:
 	  HOLD_REPORT=$(CHECKS_DIR)/hold_buffers.rpt LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	  $(call LAYOUT_RUN,scripts/hold_buffers.tcl,$(CHECKS_DIR)/hold_buffers.log) > /dev/null
 	cat $(CHECKS_DIR)/hold_buffers.rpt
+
+# Hold correlation
+# The hold slack of every endpoint of one routed netlist by the parasitics that each repair
+# stage times with (placement estimate, global route estimate, the flow's extraction) against
+# the sign-off command's extraction at each corner, and how many endpoints each hold margin
+# would leave failing at sign-off. The inputs are read as they stand and never built.
+.PHONY: hold-correlation
+TOP ?= buxton_iqe
+CORRELATION_DB ?= $(PD)/11_final.odb
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+CORRELATION_WINDOW_PS ?= 40
+
+hold-correlation:
+	@mkdir -p $(CHECKS_DIR)
+	CORRELATION_DB=$(CORRELATION_DB) SIGNOFF_SPEF_SLOW=$(SIGNOFF_PARASITICS)/SS.spef \
+	  SIGNOFF_SPEF_FAST=$(SIGNOFF_PARASITICS)/FF.spef CORRELATION_WINDOW_PS=$(CORRELATION_WINDOW_PS) \
+	  CORRELATION_TABLE=$(CHECKS_DIR)/hold_correlation.tsv CORRELATION_REPORT=$(CHECKS_DIR)/hold_correlation.rpt \
+	  LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  $(call LAYOUT_RUN,scripts/hold_correlation.tcl,$(CHECKS_DIR)/hold_correlation.log) > /dev/null
+	cat $(CHECKS_DIR)/hold_correlation.rpt
