@@ -55,6 +55,43 @@ proc record_slacks {kind} {
   }
 }
 
+# Sign-off extraction
+# It is read while no net has other parasitics, so that a net that the files lack stays bare.
+set block [ord::get_db_block]
+foreach {corner names} $scenes {
+  foreach name $names {
+    read_spef -corner $name [dict get $spef_files $corner]
+  }
+}
+tee -quiet -variable annotation [list report_parasitic_annotation -report_unannotated]
+set bare {}
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set term NULL
+  if {[regexp {^(.*[^\\])/([^/]+)$} $name -> inst_name pin_name]} {
+    set inst [$block findInst [regsub -all {\\(.)} $inst_name {\1}]]
+    if {$inst ne "NULL"} {
+      set term [$inst findITerm $pin_name]
+    }
+  } else {
+    set term [$block findBTerm [regsub -all {\\(.)} $name {\1}]]
+  }
+  if {$term eq "NULL"} {
+    error "the annotation report names $name, which the database does not hold"
+  }
+  set net [$term getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend bare $name
+  }
+}
+if {[llength $bare]} {
+  error "the sign-off parasitics leave [llength $bare] driven nets bare, first [lindex $bare 0]"
+}
+record_slacks signoff
+
 # Tree stage
 estimate_parasitics -placement
 record_slacks placement
@@ -70,7 +107,6 @@ record_slacks selective
 # Global route of the same netlist
 # The router keeps nets that already have wires, so the detailed routes and guides are taken
 # off first. The layer rules of the long and clock nets are kept in the database.
-set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -85,34 +121,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route
 estimate_parasitics -global_routing
 record_slacks global_route
-
-# Sign-off extraction
-foreach {corner names} $scenes {
-  foreach name $names {
-    read_spef -corner $name [dict get $spef_files $corner]
-  }
-}
-tee -quiet -variable annotation [list report_parasitic_annotation -report_unannotated]
-set bare {}
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  if {[regexp {^(.*[^\\])/([^/]+)$} $name -> inst_name pin_name]} {
-    set term [[$block findInst [string map {\\/ /} $inst_name]] findITerm $pin_name]
-  } else {
-    set term [$block findBTerm $name]
-  }
-  set net [$term getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend bare $name
-  }
-}
-if {[llength $bare]} {
-  error "the sign-off parasitics leave [llength $bare] driven nets bare, first [lindex $bare 0]"
-}
-record_slacks signoff
 
 # Same endpoints
 set kinds {placement global_route extracted selective}
