@@ -26,3 +26,12 @@ r19e,43bb919,eco,11.3,0,12.0,0,0,,,double width on trunk nets over 100 um: 6 clo
 route-7,d58c7e1,eco,11.4,0,8.0,0,0,19364.1,141156,make signoff on a fresh clone (its layout was lost before the hand-off was recorded); SIGNOFF PASS (setup +15.5 ps hold +6.0 ps by the command); clock skew 48.0 ps insertion 360/357 ps; 5 clock buffer inputs over 50 ps by the layout's own count (listed)
 route-8,8358d2a,eco,11.4,0,8.0,0,0,19364.1,141156,make signoff on a fresh clone; same layout and figures as route-7; SIGNOFF FAIL on gatesim alone (joint_reset: the bench entered test mode with noise on the register port)
 route-9,192ea7f,eco,11.4,0,8.0,0,0,19364.1,141156,release 1.0: make signoff on a fresh clone then make handoff; SIGNOFF PASS (setup +15.5 ps hold +6.0 ps by the command); every hand-off view read back
+hm-a,3c815e9,grt,-3.1,-3.1,10.3,0,,,,trial of the route stage to the global route repair from route-9's 8_cts.odb as the flow stands (margin 12): 22311 hold buffers added (1849.9 um2) and route-9's figures
+hm-sep,3c815e9,grt,14.0,0,12.0,0,,,,trial as hm-a with hold repaired alone before the joint repair and BUFx only: 24528 hold buffers (2070.9 um2); 147 slew misses
+hm-hb,3c815e9,grt,7.7,0,11.9,0,,,,trial as hm-sep with HB1xp67 to HB4xp67 (LVT) for the hold repair: 18904 hold buffers (1342.9 um2); 223 slew misses with HB1xp67 on long nets
+hm-hb-joint,3c815e9,grt,-8.7,-17.2,12.0,0,,,,trial as hm-a with HB1xp67 to HB4xp67 unbarred around the joint repair: 16221 hold buffers (1107.7 um2); delay cells also in place of repair and port buffers
+hm-hb234,3c815e9,grt,-13.3,-19.0,12.0,0,,,,trial as hm-hb with HB2xp67 to HB4xp67: 18174 hold buffers (1421.6 um2); 20 slew misses
+hm-hb234-rvt,3c815e9,grt,-17.8,-26.0,11.9,0,,,,trial as hm-hb234 with the RVT delay cells: 15783 hold buffers (1213.4 um2)
+hm-a6,3c815e9,grt,-3.9,-3.9,4.3,0,,,,trial as hm-a at a hold margin of 6 ps: 15185 hold buffers (1254.8 um2)
+hm-hb234-6,3c815e9,grt,-3.7,-7.3,6.9,0,,,,trial as hm-hb234 at a hold margin of 6 ps: 13988 hold buffers (1079.1 um2)
+hm-both,3c815e9 with the lines of hold-margins,eco,11.9,0,6.3,0,0,18258.9,128285,tree stage to filler from route-9's 6_place.odb with hold margins 0/6/9 and HB2xp67 to HB4xp67 for hold: 19688 hold cells (1575.4 um2) against route-9's 32714; FF hold +2.21 ps on OpenROAD's extraction of the final DEF; the sign-off command not run
