@@ -106,8 +106,8 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 
 # Equivalence of the layout
 # The layout's netlist has scan chains, so the proof holds scan_en low and leaves the scan
-# outputs out. It takes the scan stage's netlist until the flow writes a final one, which
-# LAYOUT_NETLIST then names (build/pd/final.v).
+# outputs out. It takes the final netlist (build/pd/final.v) unless LAYOUT_NETLIST names
+# another, such as the placed block's.
 LAYOUT_NETLIST ?= $(SCAN_NETLIST)
 EQUIV_LAYOUT_DIR ?= $(BUILD)/equiv_layout
 

@@ -95,7 +95,7 @@ for {set round 1} {$round <= 4} {incr round} {
         }
       }
     }
-    if {$driver eq "" || $worst <= $clock_slew_target} {
+    if {$driver eq "" || $worst <= $clock_slew_target || [$driver isDoNotTouch]} {
       continue
     }
     set master [[$driver getMaster] getName]

@@ -172,6 +172,15 @@ puts "Clock gates moved off trunk nets behind $gate_buffers buffers"
 global_connect
 detailed_placement
 
+source [file join [file dirname [info script]] clock_spread.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
+global_connect
+detailed_placement
+set far_clock_nets [far_clock_nets]
+foreach far $far_clock_nets {
+  puts "clock net over $clock_reach_um um once legal: $far"
+}
+
 # Trunk nets
 # The trunk nets get no wider rule here. With double width and spacing on M6 and M7 the global
 # router moved some of them below M6 where those layers ran short, the spine's first branches
@@ -198,9 +207,8 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 estimate_parasitics -placement
 
-# Hold keeps 10 ps in hand at both corners for the fast corner's ageing derate on clock cells
-# and the typical corner. The room made for hold cells moves others, so setup is repaired once more.
-repair_timing -hold -hold_margin 10
+# The room made for hold cells moves others, so setup is repaired once more.
+with_hold_cells repair_timing -hold -hold_margin $tree_hold_margin
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 estimate_parasitics -placement
@@ -213,7 +221,7 @@ estimate_parasitics -placement
 # placement; a second round on the legal positions wins it back.
 repair_timing -setup -skip_pin_swap
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+with_hold_cells repair_timing -hold -hold_margin $tree_hold_margin
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
@@ -226,6 +234,9 @@ write_def $results_dir/8_cts.def
 set report [open $results_dir/8_cts.rpt w]
 report_mode_slack $report ""
 puts $report "max_slew_violations [sta::max_slew_violation_count]"
+puts $report "clock_buffers_moved $clock_moved"
+puts $report "clock_buffers_split $clock_split"
+puts $report "clock_nets_over_reach [llength $far_clock_nets]"
 close $report
 report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} > $results_dir/8_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 > $results_dir/8_cts_hold_paths.rpt

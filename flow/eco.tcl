@@ -28,12 +28,19 @@ report_mode_slack $report "routed_"
 puts $report "routed_max_slew_violations [sta::max_slew_violation_count]"
 flush $report
 
-# Repair rounds
-# Hold keeps 12 ps in hand: the sign-off extraction put one short scan path's capture clock 8 ps
-# later at the fast corner than this session's extraction did (run route-4). Setup keeps 10 ps,
-# since the slew repeaters of the rounds had taken a trial from +20 to +1 ps (r14).
+source [file join [file dirname [info script]] hold_trim.tcl]
 set start [clock milliseconds]
-repair_routed_block $extraction 10 12
+puts $report "hold_buffers_trimmed [trim_hold_buffers $routed_hold_margin $report]"
+puts $report [format "trim_s %.1f" [expr {([clock milliseconds] - $start) / 1000.0}]]
+extract_for_timing {*}$extraction
+report_mode_slack $report "trimmed_"
+flush $report
+
+# Repair rounds
+# Setup keeps 10 ps, since the slew repeaters of the rounds had taken a trial from +20 to +1 ps
+# (r14). Hold keeps the routed margin of the settings.
+set start [clock milliseconds]
+repair_routed_block $extraction 10 $routed_hold_margin
 puts $report [format "eco_s %.1f" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 source [file join [file dirname [info script]] clock_rules.tcl]

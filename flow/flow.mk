@@ -38,19 +38,20 @@ $(1): $(1:.odb=.sha)
 	@mkdir -p $(PD)
 	$(3) > /dev/null
 endef
-PLACE_EXTRA_6_place := constraints/func.sdc constraints/grade.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+PLACE_EXTRA_6_place := constraints/func.sdc constraints/grade.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 place_previous := $(SYNTH_NETLIST)
 $(foreach step,$(PLACE_STEPS),\
   $(eval $(call stage,$(PD)/$(step).odb,$(place_previous) flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl $(SETTINGS) $(PLACE_EXTRA_$(step)),$$(LAYOUT_ENV) $$(call LAYOUT_RUN,flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl,$(PD)/$(step).log)))\
   $(eval place_previous := $(PD)/$(step).odb))
 
-$(PD)/6_place.v $(PD)/scan_chains.txt: $(PLACED_DB)
+$(PD)/6_place.v $(PD)/scan_chains_placed.txt: $(PLACED_DB)
 $(PLACED_DEF): $(PLACED_DB)
 
 # Scan
 # Flops become scan flops before placement and are stitched into chains by location after
-# global placement, so the placed block and its netlist carry the chains.
-SCAN_NETLIST ?= $(PD)/6_place.v
+# global placement, so the placed block and its netlist carry chains. The tree stage stitches
+# them again by clock leaf and writes the order that the final netlist holds.
+SCAN_NETLIST ?= $(PD)/final.v
 SCAN_CHAINS ?= $(PD)/scan_chains.txt
 SCAN_SIM ?= $(BUILD)/scan
 
@@ -77,8 +78,8 @@ STAGE_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(LAYOUT_THREADS) OPENROAD=$(OPENROAD)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 
-$(eval $(call stage,$(CTS_DB),$(CTS_INPUT) flow/cts.tcl flow/clock_network.tcl $(SETTINGS) $(TIMING_INPUTS),$$(STAGE_ENV) CTS_INPUT=$(CTS_INPUT) $$(call LAYOUT_RUN,flow/cts.tcl,$(PD)/8_cts.log)))
-$(PD)/8_cts.def: $(CTS_DB)
+$(eval $(call stage,$(CTS_DB),$(CTS_INPUT) flow/cts.tcl flow/clock_network.tcl flow/clock_spread.tcl flow/scan_common.tcl flow/scan_order.tcl $(SETTINGS) $(TIMING_INPUTS),$$(STAGE_ENV) CTS_INPUT=$(CTS_INPUT) $$(call LAYOUT_RUN,flow/cts.tcl,$(PD)/8_cts.log)))
+$(PD)/8_cts.def $(PD)/scan_chains.txt: $(CTS_DB)
 
 $(eval $(call stage,$(ROUTE_DB),$(CTS_DB) flow/route.tcl flow/channel_repeaters.tcl flow/clock_balance.tcl flow/clock_rules.tcl $(SETTINGS) $(TIMING_INPUTS),$$(STAGE_ENV) ROUTE_INPUT=$(CTS_DB) $$(call LAYOUT_RUN,flow/route.tcl,$(PD)/9_route.log)))
 $(PD)/9_route.def: $(ROUTE_DB)
@@ -88,7 +89,7 @@ ECO_DB := $(PD)/10_eco.odb
 .PHONY: eco
 eco: $(ECO_DB)
 
-$(eval $(call stage,$(ECO_DB),$(ROUTE_DB) flow/eco.tcl flow/clock_rules.tcl flow/rcx.tcl flow/rcx_resize.tcl $(SETTINGS) $(TIMING_INPUTS),$$(STAGE_ENV) ECO_INPUT=$(ROUTE_DB) $$(call LAYOUT_RUN,flow/eco.tcl,$(PD)/10_eco.log)))
+$(eval $(call stage,$(ECO_DB),$(ROUTE_DB) flow/eco.tcl flow/hold_trim.tcl flow/clock_rules.tcl flow/rcx.tcl flow/rcx_resize.tcl $(SETTINGS) $(TIMING_INPUTS),$$(STAGE_ENV) ECO_INPUT=$(ROUTE_DB) $$(call LAYOUT_RUN,flow/eco.tcl,$(PD)/10_eco.log)))
 $(PD)/10_eco.def $(PD)/10_eco.rpt: $(ECO_DB)
 
 # Clock reports

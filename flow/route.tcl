@@ -27,6 +27,30 @@ proc elapsed_since {start} {
 set report [open $results_dir/9_route.rpt w]
 
 source [file join [file dirname [info script]] channel_repeaters.tcl]
+
+# SRAM clock buffers beside their pins
+# At the tree stage the pin channels were still closed to the detailed placer, which took a
+# buffer meant for the top of the prefetch macro's edge 47 um down to the nearest open row, and
+# that wire gave 60 ps at the clock pin (trial r20e). With the channels open they go back.
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_sram_[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set macro [$iterm getInst]
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set outline [$macro getBBox]
+    if {[$pin xCenter] - [$outline xMin] < [$outline xMax] - [$pin xCenter]} {
+      set x [expr {[$outline xMin] - 2 * $dbu - [[$inst getMaster] getWidth]}]
+    } else {
+      set x [expr {[$outline xMax] + 2 * $dbu}]
+    }
+    $inst setLocation $x [expr {[$pin yCenter] - [[$inst getMaster] getHeight] / 2}]
+  }
+}
 detailed_placement
 puts $report "channel_repeaters [llength $repeaters]"
 
@@ -130,10 +154,10 @@ puts $report "clock_slew_resized $clock_resized"
 # Setup and hold are repaired together, since a setup repair alone was taken back for the hold
 # that it cost. Slew is left to the repair after detailed routing: repair_design here buffered
 # 4,000 nets for margin and cost 170 ps. The changed nets are routed again incrementally, and
-# clock nets are not touched. Hold keeps the margin of the repair on the routed block.
+# clock nets are not touched.
 set start [clock milliseconds]
 global_route -start_incremental
-repair_timing -skip_pin_swap -hold_margin 12
+with_hold_cells repair_timing -skip_pin_swap -hold_margin $global_route_hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $results_dir/9_route.guide
 estimate_parasitics -global_routing

@@ -10,48 +10,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock domains
-# Each flop's clock is traced back through clock gates and buffers to the clk port or to
-# the register clock's select cell.
-array set net_domain {}
-proc clock_domain {net} {
-  global net_domain
-  set key [$net getId]
-  if {[info exists net_domain($key)]} {
-    return $net_domain($key)
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    set domain [[lindex [$net getBTerms] 0] getName]
-  } else {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      set domain "undriven:[$net getName]"
-    } else {
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match {u_clk_div*u_clk_select} [$inst getName]]} {
-        set domain clk_lite
-      } elseif {[string match ICG* $master]} {
-        set domain [clock_domain [pin_net $inst CLK]]
-      } else {
-        set inputs {}
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs [$iterm getNet]
-          }
-        }
-        if {[llength $inputs] == 1} {
-          set domain [clock_domain [lindex $inputs 0]]
-        } else {
-          set domain "unknown:[$inst getName]"
-        }
-      }
-    }
-  }
-  set net_domain($key) $domain
-  return $domain
-}
-
 array set domain_flops {}
 foreach inst $scan_flops {
   lappend domain_flops([clock_domain [pin_net $inst CLK]]) $inst
@@ -64,19 +22,7 @@ foreach domain [array names domain_flops] {
 }
 
 # Chains per domain
-# The register domain gets the number of chains that gives the shortest longest chain.
-set core_count [llength $domain_flops(clk)]
-set lite_count [llength $domain_flops(clk_lite)]
-set best_longest 0
-for {set lite_chains 1} {$lite_chains < $chain_count} {incr lite_chains} {
-  set longest [expr {max(($core_count + $chain_count - $lite_chains - 1) / ($chain_count - $lite_chains),
-                         ($lite_count + $lite_chains - 1) / $lite_chains)}]
-  if {$best_longest == 0 || $longest < $best_longest} {
-    set best_longest $longest
-    set domain_chains(clk_lite) $lite_chains
-  }
-}
-set domain_chains(clk) [expr {$chain_count - $domain_chains(clk_lite)}]
+array set domain_chains [domain_chain_counts [llength $domain_flops(clk)] [llength $domain_flops(clk_lite)] $chain_count]
 
 # Snake order
 # A domain's flops are cut into columns of equal count, one for each chain. A chain runs up
@@ -113,10 +59,6 @@ proc snake {insts band} {
   return $order
 }
 
-proc is_first_retime_stage {inst} {
-  return [string match {u_*reset*sync/retime_stage1*} [string map {\\ {}} [$inst getName]]]
-}
-
 set chains {}
 set chain_domains {}
 foreach domain {clk clk_lite} {
@@ -144,35 +86,7 @@ foreach domain {clk clk_lite} {
 }
 
 # Chain ends
-# Each chain runs in the direction that puts its ends nearer its scan ports. A chain never
-# ends on a synchronizer's first retime stage, since the crossing check would then find that
-# stage driving a port.
-proc port_centre {name} {
-  global block
-  set box [[$block findBTerm $name] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-set oriented {}
-for {set k 0} {$k < $chain_count} {incr k} {
-  set chain [lindex $chains $k]
-  set in_port [port_centre "scan_in\[$k\]"]
-  set out_port [port_centre "scan_out\[$k\]"]
-  set first [inst_centre [lindex $chain 0]]
-  set last [inst_centre [lindex $chain end]]
-  if {[distance $in_port $last] + [distance $out_port $first] < [distance $in_port $first] + [distance $out_port $last]} {
-    set chain [lreverse $chain]
-  }
-  if {[is_first_retime_stage [lindex $chain end]]} {
-    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
-  }
-  lappend oriented $chain
-}
-set chains $oriented
+set chains [lmap chain $chains k [lsearch -all $chains *] {orient_chain $chain $k}]
 
 # Stitching
 # Each scan input takes the previous flop's QN, so the data inverts at every stage.
@@ -294,15 +208,7 @@ global_connect
 puts "scan enable buffers: $enable_buffer_count"
 
 # Chain list
-set chain_file [open $results_dir/scan_chains.txt w]
-for {set k 0} {$k < $chain_count} {incr k} {
-  set chain [lindex $chains $k]
-  puts $chain_file "chain $k [lindex $chain_domains $k] [llength $chain]"
-  foreach inst $chain {
-    puts $chain_file "  [string map {\\ {}} [$inst getName]]"
-  }
-}
-close $chain_file
+write_chain_list $results_dir/scan_chains_placed.txt $chains $chain_domains
 
 # Report
 set report [open $results_dir/6_scan.rpt w]

@@ -4,27 +4,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 16
 
-proc pin_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    return NULL
-  }
-  return [$iterm getNet]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # Flop swap
 # DFFHQN and SDFH share D, CLK and QN, but the database refuses a master with more pins, so

@@ -105,6 +105,53 @@ proc read_fast_libraries {} {
 }
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL* FAx1* HAxp5*}
 
+# Hold cells
+# The kit's HB delay cells give more hold delay for their area than strings of BUFx2, so hold
+# repair at the tree and the global route may use them. Any other cell that a repair gave one
+# of them gets its own cell back (a new one a BUFx2), since other repairs put them on 487
+# rebuffer, port and slew cells in the hold-cell trial. The repair on the routed block keeps
+# to buffers, since a cell changed there would need routing again.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc with_hold_cells {args} {
+  global hold_cells
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  unset_dont_use $hold_cells
+  set result [uplevel 1 $args]
+  set_dont_use $hold_cells
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ni $hold_cells || [regexp {^hold[0-9]+$} $name]} {
+      continue
+    }
+    set master BUFx2_ASAP7_75t_L
+    if {[dict exists $masters $name] && [dict get $masters $name] ni $hold_cells} {
+      set master [dict get $masters $name]
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+  puts "hold cells put back outside hold buffers: $restored"
+  return $result
+}
+
+# Hold margins
+# Each repair keeps in hand what its own estimate is optimistic by against the sign-off
+# extraction, measured by make hold-correlation on release 1.0's final netlist (run route-9)
+# over the ends within 40 ps of a hold miss. The tree stage repairs the slow corner, where the
+# placement estimate is optimistic by 3.7 ps at 99 ends in 100. The global route's estimate at
+# the fast corner is optimistic by 6.0 ps at 99 in 100, and the routed repair mends the 336 ends
+# of 33,673 that 6 ps would leave. The routed repair's rounds price the nets that can decide
+# timing exactly and the rest roughly, which is optimistic by 8.6 ps at most, so 10 ps leaves
+# no end missing.
+set tree_hold_margin 4
+set global_route_hold_margin 6
+set routed_hold_margin 10
+
 # Timing modes
 # Functional and shift mode at the slow corner, so that repair after the clock tree also mends
 # hold on the scan paths. With fast given, both modes are also timed at the fast corner, for the

@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from clock_net_layers import read_lefs  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF")
+FIRST_RETIME_STAGE = re.compile(r"\\?u_.*reset.*sync/retime_stage1.*")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 VERILOG_TOKEN = re.compile(r"\\\S+|//[^\n]*|/\*.*?\*/|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S",
@@ -403,6 +404,10 @@ def main():
         buffers += link_buffers
         inverters += link_inverters
         odd_links += odd
+        if odd:
+            faults.append(f"chain {index}: {odd} links invert, so the chain no longer inverts once a flop")
+        if flops and FIRST_RETIME_STAGE.fullmatch(flops[-1][0]):
+            faults.append(f"chain {index} ends on a synchronizer's first retime stage, {flops[-1][0]}")
         lines.append(f"chain {index}: {scan_in} to {scan_out}, {len(flops)} flops, {link_buffers} buffers and "
                      f"{link_inverters} inverters on the links, {odd} links with an odd count of inverters")
     if not outputs:

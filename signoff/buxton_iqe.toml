@@ -47,7 +47,7 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and scan_out is tied low until then"
+reason = "the chains are stitched after placement and again by clock leaf after the clock tree, and scan_out is tied low until then"
 
 # resets
 [[crossing]]
