@@ -176,3 +176,75 @@ S11   Whether IQ_ERR and IQ_HEAD are current once  minor    They change in the s
 S12   Reserved named both must-be-0 descriptor     minor    A timed-out entry is now held with its ITag.     specification only
       bits and timed-out scoreboard entries.
 ===== ============================================ ======== ================================================ ====================================
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (run route-9) was read for what it leaves against the grade and
+what it costs in area. The rows below are its findings and the runs that show
+each fix. Release 1.1 (record release-1.1) is the run that shows all of them
+on one commit.
+
+===== ============================================ ======== ================================================ ====================================
+case  failing case                                 severity fix                                              shown by
+===== ============================================ ======== ================================================ ====================================
+M1    Five clock buffer inputs at 51.7 to 58.5 ps  serious  The tree stage moves each tree buffer whose      trials r20b to r20g (record area-1)
+      against the 50 ps clock limit, behind 90 to           input or output net reaches past 80 um to where  and the release run; one register
+      140 um nets whose drivers are BUFx24 (the             both reach equally far, and splits the loads of  clock pin stays listed in
+      latest trunk and gated branches of route-9).          a net that still reaches too far on the legal    ``signoff/pending``
+                                                            placement with a copy of its driver. No stage is
+                                                            added. The SRAM clock buffers go back beside
+                                                            their pins once the pin channels open.
+M2    Hold buffers are 22.6% of the routed cells   serious  Chains stitched again by clock leaf after the    record area-1 and the release run
+      (32,714 in route-9): chains stitched before           tree; margins of 4, 6 and 10 ps from the         (cells by class before and after)
+      the tree, margins of 10 and 12 ps, BUFx2              measured optimism of each stage's estimate; the
+      strings only, and buffers that the routed             HB delay cells in hold repair; hold buffers that
+      block no longer needs.                                the routed block does not need are removed and
+                                                            the changes routed.
+M3    The hand-off carries no scan order.          minor    The order file and a scan DEF go into the        record handoff-1 and the release
+                                                            hand-off, each held to the chains traced in the  run's ``make handoff``
+                                                            final netlist.
+M4    The register-port table of the integration   minor    ``make port-table`` writes it from the           record handoff-1
+      notes came from route-5's views by hand.              hand-off's Liberty and constraint views.
+M5    The routed picture shows nothing of the      minor    Pictures of M6 and M7 with the clock trunks, the record handoff-1; redrawn from the
+      routing.                                              global route's usage and a close-up.             release run
+===== ============================================ ======== ================================================ ====================================
+
+Reading of the area changes
+---------------------------
+
+The changed scripts of M1 and M2 (scan order, clock spread, hold cells,
+margins and trim, and the hand-off additions) were read once more against the
+requirements and the findings above, on the commit of trial r20e. N1 to N3 were
+serious.
+
+===== ============================================ ======== ================================================
+case  fault                                        severity fix
+===== ============================================ ======== ================================================
+N1    The routed margin of 8 ps lay under the      serious  10 ps, and every margin's comment restates its
+      repair rounds' own optimism (8.6 ps at most),         figure from the committed report of make
+      and the comments quoted figures of another            hold-correlation.
+      report.
+N2    The HB cells were unbarred around whole      serious  Each call that unbars them gives any other cell
+      repairs, which put them on rebuffer, port             that took one its own cell back (a new one a
+      and slew cells.                                       BUFx2); the routed repair keeps to buffers.
+N3    A chain could still end on a first retime    serious  The last flop that is no such stage moves to
+      stage when two of them stood last.                    the end (one procedure for both stitches), and
+                                                            the order check fails on it.
+N4    The global-route trial exit returned 0       minor    Removed; trials run in a folder of their own.
+      without the route stage's database.
+N5    The trim's rounds could end unsettled, and   minor    Rounds run until none is needed or the stage
+      it counted each buffer's smaller delay.               stops; the larger delay counts; the grade's
+                                                            derates are checked after each round.
+N6    Splits ignored where a copy can stand, and   minor    Splits only of buffers fed by another buffer,
+      reach was not measured after legalizing.              on the legal placement; the nets still over
+                                                            the reach are reported by the tree stage.
+N7    The order check passed inverting links.      minor    It fails on a link with an odd count of
+                                                            inverters (seen on an edited netlist).
+N8    Comments still named the placed netlist and  minor    Mended in the Makefile, the tool notes, the
+      the old margins.                                      sign-off configuration and the README.
+N9    Trials were cited with no record.            minor    Record area-1.
+N10   Long file headers and copied code.           minor    Headers cut to a line or two; chain ends and
+                                                            the chain list shared by both stitches.
+N11   M1 was not shown on a layout.                minor    Trials r20f and r20g and the release run.
+===== ============================================ ======== ================================================

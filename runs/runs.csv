@@ -36,3 +36,7 @@ hm-hb234-rvt,3c815e9,grt,-17.8,-26.0,11.9,0,,,,trial as hm-hb234 with the RVT de
 hm-a6,3c815e9,grt,-3.9,-3.9,4.3,0,,,,trial as hm-a at a hold margin of 6 ps: 15185 hold buffers (1254.8 um2)
 hm-hb234-6,3c815e9,grt,-3.7,-7.3,6.9,0,,,,trial as hm-hb234 at a hold margin of 6 ps: 13988 hold buffers (1079.1 um2)
 hm-both,3c815e9 with the lines of hold-margins,eco,11.9,0,6.3,0,0,18258.9,128285,tree stage to filler from route-9's 6_place.odb with hold margins 0/6/9 and HB2xp67 to HB4xp67 for hold: 19688 hold cells (1575.4 um2) against route-9's 32714; FF hold +2.21 ps on OpenROAD's extraction of the final DEF; the sign-off command not run
+r20b,3c815e9 with the trial flow of area-1,eco,19.3,0,12.0,0,0,18081.2,124584,scan order by clock leaf; tree buffers moved at 80 um (SRAM clock buffers too); hold trim at 12 ps; 15958 hold buffers; 1 clock pin over 50 ps (prefetch SRAM clock 57.3 ps); clk 354.6/41.6 ps
+r20c,3c815e9 with the trial flow of area-1,eco,12.9,0,5.2,0,0,17322.6,116388,as r20b with SRAM clock buffers kept in place; margins 5/6/8 ps and HB cells in every repair; 8650 hold buffers; 1 clock pin over 50 ps by the own count (3 on OpenROAD's extraction up to 53.5 ps); clk 357.9/53.1 ps
+r20f,3c815e9 with the trial flow of area-1,eco,11.9,0,10.0,0,0,17431.4,119142,margins 4/6/10 ps; HB cells in hold repair with other cells given back; SRAM clock buffers back at their pins; 9833 hold buffers; 1 register clock pin at 54.4 ps; clk 372.4/48.4 ps
+r20g,dfd1ff3,eco,11.5,0,10.0,0,0,17285.8,117156,as r20f with splits measured on the legal placement; 8542 hold buffers; no clock pin over 50 ps; clk 347.0/45.9 ps SS and 217.7/31.0 ps FF
