@@ -134,16 +134,18 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	  own=$$?; echo "sign-off command exit $$status, own checks exit $$own"; test $$status -eq 0 -a $$own -eq 0
 
 # Pending misses
-# The routed block's figures are zero or met unless signoff/pending lists the miss. The clock
-# layer report exits 1 on any flagged net, so its summary is judged against the list instead;
-# a report that was not written fails.
+# The routed block's figures are zero or met unless the list of open items names the miss. The
+# sign-off command takes one such list, and while the testbench is held its locked tb/pending is
+# that list. The clock layer report exits 1 on any flagged net, so its summary is judged against
+# the list instead; a report that was not written fails.
+PENDING ?= tb/pending
 check-pending: $(PD)/9_route.rpt $(PD)/10_eco.rpt
-	$(PYTHON) scripts/check_pending.py signoff/pending $(PD)/9_route.rpt $(PD)/10_eco.rpt
+	$(PYTHON) scripts/check_pending.py $(PENDING) $(PD)/9_route.rpt $(PD)/10_eco.rpt
 
 check-clock-layers:
 	@rm -f $(PD)/clock_layers.rpt
 	-@$(MAKE) --no-print-directory clock-layers > $(PD)/clock_layers.log 2>&1
-	$(PYTHON) scripts/check_pending.py --clock-layers signoff/pending $(PD)/clock_layers.rpt
+	$(PYTHON) scripts/check_pending.py --clock-layers $(PENDING) $(PD)/clock_layers.rpt
 
 # Continuous integration
 # The steps run in order and stop at the first failure. Each prints its verdict and time, and

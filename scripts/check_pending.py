@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the layout's figures to zero unless signoff/pending lists the miss.
+"""Hold the layout's figures to zero unless the list of open items names the miss.
 
 Usage: check_pending.py [--clock-layers] PENDING REPORT...
 
