@@ -45,10 +45,12 @@ handoff: $(VIEWS) $(HANDOFF_DIR)/checks.txt $(HANDOFF_DIR)/manifest.txt
 
 HANDOFF_ENV = PD_DIR=$(PD) LAYOUT_THREADS=$(LAYOUT_THREADS) HANDOFF_INPUT=$(FINAL_DB)
 # $(1) script, $(2) log, $(3) prefix of the script's summary lines
-HANDOFF_RUN = $(call LAYOUT_RUN,$(1),$(2)) > /dev/null 2>&1 || (tail -n 20 $(2); exit 1); grep "^$(3):" $(2)
+HANDOFF_RUN = $(call LAYOUT_RUN,$(1),$(2)) > /dev/null 2>&1 || { tail -n 20 $(2); exit 1; }; grep "^$(3):" $(2)
 # The same in the open timer, which reads the hand-off's netlist and SPEF
 TIMER_ENV = PD_DIR=$(PD) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP).spef
-TIMER_RUN = $(TIMER) -no_splash -exit $(1) > $(2) 2>&1 || (tail -n 20 $(2); exit 1); grep "^$(3):" $(2)
+# The open timer ends a script that stops on an error with exit 0, so its log is read for errors.
+TIMER_RUN = $(TIMER) -no_splash -exit $(1) > $(2) 2>&1; \
+  if [ $$? -ne 0 ] || grep -q "^Error" $(2); then tail -n 20 $(2); exit 1; fi; grep "^$(3):" $(2)
 TIMER_INPUTS := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef flow/handoff_timing.tcl flow/settings.tcl
 
 # The constraints of the models and the figures inside the block stay for inspection.
