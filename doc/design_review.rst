@@ -182,16 +182,16 @@ Review of release 1.0
 
 Release 1.0 (run route-9) was read for what it leaves against the grade and
 what it costs in area. The rows below are its findings and the runs that show
-each fix. Release 1.1 (record release-1.1) is the run that shows all of them
-on one commit.
+each fix. Release 1.1 (run route-11, record release-1.1) shows all of them on one
+commit.
 
 ===== ============================================ ======== ================================================ ====================================
 case  failing case                                 severity fix                                              shown by
 ===== ============================================ ======== ================================================ ====================================
 M1    Five clock buffer inputs at 51.7 to 58.5 ps  serious  The tree stage moves each tree buffer whose      trials r20b to r20g (record area-1)
-      against the 50 ps clock limit, behind 90 to           input or output net reaches past 80 um to where  and the release run; one register
-      140 um nets whose drivers are BUFx24 (the             both reach equally far, and splits the loads of  clock pin stays listed in
-      latest trunk and gated branches of route-9).          a net that still reaches too far on the legal    ``signoff/pending``
+      against the 50 ps clock limit, behind 90 to           input or output net reaches past 80 um to where  and run route-11: no clock pin over
+      140 um nets whose drivers are BUFx24 (the             both reach equally far, and splits the loads of  50 ps at either corner
+      latest trunk and gated branches of route-9).          a net that still reaches too far on the legal
                                                             placement with a copy of its driver. No stage is
                                                             added. The SRAM clock buffers go back beside
                                                             their pins once the pin channels open.

@@ -102,21 +102,21 @@ hand-off files alone and must find the same worst setup and hold slack as the
 block under the project's constraints, and the same setup and hold slack at
 each port that starts or ends a timed path, within 0.5 ps (6,632 figures in
 functional mode and 6,634 in shift mode at each corner). On the layout of
-release 1.0 (run route-9) every figure agreed exactly:
+release 1.1 (run route-11) every figure agreed exactly:
 
 ====== ====== =========== =========== =========== =========== ==========
 mode   corner setup slack setup slack hold slack  hold slack  largest
               of block    stand-alone of block    stand-alone difference
 ====== ====== =========== =========== =========== =========== ==========
-func   SS     11.303      11.303      27.438      27.438      0.000
-func   FF     170.928     170.928     8.676       8.676       0.000
-shift  SS     6,346.760   6,346.760   27.438      27.438      0.000
-shift  FF     6,839.263   6,839.263   8.676       8.676       0.000
+func   SS     25.324      25.324      25.191      25.191      0.000
+func   FF     171.398     171.398     6.105       6.105       0.000
+shift  SS     6,415.926   6,415.926   26.053      26.053      0.000
+shift  FF     6,873.296   6,873.296   6.084       6.084       0.000
 ====== ====== =========== =========== =========== =========== ==========
 
 All figures are in ps, and the largest difference is over all figures of the
 mode and corner. They come from the hand-off SPEF. The sign-off command
-extracts its own parasitics and gave 15.5 ps and 23.2 ps in functional mode at
+extracts its own parasitics and gave 26.6 ps and 23.3 ps in functional mode at
 SS on the same layout. The check was seen to fail (on the layout of run
 route-5) on a copy of ``func_slow.sdc`` in which
 the setup budget of ``lk_req_valid`` was raised from 320 to 330 ps. The worst
@@ -162,7 +162,8 @@ output is required at the edge of ``clk`` with no slew and no uncertainty, and
 every output drives 10 fF. The figure of an input is the time before the edge
 by which it must arrive (setup) and after which it must hold (hold), and that
 of an output its latest and earliest arrival. The table gives one input and
-one output of each interface on the layout of release 1.0 (run route-9):
+one output of each interface on the layout of release 1.0 (run route-9); the
+views of release 1.1 were read by the same check, whose summary is below:
 
 ======================= ======== ======== ======== ======== ========
 port                    figure   SS view  SS       FF view  FF
@@ -197,9 +198,13 @@ figure (6,630 at each corner, the two resets left out) and fails when a view is
 more than 1.5 ps optimistic or more than 8 ps pessimistic against the block.
 The larger margin on the pessimistic side is for the writer's own checks, which
 stand up to 6.8 ps above the timing inside on a few inputs (``lk_req_valid``
-hold above). On route-9 the views were at worst 0.44 ps optimistic and 5.03 ps
-pessimistic at SS, and 0.25 ps and 5.36 ps at FF (route-5: 0.67 and 6.80 ps,
-0.20 and 5.62 ps). The check was seen to fail on route-5's writer views without
+hold above). On route-11 the views were at worst 0.76 ps optimistic and 10.52 ps
+pessimistic at SS, and 0.74 ps and 6.07 ps at FF (route-9: 0.44 and 5.03 ps,
+0.25 and 5.36 ps). The SS view is thus outside the check's 8 ps at one figure,
+the hold time of ``iotlb_flt_valid[7]``, which it gives as 187.5 ps against
+177.0 ps inside the block. That is pessimistic, so a top built on the view
+delays that input more than it must, but the view fails its check and stays an
+open item. The check was seen to fail on route-5's writer views without
 the grade, with 2,670 figures outside at each corner. For example, ``iotlb_inv_ih`` arrived at 645.38 ps at the latest in
 that slow view, against 712.86 ps inside, and the latest clock latency was
 373.71 ps against 413.92 ps.
@@ -280,7 +285,7 @@ block's testbench enters and leaves test mode only in a cycle with
 mode, and the top must do the same.
 
 The table gives what the views leave to the top at the worst pin of the port,
-from the hand-off views of release 1.0 (run route-9, commit 192ea7f).
+from the hand-off views of release 1.1 (run route-11, commit 31d9b03).
 ``make port-table`` prints it from the Liberty views and the functional
 constraints of both corners in the hand-off folder. Times count from the
 ``clk`` edge at the block's ``clk`` pin, with no transition at the pins, each
@@ -294,10 +299,10 @@ is added. The columns give one ``clk`` cycle, the two-cycle paths above, and
 ========================================================================================= ========= ========== ==================
 check                                                                                     one cycle two cycles ``-setup 2`` alone
 ========================================================================================= ========= ========== ==================
-latest arrival at an input, slow corner (``s_axil_arvalid``)                              832 ps    1,741 ps   1,741 ps
+latest arrival at an input, slow corner (``s_axil_wvalid``)                               815 ps    1,724 ps   1,724 ps
 time from the latest output to the capture edge, slow corner (``s_axil_rdata[14]``)       341 ps    1,250 ps   1,250 ps
-least delay from the launching edge to an input, fast corner (``s_axil_awaddr[5]``)       143 ps    143 ps     1,052 ps
-time from the hold check's edge to the earliest output, fast corner (``s_axil_rdata[7]``) 212 ps    212 ps     -697 ps
+least delay from the launching edge to an input, fast corner (``s_axil_awvalid``)         155 ps    155 ps     1,064 ps
+time from the hold check's edge to the earliest output, fast corner (``s_axil_rdata[6]``) 213 ps    213 ps     -696 ps
 ========================================================================================= ========= ========== ==================
 
 In one cycle both setup figures fall short of the 910 ps that the budget leaves
@@ -343,15 +348,18 @@ Clock trees
 
 Both trees start at the ``clk`` port on the south edge. The targets are 60 ps
 of skew and an insertion delay of 380 ps on ``clk`` and 450 ps on
-``clk_lite``. Release 1.0 (run route-9) measures, with the grade's derates and
+``clk_lite``. Release 1.1 (run route-11) measures, with the grade's derates and
 extracted parasitics (``make clock-corners``):
 
 ============ ========= ============== ========= ==============
 clock        SS skew   SS insertion   FF skew   FF insertion
 ============ ========= ============== ========= ==============
-``clk``      48.0 ps   360.0 ps       41.3 ps   232.6 ps
-``clk_lite`` 13.2 ps   357.4 ps       9.1 ps    216.0 ps
+``clk``      45.9 ps   347.0 ps       31.0 ps   217.7 ps
+``clk_lite`` 13.8 ps   364.7 ps       9.7 ps    220.8 ps
 ============ ========= ============== ========= ==============
+
+Every register clock pin is within the 50 ps clock slew limit (39.0 ps at most
+by the sign-off command).
 
 The top balances its tree to these insertion delays. The Liberty views carry
 the clock tree's latency at each corner.
@@ -359,12 +367,12 @@ the clock tree's latency at each corner.
 IR drop and power
 -----------------
 
-The limit of 2% per rail is the block's own share. In run route-9 the static
-drop from the block's M9 straps was 1.26% on VDD and 1.52% on VSS (the sign-off
+The limit of 2% per rail is the block's own share. In run route-11 the static
+drop from the block's M9 straps was 1.26% on VDD and 1.51% on VSS (the sign-off
 command's ``ir`` check, with ideal supplies on the 26 pin shapes of each rail).
 The top level's drop down to those straps adds to it, and the top must keep
-its own share within the chip's budget. The power at the workload was 175.2 mW
-at the typical corner. Both figures treat the SRAMs by their Liberty views
+its own share within the chip's budget. The power at the workload was 170.2 mW
+at the typical corner (175.2 mW in release 1.0). Both figures treat the SRAMs by their Liberty views
 alone, so they are estimates.
 
 Scan
@@ -374,10 +382,13 @@ The block has 16 scan chains. Chains 0 to 14 run on ``clk`` with 1,326 or
 1,327 flip-flops each, and chain 15 runs on ``clk_lite`` with 701. Chain ``n``
 enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Shift mode holds
 ``test_mode`` at 1, which clocks both domains with ``clk``, and shifts with
-``scan_en`` at 1 at 100 MHz.
+``scan_en`` at 1 at 100 MHz. The layout stitches the chains after placement
+and again after the clock tree, by clock leaf, so that almost every link joins
+two flip-flops of one leaf (19,415 of 20,589 in run route-11); the order the
+final block holds is the second.
 
 The hand-off carries the chains twice. ``scan_chains.txt`` is the order file
-that the layout writes (``SCAN_CHAINS``, ``build/pd/scan_chains.txt`` by
+that the tree stage writes (``SCAN_CHAINS``, ``build/pd/scan_chains.txt`` by
 default). It gives a line ``chain n domain count`` for each chain, then the
 chain's flip-flops one to a line in shift order from ``scan_in[n]``.
 ``buxton_iqe_scan.def`` holds the same chains as the SCANCHAINS section of a
@@ -393,7 +404,8 @@ The scan flip-flops have only an inverted output, so the data inverts at every
 flip-flop. ``scan_in[n]`` reaches the first flip-flop through an input buffer,
 and ``scan_out[n]`` is driven by a buffer from the last. The links between
 flip-flops also carry hold buffers, and some carry inverters in pairs. In run
-route-9 the links held 16,859 buffers and 976 inverters, and no link inverted,
+route-11 the links held 2,969 buffers and 1,028 inverters (route-9: 16,859 and
+976), and no link inverted,
 so a bit shifted in at ``scan_in[n]`` is inverted once for each flip-flop that
 it passes.
 
@@ -403,7 +415,9 @@ through the buffers and inverters of each link to the QN pin of a flip-flop,
 then from its SI pin to the flip-flop before, until it reaches a ``scan_in``
 port. Every scan flip-flop must lie on one chain, and every chain must list the
 same flip-flops in the same order, between the same ports, in the order file
-and the scan DEF. On route-9 it traced all 20,605 flip-flops, and it was seen
-to fail on a copy of each file with two neighbouring flip-flops swapped (run
-handoff-1). ``make scan-flush`` shifts a pattern through every chain of the final netlist
-(16 passed in route-9).
+and the scan DEF, no link may invert, and no chain may end on a reset
+synchronizer's first stage. On route-11 it traced all 20,605 flip-flops. It was
+seen to fail on a copy of each file with two neighbouring flip-flops swapped
+(run handoff-1), and on netlists with one link inverting and with a chain
+ending on a first stage (record area-1). ``make scan-flush`` shifts a pattern
+through every chain of the final netlist (16 passed in route-11).

@@ -357,14 +357,15 @@ the slow corner, so the spine is not needed for either.
 Routed block
 ~~~~~~~~~~~~
 
-The pictures are of release 1.0 (run route-9, commit 192ea7f). ``make
-wiring-pictures PD=folder`` draws them again from another layout folder.
+The pictures are of release 1.1 (run route-11, commit 31d9b03; drawn from the
+layout of trial r20g, which equals it byte for byte). ``make wiring-pictures
+PD=folder`` draws them again from another layout folder.
 
 .. figure:: images/clock_m6_m7.png
    :width: 100%
 
    M6 and M7 of the final block (``make clock-picture``). Signal wires are
-   blue on M6 and green on M7. The 822 clock nets above the leaves are orange
+   blue on M6 and green on M7. The 766 clock nets above the leaves are orange
    on M6 and red on M7, drawn 0.3 um wide so that they show. The reserved M7
    stripes are beige and the macros grey. The M6 buses fill the band between
    the cache macro rows and run over the data macros. The clock trunks run
@@ -378,11 +379,10 @@ wiring-pictures PD=folder`` draws them again from another layout folder.
    gcell of 0.57 um: the tracks that its guides cross over the tracks of M2 to
    M7 in each gcell, less those that the macros, the reserved M7 stripes and
    the supply wires take. The supply grid's vias are not counted. Over the
-   block the guides take 24.2% of the tracks (the router reported 24.8% after
-   its first pass), and on M4 the most, 33.5%. The busiest gcells lie in the
+   block the guides take 23.5% of the tracks (the router reported 24.8% after
+   its first pass), and on M4 the most, 32.5%. The busiest gcells lie in the
    band between the cache macro rows above the context cache's data macros, up
-   to 104% at (78.9, 85.8) um, near the router's own most crowded point of
-   (76.4, 87.8) um, and beside the fault macros.
+   to 104% at (78.9, 85.2) um, and beside the fault macros.
 
 .. figure:: images/wiring.png
    :width: 100%

@@ -40,3 +40,5 @@ r20b,3c815e9 with the trial flow of area-1,eco,19.3,0,12.0,0,0,18081.2,124584,sc
 r20c,3c815e9 with the trial flow of area-1,eco,12.9,0,5.2,0,0,17322.6,116388,as r20b with SRAM clock buffers kept in place; margins 5/6/8 ps and HB cells in every repair; 8650 hold buffers; 1 clock pin over 50 ps by the own count (3 on OpenROAD's extraction up to 53.5 ps); clk 357.9/53.1 ps
 r20f,3c815e9 with the trial flow of area-1,eco,11.9,0,10.0,0,0,17431.4,119142,margins 4/6/10 ps; HB cells in hold repair with other cells given back; SRAM clock buffers back at their pins; 9833 hold buffers; 1 register clock pin at 54.4 ps; clk 372.4/48.4 ps
 r20g,dfd1ff3,eco,11.5,0,10.0,0,0,17285.8,117156,as r20f with splits measured on the legal placement; 8542 hold buffers; no clock pin over 50 ps; clk 347.0/45.9 ps SS and 217.7/31.0 ps FF
+route-10,764e1d9,eco,11.5,0,10.0,0,0,17285.8,117156,make signoff on a fresh clone; layout equal to trial r20g; SIGNOFF ERROR at once (two lists of open items: tb/pending and signoff/pending); every own check passed
+route-11,31d9b03,eco,11.5,0,10.0,0,0,17285.8,117156,release 1.1: make signoff on a fresh clone then make handoff; SIGNOFF PASS 28 passed (setup +26.6 ps hold +4.6 ps by the command; power 170.2 mW); 8542 hold buffers; no clock pin over 50 ps; hand-off SS Liberty view 1 figure 10.5 ps pessimistic (check failed; make did not stop until 61c892f)
