@@ -13,6 +13,44 @@ r20g (record area-1) byte for byte from the synthesized netlist to the final
 DEF. The RTL is release 1.0's and the testbench the one held at commit baa7b15,
 whose netlist simulations pass here for the first time on a whole run.
 
+The sign-off command's summary, in the order its checks ended::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  design       14 of 14 items passed, 98 s
+    PASS  crossings    6 of 6 items passed, 130 s
+    PASS  equiv        6 of 6 items passed, 241 s
+    PASS  lvs          7 of 7 items passed, 303 s
+    PASS  coverage     4 of 4 items passed, 695 s
+    PASS  parasitics   3 of 3 items passed, 702 s
+    PASS  electrical   13 of 13 items passed, 703 s
+    PASS  slack        45 of 45 items passed, 705 s
+    PASS  corners      11 of 11 items passed, 705 s
+    PASS  bench        15 of 15 items passed, 822 s
+    PASS  rtl          6 of 6 items passed, 893 s
+    PASS  power        3 of 3 items passed, 1005 s
+    PASS  routing      6 of 6 items passed, 1038 s
+    PASS  ir           2 of 2 items passed, 1276 s
+    PASS  macros       23 of 23 items passed, 2161 s
+    PASS  gatesim      24 of 24 items passed, 2202 s
+    PASS  drc          3 of 3 items passed, 3154 s
+    PASS  mutants      2 of 2 items passed, 3320 s
+    PASS  exceptions   3 of 3 items passed, 3514 s
+    PASS  constrained  19 of 19 items passed, 3515 s
+    PASS  clocks       13 of 13 items passed, 3515 s
+    PASS  sdc          22 of 22 items passed, 3517 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS buxton_iqe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Run route-10, the same on a fresh clone of commit 764e1d9, built the same
 layout and then stopped at the sign-off command's first step::
 
