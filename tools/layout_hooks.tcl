@@ -16,6 +16,14 @@ proc extract_as_repair {args} {
   extract_parasitics -for_timing -selective {*}$args
 }
 
+# Inputs of a gate on one net, timed one by one
+# The layout tool times inputs of a gate that carry one signal as switching together, which
+# makes their early edges sooner and their late ones later; the open timer of the sign-off
+# command times each on its own.
+proc time_joint_inputs_apart {} {
+  set_joint_inputs 0
+}
+
 # Port buffers kept through the later repairs
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
