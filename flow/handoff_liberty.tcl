@@ -35,6 +35,13 @@ define_scene func_$corner -mode func -liberty $libraries
 set_mode func
 set_propagated_clock [all_clocks]
 
+# Inputs of one gate on one net
+# The router times them as switching together and the sign-off timer one by one, so the model
+# takes the sign-off timer's reading. With the router's, the slow view's hold of
+# iotlb_flt_valid[7] stood 10.5 ps above the timing inside the block on route-11, through an
+# AO32 cell with A1 and B1 on one net.
+time_joint_inputs_apart
+
 # Parasitics
 set_wire_estimates
 extract_for_timing -ext_model_file $platform/rcx_patterns.rules
