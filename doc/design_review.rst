@@ -182,8 +182,8 @@ Review of release 1.0
 
 Release 1.0 (run route-9) was read for what it leaves against the grade and
 what it costs in area. The rows below are its findings and the runs that show
-each fix. Release 1.1 (run route-11, record release-1.1) shows all of them on one
-commit.
+each fix. Release 1.1 (runs route-11 and route-12, record release-1.1) shows all
+of them on one commit.
 
 ===== ============================================ ======== ================================================ ====================================
 case  failing case                                 severity fix                                              shown by
@@ -222,9 +222,9 @@ serious.
 case  fault                                        severity fix
 ===== ============================================ ======== ================================================
 N1    The routed margin of 8 ps lay under the      serious  10 ps, and every margin's comment restates its
-      repair rounds' own optimism (8.6 ps at most),         figure from the committed report of make
-      and the comments quoted figures of another            hold-correlation.
-      report.
+      repair rounds' own optimism (8.6 ps at                figure from the committed report of make
+      most), and the comments quoted figures of             hold-correlation.
+      another report.
 N2    The HB cells were unbarred around whole      serious  Each call that unbars them gives any other cell
       repairs, which put them on rebuffer, port             that took one its own cell back (a new one a
       and slew cells.                                       BUFx2); the routed repair keeps to buffers.
@@ -248,3 +248,19 @@ N10   Long file headers and copied code.           minor    Headers cut to a lin
                                                             the chain list shared by both stitches.
 N11   M1 was not shown on a layout.                minor    Trials r20f and r20g and the release run.
 ===== ============================================ ======== ================================================
+
+Found on the release run
+------------------------
+
+The hand-off of the first release run (route-11) failed one read-back check.
+
+===== ============================================ ======== ================================================ ====================================
+case  failing case                                 severity fix                                              shown by
+===== ============================================ ======== ================================================ ====================================
+H1    The SS Liberty view gave the hold time of    serious  The hand-off's make rules stop at a session's    commit 61c892f on route-11's views
+      ``iotlb_flt_valid[7]`` 10.5 ps above the              non-zero exit or error line (commit 61c892f).    (make stops); record joint-inputs
+      timing inside the block (the check allows             The Liberty session times gate inputs on one     and run route-12: both views read
+      8 ps), and ``make handoff`` still ended with          net one by one, as the sign-off timer does;      back within 1.04 ps
+      exit 0. The router timed the A1 and B1 pins           the router had timed them as switching
+      of an AO32 on one net as switching together.          together (commit 3b5196f).
+===== ============================================ ======== ================================================ ====================================

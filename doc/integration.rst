@@ -102,7 +102,7 @@ hand-off files alone and must find the same worst setup and hold slack as the
 block under the project's constraints, and the same setup and hold slack at
 each port that starts or ends a timed path, within 0.5 ps (6,632 figures in
 functional mode and 6,634 in shift mode at each corner). On the layout of
-release 1.1 (run route-11) every figure agreed exactly:
+release 1.1 (run route-12) every figure agreed exactly:
 
 ====== ====== =========== =========== =========== =========== ==========
 mode   corner setup slack setup slack hold slack  hold slack  largest
@@ -162,49 +162,58 @@ output is required at the edge of ``clk`` with no slew and no uncertainty, and
 every output drives 10 fF. The figure of an input is the time before the edge
 by which it must arrive (setup) and after which it must hold (hold), and that
 of an output its latest and earliest arrival. The table gives one input and
-one output of each interface on the layout of release 1.0 (run route-9); the
-views of release 1.1 were read by the same check, whose summary is below:
+one output of each interface, and the input whose figure once failed the
+check, from the views of release 1.1 (run route-12, commit 3b5196f):
 
 ======================= ======== ======== ======== ======== ========
 port                    figure   SS view  SS       FF view  FF
                                           inside            inside
 ======================= ======== ======== ======== ======== ========
-``m_axi_arready``       setup    -23.70   -23.77   -34.90   -34.94
-``m_axi_arready``       hold     138.96   139.06   107.91   107.93
-``m_axi_arvalid``       late     564.19   564.01   337.85   337.67
-``m_axi_arvalid``       early    463.71   464.20   276.41   276.49
-``s_axil_awvalid``      setup    49.53    49.18    10.20    9.98
-``s_axil_awvalid``      hold     198.63   199.05   134.15   134.27
-``s_axil_awready``      late     480.12   480.07   278.95   278.88
-``s_axil_awready``      early    384.52   384.58   224.03   224.18
-``lk_req_valid``        setup    224.21   223.86   92.65    92.48
-``lk_req_valid``        hold     163.05   158.02   129.12   129.14
-``lk_rsp_valid``        late     491.36   491.03   303.28   302.78
-``lk_rsp_valid``        early    400.12   400.14   247.74   247.75
-``iotlb_inv_ready[0]``  setup    116.10   116.10   64.31    64.14
-``iotlb_inv_ready[0]``  hold     173.83   168.92   132.25   130.70
-``iotlb_inv_ih``        late     714.30   713.96   417.36   416.89
-``iotlb_inv_ih``        early    581.52   581.52   339.34   339.65
-``rp_cpl_valid[0]``     setup    -58.14   -58.23   -58.66   -58.68
-``rp_cpl_valid[0]``     hold     173.54   173.64   131.73   131.71
-``rp_ats_valid[0]``     late     531.29   530.95   317.42   316.95
-``rp_ats_valid[0]``     early    433.82   433.87   257.67   257.88
-``clk`` tree, rise      latest   359.92   359.90   236.86   236.88
-``clk`` tree, rise      earliest 46.83    46.86    33.16    33.16
+``m_axi_arready``       setup    -67.95   -67.99   -56.63   -56.64
+``m_axi_arready``       hold     175.63   175.72   123.95   123.89
+``m_axi_arvalid``       late     576.51   576.30   340.98   340.84
+``m_axi_arvalid``       early    464.90   465.16   275.44   275.56
+``s_axil_awvalid``      setup    29.97    29.99    -6.11    -6.11
+``s_axil_awvalid``      hold     221.86   222.27   146.62   146.78
+``s_axil_awready``      late     479.27   479.19   280.30   280.14
+``s_axil_awready``      early    382.30   382.35   225.12   225.24
+``lk_req_valid``        setup    220.78   220.78   93.50    93.52
+``lk_req_valid``        hold     184.93   184.94   141.34   141.33
+``lk_rsp_valid``        late     430.32   429.74   266.63   266.27
+``lk_rsp_valid``        early    352.39   352.36   217.64   217.63
+``iotlb_inv_ready[0]``  setup    113.96   113.95   63.55    63.53
+``iotlb_inv_ready[0]``  hold     167.31   167.30   128.56   128.56
+``iotlb_inv_ih``        late     675.79   675.45   394.14   393.87
+``iotlb_inv_ih``        early    552.27   552.73   322.06   322.26
+``iotlb_flt_valid[7]``  setup    13.02    13.05    -20.11   -20.09
+``iotlb_flt_valid[7]``  hold     177.04   177.00   134.07   134.03
+``rp_cpl_valid[0]``     setup    -75.74   -75.79   -65.39   -65.40
+``rp_cpl_valid[0]``     hold     193.56   193.66   138.40   138.40
+``rp_ats_valid[0]``     late     508.25   508.09   300.74   300.41
+``rp_ats_valid[0]``     early    410.15   410.27   244.42   244.43
+``clk`` tree, rise      latest   343.45   343.84   219.86   220.60
+``clk`` tree, rise      earliest 52.08    52.10    36.45    36.44
 ======================= ======== ======== ======== ======== ========
 
 All figures are in ps. ``flow/handoff_liberty_check.tcl`` compares every such
 figure (6,630 at each corner, the two resets left out) and fails when a view is
 more than 1.5 ps optimistic or more than 8 ps pessimistic against the block.
-The larger margin on the pessimistic side is for the writer's own checks, which
-stand up to 6.8 ps above the timing inside on a few inputs (``lk_req_valid``
-hold above). On route-11 the views were at worst 0.76 ps optimistic and 10.52 ps
-pessimistic at SS, and 0.74 ps and 6.07 ps at FF (route-9: 0.44 and 5.03 ps,
-0.25 and 5.36 ps). The SS view is thus outside the check's 8 ps at one figure,
-the hold time of ``iotlb_flt_valid[7]``, which it gives as 187.5 ps against
-177.0 ps inside the block. That is pessimistic, so a top built on the view
-delays that input more than it must, but the view fails its check and stays an
-open item. The check was seen to fail on route-5's writer views without
+The larger margin on the pessimistic side was set on route-5 and route-9,
+whose writer's checks stood up to 7 ps above the timing inside on a few inputs
+(``lk_req_valid`` hold on route-9: 163.05 ps in the SS view against 158.02 ps
+inside). On route-12 the views are at worst 0.76 ps optimistic and 1.04 ps
+pessimistic at SS, and 0.74 ps and 0.63 ps at FF.
+
+The views of route-11, the same layout, failed this check at one figure: the
+SS view gave the hold time of ``iotlb_flt_valid[7]`` as 187.52 ps against
+177.00 ps inside, 10.5 ps pessimistic. Its path passes an AO32 cell whose A1 and
+B1 pins sit on one net, and the router, which writes the views, timed such
+inputs as switching together, where the sign-off timer times each on its own;
+the router's early delay through that cell was 10 ps shorter. The netlist has
+3,651 such cells. The view's session now times them one by one, as sign-off
+does (record joint-inputs), and the same figure reads 177.04 ps. The layout
+stages still time them as switching together, which is stricter than sign-off
+on both setup and hold at those cells. The check was seen to fail on route-5's writer views without
 the grade, with 2,670 figures outside at each corner. For example, ``iotlb_inv_ih`` arrived at 645.38 ps at the latest in
 that slow view, against 712.86 ps inside, and the latest clock latency was
 373.71 ps against 413.92 ps.
@@ -285,7 +294,7 @@ block's testbench enters and leaves test mode only in a cycle with
 mode, and the top must do the same.
 
 The table gives what the views leave to the top at the worst pin of the port,
-from the hand-off views of release 1.1 (run route-11, commit 31d9b03).
+from the hand-off views of release 1.1 (run route-12, commit 3b5196f).
 ``make port-table`` prints it from the Liberty views and the functional
 constraints of both corners in the hand-off folder. Times count from the
 ``clk`` edge at the block's ``clk`` pin, with no transition at the pins, each
@@ -348,7 +357,7 @@ Clock trees
 
 Both trees start at the ``clk`` port on the south edge. The targets are 60 ps
 of skew and an insertion delay of 380 ps on ``clk`` and 450 ps on
-``clk_lite``. Release 1.1 (run route-11) measures, with the grade's derates and
+``clk_lite``. Release 1.1 (run route-12) measures, with the grade's derates and
 extracted parasitics (``make clock-corners``):
 
 ============ ========= ============== ========= ==============
@@ -367,7 +376,7 @@ the clock tree's latency at each corner.
 IR drop and power
 -----------------
 
-The limit of 2% per rail is the block's own share. In run route-11 the static
+The limit of 2% per rail is the block's own share. In run route-12 the static
 drop from the block's M9 straps was 1.26% on VDD and 1.51% on VSS (the sign-off
 command's ``ir`` check, with ideal supplies on the 26 pin shapes of each rail).
 The top level's drop down to those straps adds to it, and the top must keep
@@ -384,7 +393,7 @@ enters at ``scan_in[n]`` and leaves at ``scan_out[n]``. Shift mode holds
 ``test_mode`` at 1, which clocks both domains with ``clk``, and shifts with
 ``scan_en`` at 1 at 100 MHz. The layout stitches the chains after placement
 and again after the clock tree, by clock leaf, so that almost every link joins
-two flip-flops of one leaf (19,415 of 20,589 in run route-11); the order the
+two flip-flops of one leaf (19,415 of 20,589 in run route-12); the order the
 final block holds is the second.
 
 The hand-off carries the chains twice. ``scan_chains.txt`` is the order file
@@ -404,7 +413,7 @@ The scan flip-flops have only an inverted output, so the data inverts at every
 flip-flop. ``scan_in[n]`` reaches the first flip-flop through an input buffer,
 and ``scan_out[n]`` is driven by a buffer from the last. The links between
 flip-flops also carry hold buffers, and some carry inverters in pairs. In run
-route-11 the links held 2,969 buffers and 1,028 inverters (route-9: 16,859 and
+route-12 the links held 2,969 buffers and 1,028 inverters (route-9: 16,859 and
 976), and no link inverted,
 so a bit shifted in at ``scan_in[n]`` is inverted once for each flip-flop that
 it passes.
@@ -416,8 +425,8 @@ then from its SI pin to the flip-flop before, until it reaches a ``scan_in``
 port. Every scan flip-flop must lie on one chain, and every chain must list the
 same flip-flops in the same order, between the same ports, in the order file
 and the scan DEF, no link may invert, and no chain may end on a reset
-synchronizer's first stage. On route-11 it traced all 20,605 flip-flops. It was
+synchronizer's first stage. On route-12 it traced all 20,605 flip-flops. It was
 seen to fail on a copy of each file with two neighbouring flip-flops swapped
 (run handoff-1), and on netlists with one link inverting and with a chain
 ending on a first stage (record area-1). ``make scan-flush`` shifts a pattern
-through every chain of the final netlist (16 passed in route-11).
+through every chain of the final netlist (16 passed in route-12).

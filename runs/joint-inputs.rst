@@ -1,5 +1,5 @@
 joint-inputs: gate inputs on one net, and the SS Liberty view's hold figure
-==========================================================================
+===========================================================================
 
 Route-11's hand-off stopped at the read-back of its SS Liberty view: the hold
 time of ``iotlb_flt_valid[7]`` stood at 187.52 ps in the view against 177.00 ps

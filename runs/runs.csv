@@ -43,3 +43,4 @@ r20g,dfd1ff3,eco,11.5,0,10.0,0,0,17285.8,117156,as r20f with splits measured on 
 route-10,764e1d9,eco,11.5,0,10.0,0,0,17285.8,117156,make signoff on a fresh clone; layout equal to trial r20g; SIGNOFF ERROR at once (two lists of open items: tb/pending and signoff/pending); every own check passed
 route-11,31d9b03,eco,11.5,0,10.0,0,0,17285.8,117156,release 1.1: make signoff on a fresh clone then make handoff; SIGNOFF PASS 28 passed (setup +26.6 ps hold +4.6 ps by the command; power 170.2 mW); 8542 hold buffers; no clock pin over 50 ps; hand-off SS Liberty view 1 figure 10.5 ps pessimistic (check failed; make did not stop until 61c892f)
 j0,3b5196f with the wire estimates timing gate inputs on one net one by one,eco,-5.1,-7.3,10.0,0,0,17532.2,118761,trial j0 (record joint-inputs): every layout stage times inputs of one gate on one net one by one as the sign-off timer does; routed setup missed; 9473 hold buffers; not taken
+route-12,3b5196f,eco,11.5,0,10.0,0,0,17285.8,117156,release 1.1: make signoff on a fresh clone then make handoff; layout and sign-off figures equal to route-11 byte for byte; SIGNOFF PASS 28 passed; every own check passed; every hand-off view read back (Liberty views within 0.76 ps optimistic and 1.04 ps pessimistic); CI 12 of 12 on a fresh clone in 1570 s
