@@ -53,13 +53,16 @@ trial     change                                    clk SS      balance    hold 
                                                     skew ps                (final)    (own count)
 ========= ========================================= =========== ========== ========== =========
 route-9   release 1.0                               360.0/48.0  107        32,714     5
-r20a      70 um reach, buffers behind gates moved   at global route 396.6/72.8 against route-9's
-                                                    379.2/59.3 by the same measure: a gate's
-                                                    output took the wire (33 ps slew, +18 ps)
+r20a      70 um reach, buffers behind gates moved;  see change
+          at global route 396.6/72.8 against
+          route-9's 379.2/59.3 by the same
+          measure: a gate's output took the wire
+          (33 ps slew, +18 ps)
 r20b      80 um, gates' buffers stay; hold trim     354.6/41.6  423        15,958     1
 r20c      SRAM clock buffers stay                   357.9/53.1  78         8,650      1
-r20d      wide nets split first                     not run to clocks; the root's split gave the
-                                                    clock port's net two loads at 52.5 ps
+r20d      wide nets split first; the root's split   not run to
+          gave the clock port's net two loads at    clocks
+          52.5 ps
 r20e      splits behind gates only, SRAM buffers    not read    839        not read   2
           kept from moving and made BUFx12f
 r20f      as r20c with the review's fixes, SRAM     372.4/48.4  716        9,833      1

@@ -1,5 +1,5 @@
 route-3: first routed block with scan, and the first whole sign-off run
-======================================================================
+=======================================================================
 
 Commit 749117c, ``make gds`` at four threads (synthesis at 1297ef7's RTL,
 73,723 cells), then ``signoff run signoff/buxton_iqe.toml`` whole. This is the
@@ -10,19 +10,19 @@ the tree, setup and hold repaired together on the global route, long nets on
 M4 to M7, detailed routing, the repair stage on the routed block, filler and
 the merged GDS.
 
-================================= ============ =============
-figure                            slow corner  note
-================================= ============ =============
-setup, placement                  +43.8 ps     estimate
+================================= ================ ================
+figure                            slow corner      note
+================================= ================ ================
+setup, placement                  +43.8 ps         estimate
 setup, global route (ideal clock) +13.4 ps
 setup / hold after the tree       +19.1 / +10.0 ps
 setup / hold, global route        +16.6 / +14.4 ps after repair
-setup / hold, routed              +18.1 / +7.3 ps extracted
+setup / hold, routed              +18.1 / +7.3 ps  extracted
 setup / hold after the repair     +13.2 / +10.1 ps extracted
-router violations                 0            wiring faults 0
-slew over 80 ps (data) or 50 ps   354 pins     after the repair
-  (clock)
-================================= ============ =============
+router violations                 0                wiring faults 0
+slew over 80 ps (data) or 50 ps   354 pins         after the repair
+(clock)
+================================= ================ ================
 
 The flow took 15 minutes from the power grid to the GDS; detailed routing took
 3 minutes and the repair on the routed block 8. The final block has 117,108

@@ -1,5 +1,5 @@
 route-5: channel repeaters, clock balance and rules, the first make signoff
-=========================================================================
+===========================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit b9f5605,
 with ``build/`` empty: synthesis of the frozen RTL, the layout at four threads
@@ -64,9 +64,9 @@ run     change                                       setup    fast   slew  skew 
                                                      ps       hold   pins  ps     below M6
 ======= ============================================ ======== ====== ===== ====== ==========
 route-4 (before)                                     +19.9    +8.0   270   70.3   45 of 682
-r8      test pins, port buffers, graded fast          +2.7    +12.1  13
+r8      test pins, port buffers, graded fast         +2.7     +12.1  13
         scenes, hold margin 12, channel repeaters
-r8n     r8 with double spacing on the trunk nets      -0.0    +7.9          (routed)  116 of 646
+r8n     r8 with double spacing on the trunk nets     -0.0     +7.9                116 of 646 (routed)
         (no layer rule of their own), routed only
 r10     r8, tied outputs, balance window 48 ps        +0.6    +12.0  22    59.7
 r11     balance window 36 ps                          +12.5   +12.0  20    48.7   38 of 1083
