@@ -118,7 +118,8 @@ equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_NETLIST)
 # make signoff rebuilds every result from a clean checkout to the GDS, runs the sign-off command
 # and then the project's own checks, each to its end, and fails if any of them failed.
 EARLY_DB ?= $(PLACED_DEF)
-OWN_CHECKS := reset-check check-floorplan check-layout check-pending scan-flush clock-corners check-clock-layers equiv-layout
+OWN_CHECKS := reset-check check-floorplan check-layout check-pending scan-flush clock-corners check-clock-layers check-spares \
+  equiv-layout
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 

@@ -38,7 +38,8 @@ $(1): $(1:.odb=.sha)
 	@mkdir -p $(PD)
 	$(3) > /dev/null
 endef
-PLACE_EXTRA_6_place := constraints/func.sdc constraints/grade.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+PLACE_EXTRA_6_place := constraints/func.sdc constraints/grade.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+  flow/spare_cells.tcl scripts/spare_sites.py
 place_previous := $(SYNTH_NETLIST)
 $(foreach step,$(PLACE_STEPS),\
   $(eval $(call stage,$(PD)/$(step).odb,$(place_previous) flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl $(SETTINGS) $(PLACE_EXTRA_$(step)),$$(LAYOUT_ENV) $$(call LAYOUT_RUN,flow/$(patsubst $(firstword $(subst _, ,$(step)))_%,%,$(step)).tcl,$(PD)/$(step).log)))\
@@ -119,6 +120,14 @@ clock-layers:
 	else \
 	  $(PYTHON) scripts/clock_net_layers.py $(PD)/8_cts.def $(CELL_LEFS) --guide $(PD)/9_route.guide --report $(PD)/clock_layers.rpt; \
 	fi
+
+# Spare cells
+# The list of spare cells from the final DEF, with the pattern held to its reach and area
+# limits and every spare input tied. A metal-only change starts from this list.
+SPARE_LIST := $(PD)/spare_cells.txt
+.PHONY: check-spares
+check-spares: $(FINAL_DEF) scripts/spare_cells.py
+	$(PYTHON) scripts/spare_cells.py write $(FINAL_DEF) $(SPARE_LIST) $(CELL_LEFS) --base
 
 # Pictures
 # Drawn by OpenROAD from the DEF, since it can't read the router's database.

@@ -37,9 +37,11 @@ LIBERTY_VIEWS := $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(TOP)_func_$(corner
 SDC_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).sdc))
 VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(LIBERTY_VIEWS) $(HANDOFF_DIR)/$(TOP).spef \
   $(HANDOFF_DIR)/$(TOP).v $(SDC_VIEWS) $(HANDOFF_DIR)/grade.tcl $(HANDOFF_DIR)/pin_order.txt \
-  $(HANDOFF_DIR)/clock_layers.rpt $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan.def
+  $(HANDOFF_DIR)/clock_layers.rpt $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP)_scan.def \
+  $(HANDOFF_DIR)/spare_cells.txt
 CHECKS := $(foreach name,$(notdir $(SDC_VIEWS:.sdc=)),$(HANDOFF_WORK)/$(name)_sdc.passed) \
-  $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/liberty_$(corner).passed) $(HANDOFF_WORK)/scan_order.passed
+  $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/liberty_$(corner).passed) $(HANDOFF_WORK)/scan_order.passed \
+  $(HANDOFF_WORK)/spare_cells.passed
 
 handoff: $(VIEWS) $(HANDOFF_DIR)/checks.txt $(HANDOFF_DIR)/manifest.txt
 
@@ -188,6 +190,24 @@ $(HANDOFF_WORK)/scan_order.passed: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/scan_c
 	  || (cat $(HANDOFF_WORK)/scan_order.log; exit 1)
 	@grep "^check_scan_order:" $(HANDOFF_WORK)/scan_order.log > $@
 
+# Spare cells
+# The list is written from the final DEF and read back against the DEF that the hand-off's GDS
+# was streamed from, with the pattern's reach and area limits, and every spare input tied.
+$(HANDOFF_DIR)/spare_cells.txt: $(FINAL_DEF) scripts/spare_cells.py
+	@mkdir -p $(HANDOFF_WORK)
+	@rm -f $@
+	@$(PYTHON) scripts/spare_cells.py write $(FINAL_DEF) $@ $(CELL_LEFS) --base > $(HANDOFF_WORK)/spare_write.log 2>&1 \
+	  || (cat $(HANDOFF_WORK)/spare_write.log; rm -f $@; exit 1)
+	@tail -n 1 $(HANDOFF_WORK)/spare_write.log
+
+$(HANDOFF_WORK)/spare_cells.passed: $(HANDOFF_DIR)/spare_cells.txt $(FINAL_DEF) scripts/spare_cells.py
+	@mkdir -p $(HANDOFF_WORK)
+	@rm -f $@
+	@$(PYTHON) scripts/spare_cells.py check $(FINAL_DEF) $(HANDOFF_DIR)/spare_cells.txt $(CELL_LEFS) --base \
+	  > $(HANDOFF_WORK)/spare_check.log 2>&1 || (cat $(HANDOFF_WORK)/spare_check.log; exit 1)
+	@sed -n "s/^PASS /spare_cells: /p" $(HANDOFF_WORK)/spare_check.log > $@
+	@test -s $@
+
 # Register-port table
 # What the views leave to the top at the worst s_axil_ pin, printed in reStructuredText from the
 # Liberty views and the functional constraints of both corners as they stand in the hand-off
@@ -206,7 +226,8 @@ MANIFEST_SOURCES := $(TOP).gds=$(FINAL_GDS) $(TOP).lef=$(FINAL_DB):flow/handoff_
   $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner).sdc=constraints/$(mode).sdc:flow/handoff_sdc.tcl)) \
   grade.tcl=constraints/grade.tcl pin_order.txt=$(FINAL_DEF):scripts/pin_order.py clock_layers.rpt=$(CLOCK_LAYERS) \
   scan_chains.txt=$(SCAN_CHAINS) $(TOP)_scan.def=$(SCAN_CHAINS):$(FINAL_DEF):scripts/scan_def.py \
-  checks.txt=flow/handoff_sdc_check.tcl:flow/handoff_liberty_check.tcl:scripts/check_scan_order.py
+  spare_cells.txt=$(FINAL_DEF):scripts/spare_cells.py \
+  checks.txt=flow/handoff_sdc_check.tcl:flow/handoff_liberty_check.tcl:scripts/check_scan_order.py:scripts/spare_cells.py
 
 $(HANDOFF_DIR)/manifest.txt: $(VIEWS) $(HANDOFF_DIR)/checks.txt
 	@commit=$$(git rev-parse HEAD) || exit 1; \

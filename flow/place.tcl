@@ -34,6 +34,7 @@ set placement_density 0.55
 tee -variable placement_log \
   [list global_placement -timing_driven -routability_driven -density $placement_density]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 estimate_parasitics -placement
 
 # Port buffers and electrical repair
@@ -146,6 +147,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set tap_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -155,13 +158,20 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 puts $report [format "cell_area_um2 %.1f\ntap_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f" \
   $cell_area $tap_area $macro_area $core_area]
+puts $report [format "spare_cells %d\nspare_area_um2 %.1f\nspare_area_pct %.2f" \
+  $spare_cells $spare_area [expr {100 * $spare_area / $cell_area}]]
 puts $report [format "utilization_pct %.2f" [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+puts $report [format "utilization_with_spares_pct %.2f" \
+  [expr {100 * ($cell_area + $spare_area + $tap_area + $macro_area) / $core_area}]]
 puts $report [format "worst_slack_ps %.1f" [sta::worst_slack -max]]
 puts $report [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
 regexp {Final overflow: ([0-9.]+)} $placement_log -> density_overflow

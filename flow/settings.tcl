@@ -125,7 +125,7 @@ proc with_hold_cells {args} {
   set restored 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[[$inst getMaster] getName] ni $hold_cells || [regexp {^hold[0-9]+$} $name]} {
+    if {[[$inst getMaster] getName] ni $hold_cells || [regexp {^hold[0-9]+$} $name] || [$inst isDoNotTouch]} {
       continue
     }
     set master BUFx2_ASAP7_75t_L

@@ -25,6 +25,7 @@ CLASSES = [
     ("clock_balance", "clock balance buffers"),
     ("channel", "channel repeaters"),
     ("hold", "hold buffers"),
+    ("spare", "spare cells and their ties"),
     ("tap", "taps and end caps"),
     ("fill", "fillers and decaps"),
     ("unclassified", "unclassified"),
@@ -173,6 +174,8 @@ def classify(name, master, cells, synthesized):
         return "tap"
     if kind == "CORE SPACER":
         return "fill"
+    if name.startswith("spare_"):
+        return "spare"
     if master.startswith("TIE"):
         return "tie"
     if name in synthesized:

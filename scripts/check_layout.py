@@ -392,26 +392,32 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2 if core else 0.0
     area = collections.Counter()
     count = collections.Counter()
-    for entry in layout.components.values():
+    for name, entry in layout.components.items():
         cell = cells.get(entry["master"])
         if cell is None:
             continue
         kind = "physical" if cell["class"] in PHYSICAL_CLASSES else "block" if cell["class"].startswith("BLOCK") else "logic"
+        if kind == "logic" and name.startswith("spare_"):
+            kind = "spare"
         area[kind] += cell["size"][0] * cell["size"][1]
         count[kind] += 1
     start = 100.0 * float(settings_value(settings, "target_utilization") or 0)
     utilization = 100.0 * (area["logic"] + area["block"]) / core_area if core_area else 0.0
     checks.check("final utilization, no lower than the start", core_area > 0 and start - 1.0 <= utilization <= 100.0,
                  "%.1f %% of %.0f um2 core (start %.0f %%): %d logic cells %.0f um2, %d macros %.0f um2; "
-                 "taps, fillers and decaps %.1f %%" % (utilization, core_area, start, count["logic"], area["logic"],
-                                                      count["block"], area["block"],
-                                                      100.0 * area["physical"] / core_area if core_area else 0.0))
+                 "%d spare cells %.1f um2 (%.2f %% with them); taps, fillers and decaps %.1f %%"
+                 % (utilization, core_area, start, count["logic"], area["logic"], count["block"], area["block"],
+                    count["spare"], area["spare"],
+                    100.0 * (area["logic"] + area["spare"] + area["block"]) / core_area if core_area else 0.0,
+                    100.0 * area["physical"] / core_area if core_area else 0.0))
 
     # Vt mix
     flavours = collections.Counter()
-    for entry in layout.components.values():
+    for name, entry in layout.components.items():
         cell = cells.get(entry["master"])
         if cell is None or cell["class"] in PHYSICAL_CLASSES or cell["class"].startswith("BLOCK"):
+            continue
+        if name.startswith("spare_"):
             continue
         flavours[entry["master"].rsplit("_", 1)[-1]] += 1
     total = sum(flavours.values())
