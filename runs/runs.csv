@@ -44,3 +44,4 @@ route-10,764e1d9,eco,11.5,0,10.0,0,0,17285.8,117156,make signoff on a fresh clon
 route-11,31d9b03,eco,11.5,0,10.0,0,0,17285.8,117156,release 1.1: make signoff on a fresh clone then make handoff; SIGNOFF PASS 28 passed (setup +26.6 ps hold +4.6 ps by the command; power 170.2 mW); 8542 hold buffers; no clock pin over 50 ps; hand-off SS Liberty view 1 figure 10.5 ps pessimistic (check failed; make did not stop until 61c892f)
 j0,3b5196f with the wire estimates timing gate inputs on one net one by one,eco,-5.1,-7.3,10.0,0,0,17532.2,118761,trial j0 (record joint-inputs): every layout stage times inputs of one gate on one net one by one as the sign-off timer does; routed setup missed; 9473 hold buffers; not taken
 route-12,3b5196f,eco,11.5,0,10.0,0,0,17285.8,117156,release 1.1: make signoff on a fresh clone then make handoff; layout and sign-off figures equal to route-11 byte for byte; SIGNOFF PASS 28 passed; every own check passed; every hand-off view read back (Liberty views within 0.76 ps optimistic and 1.04 ps pessimistic); CI 12 of 12 on a fresh clone in 1570 s
+sp1,ed857fe,gds,8.9,0,10.0,0,0,17428.2,118804,spare cells: 92 groups 169.0 um2; one cell 25.6 um from a group (limit 25); sign-off not run
