@@ -176,7 +176,7 @@ ci:
 	@$(CI_STEP) early --signoff -- signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci_early -j $(CI_JOBS)
 	@$(CI_STEP) layout-checks --signoff -- signoff run $(CONFIG) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout -j $(CI_JOBS)
 	@$(CI_STEP) equivalence -- $(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(FINAL_NETLIST)
-	@$(CI_STEP) floorplan -- $(MAKE) --no-print-directory check-floorplan check-layout
+	@$(CI_STEP) floorplan -- $(MAKE) --no-print-directory check-floorplan check-layout check-spares
 	@$(CI_STEP) scan -- $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST)
 	@$(CI_STEP) clocks -- $(MAKE) --no-print-directory check-clock-layers
 

@@ -80,7 +80,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
 }
-foreach group {cell tap fill macro} {
+foreach group {cell spare tap fill macro} {
   set count($group) 0
   set area($group) 0.0
 }
@@ -93,6 +93,8 @@ foreach inst [$block getInsts] {
   } elseif {[$master getType] eq "CORE_SPACER"} {
     set group fill
     incr fill_count([$master getName])
+  } elseif {[string match spare_* [$inst getName]]} {
+    set group spare
   } else {
     set group cell
   }
@@ -101,7 +103,8 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $results_dir/11_final.rpt w]
-foreach group {cell tap fill macro} {
+# Spare cells are counted apart from the cells, and out of the utilization
+foreach group {cell spare tap fill macro} {
   puts $report "${group}_count $count($group)"
   puts $report [format "${group}_area_um2 %.1f" $area($group)]
 }
@@ -110,7 +113,9 @@ foreach name [lsort [array names fill_count]] {
 }
 puts $report [format "core_area_um2 %.1f" $core_area]
 puts $report [format "utilization_pct %.2f" [expr {100 * ($area(cell) + $area(tap) + $area(macro)) / $core_area}]]
+puts $report [format "utilization_with_spares_pct %.2f" \
+  [expr {100 * ($area(cell) + $area(spare) + $area(tap) + $area(macro)) / $core_area}]]
 puts $report [format "row_area_um2 %.1f" $row_area]
-puts $report [format "row_fill_pct %.2f" [expr {100 * ($area(cell) + $area(tap) + $area(fill)) / $row_area}]]
+puts $report [format "row_fill_pct %.2f" [expr {100 * ($area(cell) + $area(spare) + $area(tap) + $area(fill)) / $row_area}]]
 puts $report "unconnected_supply_pins [llength $unconnected]"
 close $report

@@ -24,6 +24,10 @@ FORCE:
 PLACE_STEPS := 1_floorplan 2_macros 3_pins 4_m7_reserve 5_pdn 6_place
 PLACED_DB := $(PD)/6_place.odb
 PLACED_DEF := $(PD)/6_place.def
+FINAL_DB := $(PD)/11_final.odb
+FINAL_DEF := $(PD)/final.def
+FINAL_NETLIST := $(PD)/final.v
+FINAL_GDS := $(PD)/final.gds
 TIMING_INPUTS := constraints/func.sdc constraints/shift.sdc constraints/grade.tcl
 SETTINGS := flow/settings.tcl tools/layout_hooks.tcl
 
@@ -123,11 +127,21 @@ clock-layers:
 
 # Spare cells
 # The list of spare cells from the final DEF, with the pattern held to its reach and area
-# limits and every spare input tied. A metal-only change starts from this list.
+# limits and every spare input tied. A metal-only change starts from this list. The list is then
+# read back against the placed DEF, which shows that no later stage moved, resized or untied a spare.
 SPARE_LIST := $(PD)/spare_cells.txt
 .PHONY: check-spares
-check-spares: $(FINAL_DEF) scripts/spare_cells.py
+check-spares: $(FINAL_DEF) $(PLACED_DEF) scripts/spare_cells.py
 	$(PYTHON) scripts/spare_cells.py write $(FINAL_DEF) $(SPARE_LIST) $(CELL_LEFS) --base
+	$(PYTHON) scripts/spare_cells.py check $(PLACED_DEF) $(SPARE_LIST) $(CELL_LEFS) --base --entries
+
+# Leakage of the spare cells at the typical corner, the corner of the sign-off power figure
+.PHONY: spare-power
+spare-power: $(PD)/spare_power.rpt
+
+$(PD)/spare_power.rpt: $(FINAL_DB) flow/spare_power.tcl
+	PD_DIR=$(PD) $(call LAYOUT_RUN,flow/spare_power.tcl,$(PD)/spare_power.log) > /dev/null
+	@cat $@
 
 # Pictures
 # Drawn by OpenROAD from the DEF, since it can't read the router's database.
@@ -204,11 +218,6 @@ check-floorplan: $(PLACED_DEF)
 # Filler and supply connections on the routed block, then its database, DEF and netlist, and
 # the GDS streamed from the DEF. Each step is redone only when the content of its inputs or
 # its command changes.
-FINAL_DB := $(PD)/11_final.odb
-FINAL_DEF := $(PD)/final.def
-FINAL_NETLIST := $(PD)/final.v
-FINAL_GDS := $(PD)/final.gds
-
 .PHONY: final gds FORCE
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)

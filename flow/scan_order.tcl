@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set chain_count 16
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend scan_flops $inst
   }
 }

@@ -1,25 +1,25 @@
-# Spare cell groups, placed after global placement
-# Sourced by the placement stage once the cells have their global positions and before any
-# repair or legalization, so that the repairs and the detailed placer work around them.
-
+# Spare cell groups, placed after global placement and before any repair or legalization
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Group
-# Two rows of equal width (63 sites each). The first row's inputs are tied low and the second
-# row's high, each to the tie cell in its own row, and the flop's clock and data are low.
+# Two rows. The first row's inputs are tied low and the second row's high, each to the tie cell
+# in its own row. The flop is the design's scan flop, so that a flop taken by a change can join
+# a chain in metal, and its clock, data, scan input and enable are low.
 set spare_rows {
-  {DFFHQNx1 dff} {XOR2x1 xor2} {AOI22x1 aoi22} {OAI22x1 oai22} {AOI21x1 aoi21} {TIELOx1 tielo}
+  {SDFHx1 dff} {XOR2x1 xor2} {AOI22x1 aoi22} {OAI22x1 oai22} {AOI21x1 aoi21} {TIELOx1 tielo}
   {BUFx4f buf} {OAI21x1 oai21} {NAND2x1 nand2_0} {NAND2x1 nand2_1} {NAND2x1 nand2_2}
-  {NOR2x1 nor2_0} {NOR2x1 nor2_1} {NOR2x1 nor2_2} {INVx2 inv} {HB1xp67 hold} {TIEHIx1 tiehi}
+  {NOR2x1 nor2_0} {NOR2x1 nor2_1} {NOR2x1 nor2_2} {INVx2 inv} {INVx1 inv_1} {HB1xp67 hold}
+  {TIEHIx1 tiehi}
 }
 set spare_row_break 6
 set spare_pitch 40.0
 set spare_reach 25.0
+# Reach kept for the group's offset from its point and for a cell at a bin's far corner
+set spare_slack 5.0
 
-# Layout for the site choice
-# Macros with their halos, the row pieces and the centre of every placed cell, in um
+# Macros with their halos, and the row pieces, in um
 set layout_file $results_dir/spare_layout.txt
 set sites_file $results_dir/spare_sites.txt
 set out [open $layout_file w]
@@ -33,9 +33,6 @@ foreach inst [$block getInsts] {
     puts $out [format "block %.3f %.3f %.3f %.3f" \
       [expr {double([$box xMin]) / $dbu - $macro_halo_x}] [expr {double([$box yMin]) / $dbu - $macro_halo_y}] \
       [expr {double([$box xMax]) / $dbu + $macro_halo_x}] [expr {double([$box yMax]) / $dbu + $macro_halo_y}]]
-  } elseif {[$master getType] eq "CORE"} {
-    puts $out [format "cell %.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
 }
 foreach row [$block getRows] {
@@ -45,10 +42,9 @@ foreach row [$block getRows] {
 }
 close $out
 puts [exec python3 $repo/scripts/spare_sites.py $layout_file $sites_file \
-  --pitch $spare_pitch --reach $spare_reach]
+  --pitch $spare_pitch --reach $spare_reach --slack $spare_slack]
 
-# Rows by height
-# Row pieces at each y, and the fixed cells already on them (taps and end caps), in DBU
+# Row pieces at each y, and the fixed cells on them (taps and end caps), in DBU
 set row_pieces [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -104,7 +100,7 @@ proc row_orient {y x} {
   return R0
 }
 
-# Width of each row of the group, in DBU
+# Group width, in DBU
 set site_dbu [expr {round($site_width * $dbu)}]
 set widths {0 0}
 set index 0
@@ -116,8 +112,7 @@ foreach entry $spare_rows {
 }
 set group_width [tcl::mathfunc::max {*}$widths]
 
-# Legal spot nearest to a target
-# Two neighbouring rows, the group's left edge on a site, searched outwards in x and in y
+# Nearest free spot on two neighbouring rows
 proc group_spot {x y} {
   global row_ys group_width site_dbu block
   set core_x0 [[$block getCoreArea] xMin]
@@ -154,9 +149,8 @@ proc group_spot {x y} {
 }
 
 # Groups
-# Each cell is fixed and kept from every repair, and so are the tie nets, so that sizing,
-# buffering, hold repair and the tree leave them as placed.
-set lo_master [$db findMaster TIELOx1_ASAP7_75t_L]
+# Cells and tie nets are fixed and dont_touch, so that sizing, buffering, hold repair and the
+# tree leave them as placed. dont_touch comes after the connections, which it would refuse.
 set spare_count 0
 set spare_area 0.0
 set group_count 0
@@ -215,8 +209,8 @@ close $sites
 global_connect
 
 # Channel density limits
-# The detailed placer takes a fixed cell under a partial blockage as misplaced, so each channel
-# blockage that a group stands in is cut around the group and made again from the rest.
+# Each channel blockage that a group stands in is cut around the group, because the detailed
+# placer stopped on fixed spares under a partial blockage (DPL-9532, trial sp1).
 proc box_minus {box hole} {
   lassign $box x0 y0 x1 y1
   lassign $hole hx0 hy0 hx1 hy1
@@ -256,7 +250,7 @@ foreach blockage [$block getBlockages] {
     }
     set pieces $cut
   }
-  if {[llength $pieces] == 1} {
+  if {$pieces eq [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
     continue
   }
   odb::dbBlockage_destroy $blockage

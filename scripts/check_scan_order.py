@@ -412,7 +412,9 @@ def main():
                      f"{link_inverters} inverters on the links, {odd} links with an odd count of inverters")
     if not outputs:
         faults.append(f"the netlist has no {args.scan_out} port")
-    scan_flops = [name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)]
+    # Spare flops stay off the chains until a change uses them
+    scan_flops = [name for name, (master, _) in netlist.instances.items()
+                  if SCAN_FLOP.match(master) and not name.startswith("spare_")]
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops on no chain, such as {off_chain[0]}")

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cell list of the block, written from its DEF or read back against it.
-
-write: every instance named spare_* with its cell, lower left corner in um, orientation and the
-level of each input tied to a tie cell, and the figures of the pattern (groups, area against the
-standard cells, and the farthest distance from a standard cell to the centre of a group).
-check: the list and the DEF must hold the same spare cells with the same entries, and the
-pattern must keep within its limits.
-"""
+"""Spare cell list of the block, written from its DEF or read back against it."""
 
 import argparse
 import re
@@ -40,7 +33,7 @@ def read_lefs(paths):
                     continue
                 if fields[0] == "MACRO":
                     name = fields[1]
-                    cells[name] = {"size": (0.0, 0.0), "class": "", "inputs": set()}
+                    cells[name] = {"size": (0.0, 0.0), "class": "", "inputs": set(), "outputs": set()}
                 elif name is None:
                     continue
                 elif fields[0] == "END" and len(fields) > 1 and fields[1] == name:
@@ -55,6 +48,8 @@ def read_lefs(paths):
                     pin = None
                 elif fields[0] == "DIRECTION" and pin is not None and fields[1] == "INPUT":
                     cells[name]["inputs"].add(pin)
+                elif fields[0] == "DIRECTION" and pin is not None and fields[1] == "OUTPUT":
+                    cells[name]["outputs"].add(pin)
     if not cells:
         fail("no cells in the LEFs")
     return cells
@@ -99,7 +94,8 @@ def read_def(path):
                 place = PLACED.search(" ".join(fields))
                 components[name] = (fields[2], place.groups() if place else None)
             else:
-                text = " ".join(fields)
+                # Pins come before the first property, routing points after it
+                text = " ".join(fields).split(" + ")[0]
                 nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text)]
     if units is None:
         fail(f"{path} has no UNITS line")
@@ -144,6 +140,28 @@ def spare_entries(components, nets, units, cells):
     return entries
 
 
+def open_faults(components, nets, cells, entries):
+    """Spare outputs that drive a net, and tie nets that reach anything but their own group."""
+    faults = []
+    for net, pins in nets.items():
+        spares = [(inst, pin) for inst, pin in pins if inst in entries]
+        if not spares:
+            continue
+        ties = [inst for inst, pin in spares if components[inst][0].startswith("TIE")]
+        drivers = [(inst, pin) for inst, pin in spares
+                   if pin in cells[components[inst][0]]["outputs"] and not components[inst][0].startswith("TIE")]
+        if drivers and len(pins) > 1:
+            inst, pin = drivers[0]
+            faults.append(f"{inst}/{pin} drives net {net}")
+        if ties:
+            group = SPARE.match(ties[0]).group(1)
+            strangers = [f"{inst}/{pin}" for inst, pin in pins
+                         if inst == "PIN" or inst not in entries or SPARE.match(inst).group(1) != group]
+            if len(ties) > 1 or strangers:
+                faults.append(f"tie net {net} reaches {(strangers or ties)[0]}")
+    return faults
+
+
 def pattern(components, units, cells, entries):
     """Groups, spare area against the standard cells and the farthest reach to a group."""
     boxes = {}
@@ -181,7 +199,10 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("list_file")
     parser.add_argument("lefs", nargs="+")
-    parser.add_argument("--base", action="store_true", help="every spare input must be tied, as before any change")
+    parser.add_argument("--base", action="store_true",
+                        help="every spare input tied and every output open, as before any change")
+    parser.add_argument("--entries", action="store_true",
+                        help="check only the entries and the spare figures, as against another stage's DEF")
     args = parser.parse_args()
 
     cells = read_lefs(args.lefs)
@@ -208,6 +229,7 @@ def main():
                 output.write(" ".join([name] + entries[name]) + "\n")
     else:
         listed = {}
+        header = []
         try:
             stream = open(args.list_file)
         except OSError as error:
@@ -215,6 +237,7 @@ def main():
         with stream:
             for number, line in enumerate(stream, 1):
                 if line.startswith("#"):
+                    header.append(line[1:].strip())
                     continue
                 fields = line.split()
                 if len(fields) != 6:
@@ -227,6 +250,16 @@ def main():
             print(f"differs: {name}: list {listed.get(name)}, layout {entries.get(name)}")
         if differ:
             fail(f"{len(differ)} of {len(entries)} spare cells differ between {args.list_file} and {args.def_file}")
+        whole_layout = ("cell_area_um2 ", "spare_area_pct ", "farthest_cell_um ")
+        expected = figures + [f"cells {cell} {counts[cell]}" for cell in sorted(counts)]
+        listed_figures = [line for line in header if line.split(" ")[0] in {item.split(" ")[0] for item in expected}]
+        if args.entries:
+            expected = [line for line in expected if not line.startswith(whole_layout)]
+            listed_figures = [line for line in listed_figures if not line.startswith(whole_layout)]
+        if sorted(listed_figures) != sorted(expected):
+            for line in sorted(set(listed_figures) ^ set(expected))[:10]:
+                print(f"differs: {line} ({'list' if line in listed_figures else 'layout'})")
+            fail(f"the figures of {args.list_file} differ from those of {args.def_file}")
 
     for line in figures:
         print(line)
@@ -238,6 +271,9 @@ def main():
     untied = [name for name, entry in entries.items() if "=-" in entry[4]]
     if args.base and untied:
         problems.append(f"{len(untied)} spare cells have an input that no tie cell holds, first {sorted(untied)[0]}")
+    connected = open_faults(components, nets, cells, entries)
+    if args.base and connected:
+        problems.append(f"{len(connected)} spare connections reach beyond the group, first {connected[0]}")
     for problem in problems:
         print(f"FAIL {problem}")
     if problems:

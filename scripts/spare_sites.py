@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Target points of the spare cell groups, from the globally placed cells.
-
-The groups stand on a diagonal lattice: rows of points PITCH apart, every other row shifted by
-half a pitch, the rows PITCH / 2 apart. Every point then lies within PITCH / 2 (Manhattan) of
-any spot between its neighbours. A point that falls on a macro or outside the rows is dropped,
-and cells that no kept point reaches within REACH are then covered one group at a time, at the
-cell spot that reaches the most of them. The placement stage puts each group on the legal spot
-nearest to its point.
-"""
+"""Target points of the spare cell groups: a diagonal lattice, then groups where rows lie beyond reach."""
 
 import argparse
 import math
@@ -18,7 +10,6 @@ def read_layout(path):
     core = None
     blocks = []
     rows = []
-    cells = []
     with open(path) as layout:
         for line in layout:
             fields = line.split()
@@ -32,13 +23,11 @@ def read_layout(path):
                 blocks.append(values)
             elif kind == "row":
                 rows.append(values)
-            elif kind == "cell":
-                cells.append(values)
             else:
                 sys.exit(f"spare_sites: unknown line in {path}: {line.strip()}")
-    if core is None or not rows or not cells:
-        sys.exit(f"spare_sites: {path} lacks the core, the rows or the cells")
-    return core, blocks, rows, cells
+    if core is None or not rows:
+        sys.exit(f"spare_sites: {path} lacks the core or the rows")
+    return core, blocks, rows
 
 
 def on_rows(x, y, rows, blocks, margin):
@@ -55,21 +44,30 @@ def on_rows(x, y, rows, blocks, margin):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("layout", help="core, blocks, rows and cell centres in um")
+    parser.add_argument("layout", help="core, blocks and rows in um")
     parser.add_argument("output", help="target point of each group")
     parser.add_argument("--pitch", type=float, default=40.0)
     parser.add_argument("--reach", type=float, default=25.0)
-    parser.add_argument("--slack", type=float, default=3.0,
+    parser.add_argument("--slack", type=float, default=5.0,
                         help="part of the reach kept for legalizing a group near its point")
     parser.add_argument("--bin", type=float, default=2.0)
     args = parser.parse_args()
 
-    core, blocks, rows, cells = read_layout(args.layout)
+    core, blocks, rows = read_layout(args.layout)
     core_x0, core_y0, core_x1, core_y1 = core
 
-    # Cells, in bins
-    occupied = {(int(x // args.bin), int(y // args.bin)) for x, y in cells}
-    spots = [((i + 0.5) * args.bin, (j + 0.5) * args.bin) for i, j in sorted(occupied)]
+    # Row area, in bins clear of the blocks
+    spots = []
+    y = core_y0 + args.bin / 2
+    while y < core_y1:
+        spans = [(x0, x1) for row_y, x0, x1, height in rows if row_y <= y < row_y + height]
+        for x0, x1 in spans:
+            x = x0 + args.bin / 2
+            while x < x1:
+                if not any(b0 <= x <= b2 and b1 <= y <= b3 for b0, b1, b2, b3 in blocks):
+                    spots.append((x, y))
+                x += args.bin
+        y += args.bin
 
     # Lattice
     points = []
@@ -86,7 +84,10 @@ def main():
         line += 1
     lattice = len(points)
 
-    # Cells beyond reach
+    # Row area beyond reach
+    # A point reaches every spot between its lattice neighbours within PITCH / 2. Row area out of
+    # reach (beside macros, in channels and at the core's edges) gets a group at a time, at the
+    # spot that reaches the most of it.
     reach = args.reach - args.slack
 
     def uncovered(groups):
@@ -108,7 +109,7 @@ def main():
         for number, (x, y, kind) in enumerate(points):
             output.write(f"group {number:02d} {x:.3f} {y:.3f} {kind}\n")
     print(f"spare groups: {len(points)} ({lattice} on the lattice, {len(points) - lattice} added), "
-          f"{len(spots)} occupied bins within {reach:.1f} um")
+          f"{len(spots)} row spots within {reach:.1f} um")
 
 
 if __name__ == "__main__":
