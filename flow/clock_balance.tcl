@@ -127,12 +127,43 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "clock drivers resized for slew: $clock_resized"
 
+# Leaves ahead of the latest register before the balance
+# The first round's count is the number of leaves whose earliest register leads the latest one
+# by more than the window, so it follows the latest arrival, which a single leaf sets. The
+# profile gives that count for windows around balance_window, and the leaves at the latest end.
+proc balance_profile {leaves latest} {
+  global balance_profile_lines
+  set balance_profile_lines [list "clock_balance_leaves [dict size $leaves]"]
+  foreach window {28 32 36 40 44} {
+    set count 0
+    dict for {leaf range} $leaves {
+      if {[lindex $range 0] < $latest - $window} {
+        incr count
+      }
+    }
+    lappend balance_profile_lines "clock_balance_early_by_${window}_ps $count"
+  }
+  foreach line $balance_profile_lines {
+    puts $line
+  }
+  set lates {}
+  dict for {leaf range} $leaves {
+    lappend lates [list [lindex $range 1] $leaf]
+  }
+  foreach item [lrange [lsort -real -decreasing -index 0 $lates] 0 4] {
+    puts [format "clock balance latest leaf %s %.1f ps" [lindex $item 1] [lindex $item 0]]
+  }
+}
+
 set balance_buffers 0
 for {set round 1} {1} {incr round} {
   set leaves [leaf_arrivals]
   lassign [leaf_spread $leaves] earliest latest
   puts [format "clock balance round %d: %s registers from %.1f to %.1f ps, spread %.1f ps" \
     $round $balance_clock $earliest $latest [expr {$latest - $earliest}]]
+  if {$round == 1} {
+    balance_profile $leaves $latest
+  }
   if {$round > $balance_rounds} {
     break
   }

@@ -147,6 +147,9 @@ flush $report
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 puts $report "clock_balance_buffers $balance_buffers"
+foreach line $balance_profile_lines {
+  puts $report $line
+}
 puts $report [format "clock_balance_spread_ps %.1f" [expr {$latest - $earliest}]]
 puts $report "clock_slew_resized $clock_resized"
 
