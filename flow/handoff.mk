@@ -20,6 +20,7 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 # hand-off, and a layout folder is never rebuilt or written by it.
 FINAL_DB ?= $(PD)/11_final.odb
 FINAL_DEF ?= $(PD)/final.def
+PLACED_DEF ?= $(PD)/6_place.def
 FINAL_NETLIST ?= $(PD)/final.v
 FINAL_GDS ?= $(PD)/final.gds
 CLOCK_LAYERS ?= $(PD)/clock_layers.rpt
@@ -192,7 +193,8 @@ $(HANDOFF_WORK)/scan_order.passed: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/scan_c
 
 # Spare cells
 # The list is written from the final DEF and read back against the DEF that the hand-off's GDS
-# was streamed from, with the pattern's reach and area limits, and every spare input tied.
+# was streamed from and against the placed DEF, with the pattern's reach and area limits, every
+# spare input tied and every output open.
 $(HANDOFF_DIR)/spare_cells.txt: $(FINAL_DEF) scripts/spare_cells.py
 	@mkdir -p $(HANDOFF_WORK)
 	@rm -f $@
@@ -200,11 +202,13 @@ $(HANDOFF_DIR)/spare_cells.txt: $(FINAL_DEF) scripts/spare_cells.py
 	  || (cat $(HANDOFF_WORK)/spare_write.log; rm -f $@; exit 1)
 	@tail -n 1 $(HANDOFF_WORK)/spare_write.log
 
-$(HANDOFF_WORK)/spare_cells.passed: $(HANDOFF_DIR)/spare_cells.txt $(FINAL_DEF) scripts/spare_cells.py
+$(HANDOFF_WORK)/spare_cells.passed: $(HANDOFF_DIR)/spare_cells.txt $(FINAL_DEF) $(PLACED_DEF) scripts/spare_cells.py
 	@mkdir -p $(HANDOFF_WORK)
 	@rm -f $@
 	@$(PYTHON) scripts/spare_cells.py check $(FINAL_DEF) $(HANDOFF_DIR)/spare_cells.txt $(CELL_LEFS) --base \
 	  > $(HANDOFF_WORK)/spare_check.log 2>&1 || (cat $(HANDOFF_WORK)/spare_check.log; exit 1)
+	@$(PYTHON) scripts/spare_cells.py check $(PLACED_DEF) $(HANDOFF_DIR)/spare_cells.txt $(CELL_LEFS) --base --entries \
+	  > $(HANDOFF_WORK)/spare_placed.log 2>&1 || (cat $(HANDOFF_WORK)/spare_placed.log; exit 1)
 	@sed -n "s/^PASS /spare_cells: /p" $(HANDOFF_WORK)/spare_check.log > $@
 	@test -s $@
 

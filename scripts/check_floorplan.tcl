@@ -77,8 +77,16 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 set utilization [expr {100.0 * $netlist_area / ($core_w * $core_h)}]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
 check "starting utilization 62 +- 1 %" [expr {abs($utilization - 62.0) <= 1.0}] \
-  [format "%.2f %% (%d cells and macros, %.1f um2)" $utilization $netlist_cells $netlist_area]
+  [format "%.2f %% (%d cells and macros, %.1f um2), %.2f %% with %.1f um2 of spare cells" $utilization \
+    $netlist_cells $netlist_area [expr {100.0 * ($netlist_area + $spare_area) / ($core_w * $core_h)}] $spare_area]
 
 # Macros
 set macros {}
