@@ -264,3 +264,76 @@ H1    The SS Liberty view gave the hold time of    serious  The hand-off's make 
       exit 0. The router timed the A1 and B1 pins           the router had timed them as switching
       of an AO32 on one net as switching together.          together (commit 3b5196f).
 ===== ============================================ ======== ================================================ ====================================
+
+Found in the review of release 1.1
+----------------------------------
+
+A reading of release 1.1 for a block that goes to masks found one serious
+fault and three smaller ones.
+
+===== ============================================ ======== ================================================ ====================================
+case  failing case                                 severity fix                                              shown by
+===== ============================================ ======== ================================================ ====================================
+P1    Release 1.1 has no spare cells, so a late    serious  88 groups of 18 spare cells, placed after        dev build dv3 and the release 1.2
+      functional fix would need new base layers.            global placement, tied, fixed and kept from      run (``make check-spares``); record
+                                                            every repair (commits ed857fe and 256d3ef).      spares-1, plan section Spare cells
+T1    A clone holds no tags, so ``v1.0`` and       minor    The README names each release by its commit in   commit a77553d
+      ``v1.1`` live only where they were set.               a table.
+T2    Nothing showed that release 1.1 still        minor    ``make ci`` on a fresh clone of 3b5196f: 12 of   ``make ci`` on a fresh clone (README)
+      builds from its commit alone.                         12 steps passed in 3,456 s.
+T3    The balance buffer count was 48 in           minor    The route report gives the leaves ahead of the   record balance-1 (48, 133 and 989
+      route-11 and 241 in trial j0 with the same            latest register before the balance; the count    buffers against 44, 120 and 888
+      tree settings, unexplained.                           follows the tree's spread there.                 leaves)
+===== ============================================ ======== ================================================ ====================================
+
+Found in the review of the spare-cell scripts
+---------------------------------------------
+
+A fresh reading of the spare-cell scripts against the specification and the
+job, with bad inputs tried on copies of the dev build's DEF, found these.
+
+===== ============================================ ======== ================================================ ====================================
+case  failing case                                 severity fix                                              shown by
+===== ============================================ ======== ================================================ ====================================
+S1    A spare moved, unfixed, resized or removed   serious  ``make check-spares`` and the hand-off read the  a spare moved 50 um in a copy of the
+      by a later stage passed, because the list             final list back against the placed DEF           list fails (commit 256d3ef)
+      was checked only against the DEF it was               (``--entries``).
+      written from.
+S2    A spare output driving logic, or a foreign   minor    With ``--base`` every spare output must be open  copies of the DEF with either fault
+      pin on a spare tie net, passed.                       and each tie net reach only its own group.       fail (commit 256d3ef)
+S5    The list's header figures were never read    minor    The check compares every figure line.            a list with ``groups 10`` fails
+      back (``groups 10`` passed).
+S6    ``check-spares`` named the final DEF before  minor    The final-view names are set at the top of the   ``make -pn check-spares``
+      it was set, so it ran on a stale DEF.                 flow's make include.
+S7    CI did not run the spare check.              minor    The CI floorplan step runs it.                   commit 256d3ef
+S8    The final report counted spares as           minor    ``11_final.rpt`` counts them apart, with a       dev build dv3
+      function cells and in the utilization.                utilization with and without them.
+S9    A blockage cut to one changed piece was      minor    The cut is skipped only where nothing changed.   not met in dv3 (no group on a
+      left whole.                                                                                            blockage edge)
+S11   51 of 88 groups are added, not on the        minor    The plan gives the count by region and the       plan section Spare cells
+      lattice.                                              reason: macros take the lattice points.
+S12   The spare flop was DFFHQNx1, so a register   serious  The spare flop is SDFHx1 with its scan pins      dev build dv3; the chain stitch and
+      made from it would stay off every chain.              tied; the chain stitch and scan check skip       scan check skip ``spare_*``
+                                                            spares until a change uses one.
+S13   The plan, integration notes and review had   serious  Plan section Spare cells (basis and pattern),    this commit
+      no word of the spares.                                integration notes section Spare cells, rows P1.
+S14   Starting utilization with spares and their   minor    ``make check-floorplan`` gives both starting     62.37% and 62.70%; 1.5 uW of
+      power share were not stated.                          figures; ``make spare-power`` their leakage.     3,060 uW (dv3)
+S17   Stale text and unread cell positions in the  minor    Removed; the docstring, labels and the default   commit 256d3ef
+      site script.                                          slack match the stage.
+S18   Long file openings and a reversed sentence   minor    Cut to a line; the comment now says that a point commit 256d3ef
+      on the lattice's reach.                               reaches every spot between its neighbours.
+S19   A claim about the detailed placer cited no   minor    The comment names the message and the trial.     commit 256d3ef
+      run.
+S20   Routing points of a routed DEF were read as  minor    Each net statement is cut at its first           commit 256d3ef
+      pins.                                                 property.
+===== ============================================ ======== ================================================ ====================================
+
+Left open from the same reading: S10, the reach is measured at the end of the
+placement stage by ``make check-spares`` rather than inside it (its largest
+group offset was 1.9 um, within the 5 um kept for it); S15, the area share is
+taken against the cells' own area, 0.99%, which would be 0.60% against the
+row area; S16, the 25 um reach is written both in the placement stage and in
+the list script; S21, the list's tied-input check applies to an unchanged
+layout only, so a layout after a change needs a mode that leaves out the
+spares it used.

@@ -44,6 +44,8 @@ scan_chains.txt           scan order   the layout's order file: each chain's
                                        flip-flops in shift order
 buxton_iqe_scan.def       scan DEF     the same chains as the SCANCHAINS section of a
                                        DEF of the final block
+spare_cells.txt           spare list   every spare cell with its cell, lower left
+                                       corner, orientation and tied inputs
 checks.txt                             the result of each check below
 manifest.txt                           size, hash and source of each file, with the
                                        commit of the scripts that made it
@@ -422,7 +424,7 @@ The hand-off checks both files against the netlist.
 ``scripts/check_scan_order.py`` traces every chain in the hand-off netlist, from each ``scan_out`` port back
 through the buffers and inverters of each link to the QN pin of a flip-flop,
 then from its SI pin to the flip-flop before, until it reaches a ``scan_in``
-port. Every scan flip-flop must lie on one chain, and every chain must list the
+port. Every scan flip-flop but the spares must lie on one chain, and every chain must list the
 same flip-flops in the same order, between the same ports, in the order file
 and the scan DEF, no link may invert, and no chain may end on a reset
 synchronizer's first stage. On route-12 it traced all 20,605 flip-flops. It was
@@ -430,3 +432,26 @@ seen to fail on a copy of each file with two neighbouring flip-flops swapped
 (run handoff-1), and on netlists with one link inverting and with a chain
 ending on a first stage (record area-1). ``make scan-flush`` shifts a pattern
 through every chain of the final netlist (16 passed in route-12).
+
+Spare cells
+-----------
+
+The block carries 88 groups of 18 spare cells for changes in metal alone
+(the plan gives the mix and the pattern). ``spare_cells.txt`` lists each spare
+with its cell, the lower left corner in um, its orientation and the level that
+a tie cell holds on each input, under header lines with the figures of the
+pattern. Every spare input is tied to the low or high tie net of its own
+group (``spare_gNN_lo`` or ``spare_gNN_hi``), and every output is open. The
+hand-off writes the list from the final DEF and reads it back against that DEF
+and the placed one, and the check fails on a wrong entry or figure, an untied
+input, a spare output on a net or a tie net that reaches another group.
+
+A change in metal alone takes the spares of the types it needs nearest to the
+logic it joins. Each input pin that the change uses comes off its tie net, and
+the rest of the group stays tied. The changed nets are then routed with every
+other wire held, and nothing is added, moved, removed or resized in the base
+layers. ``runs/eco-1.rst`` records a trial of the first planned change made
+this way. A spare that a change has used leaves the list of the next one, and
+the tied-input check then applies to the spares that remain. The spare flop
+is the design's scan flop: a change that uses it should also wire it into the
+chain of its clock domain, or the chains lose full coverage of the registers.

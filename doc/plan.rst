@@ -396,6 +396,96 @@ route-12's layout folder.
    window), each signal layer in its own colour, with the vias in black and the
    cell outlines in grey.
 
+Spare cells
+~~~~~~~~~~~
+
+A late fix to this block should not need new base layers, so the layout
+carries spare cells that a change can wire up in metal alone. The placement
+stage puts them down after global placement and before any repair, as groups
+of 18 cells on two rows, each group named ``spare_gNN_*``:
+
+================= ===== ==========================================================
+cell              count use
+================= ===== ==========================================================
+NAND2x1           3     two-input logic, and with NOR2 the AND and OR of a clear
+NOR2x1            3
+AOI21x1           1     a gated next value (a hardware set over a software clear)
+OAI21x1           1
+AOI22x1           1     a two-way select
+OAI22x1           1
+XOR2x1            1     a compare or a parity bit
+INVx2, INVx1      2     polarity, and the second half of an AND or OR
+BUFx4f            1     a repeater for a net longer than an x1 gate can drive
+HB1xp67           1     a hold delay on a changed net
+SDFHx1            1     a register, the design's scan flop, so it can join a chain
+TIELOx1, TIEHIx1  2     the ties of the first and the second row
+================= ===== ==========================================================
+
+The first row's inputs, the flop's clock, data, scan input and enable among
+them, are tied low and the second row's high, each to the tie cell of its own
+row. Outputs stay open. The cells and the two tie nets are fixed and
+dont_touch, so sizing, buffering, hold repair and the tree leave them alone, the
+chain stitch after the tree skips them, and the flop, whose clock is tied,
+never becomes a sink. ``make check-spares`` writes the spare list from the
+final DEF and reads it back against the placed DEF, so a spare that a later
+stage moved, resized or untied fails it, as does a spare output on a net or a
+tie net that reaches another group.
+
+Basis
+^^^^^
+
+The mix follows the fixes that this block is likely to need late:
+
+* The first planned change makes a write to UNMATCHED or DROPPED clear the
+  count, with an event in the same cycle counted after the clear. That forces
+  the next value of each of the 48 counter bits (16 in the scoreboard, 16 each
+  in the page request and fault units) to zero or to one, which is one or two
+  two-input gates a bit where the next value already exists as a net, and so
+  about 50 to 100 gates at three places in the east region, plus the offset
+  decode in the register unit and a registered strobe for each register in
+  the lite domain. The trial of this change on the spares is recorded in
+  ``runs/eco-1.rst``.
+* A fix of a few gates and a flop anywhere takes one or two groups, and every
+  row spot lies within 25 um of a group.
+* A hold fix on a changed net at the fast corner takes the HB1xp67, which
+  delays by 19 ps (20 ps input slew, 2 fF), or the BUFx4f (15 ps). The layout
+  keeps a hold margin of 10 ps.
+* At the slow corner an x1 gate reaches the 80 ps slew limit at about 6 fF
+  (NAND2x1 82 ps, NOR2x1 76 ps, from a 40 ps input), which is about 25 um of
+  wire at 0.17 fF/um with two loads. So the reach is 25 um, and a longer net
+  takes the BUFx4f, which gives 29 ps at 8 fF.
+
+The count follows from the reach, not from the change. With 88 groups the
+spares cover 171.9 um2, 0.99% of the standard-cell area of 17,423.6 um2 (the
+cells' own area, spares apart), inside the 0.5 to 2% that the specification
+allows. Starting utilization is 62.37% without the spares and 62.70% with
+them, and the routed block's is 74.02% and 74.35%. Their leakage at the
+typical corner is 1.5 uW, 0.05% of the block's leakage (``make spare-power``).
+
+Pattern
+^^^^^^^
+
+The group points stand on a diagonal lattice of 40 um: rows of points 20 um
+apart, every other row shifted by half a pitch, so every spot between
+neighbouring points lies within 20 um of one of them. A point on a macro is
+dropped. Row area that no point reaches within 20 um then gets a group at a
+time, at the spot that reaches most of it. The 5 um between that and the
+25 um limit covers a group's offset from its point when it is legalized and a
+cell at the far corner of a 2 um bin. Every row spot counts, not only the
+placed cells, because repair and hold buffers land later where no cell stood
+(trial sp1, whose groups covered only the placed cells, left a hold buffer
+25.6 um away).
+
+The pattern follows the floorplan. The east region has open rows, and 16
+lattice points land in it among fetch, decode, the register unit, the
+scoreboard and the page request and fault units, with 21 groups added along
+the macros and the east edge. In the cache block the macro rows take most of
+the area, so 23 of its 40 groups are added, in the band between the tag and
+data rows, where the capture, compare and walk logic of both caches sits, and
+in the pin channels between facing macros. The west strip has 4 lattice
+points and 7 added groups. In the dev build of commit 256d3ef the farthest
+standard cell stands 22.0 um from the centre of its nearest group.
+
 Protocol models
 ---------------
 

@@ -12,7 +12,10 @@ um, with a TIELO for the first row's inputs and the flop's clock and data and a
 TIEHI for the second row's. The groups stand on a diagonal lattice of 40 um
 (every point within 20 um of the spots between its neighbours), and a group is
 added where placed cells lie beyond 22 um of every group, mostly in the pin
-channels between the cache macros and beside the macro edges.
+channels between the cache macros and beside the macro edges. While the stage
+was written, the detailed placer stopped with DPL-9532 on groups that stood
+under the pin channels' partial blockages, so the stage cuts each such
+blockage around the groups in it.
 
 ================================ ================ ================
 figure                           route-12         sp1
