@@ -43,6 +43,8 @@ OTHER_MACRO = "#7f7f7f"
 
 DENSITY_SHADES = ["#f4f4f4", "#e6e6e6", "#d8d8d8", "#cacaca"]
 CLOCK_COLOURS = {"M6": "#e8590c", "M7": "#c2185b"}
+SPARE_COLOUR = "#111111"
+SPARE_GROUP = re.compile(r"^spare_g(\d+)_")
 TEXT_COLOUR = "#202020"
 
 
@@ -239,6 +241,17 @@ def main():
                 clock_layers[shape_layer].insert(db.DBox(x0, y0, x1, y1).enlarged(half_width, half_width))
                 wires += 1
 
+    # Spare cell groups, drawn larger than they stand so that they show
+    groups = {}
+    for name, (master, location, orient) in components.items():
+        match = SPARE_GROUP.match(name) if not isinstance(name, tuple) else None
+        if match and location is not None and master in cells:
+            box = placed_box(master, location, orient, cells)
+            groups[match.group(1)] = groups.get(match.group(1), box) + box
+    spare_layer = layer("spare groups", SPARE_COLOUR)
+    for box in groups.values():
+        spare_layer.insert(box.enlarged(1.0, 1.0))
+
     # Pins, as ticks outside the die by interface
     tick = 2.5
     pin_layers = [layer(f"pins {label}", colour) for label, colour, _ in INTERFACES]
@@ -272,6 +285,8 @@ def main():
     entries += [(pin_layers[index], label) for index, (label, _, _) in enumerate(INTERFACES) if counts[index]]
     entries += [(None, "clock trunk"), (clock_layers["M6"], "M6"), (clock_layers["M7"], "M7")]
     entries += [(shade_layers[2], "cells")]
+    if groups:
+        entries += [(spare_layer, "spare groups")]
     for shapes, label in entries:
         if shapes is not None:
             shapes.insert(db.DBox(x, legend_y, x + 4.0, legend_y + letter))
@@ -304,7 +319,7 @@ def main():
     if not os.path.isfile(arguments.output):
         sys.exit(f"{arguments.output} was not written")
     print(f"{arguments.output}: {arguments.width} x {height} px, {len(macros)} macros, "
-          f"{sum(counts.values())} pins, {len(trunks)} clock nets above the leaves with {wires} wires on "
+          f"{sum(counts.values())} pins, {len(groups)} spare groups, {len(trunks)} clock nets above the leaves with {wires} wires on "
           f"{' and '.join(CLOCK_COLOURS)}")
 
 
