@@ -357,13 +357,13 @@ the slow corner, so the spine is not needed for either.
 Routed block
 ~~~~~~~~~~~~
 
-The pictures are of release 1.1 (runs route-11 and route-12, commits 31d9b03
-and 3b5196f, which built the same layout byte for byte; drawn from the layout
-of trial r20g, which equals it). ``make wiring-pictures PD=folder`` draws them
-again from another layout folder. ``doc/images/placed.png`` and
-``doc/images/routed.png`` show the placed cells and the routing on M1 to M5 of
-the same layout, drawn by ``make picture`` and ``make routed-picture`` from
-route-12's layout folder.
+The three pictures below are of release 1.1 (runs route-11 and route-12,
+commits 31d9b03 and 3b5196f, which built the same layout byte for byte; drawn
+from the layout of trial r20g, which equals it). ``make wiring-pictures
+PD=folder`` draws them again from another layout folder.
+``doc/images/placed.png`` and ``doc/images/routed.png`` show the placed cells
+and the routing on M1 to M5 of release 1.2, drawn by ``make picture`` and
+``make routed-picture`` from the layout folder of run route-13.
 
 .. figure:: images/clock_m6_m7.png
    :width: 100%

@@ -45,3 +45,7 @@ route-11,31d9b03,eco,11.5,0,10.0,0,0,17285.8,117156,release 1.1: make signoff on
 j0,3b5196f with the wire estimates timing gate inputs on one net one by one,eco,-5.1,-7.3,10.0,0,0,17532.2,118761,trial j0 (record joint-inputs): every layout stage times inputs of one gate on one net one by one as the sign-off timer does; routed setup missed; 9473 hold buffers; not taken
 route-12,3b5196f,eco,11.5,0,10.0,0,0,17285.8,117156,release 1.1: make signoff on a fresh clone then make handoff; layout and sign-off figures equal to route-11 byte for byte; SIGNOFF PASS 28 passed; every own check passed; every hand-off view read back (Liberty views within 0.76 ps optimistic and 1.04 ps pessimistic); CI 12 of 12 on a fresh clone in 1570 s
 sp1,ed857fe,gds,8.9,0,10.0,0,0,17428.2,118804,spare cells: 92 groups 169.0 um2; one cell 25.6 um from a group (limit 25); sign-off not run
+dv2,6e6a7c5 with the earlier spare mix,gds,,,,0,0,,,spare flop DFFHQNx1 and one inverter a group; 989 clock balance buffers from 888 leaves ahead by over 36 ps (record balance-1); files overwritten by dv3
+dv3,6e6a7c5 before commit,gds,11.1,0,10.0,0,0,17423.6,117276,release 1.2 candidate; 88 spare groups 1584 cells 171.9 um2; 9165 hold buffers; 133 clock balance buffers; base of the metal-only trial eco-1
+r12p,3b5196f with the balance report lines,route,,,,0,,,,route-12's layout through the global route; 48 clock balance buffers from 44 leaves ahead by over 36 ps (record balance-1)
+route-13,6e6a7c5,eco,11.1,0,10.0,0,0,17423.6,117276,release 1.2: make signoff on a fresh clone then make handoff; SIGNOFF PASS 28 passed (setup +14.7 ps hold +6.6 ps by the command; power 170.6 mW); final DEF equal to dv3's; every own check passed
