@@ -46,6 +46,7 @@ PD := $(BUILD)/pd
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) PD_DIR=$(PD)
 include flow/flow.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # Hand-off views
 # They are made from the final views of $(PD) as they stand, which make gds builds. The
