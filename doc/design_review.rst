@@ -337,3 +337,28 @@ row area; S16, the 25 um reach is written both in the placement stage and in
 the list script; S21, the list's tied-input check applies to an unchanged
 layout only, so a layout after a change needs a mode that leaves out the
 spares it used.
+
+Found in the metal-only trial
+-----------------------------
+
+Trial eco-1 made the first planned change on release 1.2's spares.
+
+===== ============================================ ======== ================================================ ====================================
+case  failing case                                 severity fix                                              shown by
+===== ============================================ ======== ================================================ ====================================
+E1    The count clear on the spares misses setup   serious  Open. Selects kept to pins with 120 ps of base   record eco-1 (sign-off lines:
+      at ``st_unmatched[1]`` by 62 ps and breaks            slack, the nearest spares given to the gates     slack and electrical fail; frozen,
+      the 80 ps slew limit at 128 pins: the                 with the least slack and buffers behind long     equiv, lvs and drc pass)
+      change spans the register unit and three              nets took the miss from 402 to 62 ps by the
+      counters, and x1 spares drive 10 to 60 um.            command. Denser groups over the counters,
+                                                            select cells and repeater chains are left.
+E2    A heavier mix (x2 NAND2 and NOR2, two        serious  Not taken; release 1.2 keeps its mix.            trial dv4 (record eco-1)
+      buffers and inverters a group) left 110
+      slew misses and put 7 clock buffer inputs
+      of the base over 50 ps.
+E3    The equivalence checker found no partner     minor    ``make eco-equiv`` proves a copy of the netlist  record eco-1 (EQUIVALENT in 20 s)
+      for the two spare flops under their own               in which the used spare flops bear the names
+      names and gave no answer after 11 minutes.            of the registers they stand for.
+E4    The sign-off command's DRC drew 116 of 578   minor    Open; which windows hold the new wires was not   record eco-1
+      windows on the trial.                                 traced.
+===== ============================================ ======== ================================================ ====================================

@@ -486,6 +486,26 @@ in the pin channels between facing macros. The west strip has 4 lattice
 points and 7 added groups. In the dev build of commit 256d3ef the farthest
 standard cell stands 22.0 um from the centre of its nearest group.
 
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A change in metal alone runs from release 1.2's own layout. ``make gds`` on a
+fresh clone rebuilds that layout byte for byte from the committed RTL,
+constraints, flow and tool settings at four threads, as route-12 rebuilt
+route-11 and route-13 rebuilt dev build dv3. The change itself lives in
+``eco/``: the RTL patch and the stages of ``eco/eco.mk``, which apply the patch
+to a copy of the RTL in ``build/eco/rtl``, synthesize it, extract the patch
+against the base's final netlist, map it onto the spares, route the changed
+nets with every other wire held and stream the GDS. For release 1.3,
+``make signoff`` will run the base's own configuration on ``build/pd`` and
+then the whole of ``signoff/buxton_iqe_eco1.toml`` on ``build/eco``, whose
+``[frozen]`` section starts at the base's final DEF and keeps its base layers,
+pins and outline, with the patched RTL's synthesis as ``files.synth``. The own
+checks (scan flush, equivalence, clock layers, the spare list with the used
+spares left out) then run on the change's netlist and DEF, and the hand-off
+takes its views from ``build/eco``. The first planned change did not yet fit
+the spares within the timing and slew limits (``runs/eco-1.rst``).
+
 Protocol models
 ---------------
 
