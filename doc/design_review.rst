@@ -349,7 +349,7 @@ case  failing case                                 severity fix                 
 E1    The count clear on the spares misses setup   serious  Open. Selects kept to pins with 120 ps of base   record eco-1 (sign-off lines:
       at ``st_unmatched[1]`` by 62 ps and breaks            slack, the nearest spares given to the gates     slack and electrical fail; frozen,
       the 80 ps slew limit at 128 pins: the                 with the least slack and buffers behind long     equiv, lvs and drc pass)
-      change spans the register unit and three              nets took the miss from 402 to 62 ps by the
+      change spans the register unit and three              nets took the miss from 376 to 62 ps by the
       counters, and x1 spares drive 10 to 60 um.            command. Denser groups over the counters,
                                                             select cells and repeater chains are left.
 E2    A heavier mix (x2 NAND2 and NOR2, two        serious  Not taken; release 1.2 keeps its mix.            trial dv4 (record eco-1)
