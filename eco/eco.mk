@@ -1,9 +1,4 @@
-# Metal-only ECO on the spare cells of a routed base, included by the Makefile
-#
-# The RTL patch is applied to a copy of rtl/, which synthesis maps as it maps the design. The
-# logic that the change adds is found against the base's final netlist, mapped onto the spare
-# cell types and put on the nearest spares, and the changed nets are routed with every other
-# wire held. Each stage is redone when the content of its inputs or its command changes.
+# Metal-only change on the spare cells of a routed base, included by the Makefile
 
 include tools/eco.mk
 
@@ -92,8 +87,8 @@ $(ECO_PATCH_DIR)/patch.json: $(ECO_PATCH_DIR)/extract.sha
 	@cat $(ECO_PATCH_DIR)/extract.log
 $(ECO_PATCH_DIR)/patch.v: $(ECO_PATCH_DIR)/patch.json
 
-# The patch is mapped onto the spare types of the LVT views alone. HB1 is a delay cell and is
-# left to hold repair; a buffer only joins two outputs that are equal and is taken out again.
+# The patch is mapped onto the spare types of the LVT views alone. HB1 is a delay cell, which
+# no stage here uses; a buffer only joins two outputs that are equal and is taken out again.
 ECO_SPARE_CELLS := $(subst $() ,$(comma),$(foreach cell,INVx2 BUFx4f NAND2x1 NOR2x1 AOI22x1 OAI22x1 AOI21x1 OAI21x1 XOR2x1,$(cell)_ASAP7_75t_L))
 ECO_MAP_LIBERTY = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib.gz))
 ECO_BARRED = $(shell $(PYTHON) eco/spare_types.py $(ECO_SPARE_CELLS) $(ECO_MAP_LIBERTY))
@@ -129,7 +124,15 @@ ECO_FINAL = $(ECO_ENV) $(call LAYOUT_RUN,eco/final.tcl,$(ECO_DIR)/final.log)
 
 eco-layout: $(ECO_DEF)
 
-$(ECO_DIR)/apply.sha: $(ECO_PATCH_DIR)/edits.txt $(BASE_PD)/11_final.odb FORCE
+# Release 1.2's layout as signed off in run route-13. A base rebuilt with other tools or
+# scripts would be judged against itself by the frozen check, so the change stops here first.
+$(ECO_DIR)/base.checked: $(BASE_PD)/final.def $(BASE_PD)/final.gds $(BASE_PD)/final.v eco/base.sha256
+	@mkdir -p $(ECO_DIR)
+	@cd $(BASE_PD) && sha256sum --check --strict $(CURDIR)/eco/base.sha256 \
+	  || { echo "$(BASE_PD) is not release 1.2's layout (eco/base.sha256)"; exit 1; }
+	@touch $@
+
+$(ECO_DIR)/apply.sha: $(ECO_DIR)/base.checked $(ECO_PATCH_DIR)/edits.txt $(BASE_PD)/11_final.odb FORCE
 	@$(STAMP) $@ --text "$(ECO_APPLY)" $(ECO_PATCH_DIR)/edits.txt $(BASE_PD)/11_final.odb eco/apply.tcl $(SETTINGS)
 
 $(ECO_DIR)/patched.def: $(ECO_DIR)/apply.sha
@@ -140,9 +143,11 @@ $(ECO_DIR)/changed_nets.txt: $(ECO_DIR)/patched.def
 $(ECO_DIR)/route.sha: $(ECO_DIR)/patched.def FORCE
 	@$(STAMP) $@ --text "$(ECO_ROUTE)" $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt eco/route.tcl $(SETTINGS)
 
-$(ECO_DIR)/routed_nets.def: $(ECO_DIR)/route.sha
+# The router's own check must leave no marker on the changed nets.
+$(ECO_DIR)/routed_nets.def: $(ECO_DIR)/route.sha eco/route_markers.py
 	$(ECO_ROUTE) > /dev/null
-	@grep -E "^eco route|DRT-0199|DRT-9828" $(ECO_DIR)/route.log | tail -n 3
+	@grep -E "^eco route|$(ROUTER_SUMMARY_LINES)" $(ECO_DIR)/route.log | tail -n 3
+	$(PYTHON) eco/route_markers.py $(ECO_DIR)/route_drc.rpt $(ECO_DIR)/changed_nets.txt || { rm -f $@; exit 1; }
 
 $(ECO_DIR)/splice.sha: $(ECO_DIR)/routed_nets.def FORCE
 	@$(STAMP) $@ --text "$(ECO_SPLICE)" $(ECO_DIR)/patched.def $(ECO_DIR)/routed_nets.def \
@@ -154,8 +159,10 @@ $(ECO_DIR)/spliced.def: $(ECO_DIR)/splice.sha
 $(ECO_DIR)/final.sha: $(ECO_DIR)/spliced.def FORCE
 	@$(STAMP) $@ --text "$(ECO_FINAL)" $(ECO_DIR)/spliced.def $(ECO_DIR)/changed_nets.txt eco/final.tcl $(SETTINGS)
 
-$(ECO_DEF): $(ECO_DIR)/final.sha
+# No wire of a changed net may come nearer to a clock trunk than the trunk's rule allows.
+$(ECO_DEF): $(ECO_DIR)/final.sha eco/rule_spacing.py
 	$(ECO_FINAL) > /dev/null
+	$(PYTHON) eco/rule_spacing.py $@ $(ECO_DIR)/changed_nets.txt || { rm -f $@; exit 1; }
 $(ECO_NETLIST) $(ECO_DIR)/final.odb: $(ECO_DEF)
 
 # GDS, by the project's merge script from the ECO's DEF
@@ -201,7 +208,7 @@ eco-equiv: $(ECO_NAMED_NETLIST) $(ECO_SYNTH_NETLIST)
 	@$(call EQUIV_CHECK,$(ECO_DIR)/equiv,$(ECO_NAMED_NETLIST),$(ECO_SYNTH_DIR)/stages,$(SB_ENTRIES),$(ECO_RTL_FILES),scan)
 
 # Sign-off of the ECO against its base
-ECO_CHECKS ?= frozen,equiv,timing,drc,lvs
+ECO_CHECKS ?= frozen,equiv,timing,drc,lvs,routing,antenna,structure
 
 eco-signoff: $(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DIR)/design.json
 	signoff run $(ECO_CONFIG) --only $(ECO_CHECKS) --out $(BUILD)/signoff/$(ECO_NAME) -j $(SIGNOFF_JOBS) \

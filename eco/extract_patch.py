@@ -357,6 +357,13 @@ def _read_slack(path):
     return nets, pins
 
 
+def _slack_of(table, name, kind):
+    """A name's slack from the base's slack file, which must list it."""
+    if name not in table:
+        sys.exit(f"extract_patch: the slack file lists no {kind} {name}")
+    return table[name]
+
+
 def _signal_slack(changed, cells, net, new_register_nets, by_word, timing):
     """Estimated base slack of a net of the changed netlist: the least slack of the layout nets
     that its cone starts from, or LAUNCH_PS at a register, less GATE_PS for each gate in between.
@@ -375,7 +382,7 @@ def _signal_slack(changed, cells, net, new_register_nets, by_word, timing):
             memo[current] = LAUNCH_PS
         elif word is not None and (word in by_word or inverse in by_word):
             nets = by_word.get(word, []) + by_word.get(inverse, [])
-            memo[current] = min(timing["slack"].get(name, float("inf")) for name in nets)
+            memo[current] = min(_slack_of(timing["slack"], name, "net") for name in nets)
         elif current not in changed.driver:
             memo[current] = float("-inf")
         else:
@@ -391,7 +398,7 @@ def _signal_slack(changed, cells, net, new_register_nets, by_word, timing):
 
 def _value_slack(changed, cells, name, new_register_nets, by_word, timing):
     if name.startswith(LAYOUT_VALUE):
-        return timing["slack"].get(name[len(LAYOUT_VALUE):], float("inf"))
+        return _slack_of(timing["slack"], name[len(LAYOUT_VALUE):], "net")
     return _signal_slack(changed, cells, name, new_register_nets, by_word, timing)
 
 
@@ -450,7 +457,7 @@ def _find_selects(layout, changed, cells, roots, new_register_nets, by_word, clo
         groups = [(old_net, ((instance.name, "D"),), lambda word: word)]
         groups += list(_fan_in_pins(layout, cells, old_net, clock_nets))
         for net, pins, forced in groups:
-            if timing and min(timing["pins"].get(f"{gate}/{pin}", float("inf")) for gate, pin in pins) < timing["least"]:
+            if timing and min(_slack_of(timing["pins"], f"{gate}/{pin}", "pin") for gate, pin in pins) < timing["least"]:
                 continue
             for gate, _ in pins:
                 if gate not in reach:

@@ -88,6 +88,11 @@ def main():
     for gate in gates.values():
         gate["pins"] = {pin: resolve(net) for pin, net in gate["pins"].items()}
     for register in patch["new_registers"]:
+        # The spare flop has D, CLK and QN in use alone, so a register with more can't stand on it.
+        if not register["cell"].startswith("DFFHQN") or set(register["inputs"]) != {"D"} \
+                or set(register["outputs"]) != {"QN"}:
+            sys.exit(f"place_patch: new register {register['name']} is a {register['cell']} with "
+                     f"{sorted(register['inputs']) + sorted(register['outputs'])}, which no spare flop takes")
         name = "register:" + register["name"]
         gates[name] = {"kind": "DFFHQNx1", "register": register,
                        "pins": {"D": resolve(patch["register_inputs"][register["name"]]["D"])}}
@@ -330,7 +335,10 @@ def _gate_slack(gates, connections, resolve, path):
     at_net = {}
     for connection in connections:
         net = resolve(connection["port"])
-        value = pins.get(f"{connection['instance']}/{connection['pin']}", float("inf"))
+        pin = f"{connection['instance']}/{connection['pin']}"
+        if pin not in pins:
+            sys.exit(f"place_patch: the slack file lists no pin {pin}")
+        value = pins[pin]
         at_net[net] = min(at_net.get(net, float("inf")), value)
     outputs = {name: [net for pin, net in gate["pins"].items() if pin in ("Y", "QN")] for name, gate in gates.items()}
     readers = {}

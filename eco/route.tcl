@@ -26,14 +26,20 @@ foreach name [split [string trim [read $handle]] "\n"] {
 close $handle
 
 # Held nets
+# A special net loses its non-default rule, so the clock trunks' double spacing on M6 and M7
+# would no longer keep new wires away (40 places in the first trial). Here each wire of a held
+# net with such a rule stands wider by the rule's extra spacing on every side; the trunks keep
+# twice the spacing from their neighbours, so the wider shapes still clear them.
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
 set held 0
 set boxes 0
+set kept_apart 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [string map {\\ {}} [$net getName]]]} {
     continue
   }
+  set rule [$net getNonDefaultRule]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set special [odb::dbSWire_create $net ROUTED]
@@ -47,7 +53,17 @@ foreach net [$block getNets] {
         }
         odb::dbSBox_create $special $via $x $y NONE
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        set layer [$shape getTechLayer]
+        set extra 0
+        if {$rule ne "NULL"} {
+          set layer_rule [$rule getLayerRule $layer]
+          if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+            set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+            incr kept_apart
+          }
+        }
+        odb::dbSBox_create $special $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+          [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}] NONE
       }
       incr boxes
     }
@@ -56,7 +72,8 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco route: $held nets held with $boxes shapes, [dict size $changed] nets to route"
+puts "eco route: $held nets held with $boxes shapes, $kept_apart kept apart by their rule's spacing,\
+  [dict size $changed] nets to route"
 
 # Route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
