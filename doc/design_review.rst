@@ -362,3 +362,47 @@ E3    The equivalence checker found no partner     minor    ``make eco-equiv`` p
 E4    The sign-off command's DRC drew 116 of 578   minor    Open; which windows hold the new wires was not   record eco-1
       windows on the trial.                                 traced.
 ===== ============================================ ======== ================================================ ====================================
+
+Found in the review of the metal-only change flow
+-------------------------------------------------
+
+A fresh reading of ``eco/`` and the trial's files against the specification
+and the job, with bad inputs tried on copies, found that no stage can add,
+move, remove or resize a cell and that the base's sections of the DEF stay
+byte for byte, and found these.
+
+===== ============================================ ======== ================================================ ====================================
+case  failing case                                 severity fix                                              shown by
+===== ============================================ ======== ================================================ ====================================
+R1    Held nets lose the clock trunks' double      serious  The routing session widens the trunks' M6 and    ``eco/rule_spacing.py``: 41 wires
+      spacing as special wiring, and 41 new wires           M7 shapes by the rule's extra spacing, and a     within the rule's spacing on the
+      stood 32 nm from trunks of ``clk``.                   check fails on a changed net's wire nearer       first trial (fails), 0 now
+                                                            than a rule allows.
+R2    The router's markers were never judged, and  serious  The route stage fails on a marker that         a marker file with one such marker
+      the trial sign-off left out routing.                  touches a changed net; routing, antenna and      fails; record eco-1, second
+                                                            structure join the trial's checks.               sign-off run
+R3    The frozen check compares the change with    serious  ``eco/base.sha256`` holds release 1.2's final    the check on the dev build's layout
+      whatever base ``make gds`` rebuilt.                   DEF, GDS and netlist, checked before any         (OK, the same digests as route-13)
+                                                            change.
+R4    The two spare flops of the change stay off   serious  Open: no stage edits a chain. Listed as a miss   record eco-1
+      every chain.                                          of the trial.
+R5    A partly routed changed net passed the       minor    The trial sign-off's routing check (opens) now   record eco-1, second sign-off run
+      final stage.                                          runs on it.
+R6    Missing slack names turned the select        minor    A name missing from the slack file stops the     commit 0061fdf
+      guard off silently.                                   patch.
+R7    A new register with a reset, enable or Q     minor    Such a register stops the placement of the       commit 0061fdf
+      output lost those pins without a message.             patch.
+R8    The distance column read low.                minor    The record says how it is measured and gives     record eco-1
+                                                            the means without the inner gates.
+R9    The record said the router takes clock nets  minor    Corrected: the leaf was routed as a signal net,  record eco-1
+      to M6 and M7.                                         and a net that gains a pin is routed whole.
+R10   The plan's build of release 1.3 needs        minor    The plan names the three missing pieces.         plan section Metal-only changes
+      pieces that are not written.
+R11   A comment said hold repair uses the HB1      minor    Corrected: no stage uses it.                     commit 0061fdf
+      spares.
+R12   The trial configuration has no goals.        minor    Open.
+R13   Z3 and GNU patch were not named as needs.    minor    The README names them.                           README, Tools
+R14   A router message ID stood outside tools/.    minor    Moved to ``tools/eco.mk``.                       commit 5236554
+R15   The make include opened with a summary,      minor    Cut to a line; the record keeps its sections,    commit 0061fdf
+      and the record is long.                               since it also gives the trials.
+===== ============================================ ======== ================================================ ====================================

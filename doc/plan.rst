@@ -503,8 +503,12 @@ then the whole of ``signoff/buxton_iqe_eco1.toml`` on ``build/eco``, whose
 pins and outline, with the patched RTL's synthesis as ``files.synth``. The own
 checks (scan flush, equivalence, clock layers, the spare list with the used
 spares left out) then run on the change's netlist and DEF, and the hand-off
-takes its views from ``build/eco``. The first planned change did not yet fit
-the spares within the timing and slew limits (``runs/eco-1.rst``).
+takes its views from ``build/eco``. Three pieces of this are not yet written:
+a ``make signoff`` step that runs the change's configuration, own checks that
+take ``build/eco`` (equivalence against the patched RTL, the scan flush), and
+a mode of the spare list that leaves out the spares a change used. The first
+planned change did not yet fit the spares within the timing and slew limits
+(``runs/eco-1.rst``).
 
 Protocol models
 ---------------

@@ -5,8 +5,7 @@ Trial eco-1 makes the next functional change, a write to UNMATCHED or DROPPED
 that clears the count, on the routed layout of the release 1.2 candidate
 (dev build dv3 of commit 6e6a7c5, whose final DEF is the same file, byte for
 byte, as that of the release run route-13) without moving, adding or resizing
-a cell. The
-change stands as a patch of the RTL, ``eco/counter_clear.patch``, which make
+a cell. The change stands as a patch of the RTL, ``eco/counter_clear.patch``, which make
 applies to a copy in ``build/eco/rtl``. ``make eco-gds eco-figures
 BASE_PD=...`` then runs the stages of ``eco/eco.mk`` on the base:
 
@@ -71,8 +70,11 @@ Spares used
 
 88 of the 1,320 spares were used (76 gates, 10 buffers and 2 flops), in 11
 of the 88 groups (``spare_g07``, ``g08``, ``g16``, ``g29``, ``g39``, ``g40``,
-``g66`` to ``g69`` and ``g82``). The distance is from the spare to the nearest
-pin of the logic that it joins, for a buffer to its driver. A stand-in is a
+``g66`` to ``g69`` and ``g82``). The distance is from the spare to the mean
+position of the pins of each layout net that it joins, for a buffer to its
+driver, and it is zero for the 12 gates that join only other gates of the
+patch, so the means read low (NOR2x1 21.5 um and XOR2x1 25.8 um without
+them). A stand-in is a
 spare of another type with inputs joined (a NAND2 as an inverter, say).
 
 =========== ===== ========== ============= ============
@@ -93,7 +95,9 @@ SDFHx1      2     2          26.5 um       32.3 um
 
 The two flops are scan flops whose scan input and enable stay on the tie net,
 clocked from the leaf net of the nearest register of ``clk_lite`` that shares
-their clock in the new netlist (``clknet_leaf_23__05419_``). Nine gates that
+their clock in the new netlist (``clknet_leaf_23__05419_``). They stay off
+the scan chains, since no stage edits a chain, so the change as tried would
+leave two registers without scan, against the full-scan target. Nine gates that
 are inverters stand on NAND2, NOR2, AOI21 and OAI21 spares, since a group has
 two inverters and the patch needs 19. Eight long or wide nets found no free
 buffer within 25 um of their driver, since a group has one.
@@ -118,10 +122,11 @@ M7    0.0 um    357.1 um
 ===== ========= =========
 
 M2 to M7 all changed, and the new pin accesses add V1 vias, so the change
-needs new masks from V1 to M7. M1, M8, M9 and every base layer stay. The
-router takes clock nets to M6 and M7, so the clock leaf that gained the two
-flops (``clknet_leaf_23__05419_``, six registers of ``u_regs`` before) went from
-16 um, mostly on M5, to 35 um on M6 and M7.
+needs new masks from V1 to M7. M1, M8, M9 and every base layer stay. A net
+that gains or loses a pin is routed again whole, so the clock leaf that gained
+the two flops (``clknet_leaf_23__05419_``, six registers of ``u_regs``
+before), routed in this session as a signal net, went from 16 um, mostly on
+M5, to 35 um, mostly on M6 and M7.
 
 Timing
 ------
