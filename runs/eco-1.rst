@@ -238,6 +238,60 @@ changed in ``flow/spare_cells.tcl`` and tried on the next base:
 
 The third was tried (below) and was not enough on its own.
 
+Second sign-off run
+-------------------
+
+A fresh reading of the flow found that the held clock trunks lost their
+double spacing as special wiring: 41 wires of the trial stood 32 nm from
+trunks whose rule asks for 64 nm, which neither the router nor the sign-off
+command's routing check judges (it notes that rule nets are held to the LEF's
+spacing). Commit 0061fdf widens the trunks' M6 and M7 shapes in the routing
+session by the rule's extra spacing, fails the route stage on a router marker
+that touches a changed net, fails the final stage on a changed wire within a
+rule's spacing (``eco/rule_spacing.py``, which fails on the first trial's
+DEF), checks the base against release 1.2's digests, and adds routing,
+antenna and structure to the trial's checks. On a fresh clone of commit
+0061fdf, with the same base::
+
+    final.def: OK
+    final.gds: OK
+    final.v: OK
+    route_markers: 14877 markers, 0 on changed nets
+    rule_spacing: 195 wires of 163 changed nets on M6, M7 against 1002 nets with a rule; 0 within the rule's spacing
+
+The 14,877 markers lie between held nets, whose widened shapes exist only in
+the routing session. The layout tool's timer then gave -80.2 ps at
+``st_unmatched[1]`` and 139 slew misses, and ``make eco-equiv`` EQUIVALENT.
+``make eco-signoff`` gave::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  frozen       3 of 3 items passed, 234 s
+    PASS  lvs          7 of 7 items passed, 344 s
+    PASS  equiv        6 of 6 items passed, 469 s
+    PASS  parasitics   3 of 3 items passed, 492 s
+    FAIL  electrical   9 of 13 items passed, 492 s
+            fail slew/func/SS: 129 pins over; worst spare_g39_oai22/B1 0.1359 ns (at most 0.08), ...
+            fail slew/func/TT: 43 pins over; worst spare_g16_oai22/A2 0.09346 ns (at most 0.08), ...
+    FAIL  slack        44 of 45 items passed, 496 s
+            fail setup/func/SS: -0.065535 ns (at least 0), u_scoreboard/cpl_miss_q[1]$_DFF_P_/QN to
+            u_scoreboard/st_unmatched[1]$_SDFF_PP0_/D; 3 of 43768 endpoints miss, by 0.117 ns in all
+    PASS  corners      11 of 11 items passed, 496 s
+    PASS  routing      6 of 6 items passed, 994 s
+    PASS  drc          3 of 3 items passed, 2149 s
+            note: the deck ran on 116 of the die's 578 windows; --seed draws others
+    PASS  exceptions   3 of 3 items passed, 3083 s
+    PASS  constrained  19 of 19 items passed, 3083 s
+    PASS  clocks       13 of 13 items passed, 3083 s
+    PASS  sdc          22 of 22 items passed, 3085 s
+    SIGNOFF FAIL buxton_iqe_eco1 (not signed off): 12 passed; failed: slack, electrical; not applicable: antenna; not run: lock, design, bench, ...
+
+Keeping the trunks' spacing cost the patch 3.5 ps at the unmatched count and
+one slew pin at the slow corner. The routing check now finds no open on the
+changed nets. The drawn DRC windows cover only part of the patch's wiring
+(about 44% of its wire and via pieces in the first run, as counted by the
+reading), so DRC on the patch is not shown in full.
+
 A heavier mix
 -------------
 

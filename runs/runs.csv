@@ -51,3 +51,4 @@ r12p,3b5196f with the balance report lines,route,,,,0,,,,route-12's layout throu
 route-13,6e6a7c5,eco,11.1,0,10.0,0,0,17423.6,117276,release 1.2: make signoff on a fresh clone then make handoff; SIGNOFF PASS 28 passed (setup +14.7 ps hold +6.6 ps by the command; power 170.6 mW); final DEF equal to dv3's; every own check passed
 eco-1,6e6a7c5 with the ECO trial of eco/,eco,-62.0,-112.0,6.6,0,0,,,metal-only trial of the count clear on the release 1.2 candidate: 76 gates 10 buffers and 2 flops on spares of 11 groups; frozen base_layers pins outline lvs equiv drc pass; setup -62.0 ps at st_unmatched[1] (3 endpoints) and 128 pins over the slew limit at SS; cells fill and taps unchanged from the base
 dv4,6e6a7c5 with a heavier spare mix,gds,7.3,0,10.0,0,0,,,groups of 21 cells (NAND2x2 and NOR2x2 four each; two INVx2 and BUFx4f) 1848 spares 239.9 um2; 8 slew misses on the routed block (7 clock buffer inputs up to 61.2 ps); the count clear on it -69.4 ps and 110 slew misses; not taken (record eco-1)
+eco-1b,0061fdf,eco,-65.5,-117.0,6.6,0,0,,,second sign-off of the count clear after the review: trunk spacing kept (0 changed wires within a rule's spacing against 41); frozen structure lvs equiv routing drc and constraint checks pass; setup -65.5 ps at st_unmatched[1] and 129 pins over the slew limit at SS
