@@ -290,7 +290,7 @@ Found in the review of the spare-cell scripts
 ---------------------------------------------
 
 A fresh reading of the spare-cell scripts against the specification and the
-job, with bad inputs tried on copies of the dev build's DEF, found these.
+release's aims, with bad inputs tried on copies of the dev build's DEF, found these.
 
 ===== ============================================ ======== ================================================ ====================================
 case  failing case                                 severity fix                                              shown by
@@ -367,7 +367,7 @@ Found in the review of the metal-only change flow
 -------------------------------------------------
 
 A fresh reading of ``eco/`` and the trial's files against the specification
-and the job, with bad inputs tried on copies, found that no stage can add,
+and the release's aims, with bad inputs tried on copies, found that no stage can add,
 move, remove or resize a cell and that the base's sections of the DEF stay
 byte for byte, and found these.
 

@@ -153,7 +153,7 @@ slew rose to 79.4 ps on ``rebuffer59143/A``, under the 80 ps limit. Both come
 from a placement that the groups moved; neither path runs through a spare.
 The layout's own timer gave +11.1 ps setup and +10.0 ps fast hold on the
 routed block (route-12: +11.5 and +10.0). Hold buffers rose by 623 to 9,165,
-under the 12,000 that the job allows, and the balance buffers from 48 to 133
+under the limit of 12,000, and the balance buffers from 48 to 133
 (record balance-1).
 
 Own checks
