@@ -65,9 +65,9 @@ D2      The core reset restarts the cache epoch, so serious  Epochs are reset on
         a fill held by a slice across the reset              walk after every core reset advances them.    (a fill held across the reset is dropped)
         presents the current epoch and lands in the
         clean cache.
-D3      The quarantine lasts one timeout period,    serious  Quarantine lasts two timeout periods from     message model; bench run
-        but a completion may arrive up to two                the engine's reset release, at the timeout    ``late_completion``
-        periods after its request, and clears a new          value set before the reset.
+D3      The quarantine lasts one timeout period,    serious  Quarantine lasts at least two timeout         message model; bench run
+        but a completion may arrive up to two                periods from the engine's reset release, at   ``late_completion``
+        periods after its request, and clears a new          the timeout value set before the reset.
         invalidation with the same ITag.
 D4      The asynchronously asserted reset reaches   serious  Two ordinary flops follow each reset          sign-off ``crossings`` check; wrapper unit
         synchronous resets and clock-gate enables,           synchronizer, and only their output drives    test

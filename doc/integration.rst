@@ -289,11 +289,10 @@ their own. A register that loads at every ``clk`` edge must not drive an
 cycle and the exception would hide it. The top's verification should check, as
 the block's testbench does, that the port's results do not change when the
 ``s_axil_`` inputs carry other values in the cycles with ``lite_phase`` low.
-Test mode clocks the register domain with ``clk``, so there the slave samples
-its inputs at every ``clk`` edge and the qualification does not apply. The
-block's testbench enters and leaves test mode only in a cycle with
-``lite_phase`` high and keeps the port's inputs at their real values in test
-mode, and the top must do the same.
+Test mode clocks the register domain with ``clk`` for scan, and the
+qualification does not apply there. The block's testbench enters and leaves
+test mode only in a cycle with ``lite_phase`` high, and the top must do the
+same.
 
 The table gives what the views leave to the top at the worst pin of the port,
 from the hand-off views of release 1.1 (run route-12, commit 3b5196f).

@@ -37,7 +37,10 @@ port           dir   bits meaning
 ``rst_n``      in    1    core-domain reset, active low, asynchronous
 ``lite_rst_n`` in    1    register-domain reset, active low, asynchronous
 ``test_mode``  in    1    0 in normal operation; 1 bypasses the reset
-                          synchronizers and clocks the register domain from clk
+                          synchronizers and clocks the register domain from
+                          clk. Test mode serves scan. Register values written
+                          in it hold, but writes that act once (IQ_HEAD, the
+                          STATUS clears and COMPLETE) may be lost.
 ``scan_en``    in    1    scan shift enable
 ``scan_in``    in    16   scan chain inputs
 ``scan_out``   out   16   scan chain outputs (low until the chains are stitched)
@@ -152,6 +155,8 @@ An IOTLB invalidation is presented to all eight slices with one payload. Each
 slice takes it with its own valid and ready, and later pulses its ack for one
 cycle once the invalidation has taken effect. A slice acknowledges in the order
 in which it accepted. The payload is held until every slice has accepted.
+At most 63 invalidations await one slice's acknowledgment, and the next waits
+for an acknowledgment.
 
 ====================== ===== ==== ==============================================
 port                   dir   bits meaning
@@ -248,7 +253,7 @@ offset name              type reset meaning
 0x018  ``IQ_SIZE``       RW         [3:0] log2 of the ring's descriptors, 4 to
                                     15; reset 4, and a smaller value is stored
                                     as 4 (the same for PRQ_SIZE and FLT_SIZE)
-0x01C  ``IQ_HEAD``       RW   core  [14:0] next descriptor to be carried out
+0x01C  ``IQ_HEAD``       RW   core  [14:0] next descriptor to be decoded
 0x020  ``IQ_TAIL``       RW   core  [14:0] descriptor after the last valid one
 0x024  ``IQ_ERR``        RO   core  [14:0] descriptor of the recorded error,
                                     [18:16] its cause: with IQE 1 unknown type,
@@ -360,10 +365,11 @@ type    reserved bits
 
 A field that the table lists is never reserved, even where its descriptor's
 granularity does not use it. The DID and SID of a global context-cache
-invalidation, for example, may hold any value and are ignored.
-Granularities 1 and 2 of an IOTLB invalidation send 0 in ``iotlb_inv_am`` and
-``iotlb_inv_addr``. Where several enabled ranges hold a device's bus (device
-ID bits 15:8), the lowest root port takes it.
+invalidation, for example, may hold any value and are ignored. Granularities 1
+and 2 of an IOTLB invalidation, and granularity 1 of a PASID-IOTLB invalidation,
+send 0 in ``iotlb_inv_am`` and ``iotlb_inv_addr``. Every other port field
+carries the descriptor's field, used or not. Where several enabled ranges hold a
+device's bus (device ID bits 15:8), the lowest root port takes it.
 
 Descriptor errors
 ~~~~~~~~~~~~~~~~~
@@ -495,37 +501,43 @@ decoded before it has finished. Waits retire in order. On retiring, a wait with
 SW writes its status data to its status address, and a wait with IF raises the
 invalidation completion event after that write's response. With FN set, decode
 stops at the wait until it retires. A wait with neither SW nor IF retires
-silently.
+silently. IQ_HEAD can pass waits that have not retired, and a timeout moves it
+back to the oldest of them, so software counts the ring's free slots up to the
+oldest wait that has not retired, not up to IQ_HEAD.
 
 Device-TLB invalidations, ITags and timeouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Scoreboard entry ``i`` always uses ITag ``i mod 32``. An invalidation takes the
 lowest free entry whose ITag the same device does not hold, so a device holds at
-most 32 invalidations, and an ITag is never held twice by one device. When no
-such entry is free, the invalidation waits in the scoreboard's allocation
-pipeline, and decode goes on until that pipeline is full, up to three
-descriptors beyond it. Invalidations of other kinds among those are sent
-meanwhile, since order is kept only within a kind, and a wait among them stays
-behind the stalled invalidation. A completion on root port ``p`` clears every
-entry of port ``p`` whose device ID equals the completer ID and whose ITag bit is
-set in the vector, so one completion may answer several invalidations. A
+most 32 invalidations, and an ITag is never held twice by one device. A
+completion frees its entry for allocation one cycle before it frees the entry's
+ITag for its device, so an allocation in that cycle may pass over a lower entry
+whose ITag the device has just given up. When no such entry is free, the
+invalidation waits in the scoreboard's allocation pipeline, which holds
+device-TLB invalidations and waits, and decode goes on until three more of those
+stand behind it. Invalidations of other kinds decoded meanwhile are sent, since
+order is kept only within a kind. A wait that finds all four wait slots busy
+waits in the pipeline in the same way. A completion on root port ``p`` clears
+every entry of port ``p`` whose device ID equals the completer ID and whose ITag
+bit is set in the vector, so one completion may answer several invalidations. A
 completion that clears no entry is counted in UNMATCHED and dropped. A second
 copy of a completion therefore counts as unmatched, and so does a completion
 that arrives before the port has accepted the request it answers. A late
-completion that releases a held entry counts as matched. Completions
-dropped during the quarantine after a core reset are not counted.
+completion that releases a held entry counts as matched. Completions dropped
+during the quarantine after a core reset are not counted.
 
-An entry that has not completed after its timeout period times out. Periods
-are counted in ticks of a free-running 4,096-cycle prescaler, from the first
-tick after the event that starts them, and a period is ATS_TIMEOUT + 1 ticks
-(ATS_TIMEOUT at the start of the period). The age of an entry starts at its
-allocation and starts again when the root port accepts its request, so a sent
-request times out one period after it left, and one that was never sent one
-period after allocation. The report follows the lapse by up to 16 cycles, and
-timeouts are reported one at a time. Each root port's issue queue holds 16
-entry numbers, and decode also waits while the queue of the device's port is
-full. A timeout:
+An entry that has not completed after its timeout period times out. Periods are
+counted in ticks of a free-running 4,096-cycle prescaler, and a period is
+ATS_TIMEOUT + 1 ticks (ATS_TIMEOUT at the start of the period). The first tick
+after the event that starts a period is the period's first tick, so a period
+ends between ATS_TIMEOUT x 4,096 and (ATS_TIMEOUT + 1) x 4,096 cycles after the
+event. The age of an entry starts at its allocation and starts again when the
+root port accepts its request, so a sent request times out one period after it
+left, and one that was never sent one period after allocation. The report
+follows the lapse by up to 16 cycles, and timeouts are reported one at a time.
+Each root port's issue queue holds 16 entry numbers, and decode also waits while
+the queue of the device's port is full. A timeout:
 
 * sets STATUS.ITE and, for the first timeout since ITE was last clear,
   TO_INFO and TO_ADDR, and IQ_ERR if IQE, ITE and IFE were all clear (its
@@ -536,7 +548,8 @@ full. A timeout:
   or events;
 * sets IQ_HEAD to the oldest aborted wait, or else to the next descriptor that
   would have been decoded;
-* discards the entry's ATS request if it has not been sent.
+* discards the entry's ATS request if the root port is not yet offered it; a
+  request already presented stays valid until the port takes it.
 
 A timeout does all of this also when decode is already stopped by a descriptor
 or fetch error. IQ_HEAD then moves back to the oldest aborted wait, if there is
@@ -593,15 +606,17 @@ Page requests, faults and events
 Page requests are taken round-robin from the four ports into a 64-record buffer
 and written to the ring in arrival order. Faults are taken round-robin from the
 eight slices into a 128-record buffer. A ring is full when the tail is one
-record behind the head. A record that finds its ring full or disabled is dropped
-and counted in DROPPED. A dropped page request that is last in its group gets a
-page group response with code 0 (success) on its own port, so that the device
-does not wait forever. The tail moves when the record's write response arrives.
-While PRQ_EN or FLT_EN is 0 the records are dropped without setting PRO or FLTO.
+record behind the head. A record takes its ring slot when it enters the buffer,
+and is dropped there and counted in DROPPED if its ring is disabled, or full
+counting the records buffered ahead of it. A dropped page request that is last
+in its group gets a page group response with code 0 (success) on its own port,
+so that the device does not wait forever. The tail moves when the record's write
+response arrives. While PRQ_EN or FLT_EN is 0 the records are dropped without
+setting PRO or FLTO.
 
 Each event source sends one message and then holds later events as PENDING until
-software writes COMPLETE. A pending event is sent when COMPLETE is written or
-MASK is cleared. The fault source is raised by a fault tail move and by IQE,
+software writes COMPLETE. A pending event is sent once no message is in flight
+and MASK is clear. The fault source is raised by a fault tail move and by IQE,
 ITE and IFE; the page request source by a page request tail move; the
 invalidation completion source by a wait with IF.
 
@@ -635,7 +650,8 @@ A joint reset (both ``rst_n`` and ``lite_rst_n`` low) is the power-on reset. It
 must last at least 32 ``clk`` cycles with ``clk`` running. The divider is held
 for the first 8 cycles and then runs, so the register domain is clocked and
 reset during the rest. All state is cleared, including the AXI4 master's channel
-logic and the cache epochs.
+logic and the cache epochs. A walk of both caches follows, as after a core
+reset, so the epochs read 1 once ``lk_req_ready`` rises.
 
 A core reset alone (``rst_n`` low, ``lite_rst_n`` high) clears the engine, the
 registers marked "core", the scoreboard, the wait slots and the record buffers,
@@ -646,17 +662,18 @@ not taken (``lk_req_ready``, ``iotlb_flt_ready`` and ``rp_prq_ready`` are low)
 and every output valid is low, except on the AXI4 master. The AXI4 master
 completes every handshake it has started, accepts R beats and B responses until
 nothing is outstanding, and only then lets the engine leave reset. Once the
-engine leaves reset, the scoreboard and IOTLB counts stay in quarantine for two
-timeout periods (2 x (ATS_TIMEOUT + 1) x 4,096 cycles): no device-TLB or IOTLB
-invalidation is sent, and completions and IOTLB acks are dropped. Decode runs,
-and stalls at the first device-TLB or IOTLB invalidation until the quarantine
-ends. While the register domain sees the engine in reset (through its own
-synchronizer, from about 4 ``clk_lite`` cycles after ``rst_n`` falls until
+engine leaves reset, the scoreboard and IOTLB counts stay in quarantine until
+the (2 x ATS_TIMEOUT + 3)th prescaler tick after the engine leaves reset, at
+least two timeout periods (2 x (ATS_TIMEOUT + 1) x 4,096 cycles): no device-TLB
+or IOTLB invalidation is sent, and completions and IOTLB acks are dropped.
+Decode runs, and stalls at the first device-TLB or IOTLB invalidation until the
+quarantine ends. While the register domain sees the engine in reset (through its
+own synchronizer, from about 4 ``clk_lite`` cycles after ``rst_n`` falls until
 about 4 ``clk_lite`` cycles after the engine leaves reset, which waits for the
-AXI4 drain), a write to a "core" register answers SLVERR and has no effect,
-and a read returns its reset value. Other registers are written normally. The
-first write in the first ``clk_lite`` cycle after that synchronizer releases
-takes effect with OKAY.
+AXI4 drain), a write to a "core" register answers SLVERR and has no effect, and
+a read returns its reset value. Other registers are written normally. The first
+write in the first ``clk_lite`` cycle after that synchronizer releases takes
+effect with OKAY.
 
 A register-domain reset alone (``lite_rst_n`` low, ``rst_n`` high) returns every
 register to its reset value, which disables the queues. The registers that the

@@ -80,12 +80,14 @@ sent and when a timeout is reported.
 
 Allocation takes two cycles. Stage one compares the device ID against every
 entry and ORs the ITags it holds into a 32-bit vector. Stage two takes the
-lowest free entry whose ITag is not in that vector. Back-to-back allocations to
-one device see each other through a bypass. A device can hold at most 32
-invalidations, so the 128 entries serve four or more devices at full rate. With
-a random device mix, a free entry can carry an ITag that the next device already
-holds, and the rate falls a few percent below the ideal. With 16 devices in
-turn, as in the sustained workload, this does not happen.
+lowest entry that is free in its own cycle and whose ITag is not in that vector,
+which is a cycle older, so a completion in between frees the entry before the
+ITag. Back-to-back allocations to one device see each other through a bypass. A
+device can hold at most 32 invalidations, so the 128 entries serve four or more
+devices at full rate. With a random device mix, a free entry can carry an ITag
+that the next device already holds, and the rate falls a few percent below the
+ideal. With 16 devices in turn, as in the sustained workload, this does not
+happen.
 
 The four completions are registered at the east edge, copied a cycle later
 into one register set for each group of 32 entries, and each entry then
@@ -181,13 +183,13 @@ reset. A reset of one domain alone never stops the other domain's clock.
 The AXI4 master's channel logic is reset only by a joint reset. On a core reset
 it finishes every started handshake and sinks the R beats and B responses still
 owed before the engine leaves reset. The scoreboard and IOTLB counts then stay
-in quarantine for two timeout periods, which covers a completion that left the
-device just before the reset and is as late as a completion may be without a
-reset.
+in quarantine for at least two timeout periods, which covers a completion that
+left the device just before the reset and is as late as a completion may be
+without a reset.
 
-The cache epochs are reset only by a joint reset. Every core reset is followed
-by a walk of both caches that advances their epochs, so a fill that a slice
-fetched before the reset is dropped.
+The cache epochs are reset only by a joint reset. Every core or joint reset is
+followed by a walk of both caches that advances their epochs, so a fill that a
+slice fetched before the reset is dropped.
 
 Modes are ``func`` and ``shift``. In shift mode ``test_mode`` and ``scan_en``
 are high, every clock gate's test enable is high, and the 16 chains shift at
@@ -546,9 +548,9 @@ The models settled these points, which the interface specification states:
 * A wait that takes its slot in the cycle in which a completion clears an entry
   loads that entry's bit as clear.
 * The cache epoch is compared when a fill is accepted, survives a core reset
-  and advances for the walk after every reset. With 8 bits and walks of at least
-  256 cycles, a slice must present or drop a fill within about 65,000 cycles of
-  its miss.
+  and advances for the walk after every core or joint reset. With 8 bits and
+  walks of at least 256 cycles, a slice must present or drop a fill within
+  about 65,000 cycles of its miss.
 
 Counterexamples and bench cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -574,8 +576,8 @@ counterexample run                   bench case                     notes
                                      ``core_reset`` (first reset,   during and after the quarantine, with new
                                      no mark)                       work for the same device
 ``quarantine_one_period``            ``late_completion`` 0x1A8      new work waits out the quarantine, which the
-                                                                    bench times as 2 x (ATS_TIMEOUT + 1) x 4,096
-                                                                    cycles from the release
+                                                                    bench checks lasts at least 2 x (ATS_TIMEOUT
+                                                                    + 1) x 4,096 cycles from the release
 ``reset_without_quarantine_iotlb``   ``late_completion`` 0x1A8,     acknowledgments delayed past the release
                                      ``core_reset`` (first reset)
 ``release_while_queued``             ``timeout`` 0x73 and 0x7A      requests time out in a stalled port's queue

@@ -43,8 +43,9 @@ signal                  meaning
                         ``iqe_scoreboard`` clear the registers that the engine
                         keeps for the register file (see Register-domain
                         reset in the engine)
-``quarantine``          high from the engine's reset release for two timeout
-                        periods (scoreboard and IOTLB unit)
+``quarantine``          high from the engine's reset release until the
+                        (2 x ATS_TIMEOUT + 3)th timeout tick (scoreboard and
+                        IOTLB unit)
 ``timeout_tick``        one-cycle pulse every 4,096 cycles, free-running from
                         ``joint_rst_n``
 ``lite_take``           high in the core cycle that ends on a clk_lite rising

@@ -2,8 +2,8 @@
 // follows the synchronized core reset in and is released only once the core reset has gone and
 // both AXI channel blocks report nothing outstanding. A joint reset of both domains is the
 // power-on reset: it also resets the channel logic and holds the clock divider for its first 8
-// cycles. After a core reset alone the engine stays in quarantine for 2 x (ATS_TIMEOUT + 1)
-// timeout ticks from its release.
+// cycles. After a core reset alone the engine stays in quarantine until the
+// (2 x ATS_TIMEOUT + 3)th timeout tick after its release.
 module iqe_reset_ctl (
   input  logic        clk,
   input  logic        core_reset_n,

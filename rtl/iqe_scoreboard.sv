@@ -1,12 +1,12 @@
-// Device-TLB scoreboard. Device-TLB invalidations and waits pass in order through a
-// two-stage allocation pipeline: stage one ORs the ITags that the device holds, and stage
-// two takes the lowest free entry whose ITag (entry mod 32) is free, writing it a cycle
+// Device-TLB scoreboard. Device-TLB invalidations and waits pass in order through a two-stage
+// allocation pipeline: stage one ORs the ITags that the device holds, and stage two takes the
+// lowest entry free now whose ITag (entry mod 32) is not in that vector, writing it a cycle
 // later, or hands a wait to the wait slots with the current pending vector. Completions are
 // registered at the edge. In the next cycle each entry compares the completer ID while the
 // valid and ITag bits are copied for each block of 16 entries, and in the cycle after that
-// matching entries clear. An entry past its timeout is reported, then stays reserved with
-// its ITag until a late completion or a second period, and until its number has left the
-// issue queue.
+// matching entries clear. An entry past its timeout is reported, then stays reserved with its
+// ITag until a late completion or a second period, and until its number has left the issue
+// queue.
 module iqe_scoreboard #(
   parameter int SB_ENTRIES = 128
 ) (
