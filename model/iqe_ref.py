@@ -492,8 +492,10 @@ class Model:
 
     # Register access
 
-    def write(self, reg, value, resp=0, strobe=0xF, note=None):
-        self.s.cmd('RW', unit=strobe, flags=resp, a=reg, b=value & 0xFFFFFFFF, note=note)
+    def write(self, reg, value, resp=0, strobe=0xF, note=None, watch=None):
+        """With watch, the bench also reads STATUS that many clk_lite cycles after the write is taken."""
+        c = 0 if watch is None else watch + 1
+        self.s.cmd('RW', unit=strobe, flags=resp, a=reg, b=value & 0xFFFFFFFF, c=c, note=note)
 
     def read(self, reg, expected, mask=0xFFFFFFFF, note=None):
         self.s.cmd('RR', a=reg, b=mask, c=expected & mask, note=note)
@@ -946,11 +948,11 @@ class Model:
 
     # Register writes that affect decode
 
-    def clear_status(self, bits_to_clear, note=None):
+    def clear_status(self, bits_to_clear, note=None, watch=None):
         self.status &= ~bits_to_clear
         if self.stopped and not (self.status & ERROR_BITS):
             self.stopped = False
-        self.run(lambda: self.write(STATUS, bits_to_clear, note=note))
+        self.run(lambda: self.write(STATUS, bits_to_clear, note=note, watch=watch))
 
     def write_head(self, value):
         if not (self.ctrl & 1) or self.stopped:
@@ -2150,8 +2152,58 @@ def errors(seed):
     model.ev_ctrl(EV_FAULT, complete=True)
     model.ev_ctrl(EV_COMPLETION, complete=True)
     reserved_bit_errors(model)
+    stopped_at_errors(model)
     model.sync()
     return finish(model)
+
+
+def stopped_at_errors(model, rounds=48):
+    """STATUS read back to back until the error shows, and beside the write that clears it.
+
+    The bench holds IQ_STOPPED to IQE, ITE and IFE in every STATUS read. Here the error
+    descriptor follows 0 to 3 good ones, the polling starts 0 to 2 cycles after the tail write,
+    and the read beside the clearing write is taken 0 to 2 clk_lite cycles after that write, so
+    the reads meet the error bits on both phases of clk_lite. Reads of 24 to 48 cycles hold the
+    error back until the polling has started.
+    """
+    s, rng = model.s, model.rng
+    unknown = (0x0, 0x4, 0xA, 0xB, 0xC, 0xD, 0xE, 0xF)
+    malformed = [desc_cc(0, 3), desc_pc(0, 3), desc_iotlb(0, 3), desc_iotlb(3, 3, am=53), desc_piotlb(0, 3, 4),
+                 desc_piotlb(2, 3, 4), desc_piotlb(3, 3, 4, am=60)]
+    reserved = [bit for bit in range(256) if (reserved_mask(0x2) >> bit) & 1]
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=24, c=48)
+    for mark, cause in ((0xED1, CAUSE_UNKNOWN), (0xED2, CAUSE_MALFORMED), (0xED6, CAUSE_RESERVED),
+                        (0xED4, CAUSE_FETCH)):
+        s.cmd('MARK', a=mark, note='IQ_STOPPED read with the error bit, cause %d' % cause)
+        bit = IFE if cause == CAUSE_FETCH else IQE
+        for r in range(rounds):
+            before = [desc_iotlb(2, 0xED00 + i) for i in range(r % 4)]
+            index = (model.tail + len(before)) % model.ring_size()
+            if cause == CAUSE_UNKNOWN:
+                bad = unknown[r % len(unknown)] | (rng.getrandbits(252) << 4)
+            elif cause == CAUSE_MALFORMED:
+                bad = malformed[r % len(malformed)]
+            elif cause == CAUSE_RESERVED:
+                bad = desc_iotlb(2, 0xED6) | (1 << rng.choice(reserved))
+            else:
+                bad = desc_iotlb(2, 0xED4, 0, 0, r)
+                address = model.base(IQ_BASE_LO) + 32 * index
+                s.cmd('AXI_ERR', unit=0, a=2 + r % 2, b=address, c=address + 32)
+                model.fetch_errors = {index}
+            model.submit(before + [bad])
+            if (r // 4) % 3:
+                s.cmd('WAIT', a=(r // 4) % 3)
+            s.cmd('RPOLL', a=STATUS, b=bit, c=bit, d=2000)
+            if cause == CAUSE_FETCH:
+                s.cmd('AXI_ERR', unit=0, a=0, b=0, c=0)
+                model.fetch_errors = set()
+            else:
+                model.store(model.head, desc_iotlb(3, 0xED, 0, 0, r))
+            model.ev_ctrl(EV_FAULT, complete=True)
+            model.clear_status(bit, watch=r % 3)
+            model.quiet()
+            model.check(STATUS)
+    s.cmd('AXI_CFG', a=AXI_READ_LATENCY, b=2, c=20)
 
 
 def reserved_bit_errors(model):
@@ -2565,9 +2617,61 @@ def timeout(seed):
     s.cmd('SLICE_CFG', unit=ALL, a=SL_ACK_DELAY, b=(8 << 16) | 1)
     model.sync()
     completions_race_timeouts(model)
+    for k, hold in enumerate((40, 41)):
+        stopped_at_timeouts(model, 0x7F0 + k, hold)
     s.sb_block(160, lambda: many_entries_time_out(model))
     s.cmd('END')
     return s
+
+
+def stopped_at_timeouts(model, mark, hold, rounds=20):
+    """STATUS read back to back until ITE shows, and beside the write that clears it, one timeout a tick.
+
+    A timeout is reported a fixed number of cycles after a prescaler tick, so its phase against
+    clk_lite stays the same until the next joint reset, whose length sets it. Two calls with
+    resets one cycle apart in length therefore read both phases. Each round answers the request
+    that timed out and sends the next, which times out two ticks later. The first round also
+    sends one a tick later, so that from then on a request times out at every tick, and each
+    round polls from shortly before the next tick.
+    """
+    s = model.s
+    period = 4096
+    device = model.device(3, 0x70 + hold)
+    first = model.seq
+    waiting = []
+
+    def send():
+        if model.seq < first + rounds:
+            waiting.append(model.seq)
+            model.submit([desc_devtlb(device, 0x7F000 + model.seq - first)])
+
+    s.cmd('MARK', a=mark, note='IQ_STOPPED read with ITE, after a joint reset of %d cycles' % hold)
+    model.quiet()
+    s.cmd('RESET', unit=RESET_JOINT, a=hold)
+    model.power_on()
+    s.cmd('EV_ZERO')
+    model.setup(timeout=1)
+    model.set_root_port(ALL, RP_AUTO, 0)
+    model.set_silent(device)
+    send()
+    s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=4 * period)
+    for r in range(rounds):
+        s.cmd('TIMESTAMP')
+        seq = waiting.pop(0)
+        model.timeout([seq])
+        model.ev_ctrl(EV_FAULT, complete=True)
+        model.clear_status(ITE, watch=r % 3)
+        model.complete([seq], note='a late completion releases the entry')
+        send()
+        if r == 0:
+            s.cmd('WAIT', flags=1, a=period + 300)
+            send()
+        if waiting:
+            s.cmd('WAIT', flags=1, a=(2 if r == 0 else 1) * period - 150)
+            s.cmd('RPOLL', a=STATUS, b=ITE, c=ITE, d=2 * period)
+    model.set_silent(device, False)
+    model.quiet()
+    model.check_core()
 
 
 def wait_behind_stalled_allocation(model, mark, between, released):

@@ -425,6 +425,8 @@ module buxton_iqe_tb;
     @(negedge clk);
     #0.001;
     note($sformatf("reset %s asserted", kind == 1 ? "core" : kind == 2 ? "register-domain" : "joint"));
+    iq_enabled = 0;
+    resets_asserted++;
     if (kind == 1 || kind == 3) begin
       rst_n = 0;
       core_in_reset = 1;
@@ -481,7 +483,7 @@ module buxton_iqe_tb;
   int completion_issued = 0;
 
   task automatic lite_access(int kind, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe, int resp,
-                             logic [31:0] mask, logic [31:0] expected, longint timeout, bit wait_done);
+                             logic [31:0] mask, logic [31:0] expected, longint timeout, int watch, bit wait_done);
     lite_request_t request;
     request.kind = kind;
     request.addr = addr;
@@ -491,6 +493,7 @@ module buxton_iqe_tb;
     request.mask = mask;
     request.expected = expected;
     request.timeout = timeout;
+    request.watch = watch;
     lite_queue.push_back(request);
     lite_issued++;
     if (wait_done) begin
@@ -774,13 +777,14 @@ module buxton_iqe_tb;
         else if (unit == 2)
           watchdog_cycles = cycle + longint'(a);
       end
-      OP_RW: lite_access(LITE_WRITE, a[11:0], b[31:0], 4'(unit), flags, '0, '0, 0, 1);
-      OP_RR: lite_access(LITE_READ, a[11:0], '0, 4'hF, 0, b[31:0], c[31:0], 0, 1);
-      OP_RPOLL: lite_access(LITE_POLL, a[11:0], '0, 4'hF, 0, b[31:0], c[31:0], longint'(d), 1);
+      // c, if not 0, reads STATUS alongside the write, c - 1 clk_lite cycles after the write is taken
+      OP_RW: lite_access(LITE_WRITE, a[11:0], b[31:0], 4'(unit), flags, '0, '0, 0, int'(c[7:0]) - 1, 1);
+      OP_RR: lite_access(LITE_READ, a[11:0], '0, 4'hF, 0, b[31:0], c[31:0], 0, -1, 1);
+      OP_RPOLL: lite_access(LITE_POLL, a[11:0], '0, 4'hF, 0, b[31:0], c[31:0], longint'(d), -1, 1);
       // c holds the write's response for that many clk_lite cycles
-      OP_RW_ASYNC: lite_access(LITE_WRITE, a[11:0], b[31:0], 4'hF, flags, '0, '0, longint'(c), 0);
+      OP_RW_ASYNC: lite_access(LITE_WRITE, a[11:0], b[31:0], 4'hF, flags, '0, '0, longint'(c), -1, 0);
       OP_LITE_SYNC: wait_until_lite(200000);
-      OP_PROBE_WRITE: lite_access(LITE_PROBE, a[11:0], b[31:0], 4'hF, 0, '0, '0, 0, 1);
+      OP_PROBE_WRITE: lite_access(LITE_PROBE, a[11:0], b[31:0], 4'hF, 0, '0, '0, 0, -1, 1);
       OP_MEMW: memory[longint'(b >> 5)] = data;
       OP_AXI_CFG: begin
         case (int'(a))

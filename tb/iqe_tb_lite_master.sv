@@ -55,6 +55,8 @@ module iqe_tb_lite_master
   bit            again_open;
   logic [11:0]   again_addr;
   int            reads_taken;
+  int            reset_mark;
+  int            watch_delay;
 
   initial begin
     state = IDLE;
@@ -71,6 +73,7 @@ module iqe_tb_lite_master
     again_on = 0;
     again_open = 0;
     reads_taken = 0;
+    watch_delay = -1;
     awvalid = 0;
     awaddr = '0;
     wvalid = 0;
@@ -110,6 +113,10 @@ module iqe_tb_lite_master
     string name;
     name = $sformatf("register write %h to %03x", write_value, current.addr);
     trace_note($sformatf("%s: %0d", name, bresp));
+    // A CTRL write counts only if no reset came between its start and its response
+    if (current.addr == 12'h008 && bresp == 2'b00 && current.strobe == 4'hF && reset_mark == resets_asserted
+        && !core_in_reset && !lite_in_reset)
+      iq_enabled = write_value[0];
     if (current.kind == LITE_PROBE) begin
       if (bresp == 2'b10) begin
         // The engine leaves reset once the reset input has risen and the AXI4 master has
@@ -137,10 +144,20 @@ module iqe_tb_lite_master
     finish();
   endfunction
 
+  // IQ_STOPPED against IQE, ITE and IFE in the same read
+  function automatic void check_iq_stopped(logic [31:0] value);
+    if (value[2:0] != 3'b000 && !value[8])
+      fail($sformatf("STATUS reads %h: an error bit without IQ_STOPPED", value));
+    if (value[2:0] == 3'b000 && value[8] && iq_enabled)
+      fail($sformatf("STATUS reads %h: IQ_STOPPED with IQ_EN set and no error bit", value));
+  endfunction
+
   function automatic void read_response();
     trace_note($sformatf("register read %03x: %h", current.addr, rdata));
     if (rresp != 2'b00)
       fail($sformatf("register read of %03x answered %0d", current.addr, rresp));
+    if (current.addr == 12'h00C)
+      check_iq_stopped(rdata);
     if (probe_reading) begin
       if (rdata != probe_value)
         fail($sformatf("register %03x reads %h after the first accepted write of %h", current.addr, rdata, probe_value));
@@ -183,6 +200,7 @@ module iqe_tb_lite_master
       if (lite_in_reset && !lite_reset_before) begin
         again_on = 0;
         again_open = 0;
+        watch_delay = -1;
         if (state == WRITE_RESPONSE || state == READ_RESPONSE)
           finish();
         else if (state == WRITE && (aw_done || w_done))
@@ -206,9 +224,13 @@ module iqe_tb_lite_master
 
         // Every sixteenth read is asked for again as soon as it is taken, which AXI4-Lite allows.
         // The slave takes one read at a time, so the repeat must wait for the first's response;
-        // its data is not checked.
-        if (again_open && rvalid)
+        // its data is not compared, though a STATUS read still gets the IQ_STOPPED check. A write
+        // may also read STATUS alongside it through the same path.
+        if (again_open && rvalid) begin
+          if (again_addr == 12'h00C)
+            check_iq_stopped(rdata);
           again_open = 0;
+        end
         if (again_on && arready) begin
           if (state == READ_RESPONSE)
             fail($sformatf("a second read of %03x taken before the first one's response", again_addr));
@@ -231,6 +253,7 @@ module iqe_tb_lite_master
             end
             if (aw_done && w_done) begin
               taken_cycle = cycle;
+              watch_delay = current.watch;
               if (current.addr == 12'h020 && current.strobe == 4'hF) begin
                 previous_tail = iq_tail;
                 iq_tail = int'(write_value[14:0]);
@@ -267,10 +290,19 @@ module iqe_tb_lite_master
         endcase
       end
 
+      // STATUS read alongside a write
+      if (watch_delay == 0) begin
+        again_on = 1;
+        again_addr = 12'h00C;
+      end
+      if (watch_delay >= 0)
+        watch_delay--;
+
       // Next access and its channel timing
-      if (state == IDLE && lite_queue.size() > 0 && !again_on && !again_open) begin
+      if (state == IDLE && lite_queue.size() > 0 && !again_on && !again_open && watch_delay < 0) begin
         current = lite_queue.pop_front();
         started = cycle;
+        reset_mark = resets_asserted;
         attempt = 0;
         if (current.kind == LITE_WRITE || current.kind == LITE_PROBE)
           start_write(current.data);
@@ -299,7 +331,7 @@ module iqe_tb_lite_master
           response_delay--;
       end
     end
-    lite_busy = state != IDLE || lite_queue.size() > 0 || again_on || again_open;
+    lite_busy = state != IDLE || lite_queue.size() > 0 || again_on || again_open || watch_delay >= 0;
     if (lite_phase === 1'b1)
       idle_value = {rnd(), rnd()};
   end

@@ -481,10 +481,15 @@ package iqe_tb_pkg;
     logic [31:0]  mask;
     logic [31:0]  expected;
     longint       timeout;
+    int           watch;
   } lite_request_t;
 
   lite_request_t lite_queue[$];
   int lite_done = 0;
+
+  // IQ_EN as last written with effect, cleared by every reset
+  bit iq_enabled = 0;
+  int resets_asserted = 0;
 
   // AXI memory model
   int axi_read_latency_min = 2;
