@@ -137,8 +137,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 
 # Pending misses
 # The routed block's figures are zero or met unless the list of open items names the miss. The
-# sign-off command takes one such list, and while the testbench is held its locked tb/pending is
-# that list. The clock layer report exits 1 on any flagged net, so its summary is judged against
+# sign-off command takes one such list, and the locked tb/pending is that list. The clock layer report exits 1 on any flagged net, so its summary is judged against
 # the list instead; a report that was not written fails.
 PENDING ?= tb/pending
 check-pending: $(PD)/9_route.rpt $(PD)/10_eco.rpt

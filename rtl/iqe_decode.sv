@@ -168,6 +168,7 @@ module iqe_decode (
   logic         status_ite;
   logic         status_ife;
   logic         stopped;
+  logic         drained;
   logic         any_error;
   logic         fence_hold;
   logic [14:0]  head;
@@ -512,13 +513,17 @@ module iqe_decode (
     end
   end
 
-  // Stopped by an error, or disabled with every fetched descriptor decoded
+  // Stopped by an error, or disabled with every fetched descriptor decoded. The error part
+  // comes straight from the status registers, so that IQ_STOPPED sets and clears in the same
+  // core cycle as IQE, ITE and IFE.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      st_iq_stopped <= 1'b0;
+      drained <= 1'b0;
     else
-      st_iq_stopped <= stopped || (!cfg_iq_en && fetch_empty && !d1_valid);
+      drained <= !cfg_iq_en && fetch_empty && !d1_valid;
   end
+
+  assign st_iq_stopped = stopped || drained;
 
   assign st_status = {status_ife, status_ite, status_iqe};
   assign st_iq_head = head;
