@@ -139,7 +139,7 @@ puts $report "global_route_s [elapsed_since $start]"
 regexp {Total\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_log -> \
   resource demand usage overflow_h overflow_v overflow
 puts $report "route_usage_pct $usage"
-puts $report "route_overflow $overflow"
+puts $report "first_route_overflow $overflow"
 
 estimate_parasitics -global_routing
 report_mode_slack $report "grt_"
@@ -158,11 +158,23 @@ puts $report "clock_slew_resized $clock_resized"
 # that it cost. Slew is left to the repair after detailed routing: repair_design here buffered
 # 4,000 nets for margin and cost 170 ps. The changed nets are routed again incrementally, and
 # clock nets are not touched.
+#
+# Detailed routing follows this route's guides, so its overflow is the one that counts. The
+# router stores congestion markers for a route that ends with overflow, so the first route's
+# markers are removed here and any marker left at the end belongs to this route. Its reroute
+# around the congestion can clear an overflow that the first route left.
 set start [clock milliseconds]
+set markers [$block findMarkerCategory "Global route"]
+if {$markers != "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -start_incremental
 with_hold_cells repair_timing -skip_pin_swap -hold_margin $global_route_hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $results_dir/9_route.guide
+set markers [$block findMarkerCategory "Global route"]
+set overflow [expr {$markers == "NULL" ? 0 : [$markers getMarkerCount]}]
+puts $report "route_overflow $overflow"
 estimate_parasitics -global_routing
 puts $report "grt_repair_s [elapsed_since $start]"
 report_mode_slack $report "repaired_grt_"
