@@ -50,6 +50,14 @@ puts $report "clock_layer_nets_off $left"
 
 source [file join [file dirname [info script]] rcx_resize.tcl]
 puts $report "rcx_resized [resize_over_limits $report 4]"
+
+# A split clock net moves the arrivals behind it, so timing is repaired once more and the
+# limits are checked again. The first split took fast-corner hold from +10.1 to -0.5 ps
+# (run route-14).
+if {$clock_nets_split > 0} {
+  repair_routed_block $extraction 10 $routed_hold_margin
+  puts $report "split_rcx_resized [resize_over_limits $report 4 split_rcx_]"
+}
 lassign [mend_clock_layers $results_dir/10_eco_net_layers.rpt] mended left
 puts $report "clock_layer_nets_mended_after_resize $mended"
 puts $report "clock_layer_nets_off_after_resize $left"
