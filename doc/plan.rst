@@ -327,7 +327,11 @@ feed buffers alone (82 copies). On the global route, the driver of each clock
 net with more than 40 ps of slew takes the next size (41 drivers), and each
 leaf buffer or clock gate whose registers see the clock more than 36 ps before
 the latest register gets a BUFx4 in front (809 buffers), in rounds with an
-incremental route.
+incremental route. On the routed block, a tree buffer of the largest size
+whose net still takes a clock pin over 50 ps by the sign-off extraction shares
+its loads with a copy of itself beside it, and the routed-block repair then
+runs once more (three nets in run route-14, where two nets reached 75 and 67 um
+on either side of their drivers).
 
 The route stage gives every clock net above the leaves (773 nets) a layer rule
 of its own, M6 to M7, and twice the spacing on M6 and M7. The rule adds no
@@ -491,26 +495,30 @@ standard cell stands 22.0 um from the centre of its nearest group.
 Metal-only changes
 ^^^^^^^^^^^^^^^^^^
 
-A change in metal alone runs from release 1.2's own layout. ``make gds`` on a
-fresh clone rebuilds that layout byte for byte from the committed RTL,
-constraints, flow and tool settings at four threads, as route-12 rebuilt
-route-11 and route-13 rebuilt dev build dv3. The change itself lives in
-``eco/``: the RTL patch and the stages of ``eco/eco.mk``, which apply the patch
-to a copy of the RTL in ``build/eco/rtl``, synthesize it, extract the patch
-against the base's final netlist, map it onto the spares, route the changed
-nets with every other wire held and stream the GDS. For release 1.3,
-``make signoff`` will run the base's own configuration on ``build/pd`` and
-then the whole of ``signoff/buxton_iqe_eco1.toml`` on ``build/eco``, whose
-``[frozen]`` section starts at the base's final DEF and keeps its base layers,
-pins and outline, with the patched RTL's synthesis as ``files.synth``. The own
-checks (scan flush, equivalence, clock layers, the spare list with the used
-spares left out) then run on the change's netlist and DEF, and the hand-off
-takes its views from ``build/eco``. Three pieces of this are not yet written:
-a ``make signoff`` step that runs the change's configuration, own checks that
-take ``build/eco`` (equivalence against the patched RTL, the scan flush), and
-a mode of the spare list that leaves out the spares a change used. The first
-planned change did not yet fit the spares within the timing and slew limits
-(``runs/eco-1.rst``).
+A change in metal alone runs from the layout of the release it changes. ``make
+gds`` on a fresh clone rebuilds that layout byte for byte from the committed
+RTL, constraints, flow and tool settings at four threads, as route-12 rebuilt
+route-11 and route-13 rebuilt dev build dv3. The flow in ``eco/`` was written
+against release 1.2 and runs at commit 3b503e7, whose layout is release 1.2's.
+``eco/base.sha256`` holds that layout's digests, so at later commits, whose
+layout differs, the flow stops before it changes anything. Release 1.3 took its
+fix as a new layout run, so ``eco/`` stays outside ``make gds``, ``make
+signoff`` and CI. The change itself lives in ``eco/``: the RTL patch and the
+stages of ``eco/eco.mk``, which apply the patch to a copy of the RTL in
+``build/eco/rtl``, synthesize it, extract the patch against the base's final
+netlist, map it onto the spares, route the changed nets with every other wire
+held and stream the GDS. For a release built by a change in metal, ``make
+signoff`` would run the base's own configuration on ``build/pd`` and then the
+whole of ``signoff/buxton_iqe_eco1.toml`` on ``build/eco``, whose ``[frozen]``
+section starts at the base's final DEF and keeps its base layers, pins and
+outline, with the patched RTL's synthesis as ``files.synth``. The own checks
+(scan flush, equivalence, clock layers, the spare list with the used spares left
+out) then run on the change's netlist and DEF, and the hand-off takes its views
+from ``build/eco``. Three pieces of this are not yet written: a ``make signoff``
+step that runs the change's configuration, own checks that take ``build/eco``
+(equivalence against the patched RTL, the scan flush), and a mode of the spare
+list that leaves out the spares a change used. The first planned change did not
+yet fit the spares within the timing and slew limits (``runs/eco-1.rst``).
 
 Protocol models
 ---------------

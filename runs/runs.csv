@@ -52,3 +52,7 @@ route-13,6e6a7c5,eco,11.1,0,10.0,0,0,17423.6,117276,release 1.2: make signoff on
 eco-1,6e6a7c5 with the ECO trial of eco/,eco,-62.0,-112.0,6.6,0,0,,,metal-only trial of the count clear on the release 1.2 candidate: 76 gates 10 buffers and 2 flops on spares of 11 groups; frozen base_layers pins outline lvs equiv drc pass; setup -62.0 ps at st_unmatched[1] (3 endpoints) and 128 pins over the slew limit at SS; cells fill and taps unchanged from the base
 dv4,6e6a7c5 with a heavier spare mix,gds,7.3,0,10.0,0,0,,,groups of 21 cells (NAND2x2 and NOR2x2 four each; two INVx2 and BUFx4f) 1848 spares 239.9 um2; 8 slew misses on the routed block (7 clock buffer inputs up to 61.2 ps); the count clear on it -69.4 ps and 110 slew misses; not taken (record eco-1)
 eco-1b,0061fdf,eco,-65.5,-117.0,6.6,0,0,,,second sign-off of the count clear after the review: trunk spacing kept (0 changed wires within a rule's spacing against 41); frozen structure lvs equiv routing drc and constraint checks pass; setup -65.5 ps at st_unmatched[1] and 129 pins over the slew limit at SS
+r14a,0db9875,grt,7.3,0,5.3,1,,,,IQ_STOPPED fix from synthesis at four threads; the first global route left 1 track of overflow on one M4 edge by the scoreboard (195.5 66.1 um) and the stage stopped before detailed routing; the repaired route after it had none; 650 balance buffers; tree stage ended at -210.7 ps (pasid cache data to pair_data) and the global-route repair took it to +7.3 ps
+r14b,fd71c29,eco,12.1,0,10.1,0,0,,,as r14a with the gate on the repaired route's overflow: routed block with 4 clock pins over 50 ps by the sign-off extraction (clkbuf_2_0__f_clk/A 59.6 ps) behind two BUFx24 nets with loads on both sides (record release-1.3)
+r14c,65c8f74 without the second repair,eco,6.8,0,-0.5,0,0,,,as r14b with 3 clock nets split on the routed block: no pin over a limit but fast hold -0.5 ps behind the moved arrivals
+r14d,65c8f74,eco,10.8,0,10.1,0,0,17600.9,120013,as r14c with the routed-block repair run again after the splits: no slew or capacitance miss; final DEF and GDS equal to route-14's
