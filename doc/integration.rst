@@ -204,7 +204,8 @@ The larger margin on the pessimistic side was set on route-5 and route-9,
 whose writer's checks stood up to 7 ps above the timing inside on a few inputs
 (``lk_req_valid`` hold on route-9: 163.05 ps in the SS view against 158.02 ps
 inside). On route-12 the views are at worst 0.76 ps optimistic and 1.04 ps
-pessimistic at SS, and 0.74 ps and 0.63 ps at FF.
+pessimistic at SS, and 0.74 ps and 0.63 ps at FF, and on route-14 (release
+1.3) 0.27 ps and 1.26 ps at SS, and 0.11 ps and 0.75 ps at FF.
 
 The views of route-11, the same layout, failed this check at one figure: the
 SS view gave the hold time of ``iotlb_flt_valid[7]`` as 187.52 ps against
@@ -295,7 +296,7 @@ test mode only in a cycle with ``lite_phase`` high, and the top must do the
 same.
 
 The table gives what the views leave to the top at the worst pin of the port,
-from the hand-off views of release 1.1 (run route-12, commit 3b5196f).
+from the hand-off views of release 1.3 (run route-14, commit 65c8f74).
 ``make port-table`` prints it from the Liberty views and the functional
 constraints of both corners in the hand-off folder. Times count from the
 ``clk`` edge at the block's ``clk`` pin, with no transition at the pins, each
@@ -309,10 +310,10 @@ is added. The columns give one ``clk`` cycle, the two-cycle paths above, and
 ========================================================================================= ========= ========== ==================
 check                                                                                     one cycle two cycles ``-setup 2`` alone
 ========================================================================================= ========= ========== ==================
-latest arrival at an input, slow corner (``s_axil_wvalid``)                               815 ps    1,724 ps   1,724 ps
-time from the latest output to the capture edge, slow corner (``s_axil_rdata[14]``)       341 ps    1,250 ps   1,250 ps
-least delay from the launching edge to an input, fast corner (``s_axil_awvalid``)         155 ps    155 ps     1,064 ps
-time from the hold check's edge to the earliest output, fast corner (``s_axil_rdata[6]``) 213 ps    213 ps     -696 ps
+latest arrival at an input, slow corner (``s_axil_wvalid``)                               838 ps    1,747 ps   1,747 ps
+time from the latest output to the capture edge, slow corner (``s_axil_rdata[6]``)        257 ps    1,166 ps   1,166 ps
+least delay from the launching edge to an input, fast corner (``s_axil_wdata[25]``)       199 ps    199 ps     1,108 ps
+time from the hold check's edge to the earliest output, fast corner (``s_axil_rdata[2]``) 275 ps    275 ps     -634 ps
 ========================================================================================= ========= ========== ==================
 
 In one cycle both setup figures fall short of the 910 ps that the budget leaves

@@ -368,8 +368,9 @@ commits 31d9b03 and 3b5196f, which built the same layout byte for byte; drawn
 from the layout of trial r20g, which equals it). ``make wiring-pictures
 PD=folder`` draws them again from another layout folder.
 ``doc/images/placed.png`` and ``doc/images/routed.png`` show the placed cells
-and the routing on M1 to M5 of release 1.2, drawn by ``make picture`` and
-``make routed-picture`` from the layout folder of run route-13.
+and the routing on M1 to M5 of release 1.3, drawn by ``make picture`` and
+``make routed-picture`` from the layout folder of dev build r14d, whose final
+DEF is route-14's.
 
 .. figure:: images/clock_m6_m7.png
    :width: 100%

@@ -56,3 +56,4 @@ r14a,0db9875,grt,7.3,0,5.3,1,,,,IQ_STOPPED fix from synthesis at four threads; t
 r14b,fd71c29,eco,12.1,0,10.1,0,0,,,as r14a with the gate on the repaired route's overflow: routed block with 4 clock pins over 50 ps by the sign-off extraction (clkbuf_2_0__f_clk/A 59.6 ps) behind two BUFx24 nets with loads on both sides (record release-1.3)
 r14c,65c8f74 without the second repair,eco,6.8,0,-0.5,0,0,,,as r14b with 3 clock nets split on the routed block: no pin over a limit but fast hold -0.5 ps behind the moved arrivals
 r14d,65c8f74,eco,10.8,0,10.1,0,0,17600.9,120013,as r14c with the routed-block repair run again after the splits: no slew or capacitance miss; final DEF and GDS equal to route-14's
+route-14,65c8f74,eco,10.8,0,10.1,0,0,17600.9,120013,release 1.3: make signoff on a fresh clone then make handoff; SIGNOFF PASS 27 passed with lock not applicable in the clone (setup +36.6 ps hold +7.4 ps by the command; power 172.0 mW); final DEF and GDS equal to r14d; every own check passed
